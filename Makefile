@@ -14,9 +14,11 @@ DESIGN_JSON_$(TOP) ?= design.json
 SOURCES_$(PARTITION) := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(PARTITION)))
 SOURCES_$(TOP) := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(TOP)))
 
-# The top uses the partition's views from this stage until the routed partition exists. A view of the placed partition
-# would carry its untreed clock net as 4.8 ns of insertion delay, so the views start at the clock tree.
-PARTITION_VIEW_STAGE ?= cts
+# The top is assembled from the views of the routed and filled partition. For a trial top, PARTITION_VIEW_STAGE=cts gives
+# views of the partition's clock tree (a view of the placed partition would carry its untreed clock net as 4.8 ns of
+# insertion delay).
+PARTITION_VIEW_STAGE ?= final
+PARTITION_VIEW_INPUT := $(if $(filter final,$(PARTITION_VIEW_STAGE)),build/$(PARTITION)/final.done,build/$(PARTITION)/$(PARTITION_VIEW_STAGE).odb)
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -28,12 +30,12 @@ VIEW_GDS_$(TOP) := build/$(PARTITION)/final/$(PARTITION).gds
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: all partition top pictures ci-flow check-floorplan early
+.PHONY: all partition top handoff signoff pictures ci-flow check-floorplan early
 
 all: partition top
 
 partition: build/$(PARTITION)/final.done build/$(PARTITION)/views.done
-top: build/$(TOP)/place.odb
+top: build/$(TOP)/final.done build/$(TOP)/views.done
 pictures: doc/images/$(PARTITION)_placed.png doc/images/$(TOP)_placed.png
 
 # STAMPS
@@ -41,7 +43,8 @@ pictures: doc/images/$(PARTITION)_placed.png doc/images/$(TOP)_placed.png
 # here, while make reads this file, and only when that content changes, so a fresh checkout over an old build/ starts
 # nothing and a changed input restarts the chain from its stage.
 FLOW_LIBRARY := flow/lib/common.tcl flow/lib/kit.tcl
-stamp = $(shell $(PYTHON) scripts/stamp.py build/$(1)/$(2).stamp $(3) $(wildcard build/$(1)/$(4).stamp) $(5) >&2)
+stamp = $(if $(shell $(PYTHON) scripts/stamp.py build/$(1)/$(2).stamp $(3) $(wildcard build/$(1)/$(4).stamp) $(5) >&2 || echo failed),\
+	$(error the $(2) stamp of $(1) could not be written))
 
 define stamp_block
 $(call stamp,$(1),synth,$(DESIGN_JSON_$(1)) $(SOURCES_$(1)) flow/stages/synth.tcl flow/lib/kit.tcl flow/lib/abc_delay.script flow/$(1)/setup.tcl)
@@ -50,7 +53,7 @@ $(call stamp,$(1),scan,flow/stages/scan.tcl flow/lib/scan.tcl,floorplan)
 $(call stamp,$(1),grid,flow/stages/grid.tcl flow/$(1)/grid.tcl,scan)
 $(call stamp,$(1),global_place,flow/stages/global_place.tcl $(wildcard flow/$(1)/place.tcl),grid)
 $(call stamp,$(1),place,flow/stages/place.tcl,global_place)
-$(call stamp,$(1),cts,flow/stages/cts.tcl flow/$(1)/clock.tcl,place)
+$(call stamp,$(1),cts,flow/stages/cts.tcl flow/$(1)/clock.tcl flow/lib/clock.tcl,place)
 $(call stamp,$(1),route,flow/stages/route.tcl,cts)
 $(call stamp,$(1),fill,flow/stages/fill.tcl,route)
 $(call stamp,$(1),final,flow/stages/final.tcl scripts/stream_gds.py,fill)
@@ -60,6 +63,7 @@ FLOORPLAN_EXTRA_$(TOP) = $(wildcard build/$(PARTITION)/views.stamp)
 $(eval $(call stamp_block,$(PARTITION)))
 $(call stamp,$(PARTITION),views,flow/stages/views.tcl,$(PARTITION_VIEW_STAGE),--setting stage=$(PARTITION_VIEW_STAGE))
 $(eval $(call stamp_block,$(TOP)))
+$(call stamp,$(TOP),views,flow/stages/views.tcl,final,--setting stage=final)
 
 # STAGE RUNS
 define run_openroad
@@ -123,16 +127,50 @@ build/%/final.done: build/%/final.stamp build/%/fill.odb
 eco-%: build/%/final.done
 	$(call run_openroad,eco)
 
-# PARTITION VIEWS
+# TIMING AND PHYSICAL VIEWS
 # One openroad session per corner, because a session with several corners writes the slow clock-to-output into every view.
-build/$(PARTITION)/views.done: build/$(PARTITION)/views.stamp build/$(PARTITION)/$(PARTITION_VIEW_STAGE).odb
-	@mkdir -p build/$(PARTITION)/views build/$(PARTITION)/logs
+define views_rule
+build/$(1)/views.done: build/$(1)/views.stamp $(3)
+	@mkdir -p build/$(1)/views build/$(1)/logs
 	for corner in slow typ fast; do \
-		BLOCK=$(PARTITION) VIEW_STAGE=$(PARTITION_VIEW_STAGE) VIEW_CORNER=$$corner $(OPENROAD) \
-			-log build/$(PARTITION)/logs/views_$$corner.log flow/stages/views.tcl > /dev/null 2>&1 \
-			|| { tail -n 30 build/$(PARTITION)/logs/views_$$corner.log; exit 1; }; \
+		BLOCK=$(1) VIEW_STAGE=$(2) VIEW_CORNER=$$$$corner $$(OPENROAD) \
+			-log build/$(1)/logs/views_$$$$corner.log flow/stages/views.tcl > /dev/null 2>&1 \
+			|| { tail -n 30 build/$(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
-	touch $@
+	touch $$@
+endef
+
+$(eval $(call views_rule,$(PARTITION),$(PARTITION_VIEW_STAGE),$(PARTITION_VIEW_INPUT)))
+$(eval $(call views_rule,$(TOP),final,build/$(TOP)/final.done))
+
+# HAND-OFF VIEWS
+# Each level's GDS, LEF, Liberty and SPEF at three corners, netlist and constraints by mode, with their checksums.
+HANDOFF := build/handoff
+handoff: build/$(PARTITION)/views.done build/$(TOP)/views.done
+	rm -rf $(HANDOFF)
+	for block in $(BLOCKS); do \
+		mkdir -p $(HANDOFF)/$$block; \
+		cp build/$$block/final/$$block.gds build/$$block/final/$$block.v build/$$block/views/$$block.lef \
+			build/$$block/views/$${block}_*.lib build/$$block/views/$${block}_*.spef constraints/$$block*.sdc $(HANDOFF)/$$block/; \
+	done
+	cd $(HANDOFF) && sha256sum */* > MANIFEST
+	cat $(HANDOFF)/MANIFEST
+
+# SIGN-OFF
+# Both levels from their final databases, the partition first because the top's run reads its verdict, then the
+# project's own scripts, which read the parasitics and drop maps of those runs. Every step runs, and the target fails at
+# the end if any step failed.
+OWN_CHECKS := check-scan check-xreset check-bist-netlist check-power check-gating check-flat-timing check-clock-figures \
+	check-tm2-spacing check-ir-maps
+SIGNOFF_CORES ?= 8
+signoff: all handoff
+	status=0; \
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # LAYOUT PICTURES
 PICTURE_WIDTH_$(PARTITION) := 800
@@ -165,4 +203,5 @@ early: build/$(PARTITION)/global_place.odb build/$(TOP)/synth.done
 	signoff run signoff/$(TOP).toml --early build/$(TOP)/synth/$(TOP).v --out build/signoff_early_top
 
 include proof/proof.mk
+-include mk/gate.mk mk/power.mk mk/timing.mk mk/physical.mk
 include mk/ci.mk

@@ -6,7 +6,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 Each row gives a case that fails under the plan as first written, its severity, the fix that the
 specification holds, and the test or run that covers it. Rows DR-01 to DR-11 are the findings of
 that review. Rows RC-1 to RC-5 are the five cases of the second review of the plan, which also held
-and are built into the specification. Test runs are those of the testbench ``escolar_fe_tb``
+and are built into the specification. Rows LR-1 and later come from layout runs that changed the plan, and each had
+the same review before the change. Test runs are those of the testbench ``escolar_fe_tb``
 (*ESCOLAR-FE design plan*, section Verification).
 
 The cell areas, hold slacks and power figures in the table are estimates from the plan and from the
@@ -170,3 +171,13 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
        clears the handshake flops.
      - ``resets`` at the minimum length in every phase of a write crossing, and the sign-off
        clock-domain crossing check
+   * - LR-1
+     - The 30 um channel between P2 and P3 (and between P0 and P1) carries the 106 signal nets of the outer
+       partition from its pins to the north and south channels. It offers about 112 upright tracks on Metal2,
+       Metal4 and TopMetal1 after the routing reserve, and the top's global route overflowed there (1,148
+       and 1,251 in runs top_03 and top_04).
+     - high
+     - The two outer channels are 60 um wide, which halves their track use. The top area pays the 60 um.
+       The partition's abstract also keeps its real TopMetal1 shapes, since the default bloat had merged
+       its straps into one obstruction.
+     - the top's global route overflow, runs top_05 and later

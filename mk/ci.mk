@@ -17,7 +17,7 @@ check-designs:
 	$(PYTHON) scripts/partition_design.py --check
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/$(TOP)_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/$(TOP)_function
 	signoff run signoff/$(PARTITION).toml --only lock,design -j 2 --out $(CI_OUT)/$(PARTITION)_function
 
 ci-layout:

@@ -51,4 +51,62 @@ Diagnosis and fix
 - The route stage now checks antennas after detailed routing and, where any are left, adds diodes and routes once
   more. The stage also reports slack on extracted parasitics instead of placement estimates.
 
+Second run
+----------
+
+partition_11 routed the partition of partition_10 (the final file lists) with both changes. Global route again had no
+overflow, detailed routing converged to no violation, the second antenna round cut nine nets to one, and the stage
+took 56 minutes at 4 threads. Extracted functional timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - antenna nets
+     - DRC markers (router)
+   * - partition_09
+     - +1.84
+     - -0.20
+     - 9
+     - 0
+   * - partition_11
+     - +2.11
+     - -0.25
+     - 1
+     - 0
+
+The hold miss stays on the SRAM inputs (bank 1 ``A_BM`` and ``A_DIN``), so it is not closed. The stage's own report
+read +0.030 ns of hold in the same session, which shows that its slack after ``extract_parasitics`` still came from the
+global-route estimates. Measured on extracted parasitics, one corner per session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - register clock, mean (ns)
+     - SRAM clock (ns)
+     - lead (ns)
+     - SRAM hold (ns)
+     - worst SRAM input hold slack (ns)
+   * - slow
+     - 2.059
+     - 1.358
+     - 0.701
+     - 0.973
+     - -0.253
+   * - fast
+     - 0.900
+     - 0.592
+     - 0.308
+     - 0.377
+     - -0.094
+
+The lead holds at the slow corner, but the registers that feed the SRAMs stand at their pins, and extraction gives
+their short nets almost no delay, where the estimates had given some. The SRAM inputs therefore need the delay cells
+that the plan reserves for the remaining hold. Next step: repair hold on extracted parasitics (the ECO round,
+``make eco-beam_partition``, which needs sign-off's parasitics), or repair at the route stage with a hold margin of
+about 0.3 ns.
+
 Not run: DRC and LVS decks, sign-off timing, IR drop.

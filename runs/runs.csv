@@ -11,4 +11,10 @@ partition_07,beam_partition,cts,30049,634213,63.9,1.360,0.00,0.030,,,1.4,"LANES 
 partition_08,beam_partition,cts,30563,638377,64.4,0.370,0.00,0.030,,,1.4,LANES 3; buffers from timing-driven placement removed before repair; reset trees no longer cross the 64x64
 partition_08,beam_partition,place,28487,565870,57.1,0.525,0.00,-0.718,0,,1.1,LANES 3; place stage of partition_08
 top_02,escolar_fe,place,10095,238695,12.0,0.446,0.00,-0.550,3620,,14.3,clock-tree views; test controls cut in flow constraints; layer adjustments 0.2/0.2/0.15; P3 nets laid across P2
-partition_09,beam_partition,route,31208,648055,65.3,0.299,0.00,0.030,0,0,45.8,detailed route clean after 10 iterations; 9 nets over the antenna ratio; slack from placement estimates
+partition_09,beam_partition,route,31208,648055,65.3,0.299,0.00,0.030,0,0,45.8,"detailed route clean after 10 iterations; 9 nets over the antenna ratio; slack columns from estimates, extracted functional setup +1.84 ns and hold -0.20 ns"
+partition_10,beam_partition,cts,30575,636704,64.2,0.768,0.00,0.031,,,1.1,"current RTL with the file lists of the design descriptions (A 511,387 at this synthesis); SRAM lead 0.64 to 0.75 ns"
+partition_10,beam_partition,place,28500,565948,57.1,1.136,0.00,-0.715,0,,1.2,place stage of partition_10
+top_03,escolar_fe,place,10102,238690,12.0,0.114,0.00,-0.534,1148,,21.8,file lists of the design descriptions; overflow mostly upright in the P2 to P3 gap; runtime includes the partition's rebuild
+partition_11,beam_partition,route,30704,637907,64.3,0.516,0.00,0.030,0,0,56.0,"second antenna round leaves 1 net; slack columns from estimates, extracted functional setup +2.11 ns and hold -0.25 ns at bank 1 SRAM inputs"
+top_04,escolar_fe,place,10102,238693,12.0,0.114,0.00,-0.536,1251,,,"views of partition_11 with real TopMetal1 shapes in the abstract; 30 um outer channels"
+top_05,escolar_fe,place,10107,238692,12.0,0.114,0.00,-0.538,0,,,"as top_04 with 60 um outer channels"

@@ -42,7 +42,7 @@ PLAN = {
     "escolar_fe": {
         "aspect": 5.0,
         "channel_min_um": 50.0,
-        "partition_gap_um": 30.0,
+        "partition_gap_um": 60.0,
         "partitions": "u_beam0:R0 u_beam1:R0 u_beam2:MY u_beam3:MY",
         "south_pins": "clk rf_*",
         "north_pins": "result_*",
@@ -114,7 +114,7 @@ def check_outline(check, plan, settings, core):
     row = float(settings["row_height"])
     expected_width = math.ceil(plan["bank_columns_um"] / site) * site
     check.expect(abs(width - expected_width) < 0.01, f"outline: core width {width:.2f} um, plan {expected_width:.2f} um")
-    area = float(settings["first_cell_area"])
+    area = float(settings["routed_cell_area"])
     utilization = float(settings["utilization_target"])
     check.expect(abs(utilization - plan["utilization"]) < 1e-6, f"settings: utilization target {utilization}, plan {plan['utilization']}")
     expected_height = math.ceil((plan["macro_area_um2"] + area / plan["utilization"]) / plan["width_formula_um"] / row) * row
@@ -395,7 +395,7 @@ def check_utilization(check, plan, settings, block, stage):
                 free -= box_area(blockage)
                 break
     free_um2 = free / check.dbu ** 2
-    planned = float(settings["first_cell_area"]) / free_um2
+    planned = float(settings["routed_cell_area"]) / free_um2
     tolerance = plan["planned_utilization_tolerance"]
     check.expect(abs(planned - plan["utilization"]) <= tolerance, f"utilization: planned {planned:.1%}, plan {plan['utilization']:.0%}")
     cells = 0

@@ -1,10 +1,14 @@
 include = "signoff/beam_partition.limits.toml"
 design = "designs/beam_partition.json"
 
+# The build folder can be pointed at a saved copy of an earlier run (-D build=...).
+[vars]
+build = "build"
+
 [files]
-synth = "build/beam_partition/synth/beam_partition.v"
-odb = "build/beam_partition/final/beam_partition.odb"
-gds = "build/beam_partition/final/beam_partition.gds"
+synth = "$build/beam_partition/synth/beam_partition.v"
+odb = "$build/beam_partition/final/beam_partition.odb"
+gds = "$build/beam_partition/final/beam_partition.gds"
 
 # Boundary budgets of the plan's partition timing: the top keeps the complement.
 [[timing.port]]
@@ -18,6 +22,22 @@ output_ns = [0.0, 6.0]
 [[timing.port]]
 name = "seq_clock_enable"
 input_ns = [0.0, 6.0]
+against = "pin"
+
+# Scan: the flow swaps every flop for its scan twin, rebuilds each inferred clock gate as the gate with a test enable on
+# test_scan_enable, and stitches two chains from test_scan_in to test_scan_out, which the RTL ties low.
+[[inserted]]
+hold = { test_scan_enable = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"
+
+# Full load: two whole pulse intervals inside the sweeps, with acquisition running, of the workload run.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -34,6 +34,22 @@ name = "ring_out*"
 modes = ["shift"]
 output_ns = [0.0, 18.0]
 
+# Full load: two whole pulse intervals inside the sweeps, with acquisition running, of the workload run.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+
+# Scan: the flow swaps every flop for its scan twin, rebuilds each inferred clock gate as the gate with a test enable on
+# test_scan_enable, and stitches the top's three chains from test_scan_in[10:8] to test_scan_out[10:8], which the RTL
+# ties low.
+[[inserted]]
+hold = { test_scan_enable = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -38,7 +38,7 @@ for {set index 0} {$index < $sram_clock_delay_cells} {incr index} {
     $delay setLocation [expr {[$gate_box xMin] - ($index + 1) * [$delay_master getWidth]}] [$gate_box yMin]
     $delay setPlacementStatus PLACED
     [$delay findITerm A] connect $previous
-    set previous [odb::dbNet_create $block sram_clock_delay_$index]
+    set previous [odb::dbNet_create $block sram_clock_delayed_$index]
     $previous setSigType CLOCK
     [$delay findITerm X] connect $previous
 }
@@ -46,7 +46,7 @@ set trunk [odb::dbInst_create $block $trunk_master sram_clock_trunk]
 $trunk setLocation [expr {[$gate_box xMin] - [$trunk_master getWidth]}] [expr {[$gate_box yMin] - [$gate_box getDY]}]
 $trunk setPlacementStatus PLACED
 [$trunk findITerm A] connect $previous
-set trunk_net [odb::dbNet_create $block sram_clock_trunk]
+set trunk_net [odb::dbNet_create $block sram_branch_clock]
 $trunk_net setSigType CLOCK
 [$trunk findITerm X] connect $trunk_net
 
@@ -68,4 +68,8 @@ foreach inst [$block getInsts] {
         [$inst findITerm $name] connect $leaf_net
     }
 }
+
+# FANOUT
+source flow/lib/clock.tcl
+split_clock_fanout 8
 detailed_placement

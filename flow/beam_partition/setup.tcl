@@ -11,15 +11,16 @@ set clock_period_ps 10000
 set clock_gate_min_flops 4
 
 # FLOORPLAN
-# Standard-cell area at the first synthesis, with every flop counted as a scan flop.
-set first_cell_area 519189.0
+# Standard-cell area of the routed partition before fill (run partition_11: buffers, delay cells, clock tree and antenna
+# diodes included), from which the frozen outline is derived.
+set routed_cell_area 637907.0
 set utilization_target 0.52
 # Width holds two bank columns and their 20 um gap, rounded up to whole sites so that the core is the die.
 # Height is the specification's H, rounded up to whole rows.
 set site_width 0.48
 set row_height 3.78
 set die_width [expr {ceil((2 * 784.48 + 20.0) / $site_width) * $site_width}]
-set die_height [expr {ceil((1169000.0 + $first_cell_area / $utilization_target) / 1589.0 / $row_height) * $row_height}]
+set die_height [expr {ceil((1169000.0 + $routed_cell_area / $utilization_target) / 1589.0 / $row_height) * $row_height}]
 set bank_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
 set peak_macro RM_IHPSG13_1P_64x64_c2_bm_bist
 set bank_halo 20.0
@@ -65,5 +66,7 @@ set sram_clock_delay_cells 1
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set hold_margin_ns 0.03
+# Hold margin of the round on the routed wires' own extraction, which reads a little kinder than sign-off's corners.
+set route_hold_margin_ns 0.08
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -15,7 +15,8 @@ set clock_gate_min_flops 4
 set site_width 0.48
 set row_height 3.78
 set channel_height 50.0
-set partition_gap 30.0
+# The outer channels carry the outer partitions' 106 signal nets upright, at about half their tracks.
+set partition_gap 60.0
 set partition_halo 5.0
 set core_margin 2.0
 set partitions {u_beam0 R0 u_beam1 R0 u_beam2 MY u_beam3 MY}
@@ -59,5 +60,7 @@ set clock_buffer_distance 100
 # keep room for the 106 wires of each outer partition.
 set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set hold_margin_ns 0.03
+# Hold margin of the round on the routed wires' own extraction, which reads a little kinder than sign-off's corners.
+set route_hold_margin_ns 0.08
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

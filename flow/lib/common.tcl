@@ -272,3 +272,57 @@ proc report_clock_latencies {report} {
     close $channel
     puts [exec cat $report]
 }
+
+# ROUTED DATABASE HELPERS
+# Parasitics of the routed wires for every corner, written to SPEF and read back, because the timer otherwise keeps the
+# global-route estimates in the same session. The kit has one set of extraction rules.
+proc extract_routed_parasitics {} {
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $::build/route.spef
+    foreach corner $::flow_corners {
+        read_spef -corner $corner $::build/route.spef
+    }
+}
+
+# Detailed routing lengthens some wires past the antenna ratio again, so those nets get diodes and the router runs once
+# more.
+proc repair_routed_antennas {} {
+    if {[check_antennas] > 0} {
+        repair_antennas $::antenna_diode -iterations 5 -ratio_margin 20
+        check_placement -verbose
+        global_connect
+        detailed_route -output_drc $::build/reports/route.drc.rpt -droute_end_iter 64 -verbose 1
+    }
+}
+
+proc instance_locations {} {
+    set locations [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set locations [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $locations
+}
+
+# Wires of every signal net on an instance that is new, resized or moved since the given locations are destroyed, so
+# that the incremental route lays them again. Returns the number of nets.
+proc unwire_changed_nets {before} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [dict size $nets]
+}

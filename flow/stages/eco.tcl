@@ -18,13 +18,18 @@ foreach corner $flow_corners {
 
 # INCREMENTAL ROUND
 remove_fillers
+set before [instance_locations]
 global_route -start_incremental
 source flow/$block/eco.tcl
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
+puts "eco: [unwire_changed_nets $before] nets rewired"
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco.drc.rpt
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_routed_antennas
+}
 filler_placement $fill_cells
 global_connect
 

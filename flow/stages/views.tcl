@@ -3,8 +3,13 @@ set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 file mkdir $build/views
 
+# One corner per session: with several corners loaded, the fast view would get the slow corner's clock-to-output.
 read_views [list $corner]
-read_db $build/$stage.odb
+if {$stage eq "final"} {
+    read_db $build/final/$design.odb
+} else {
+    read_db $build/$stage.odb
+}
 set ::timing_view 1
 if {$stage ni {floorplan scan grid global_place place}} {
     set ::clock_tree_built 1
@@ -13,8 +18,12 @@ read_sdc $flow_sdc
 set_parasitic_estimates
 
 # PARASITICS
-if {[file exists $build/$stage.$corner.spef]} {
-    read_spef $build/$stage.$corner.spef
+# A routed database is extracted in this session; before routing the views use placement estimates.
+if {$stage in {route fill final}} {
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build/views/${design}_$corner.spef
+    read_spef $build/views/${design}_$corner.spef
 } else {
     estimate_parasitics -placement
 }
@@ -23,6 +32,8 @@ if {[file exists $build/$stage.$corner.spef]} {
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
 
 # PHYSICAL VIEW
+# Obstructions keep the real shapes: the default bloat merges the partition's TopMetal1 straps into one block, which
+# leaves the top no TopMetal1 over the partitions.
 if {$corner eq "slow"} {
-    write_abstract_lef $build/views/$design.lef
+    write_abstract_lef -bloat_factor 0 $build/views/$design.lef
 }
