@@ -123,9 +123,13 @@ build/%/final.done: build/%/final.stamp build/%/fill.odb
 	touch $@
 
 # ECO ROUND
-# One repair round on a block's final database against sign-off's parasitics, written to build/BLOCK/eco/.
+# One repair round on a block's final database against sign-off's parasitics, written to build/BLOCK/eco/ with its GDS.
+# Sign-off reads it with -D stage=eco.
 eco-%: build/%/final.done
 	$(call run_openroad,eco)
+	$(PYTHON_EXE) scripts/stream_gds.py --def build/$*/eco/$*.def --top $* \
+		--map $(KIT_TECH)/sg13g2.map --out build/$*/eco/$*.gds \
+		$(foreach lef,$(KIT_LEFS) $(VIEW_LEFS_$*),--lef $(lef)) $(foreach gds,$(KIT_GDS) $(VIEW_GDS_$*),--gds $(gds))
 
 # TIMING AND PHYSICAL VIEWS
 # One openroad session per corner, because a session with several corners writes the slow clock-to-output into every view.

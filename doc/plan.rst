@@ -682,6 +682,14 @@ therefore 5 x 1,608.22 = 8,041.1 um long and 1,608.22 um high, 12.93 mm\ :sup:`2
 1,564.0 um wide. Both floorplans derive these sizes from the partition's routed area and c in their
 setup scripts.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with this outline. The bench covers 99.3% of its lines and 98.8% of its branches,
+and CI holds it to 90% of both from here on. After the freeze an RTL change needs a reason from a
+report, a review finding or a failing test, and the run record of the change names it. Changes to the
+flow, the constraints and the testbench go on as before.
+
 
 Clocking
 --------

@@ -16,5 +16,8 @@ partition_10,beam_partition,cts,30575,636704,64.2,0.768,0.00,0.031,,,1.1,"curren
 partition_10,beam_partition,place,28500,565948,57.1,1.136,0.00,-0.715,0,,1.2,place stage of partition_10
 top_03,escolar_fe,place,10102,238690,12.0,0.114,0.00,-0.534,1148,,21.8,file lists of the design descriptions; overflow mostly upright in the P2 to P3 gap; runtime includes the partition's rebuild
 partition_11,beam_partition,route,30704,637907,64.3,0.516,0.00,0.030,0,0,56.0,"second antenna round leaves 1 net; slack columns from estimates, extracted functional setup +2.11 ns and hold -0.25 ns at bank 1 SRAM inputs"
-top_04,escolar_fe,place,10102,238693,12.0,0.114,0.00,-0.536,1251,,,"views of partition_11 with real TopMetal1 shapes in the abstract; 30 um outer channels"
-top_05,escolar_fe,place,10107,238692,12.0,0.114,0.00,-0.538,0,,,"as top_04 with 60 um outer channels"
+top_04,escolar_fe,place,10102,238693,12.0,0.114,0.00,-0.536,1251,,,views of partition_11 with real TopMetal1 shapes in the abstract; 30 um outer channels
+top_05,escolar_fe,place,10107,238692,12.0,0.114,0.00,-0.538,0,,,as top_04 with 60 um outer channels
+partition_13,beam_partition,place,28515,566082,46.4,0.784,0.00,-0.718,0,,,"frozen outline, H 1,508.22 um"
+partition_13,beam_partition,cts,30690,636686,52.2,0.414,0.00,0.031,,,,SRAM lead 0.43 to 0.57 ns; 3 clock buffers split for fanout
+partition_13,beam_partition,route,30807,637551,52.3,-0.641,-24.73,-0.107,,0,33.2,slack columns from own extraction; worst path rst_n recovery -0.495 ns

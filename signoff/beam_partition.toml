@@ -1,14 +1,16 @@
 include = "signoff/beam_partition.limits.toml"
 design = "designs/beam_partition.json"
 
-# The build folder can be pointed at a saved copy of an earlier run (-D build=...).
+# The build folder can be pointed at a saved copy of an earlier run (-D build=...), and the layout at the ECO round's
+# result (-D stage=eco).
 [vars]
 build = "build"
+stage = "final"
 
 [files]
 synth = "$build/beam_partition/synth/beam_partition.v"
-odb = "$build/beam_partition/final/beam_partition.odb"
-gds = "$build/beam_partition/final/beam_partition.gds"
+odb = "$build/beam_partition/$stage/beam_partition.odb"
+gds = "$build/beam_partition/$stage/beam_partition.gds"
 
 # Boundary budgets of the plan's partition timing: the top keeps the complement.
 [[timing.port]]
@@ -38,6 +40,13 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# The partition keeps the block's test_mode port so that every partition has the top's test interface, but its own
+# logic needs only test_scan_enable.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the partition's test interface and unused inside it"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

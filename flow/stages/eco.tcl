@@ -1,10 +1,10 @@
 source flow/lib/common.tcl
 read_views $flow_corners
 read_db $build/final/$design.odb
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_parasitic_estimates
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SIGN-OFF PARASITICS
 # The round repairs against the parasitics that sign-off extracted, one file per corner.
@@ -18,20 +18,30 @@ foreach corner $flow_corners {
 
 # INCREMENTAL ROUND
 remove_fillers
-set before [instance_locations]
 global_route -start_incremental
 source flow/$block/eco.tcl
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
-puts "eco: [unwire_changed_nets $before] nets rewired"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco.drc.rpt
+
+# FULL DETAILED ROUTE
+# Partly kept wires of moved or split nets came back as diagonal segments (DRT-1010), so every signal wire is removed
+# and the router lays all nets again along the updated guides.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_routed_antennas
 }
 filler_placement $fill_cells
 global_connect
+check_antennas -report_file $build/reports/eco.antenna.rpt
 
 file mkdir $build/eco
 write_db $build/eco/$design.odb

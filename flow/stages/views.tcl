@@ -32,8 +32,8 @@ if {$stage in {route fill final}} {
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
 
 # PHYSICAL VIEW
-# Obstructions keep the real shapes: the default bloat merges the partition's TopMetal1 straps into one block, which
+# Obstructions grow by one pitch: the default of ten merges the partition's TopMetal1 straps into one block, which
 # leaves the top no TopMetal1 over the partitions.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_factor 0 $build/views/$design.lef
+    write_abstract_lef -bloat_factor 1 $build/views/$design.lef
 }
