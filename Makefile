@@ -30,7 +30,7 @@ VIEW_GDS_$(TOP) := build/$(PARTITION)/final/$(PARTITION).gds
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
-.PHONY: all partition top handoff signoff pictures ci-flow check-floorplan early
+.PHONY: all partition top handoff signoff own-faults pictures ci-flow check-floorplan early
 
 all: partition top
 
@@ -120,6 +120,7 @@ build/%/final.done: build/%/final.stamp build/%/fill.odb
 	$(PYTHON_EXE) scripts/stream_gds.py --def build/$*/final/$*.def --top $* \
 		--map $(KIT_TECH)/sg13g2.map --out build/$*/final/$*.gds \
 		$(foreach lef,$(KIT_LEFS) $(VIEW_LEFS_$*),--lef $(lef)) $(foreach gds,$(KIT_GDS) $(VIEW_GDS_$*),--gds $(gds))
+	$(if $(VIEW_GDS_$*),$(PYTHON_EXE) scripts/merge_gds.py --gds build/$*/final/$*.gds $(foreach gds,$(VIEW_GDS_$*),--block $(gds)))
 	touch $@
 
 # ECO ROUND
@@ -164,8 +165,9 @@ handoff: build/$(PARTITION)/views.done build/$(TOP)/views.done
 # Both levels from their final databases, the partition first because the top's run reads its verdict, then the
 # project's own scripts, which read the parasitics and drop maps of those runs. Every step runs, and the target fails at
 # the end if any step failed.
-OWN_CHECKS := check-scan check-xreset check-bist-netlist check-power check-gating check-flat-timing check-clock-figures \
-	check-tm2-spacing check-ir-maps
+OWN_CHECKS := check-scan check-xreset check-bist-netlist check-power check-sram-select check-gating check-flat-timing \
+	check-clock-figures check-tm2-spacing check-ir-maps
+OWN_FAULTS := $(OWN_CHECKS:check-%=fault-%)
 SIGNOFF_CORES ?= 8
 signoff: all handoff
 	status=0; \
@@ -173,6 +175,14 @@ signoff: all handoff
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Each own check once more on a damaged copy of its input, where it must fail.
+own-faults:
+	status=0; \
+	for fault in $(OWN_FAULTS); do \
+		$(MAKE) --no-print-directory $$fault || { echo "$$fault did not fail as it should"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -207,5 +217,5 @@ early: build/$(PARTITION)/global_place.odb build/$(TOP)/synth.done
 	signoff run signoff/$(TOP).toml --early build/$(TOP)/synth/$(TOP).v --out build/signoff_early_top
 
 include proof/proof.mk
--include mk/gate.mk mk/power.mk mk/timing.mk mk/physical.mk
+include mk/gate.mk mk/power.mk mk/timing.mk mk/physical.mk
 include mk/ci.mk

@@ -50,6 +50,50 @@ ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"
 
+# CLOCK-DOMAIN CROSSINGS
+# The interface notes (Clocks and resets, Register ring) give each scheme: two-flop synchronizers for the TAP's BIST
+# start and the four-phase request and acknowledge flags, reset synchronizers for both resets and for each domain's copy
+# of the other's reset, and payloads that are held stable from request to acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_mbist_start"]
+to = ["u_bist_controller.u_start_synchronizer.metastable_reg"]
+reason = "the TAP raises BIST start asynchronously to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.snapshot_request_reg", "u_register_file.write_acknowledge_reg", "u_ring_node.snapshot_acknowledge_reg", "u_ring_node.write_request_reg"]
+reason = "four-phase request and acknowledge flags between clk and ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.metastable_reg", "u_core_reset.synchronized_reg"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.metastable_reg", "u_ring_reset.synchronized_reg"]
+reason = "ring reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.synchronized_reg", "u_ring_reset.synchronized_reg"]
+reason = "each domain clears its handshake flops through a synchronized copy of the other domain's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.snapshot_*_reg"]
+to = ["u_ring_node.copy_*_reg", "u_ring_node._855_.GATE", "u_ring_node._856_.GATE"]
+reason = "status snapshot held stable from request to acknowledge; the ring side loads its copies after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_value[*]_reg", "u_ring_node.write_target_reg"]
+to = ["u_register_file.capture_value[*]_reg", "u_register_file.capture_target_reg"]
+reason = "write payload held stable from request to acknowledge; the core captures it after the synchronized request"
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -1,0 +1,69 @@
+# PHYSICAL CHECKS
+# TopMetal2 wide-line spacing on the final GDS of each level, and the full-load IR maps of the levels' sign-off runs.
+PYTHON_EXE ?= python3
+PARTITION ?= beam_partition
+TOP ?= escolar_fe
+CHECKS_OUT ?= build/checks
+PHYSICAL_DEV ?= build/physical_dev
+PHYSICAL_TIMEOUT ?= 600
+
+.PHONY: check-tm2-spacing fault-tm2-spacing check-ir-maps fault-ir-maps
+
+# A check that dies before it writes its verdict leaves a failing summary.
+physical_unfinished = tail -n 1 $(1)/summary.txt 2>/dev/null | grep -q "^result FAIL" \
+	|| { mkdir -p $(1); echo "result FAIL the check did not finish" >> $(1)/summary.txt; }
+
+# TOPMETAL2 SPACING
+KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+TM2_LAYERS := --map $(KLAYOUT_TECH)/sg13g2.map --rules $(KLAYOUT_TECH)/drc/rule_decks/sg13g2_tech_default.json
+TM2_KIT := $(TM2_LAYERS) --properties $(KLAYOUT_TECH)/sg13g2.lyp
+TOP_GDS ?= build/$(TOP)/final/$(TOP).gds
+PARTITION_GDS ?= build/$(PARTITION)/final/$(PARTITION).gds
+TM2_LAYOUTS ?= $(TOP)=$(TOP_GDS) $(PARTITION)=$(PARTITION_GDS)
+TM2_POWERED ?= $(TOP)
+
+check-tm2-spacing:
+	rm -rf $(CHECKS_OUT)/tm2-spacing
+	timeout $(PHYSICAL_TIMEOUT) $(PYTHON_EXE) scripts/topmetal2_spacing.py $(TM2_LAYOUTS:%=--layout %) \
+		$(TM2_POWERED:%=--powered %) $(TM2_KIT) --out $(CHECKS_OUT)/tm2-spacing \
+		|| { $(call physical_unfinished,$(CHECKS_OUT)/tm2-spacing); exit 1; }
+
+# One wide strap of the top cell is moved to 4 um from its neighbour.
+FAULT_TM2_GDS ?= $(TOP_GDS)
+FAULT_TM2_TOP ?= $(TOP)
+fault-tm2-spacing:
+	rm -rf $(PHYSICAL_DEV)/fault-tm2-spacing
+	mkdir -p $(PHYSICAL_DEV)/fault-tm2-spacing
+	$(PYTHON_EXE) scripts/move_topmetal2_strap.py --gds $(FAULT_TM2_GDS) --top $(FAULT_TM2_TOP) $(TM2_LAYERS) \
+		--gap 4.0 --out $(PHYSICAL_DEV)/fault-tm2-spacing/$(FAULT_TM2_TOP).gds
+	! timeout $(PHYSICAL_TIMEOUT) $(PYTHON_EXE) scripts/topmetal2_spacing.py \
+		--layout $(FAULT_TM2_TOP)=$(PHYSICAL_DEV)/fault-tm2-spacing/$(FAULT_TM2_TOP).gds --powered $(FAULT_TM2_TOP) \
+		$(TM2_KIT) --out $(PHYSICAL_DEV)/fault-tm2-spacing/check
+	grep "^result FAIL [0-9]* TM2.bR violations in $(FAULT_TM2_TOP)$$" $(PHYSICAL_DEV)/fault-tm2-spacing/check/summary.txt
+	@echo "fault-tm2-spacing: the check fails on the moved strap, as it must"
+
+# IR MAPS
+IR_PARTITION_RUN ?= build/signoff/$(PARTITION)
+IR_TOP_RUN ?= build/signoff/$(TOP)
+IR_RUNS ?= $(PARTITION)=$(IR_PARTITION_RUN) $(TOP)=$(IR_TOP_RUN)
+IR_SUPPLY_V ?= 1.2
+IR_LOAD_FACTOR ?= 1.25
+IR_LIMIT_PCT ?= 2.0
+PARTITION_INSTANCES ?= u_beam0 u_beam1 u_beam2 u_beam3
+IR_SETTINGS = --supply-v $(IR_SUPPLY_V) --load-factor $(IR_LOAD_FACTOR) --limit-pct $(IR_LIMIT_PCT) \
+	--hardened $(PARTITION) --instances $(PARTITION_INSTANCES)
+
+check-ir-maps:
+	rm -rf $(CHECKS_OUT)/ir-maps
+	timeout $(PHYSICAL_TIMEOUT) $(PYTHON_EXE) scripts/ir_maps.py $(IR_RUNS:%=--run %) $(IR_SETTINGS) \
+		--out $(CHECKS_OUT)/ir-maps || { $(call physical_unfinished,$(CHECKS_OUT)/ir-maps); exit 1; }
+
+# The partition's drops and currents are scaled until its worst drop alone is 2.5% at full load.
+fault-ir-maps:
+	rm -rf $(PHYSICAL_DEV)/fault-ir-maps
+	$(PYTHON_EXE) scripts/scale_ir_run.py --run $(IR_PARTITION_RUN) --supply-v $(IR_SUPPLY_V) --to-pct 2.5 \
+		--out $(PHYSICAL_DEV)/fault-ir-maps/$(PARTITION)
+	! timeout $(PHYSICAL_TIMEOUT) $(PYTHON_EXE) scripts/ir_maps.py --run $(PARTITION)=$(PHYSICAL_DEV)/fault-ir-maps/$(PARTITION) \
+		$(patsubst %,--run %,$(filter-out $(PARTITION)=%,$(IR_RUNS))) $(IR_SETTINGS) --out $(PHYSICAL_DEV)/fault-ir-maps/check
+	grep "^result FAIL VDD drop of all levels .* over $(IR_LIMIT_PCT)%; VSS drop of all levels" $(PHYSICAL_DEV)/fault-ir-maps/check/summary.txt
+	@echo "fault-ir-maps: the check fails on the scaled partition run, as it must"

@@ -1,0 +1,107 @@
+# TIMING CHECKS
+# Flat timing of the top with the partition's netlist in each of its instances, and the clock figures of each level.
+PYTHON ?= python3
+PARTITION ?= beam_partition
+TOP ?= escolar_fe
+CHECKS_OUT ?= build/checks
+TIMING_DEV ?= build/timing_dev
+PARTITION_INSTANCES ?= u_beam0 u_beam1 u_beam2 u_beam3
+TIMING_CORNERS ?= slow fast
+TIMING_JOBS ?= 2
+TIMING_TIMEOUT ?= 600
+
+.PHONY: check-flat-timing fault-flat-timing check-clock-figures fault-clock-figures
+
+# A check that dies before it writes its verdict leaves a failing summary.
+timing_unfinished = tail -n 1 $(1)/summary.txt 2>/dev/null | grep -q "^result FAIL" \
+	|| { mkdir -p $(1); echo "result FAIL the check did not finish" >> $(1)/summary.txt; }
+
+# LIBRARIES
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+TIMING_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TIMING_SRAMS ?= RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TIMING_CELL_CORNER_slow := slow_1p08V_125C
+TIMING_CELL_CORNER_fast := fast_1p32V_m40C
+TIMING_SRAM_CORNER_slow := slow_1p08V_125C
+TIMING_SRAM_CORNER_fast := fast_1p32V_m55C
+timing_liberty = $(TIMING_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(TIMING_CELL_CORNER_$(1)).lib \
+	$(TIMING_SRAMS:%=$(TIMING_KIT)/sg13g2_sram/lib/%_$(TIMING_SRAM_CORNER_$(1)).lib)
+TIMING_LIBERTY_slow ?= $(call timing_liberty,slow)
+TIMING_LIBERTY_fast ?= $(call timing_liberty,fast)
+PARTITION_VIEW_LIBERTY_slow ?= build/$(PARTITION)/views/$(PARTITION)_slow.lib
+PARTITION_VIEW_LIBERTY_fast ?= build/$(PARTITION)/views/$(PARTITION)_fast.lib
+
+# LAYOUT AND PARASITICS
+# A level's sign-off extraction is taken where a sign-off run has written one, and the flow's own otherwise.
+TOP_NETLIST ?= build/$(TOP)/final/$(TOP).v
+PARTITION_NETLIST ?= build/$(PARTITION)/final/$(PARTITION).v
+TOP_ODB ?= build/$(TOP)/final/$(TOP).odb
+PARTITION_ODB ?= build/$(PARTITION)/final/$(PARTITION).odb
+timing_level_spef = $(firstword $(wildcard build/signoff/$(1)/parasitics/$(TIMING_CELL_CORNER_$(2)).spef) build/$(1)/views/$(1)_$(2).spef)
+TOP_SPEF_slow ?= $(call timing_level_spef,$(TOP),slow)
+TOP_SPEF_fast ?= $(call timing_level_spef,$(TOP),fast)
+PARTITION_SPEF_slow ?= $(call timing_level_spef,$(PARTITION),slow)
+PARTITION_SPEF_fast ?= $(call timing_level_spef,$(PARTITION),fast)
+
+# CONSTRAINTS
+TIMING_CONSTRAINTS ?= constraints
+FLAT_MODES ?= func shift mbist
+TOP_CLOCK_SDC ?= $(TIMING_CONSTRAINTS)/$(TOP).func.sdc
+PARTITION_CLOCK_SDC ?= $(TIMING_CONSTRAINTS)/$(PARTITION).func.sdc
+
+# FLAT TIMING
+# Nets that the extraction leaves without parasitics (the tree's dummy loads have no net and are not counted) and SPEF
+# names that the netlist lacks are tolerated up to these counts.
+FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT_UNMATCHED_LIMIT ?= 0
+flat_corner_inputs = $(foreach corner,$(TIMING_CORNERS),--top-spef $(corner)=$(TOP_SPEF_$(corner)) \
+	--partition-spef $(corner)=$(PARTITION_SPEF_$(corner)) $(TIMING_LIBERTY_$(corner):%=--liberty $(corner)=%))
+FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --top $(TOP) --partition $(PARTITION) --instances $(PARTITION_INSTANCES) \
+	--memories $(TIMING_SRAMS) \
+	--top-netlist $(TOP_NETLIST) --partition-netlist $(PARTITION_NETLIST) --corners $(TIMING_CORNERS) \
+	$(flat_corner_inputs) --unannotated-limit $(FLAT_UNANNOTATED_LIMIT) --unmatched-limit $(FLAT_UNMATCHED_LIMIT) \
+	--jobs $(TIMING_JOBS) --timeout $$(($(TIMING_TIMEOUT) - 30))
+
+check-flat-timing:
+	rm -rf $(CHECKS_OUT)/flat-timing
+	timeout $(TIMING_TIMEOUT) $(FLAT_TIMING) $(foreach mode,$(FLAT_MODES),--sdc $(mode)=$(TIMING_CONSTRAINTS)/$(TOP).$(mode).sdc) \
+		--out $(CHECKS_OUT)/flat-timing || { $(call timing_unfinished,$(CHECKS_OUT)/flat-timing); exit 1; }
+
+# The partition's slow SPEF is cut after its first net, so the partition instances are left almost without parasitics.
+fault-flat-timing:
+	rm -rf $(TIMING_DEV)/fault-flat-timing
+	mkdir -p $(TIMING_DEV)/fault-flat-timing
+	awk '{ print } /^\*END/ { exit }' $(PARTITION_SPEF_slow) > $(TIMING_DEV)/fault-flat-timing/$(PARTITION)_slow.spef
+	! timeout $(TIMING_TIMEOUT) $(FLAT_TIMING) --sdc func=$(TIMING_CONSTRAINTS)/$(TOP).func.sdc \
+		--corners slow --partition-spef slow=$(TIMING_DEV)/fault-flat-timing/$(PARTITION)_slow.spef \
+		--out $(TIMING_DEV)/fault-flat-timing/check
+	grep "^result FAIL.* [0-9]* unannotated nets at slow" $(TIMING_DEV)/fault-flat-timing/check/summary.txt
+	@echo "fault-flat-timing: the check fails on the partition without parasitics, as it must"
+
+# CLOCK FIGURES
+# The partition is timed as its views are written, without a driving cell at its ports, so that its insertion delay
+# counts from an ideal edge at its clock pin and adds to the arrival at that pin in the top.
+PARTITION_CLOCK_SDC_VARIABLES ?= timing_view=1
+clock_corner_inputs = $(foreach corner,$(TIMING_CORNERS),--top-spef $(corner)=$(TOP_SPEF_$(corner)) \
+	--partition-spef $(corner)=$(PARTITION_SPEF_$(corner)) $(TIMING_LIBERTY_$(corner):%=--liberty $(corner)=%) \
+	--view-liberty $(corner)=$(PARTITION_VIEW_LIBERTY_$(corner)))
+CLOCK_FIGURES = $(PYTHON) scripts/clock_figures.py --top $(TOP) --partition $(PARTITION) --instances $(PARTITION_INSTANCES) \
+	--top-odb $(TOP_ODB) --partition-odb $(PARTITION_ODB) --top-sdc $(TOP_CLOCK_SDC) --partition-sdc $(PARTITION_CLOCK_SDC) \
+	$(PARTITION_CLOCK_SDC_VARIABLES:%=--partition-sdc-variable %) \
+	--corners $(TIMING_CORNERS) $(clock_corner_inputs) --jobs $(TIMING_JOBS) --timeout $$(($(TIMING_TIMEOUT) - 30))
+
+check-clock-figures:
+	rm -rf $(CHECKS_OUT)/clock-figures
+	timeout $(TIMING_TIMEOUT) $(CLOCK_FIGURES) --constraints $(TIMING_CONSTRAINTS) --out $(CHECKS_OUT)/clock-figures \
+		|| { $(call timing_unfinished,$(CHECKS_OUT)/clock-figures); exit 1; }
+
+# A copy of the constraints limits the slew on the clock paths, which these figures do not measure.
+fault-clock-figures:
+	rm -rf $(TIMING_DEV)/fault-clock-figures
+	mkdir -p $(TIMING_DEV)/fault-clock-figures
+	cp -r $(TIMING_CONSTRAINTS) $(TIMING_DEV)/fault-clock-figures/constraints
+	echo "set_max_transition 0.5 -clock_path [all_clocks]" >> $(TIMING_DEV)/fault-clock-figures/constraints/$(TOP).sdc
+	! timeout $(TIMING_TIMEOUT) $(CLOCK_FIGURES) --constraints $(TIMING_DEV)/fault-clock-figures/constraints \
+		--out $(TIMING_DEV)/fault-clock-figures/check
+	grep "^result FAIL set_max_transition -clock_path in .*/$(TOP).sdc:[0-9]*" $(TIMING_DEV)/fault-clock-figures/check/summary.txt
+	@echo "fault-clock-figures: the check fails on the clock-path slew limit, as it must"

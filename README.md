@@ -11,58 +11,59 @@ four copies of the hardened partition `beam_partition` (five SRAMs each) and the
 
 The partition alone after placement is in `doc/images/beam_partition_placed.png`.
 
-The design is **not signed off**. Both levels are placed at full size and the partition is routed
-to GDS; the top's clock tree and routing, the partition's ECO round and every full `signoff run`
-are still open (see Status).
+The design is **not signed off**. The RTL is frozen, both levels are routed to GDS at the frozen
+outline, and both have had a full `signoff run`; the misses are listed in `signoff/pending` and
+below.
 
 ## Targets and results
 
-Flow figures come from the runs named in `runs/runs.csv`, made on the sources of commit `9318bc1`.
-Bench and mutant figures come from `signoff run` on the same sources.
+Flow figures come from the runs named in `runs/runs.csv` (partition_13 and top_06), made on the
+sources of commit `3141e0e`; the top's GDS was merged with the partition's layout by
+`scripts/merge_gds.py` of the landing commit. Sign-off figures come from `signoff run` on those
+results.
 
 | target | limit | result | source |
 |---|---|---|---|
-| bench, all runs on RTL | pass | 10 of 10 pass | `signoff run signoff/escolar_fe.toml --only lock,design,bench,mutants` |
+| bench, all runs on RTL and both netlists | pass | 10 of 10 on RTL; gatesim 20 of 20 on the partition | `signoff run signoff/beam_partition.toml`, run partition_13 |
 | ensemble cycles | at most 46,000 | 45,035 | bench run `workload` |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | same run |
-| partition cells (plan 18,000 at 4 lanes) | LANES nearest within 3..5 | 22,070 at LANES = 3 (nearest; 4,000 over) | flow synthesis, `runs/partition_first_synthesis.rst` |
-| top cells (plan 10,000) | | 8,347 | flow synthesis, run top_02 |
-| partition setup, slow corner, at placement | WNS no worse than -0.5 ns | +0.525 ns | run partition_08 |
-| top setup, slow corner, at placement | WNS no worse than -0.5 ns | +0.446 ns | run top_02 |
-| partition after routing, own extraction | setup and hold closed | setup +1.84 ns, hold -0.20 ns, removal -0.03 ns | run partition_09, `runs/partition_route.rst` |
-| partition routing | no violation | 0 after detailed route; 9 antenna nets | run partition_09 |
-| setup and hold in every mode, both corners, sign-off | closed | not run | |
-| idle power | at most 15% of full load | not run | |
-| one-beam power | at most 38% of full load | not run | |
-| flops behind clock gates | at least 90% | not run | |
-| SRAM select toggles, idle or disabled beam | none | not run | |
-| static IR drop at 1.25 x full load | 2% per rail (1.0% top, 0.6% partition) | not run | |
-| memory BIST on the final netlist | pass | not run (passes on RTL, bench run `mbist`) | |
+| coverage | 90% of lines and branches | 99.3% lines, 98.8% branches | `signoff run --only coverage` on the top |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | CI run of the top |
+| mutants, partition draw | 26 of 30, 14 of 20 in control | **23 of 30**, 17 of 20 | partition sign-off, run partition_13 |
+| partition cells (plan 18,000 at 4 lanes) | at most 36,000 (locked) | 23,543 synthesized, 30,807 placed | partition sign-off |
+| partition utilization | 52% | 52.3% after routing | run partition_13 |
+| die | 5:1 | 8,041.1 x 1,608.2 um, 12.93 mm<sup>2</sup> | frozen outline, `doc/plan.rst` |
+| partition setup, hold, recovery, every mode, slow and fast | closed | **setup -0.873 ns, recovery -0.790 ns (slow), hold -0.052 ns (fast)** | partition sign-off |
+| partition slew and capacitance | Liberty limits | **209 pins over the slew and 84 over the capacitance limit (slow)** | partition sign-off |
+| partition DRC, LVS, antenna, routing, IR, crossings, equivalence | clean | pass (DRC without density) | partition sign-off |
+| partition power, full-load window | | 44.1 mW | partition sign-off |
+| top DRC, LVS, timing, electrical | clean | see Status | top sign-off, run top_06 |
+| idle power | at most 15% of full load | see Status | `make check-power` |
+| one-beam power | at most 38% of full load | see Status | `make check-power` |
+| flops behind clock gates | at least 90% | see Status | `make check-gating` |
+| SRAM select toggles, idle or disabled beam | none | see Status | `make check-sram-select` |
+| static IR drop at 1.25 x full load | 2% per rail (1.0% top, 0.6% partition) | partition passes its 0.6% at full load | partition sign-off, `make check-ir-maps` |
+| memory BIST on the final netlist | pass | see Status | `make check-bist-netlist` |
 
 ## Status
 
-Closed: specification and interface notes (`doc/`), reference model, RTL of both levels, the
-testbench on RTL with its mutant bars, the refill proof, constraints by mode, the flow through
-placement of both levels and through routing and GDS of the partition, CI.
+Closed: specification and interface notes (`doc/`), reference model, RTL of both levels (frozen),
+the testbench with coverage, the refill proof, constraints by mode, the frozen outline, the flow of
+both levels to GDS, the partition's timing and physical views, CI.
 
 Open:
-- the top's clock tree, routing, fill and GDS; the partition's ECO round for hold on the SRAM data
-  pins and the antenna nets; every full `signoff run`, in every mode at both corners;
-- the project's own sign-off scripts (scan flush, four-state reset run, flat timing, power figures,
-  gated-flop share, utilization and skew per level, TopMetal2 spacing, IR maps) and `make signoff`;
-- the final outline from the routed area and RTL freeze with coverage;
+- timing and electrical closure of both levels (the ECO round on sign-off parasitics,
+  `make eco-beam_partition`, is scripted and under trial);
+- the items in `signoff/pending`;
 - the cell budget: a partition is about 4,000 cells over the plan's 18,000 at the smallest lane count.
 
-Known weaknesses of the verification:
-- Four mutants of the overall draw survive the bench: an inverted BIST address bit of the 64x64 (a
-  fault-free march still passes), two lost resets on registers that reload while the reset holds with
-  the clocks running, and a wrong count of leading zero words in one window that changed no sweep
-  start in any run.
-- The errors run places an abort on a sweep's first cycle from the sweep timing measured on the RTL,
-  since the specification gives the first sweep's start only approximately. If that timing moves,
-  the run still passes but stops reaching the case.
+Known weaknesses:
+- Seven mutants of the partition's overall draw survive. None of them changes what reaches a port
+  (the reasons are in `signoff/pending`), so no port-level test can catch them.
+- Routed nets that cross the 64x64 peak memory detour around it. The flow's estimates miss the
+  detours, so slew, capacitance and the peak tracker's clock skew are worse after extraction than the
+  flow's repair expected.
 - The refill proof covers one bank and its two windows, with the other six windows as a free input.
-- `test_scan_out` is not checked by the bench; the scan flush on the final netlist is still to come.
+- The own power figures come from zero-delay simulation, so glitch power is not counted.
 
 ## Use
 
@@ -75,11 +76,18 @@ The test command, run by CI on every landing:
     make ci
 
 It runs the model's selftest and case check, the refill proof, `signoff run --only
-lock,design,bench,mutants` on the top, the partition through global placement with its constraint
-and floorplan checks, and `signoff run --early` on both levels.
+lock,design,bench,coverage,mutants` on the top, the partition through global placement with its
+constraint and floorplan checks, and `signoff run --early` on both levels.
 
-Other targets: `make partition` (the partition to GDS and its timing views), `make top` (the top
-through placement), `make proof`, `make early`, `make pictures`. Every stage reruns when the content
-of its inputs changes, and `build/` holds every generated file (it may be a link to a cache folder).
-`designs/beam_partition.json` is generated from `design.json` by `scripts/partition_design.py`,
-and CI fails when it is stale.
+`make signoff` builds both levels from a clean checkout to GDS, runs `signoff run` on the partition
+and then on the top, and then the project's own checks: the scan flush of every chain, the four-state
+reset run, memory BIST on the final netlist, the power figures with the SRAM select toggles, the
+share of gated flops, flat timing across both levels, utilization, skew and insertion delay per
+level, TopMetal2 spacing and the full-load IR maps. `make own-faults` shows each own check failing on
+a damaged input. `make handoff` collects each level's GDS, LEF, Liberty and SPEF at three corners,
+netlist and constraints in `build/handoff/`.
+
+Other targets: `make partition`, `make top`, `make eco-beam_partition`, `make proof`, `make early`,
+`make pictures`. Every stage reruns when the content of its inputs changes, and `build/` holds every
+generated file (it may be a link to a cache folder). `designs/beam_partition.json` is generated
+from `design.json` by `scripts/partition_design.py`, and CI fails when it is stale.
