@@ -120,7 +120,8 @@ build/%/final.done: build/%/final.stamp build/%/fill.odb
 	$(PYTHON_EXE) scripts/stream_gds.py --def build/$*/final/$*.def --top $* \
 		--map $(KIT_TECH)/sg13g2.map --out build/$*/final/$*.gds \
 		$(foreach lef,$(KIT_LEFS) $(VIEW_LEFS_$*),--lef $(lef)) $(foreach gds,$(KIT_GDS) $(VIEW_GDS_$*),--gds $(gds))
-	$(if $(VIEW_GDS_$*),$(PYTHON_EXE) scripts/merge_gds.py --gds build/$*/final/$*.gds $(foreach gds,$(VIEW_GDS_$*),--block $(gds)))
+	$(if $(VIEW_GDS_$*),$(PYTHON_EXE) scripts/merge_gds.py --gds build/$*/final/$*.gds --def build/$*/final/$*.def \
+		$(foreach gds,$(VIEW_GDS_$*),--block $(gds)))
 	touch $@
 
 # ECO ROUND

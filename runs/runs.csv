@@ -21,3 +21,6 @@ top_05,escolar_fe,place,10107,238692,12.0,0.114,0.00,-0.538,0,,,as top_04 with 6
 partition_13,beam_partition,place,28515,566082,46.4,0.784,0.00,-0.718,0,,,"frozen outline, H 1,508.22 um"
 partition_13,beam_partition,cts,30690,636686,52.2,0.414,0.00,0.031,,,,SRAM lead 0.43 to 0.57 ns; 3 clock buffers split for fanout
 partition_13,beam_partition,route,30807,637551,52.3,-0.641,-24.73,-0.107,,0,33.2,slack columns from own extraction; worst path rst_n recovery -0.495 ns
+top_06,escolar_fe,place,10129,239176,7.3,-1.469,-1.89,-0.770,0,,,"frozen outline, 60 um outer channels, views of partition_13"
+top_06,escolar_fe,cts,12849,301178,9.2,-1.378,-1.70,0.030,,,,416 diodes at partition pins; top registers behind a 3.4 ns delay chain that balances the partitions' insertion
+top_06,escolar_fe,route,13023,303502,9.3,-3.721,-8.54,-0.016,,0,36.3,"slack columns from own extraction under the flow's mode-free constraints; worst path the core reset synchronizer's recovery to u_result_merge, which sign-off does not report in its modes"

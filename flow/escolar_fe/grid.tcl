@@ -28,7 +28,7 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 pdngen
 
 # SUPPLY TAPS
-# Each rail has three taps on each long edge, at 1/6, 1/2 and 5/6 of the length. A tap of the rail whose strap is not
+# Each rail has three taps on each long edge, near 1/6, 1/2 and 5/6 of the length. A tap of the rail whose strap is not
 # outermost reaches the edge through a gap cut into the outer strap, at least 5 um from its ends.
 # Full straps of a net on a layer, which span the die from end to end.
 proc strap_boxes {net layer} {
@@ -79,6 +79,9 @@ foreach edge {south north} {
         }
     }
     lassign $outermost distance outer_net outer_box
+
+    # Each net's strap nearest the edge is found before the outer strap is cut, since its pieces no longer span the die.
+    set nearest_strap {}
     foreach net {VDD VSS} {
         set nearest ""
         foreach box [strap_boxes $net $top_metal2] {
@@ -87,12 +90,19 @@ foreach edge {south north} {
                 set nearest [list $distance $box]
             }
         }
-        set strap [lindex $nearest 1]
+        dict set nearest_strap $net [lindex $nearest 1]
+    }
+    foreach net {VDD VSS} {
+        set strap [dict get $nearest_strap $net]
         set wire [lindex [[$block findNet $net] getSWires] 0]
         set pin [odb::dbBPin_create [supply_port $net]]
         $pin setPlacementStatus FIRM
         foreach fraction {0.1666667 0.5 0.8333333} {
             set x [expr {round([$die xMin] + $fraction * [$die dx])}]
+            # The outer net's tap stands beside the gap that the other net's tap passes through.
+            if {$net eq $outer_net} {
+                incr x [expr {2 * $half_tap + 2 * $clearance}]
+            }
             if {$net ne $outer_net} {
                 set pieces [list [$outer_box xMin] [expr {$x - $half_tap - $clearance}] [expr {$x + $half_tap + $clearance}] [$outer_box xMax]]
                 set outer_wire [$outer_box getSWire]

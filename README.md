@@ -13,47 +13,60 @@ The partition alone after placement is in `doc/images/beam_partition_placed.png`
 
 The design is **not signed off**. The RTL is frozen, both levels are routed to GDS at the frozen
 outline, and both have had a full `signoff run`; the misses are listed in `signoff/pending` and
-below.
+below. The power targets are met.
 
 ## Targets and results
 
-Flow figures come from the runs named in `runs/runs.csv` (partition_13 and top_06), made on the
-sources of commit `3141e0e`; the top's GDS was merged with the partition's layout by
+Flow figures come from runs partition_13 and top_06 (`runs/runs.csv`, `runs/first_signoff.rst`), made
+with the flow of commit `3141e0e`; the top's GDS was then merged with the partition's layout by
 `scripts/merge_gds.py` of the landing commit. Sign-off figures come from `signoff run` on those
-results.
+results, and the own checks' figures from `make check-...` on the same final netlists, databases and
+sign-off parasitics, with the scripts of the landing commit.
 
 | target | limit | result | source |
 |---|---|---|---|
-| bench, all runs on RTL and both netlists | pass | 10 of 10 on RTL; gatesim 20 of 20 on the partition | `signoff run signoff/beam_partition.toml`, run partition_13 |
+| bench on RTL | pass | 10 of 10 runs | `signoff run`, both levels |
+| bench on synthesized and final netlists | pass | 20 of 20 at each level | `signoff run`, gatesim |
 | ensemble cycles | at most 46,000 | 45,035 | bench run `workload` |
-| coverage | 90% of lines and branches | 99.3% lines, 98.8% branches | `signoff run --only coverage` on the top |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | CI run of the top |
-| mutants, partition draw | 26 of 30, 14 of 20 in control | **23 of 30**, 17 of 20 | partition sign-off, run partition_13 |
-| partition cells (plan 18,000 at 4 lanes) | at most 36,000 (locked) | 23,543 synthesized, 30,807 placed | partition sign-off |
+| coverage | 90% of lines and branches | 99.3% lines, 98.8% branches | `signoff run`, coverage |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | CI run of the landing commit |
+| mutants, partition draw | 26 of 30, 14 of 20 in control | **23 of 30**, 17 of 20 | partition sign-off |
+| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 and 8,877 synthesized; 30,807 and 13,023 placed | synthesis, runs partition_13 and top_06 |
 | partition utilization | 52% | 52.3% after routing | run partition_13 |
-| die | 5:1 | 8,041.1 x 1,608.2 um, 12.93 mm<sup>2</sup> | frozen outline, `doc/plan.rst` |
-| partition setup, hold, recovery, every mode, slow and fast | closed | **setup -0.873 ns, recovery -0.790 ns (slow), hold -0.052 ns (fast)** | partition sign-off |
-| partition slew and capacitance | Liberty limits | **209 pins over the slew and 84 over the capacitance limit (slow)** | partition sign-off |
-| partition DRC, LVS, antenna, routing, IR, crossings, equivalence | clean | pass (DRC without density) | partition sign-off |
-| partition power, full-load window | | 44.1 mW | partition sign-off |
-| top DRC, LVS, timing, electrical | clean | see Status | top sign-off, run top_06 |
-| idle power | at most 15% of full load | see Status | `make check-power` |
-| one-beam power | at most 38% of full load | see Status | `make check-power` |
-| flops behind clock gates | at least 90% | see Status | `make check-gating` |
-| SRAM select toggles, idle or disabled beam | none | see Status | `make check-sram-select` |
-| static IR drop at 1.25 x full load | 2% per rail (1.0% top, 0.6% partition) | partition passes its 0.6% at full load | partition sign-off, `make check-ir-maps` |
-| memory BIST on the final netlist | pass | see Status | `make check-bist-netlist` |
+| die | 5:1 | 8,041.1 x 1,608.2 um, 12.93 mm<sup>2</sup> | `doc/plan.rst`, Frozen outline |
+| partition setup, recovery, hold | no negative slack | **setup -0.873 ns, recovery -0.790 ns (slow), hold -0.052 ns (fast)** | partition sign-off |
+| partition slew and capacitance | Liberty limits | **209 and 84 pins over (slow)** | partition sign-off |
+| partition port skew | 0.5 ns | **0.704 ns (slow)** | partition sign-off |
+| partition DRC, LVS, antenna, routing, crossings, equivalence | clean | pass (DRC without density) | partition sign-off |
+| top setup and hold in its modes | no negative slack | **output setup -4.505 ns** (scan output of P3); hold passes | top sign-off |
+| top slew and capacitance | Liberty limits | **490 and 81 pins over (slow)** | top sign-off |
+| top clock slew | 150 ps at typical | **1,234 ps** at 6 pins | top sign-off |
+| top routing | no short | **1 VDD to VSS short** at a supply tap | top sign-off |
+| top crossings, structure, equivalence, antenna, grid, IR | clean | pass | top sign-off |
+| flat timing over both levels | no negative slack | **func setup -5.222 ns (scan outputs), recovery -0.158 ns (slow), hold -0.085 ns (fast)** | `make check-flat-timing` |
+| idle power, standard cells | at most 15% of full load | 8.43 mW against 146.2 mW, 5.8% | `make check-power` |
+| one-beam power, standard cells | at most 38% of full load | 43.3 mW, 29.6% | `make check-power` |
+| SRAM select toggles, idle or disabled beam | none | 0 and 0 | `make check-sram-select` |
+| flops behind clock gates | at least 90% | 98.99% of 22,535 | `make check-gating` |
+| scan flush, 11 chains, partition clocks stopped | pass | pass | `make check-scan` |
+| no unknown control output after reset (Icarus) | pass | pass, 566 top bits | `make check-xreset` |
+| memory BIST on the final netlist | pass | pass, done at cycle 10,260 | `make check-bist-netlist` |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation, closest wide pair 7.28 um | `make check-tm2-spacing` |
+| static IR drop at 1.25 x full load | 2% per rail (1.0% top, 0.6% partition) | each level passes its own limit at full load in sign-off | sign-off ir; `make check-ir-maps` see Status |
+| partition power, full-load window | | 44.1 mW with SRAMs | partition sign-off |
 
 ## Status
 
 Closed: specification and interface notes (`doc/`), reference model, RTL of both levels (frozen),
 the testbench with coverage, the refill proof, constraints by mode, the frozen outline, the flow of
-both levels to GDS, the partition's timing and physical views, CI.
+both levels to GDS with the partition's views, the project's own checks, CI.
 
 Open:
-- timing and electrical closure of both levels (the ECO round on sign-off parasitics,
-  `make eco-beam_partition`, is scripted and under trial);
-- the items in `signoff/pending`;
+- timing and electrical closure of both levels: the ECO round on sign-off parasitics
+  (`make eco-beam_partition`) is scripted, and its first trial had not been signed off at landing;
+- the top's supply tap short: the grid script is fixed but the top has not been rebuilt with it;
+- the top's DRC, LVS and figure record, and the full-load IR maps, which had not finished at landing;
+- the other items in `signoff/pending`;
 - the cell budget: a partition is about 4,000 cells over the plan's 18,000 at the smallest lane count.
 
 Known weaknesses:
@@ -62,8 +75,13 @@ Known weaknesses:
 - Routed nets that cross the 64x64 peak memory detour around it. The flow's estimates miss the
   detours, so slew, capacitance and the peak tracker's clock skew are worse after extraction than the
   flow's repair expected.
+- The top balances the partitions' insertion with a chain of about 30 delay buffers ahead of its own
+  register tree.
+- The top's crossing list names two clock gates of the ring node by their synthesized instance names.
 - The refill proof covers one bank and its two windows, with the other six windows as a free input.
 - The own power figures come from zero-delay simulation, so glitch power is not counted.
+- Several own-check scripts repeat code (netlist and Liberty readers, session setup), which
+  a shared module could serve.
 
 ## Use
 
