@@ -42,7 +42,35 @@ nets that had taken a diode (RSZ-0074), and once the partly kept wires of moved 
 segments (DRT-1010). The repair therefore runs as the ECO stage on sign-off's parasitics, in a session of its own,
 and reroutes every signal net. Its first round (``make eco-beam_partition``) repaired 50 slew, 80 capacitance and
 10 fanout violations on sign-off parasitics and brought setup to +0.012 ns and hold to +0.033 ns before routing.
-Its result had not been signed off when this record was written.
+Its result, run partition_13_eco1, routed with no violation and passes antenna, routing, parasitics and placement
+in ``signoff run -D stage=eco --only parasitics,slack,electrical,clocks,routing,antenna,placement``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner unless noted)
+     - partition_13
+     - partition_13_eco1
+   * - setup WNS
+     - -0.873 ns
+     - met
+   * - recovery WNS
+     - -0.790 ns, 295 endpoints
+     - -0.024 ns, 8 endpoints
+   * - hold WNS (fast)
+     - -0.052 ns
+     - +0.024 ns
+   * - pins over the slew limit
+     - 209
+     - 43
+   * - pins over the capacitance limit
+     - 84
+     - 58
+   * - port skew
+     - 0.704 ns
+     - 0.693 ns
+
+The top still uses partition_13, so the ECO's layout is not part of the top's GDS.
 
 Top
 ---
@@ -73,7 +101,13 @@ outer partitions through the channels, seen at the diodes beside the partition p
 the partitions as empty abstracts, so the first LVS compared no partition; ``scripts/merge_gds.py`` now puts the
 partition's own layout in.
 
+A second LVS on the corrected GDS found the remaining difference to be one short, VDD to VSS on TopMetal2 at the
+south supply tap at 1/6 of the die (1,340.2, 26.9 um). Both nets' taps stood at the same place: the outer strap
+was cut for the inner net's tap, and the outer net's tap then found the next strap of its net, across the other's.
+The grid script now finds both nets' straps before the cut and sets the outer net's taps beside the gap.
+
 Not run in this pass
 --------------------
 
-The ECO round's result was not signed off, and the top was not assembled from it.
+The ECO's layout had no full sign-off, and the top was not assembled from it. The top was not rebuilt with the
+supply tap fix. The top's DRC on the corrected GDS had not finished.

@@ -34,14 +34,15 @@ sign-off parasitics, with the scripts of the landing commit.
 | cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 and 8,877 synthesized; 30,807 and 13,023 placed | synthesis, runs partition_13 and top_06 |
 | partition utilization | 52% | 52.3% after routing | run partition_13 |
 | die | 5:1 | 8,041.1 x 1,608.2 um, 12.93 mm<sup>2</sup> | `doc/plan.rst`, Frozen outline |
-| partition setup, recovery, hold | no negative slack | **setup -0.873 ns, recovery -0.790 ns (slow), hold -0.052 ns (fast)** | partition sign-off |
-| partition slew and capacitance | Liberty limits | **209 and 84 pins over (slow)** | partition sign-off |
+| partition setup, recovery, hold | no negative slack | **setup -0.873 ns, recovery -0.790 ns (slow), hold -0.052 ns (fast)**; after the first ECO round setup and hold met, **recovery -0.024 ns** | partition sign-off; run partition_13_eco1 |
+| partition slew and capacitance | Liberty limits | **209 and 84 pins over (slow)**; 43 and 58 after the first ECO round | partition sign-off; run partition_13_eco1 |
 | partition port skew | 0.5 ns | **0.704 ns (slow)** | partition sign-off |
 | partition DRC, LVS, antenna, routing, crossings, equivalence | clean | pass (DRC without density) | partition sign-off |
 | top setup and hold in its modes | no negative slack | **output setup -4.505 ns** (scan output of P3); hold passes | top sign-off |
 | top slew and capacitance | Liberty limits | **490 and 81 pins over (slow)** | top sign-off |
 | top clock slew | 150 ps at typical | **1,234 ps** at 6 pins | top sign-off |
-| top routing | no short | **1 VDD to VSS short** at a supply tap | top sign-off |
+| top routing and LVS | no short, clean | **1 VDD to VSS short** at a supply tap (script fixed, layout not rebuilt); LVS clean apart from it | top sign-off |
+| top DRC | clean | not finished at landing | top sign-off |
 | top crossings, structure, equivalence, antenna, grid, IR | clean | pass | top sign-off |
 | flat timing over both levels | no negative slack | **func setup -5.222 ns (scan outputs), recovery -0.158 ns (slow), hold -0.085 ns (fast)** | `make check-flat-timing` |
 | idle power, standard cells | at most 15% of full load | 8.43 mW against 146.2 mW, 5.8% | `make check-power` |
@@ -63,7 +64,8 @@ both levels to GDS with the partition's views, the project's own checks, CI.
 
 Open:
 - timing and electrical closure of both levels: the ECO round on sign-off parasitics
-  (`make eco-beam_partition`) is scripted, and its first trial had not been signed off at landing;
+  (`make eco-beam_partition`) closed the partition's setup and hold in its first round, and its
+  layout has not yet had a full sign-off or been taken into the top;
 - the top's supply tap short: the grid script is fixed but the top has not been rebuilt with it;
 - the top's DRC, LVS and figure record, and the full-load IR maps, which had not finished at landing;
 - the other items in `signoff/pending`;
