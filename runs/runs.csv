@@ -25,3 +25,4 @@ top_06,escolar_fe,place,10129,239176,7.3,-1.469,-1.89,-0.770,0,,,"frozen outline
 top_06,escolar_fe,cts,12849,301178,9.2,-1.378,-1.70,0.030,,,,416 diodes at partition pins; top registers behind a 3.4 ns delay chain that balances the partitions' insertion
 top_06,escolar_fe,route,13023,303502,9.3,-3.721,-8.54,-0.016,,0,36.3,"slack columns from own extraction under the flow's mode-free constraints; worst path the core reset synchronizer's recovery to u_result_merge, which sign-off does not report in its modes"
 partition_13_eco1,beam_partition,eco,,638590,,-0.024,,0.024,,0,,"ECO round on sign-off parasitics of partition_13, every signal net rerouted; slack columns from sign-off (recovery at slow, hold at fast)"
+top_07,escolar_fe,place,10129,239176,7.3,-1.469,-1.89,-0.770,0,,,top_06 with the supply taps apart; the layout picture of the top comes from this placement

@@ -105,7 +105,8 @@ reset run, memory BIST on the final netlist, the power figures with the SRAM sel
 share of gated flops, flat timing across both levels, utilization, skew and insertion delay per
 level, TopMetal2 spacing and the full-load IR maps. `make own-faults` shows each own check failing on
 a damaged input. `make handoff` collects each level's GDS, LEF, Liberty and SPEF at three corners,
-netlist and constraints in `build/handoff/`.
+netlist and constraints in `build/handoff/`. Neither `make signoff` nor `make handoff` has yet run
+from end to end: the results above come from their steps run one at a time.
 
 Other targets: `make partition`, `make top`, `make eco-beam_partition`, `make proof`, `make early`,
 `make pictures`. Every stage reruns when the content of its inputs changes, and `build/` holds every
