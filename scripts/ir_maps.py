@@ -102,9 +102,9 @@ def read_table(path, columns, label=None):
 
 
 # HEAT MAP
-# Each pixel takes the worst value that falls in it, and empty pixels next to filled ones take their neighbours' worst,
-# so that the gaps between cell rows close up.
-def raster(extent, scale, size, points, values):
+# Each pixel takes the worst value that falls in it. For pins, empty pixels next to filled ones take their neighbours'
+# worst, so that the gaps between cell rows close up.
+def raster(extent, scale, size, points, values, spread=0):
     width, height = size
     grid = numpy.full((height, width), numpy.nan)
     columns = numpy.clip(((points[:, 0] - extent[0]) * scale).astype(int), 0, width - 1)
@@ -112,7 +112,7 @@ def raster(extent, scale, size, points, values):
     filled = numpy.full((height, width), -numpy.inf)
     numpy.maximum.at(filled, (rows, columns), values)
     grid[numpy.isfinite(filled)] = filled[numpy.isfinite(filled)]
-    for _ in range(4):
+    for _ in range(spread):
         padded = numpy.pad(numpy.nan_to_num(grid, nan=-numpy.inf), 1, constant_values=-numpy.inf)
         neighbours = numpy.max([padded[1 + dy:1 + dy + height, 1 + dx:1 + dx + width]
                                 for dy in (-1, 0, 1) for dx in (-1, 0, 1)], axis=0)
@@ -296,7 +296,7 @@ def main():
                 extent = (ends[:, 0].min(), ends[:, 1].min(), ends[:, 0].max(), ends[:, 1].max())
                 scale, size = map_size(extent, arguments.size)
                 top_value = max(drop.max(), 1e-9)
-                grid = raster(extent, scale, size, voltage[:, 0:2], drop / top_value)
+                grid = raster(extent, scale, size, voltage[:, 0:2], drop / top_value, spread=4)
                 marker = (int((extent[3] - voltage[worst, 1]) * scale), int((voltage[worst, 0] - extent[0]) * scale))
                 picture(os.path.join(arguments.out, f"{level}_{rail}_drop.png"), grid,
                         f"{level.upper()} {rail} DROP AT FULL LOAD, WORST {worst_mv:.2f} mV ({worst_pct:.3f}%)",

@@ -12,8 +12,9 @@ four copies of the hardened partition `beam_partition` (five SRAMs each) and the
 The partition alone after placement is in `doc/images/beam_partition_placed.png`.
 
 The design is **not signed off**. The RTL is frozen, both levels are routed to GDS at the frozen
-outline, and both have had a full `signoff run`; the misses are listed in `signoff/pending` and
-below. The power targets are met.
+outline, and both have had a full `signoff run`: the partition's verdict is SIGNOFF OPEN (every miss
+is in `signoff/pending`), and the top's is SIGNOFF FAIL with the misses listed below. The power and
+IR targets are met.
 
 ## Targets and results
 
@@ -53,7 +54,7 @@ sign-off parasitics, with the scripts of the landing commit.
 | no unknown control output after reset (Icarus) | pass | pass, 566 top bits | `make check-xreset` |
 | memory BIST on the final netlist | pass | pass, done at cycle 10,260 | `make check-bist-netlist` |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation, closest wide pair 7.28 um | `make check-tm2-spacing` |
-| static IR drop at 1.25 x full load | 2% per rail (1.0% top, 0.6% partition) | each level passes its own limit at full load in sign-off | sign-off ir; `make check-ir-maps` see Status |
+| static IR drop at 1.25 x full load | 2% per rail (1.0% top, 0.6% partition) | partition plus top 0.96% (VDD) and 0.69% (VSS); each level within its share at full load | `make check-ir-maps`, sign-off ir |
 | partition power, full-load window | | 44.1 mW with SRAMs | partition sign-off |
 
 ## Status
@@ -67,7 +68,7 @@ Open:
   (`make eco-beam_partition`) closed the partition's setup and hold in its first round, and its
   layout has not yet had a full sign-off or been taken into the top;
 - the top's supply tap short: the grid script is fixed but the top has not been rebuilt with it;
-- the top's DRC, LVS and figure record, and the full-load IR maps, which had not finished at landing;
+- the top's DRC on the corrected GDS and its figure record, which had not finished at landing;
 - the other items in `signoff/pending`;
 - the cell budget: a partition is about 4,000 cells over the plan's 18,000 at the smallest lane count.
 
