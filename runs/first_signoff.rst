@@ -106,6 +106,10 @@ south supply tap at 1/6 of the die (1,340.2, 26.9 um). Both nets' taps stood at 
 was cut for the inner net's tap, and the outer net's tap then found the next strap of its net, across the other's.
 The grid script now finds both nets' straps before the cut and sets the outer net's taps beside the gap.
 
+The full top run ended SIGNOFF FAIL with 22 checks passing. Its crossings check failed because the crossing schemes
+were listed only after it had started; a run of that check alone with the schemes passed. Its levels check fails
+because the partition's own run ends SIGNOFF OPEN.
+
 Not run in this pass
 --------------------
 

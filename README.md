@@ -32,7 +32,7 @@ sign-off parasitics, with the scripts of the landing commit.
 | coverage | 90% of lines and branches | 99.3% lines, 98.8% branches | `signoff run`, coverage |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | CI run of the landing commit |
 | mutants, partition draw | 26 of 30, 14 of 20 in control | **23 of 30**, 17 of 20 | partition sign-off |
-| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 and 8,877 synthesized; 30,807 and 13,023 placed | synthesis, runs partition_13 and top_06 |
+| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 and 8,873 synthesized; 30,807 and 13,023 placed | sign-off size, runs partition_13 and top_06 |
 | partition utilization | 52% | 52.3% after routing | run partition_13 |
 | die | 5:1 | 8,041.1 x 1,608.2 um, 12.93 mm<sup>2</sup> | `doc/plan.rst`, Frozen outline |
 | partition setup, recovery, hold | no negative slack | **setup -0.873 ns, recovery -0.790 ns (slow), hold -0.052 ns (fast)**; after the first ECO round setup and hold met, **recovery -0.024 ns** | partition sign-off; run partition_13_eco1 |
@@ -43,7 +43,7 @@ sign-off parasitics, with the scripts of the landing commit.
 | top slew and capacitance | Liberty limits | **490 and 81 pins over (slow)** | top sign-off |
 | top clock slew | 150 ps at typical | **1,234 ps** at 6 pins | top sign-off |
 | top routing and LVS | no short, clean | **1 VDD to VSS short** at a supply tap (script fixed, layout not rebuilt); LVS clean apart from it | top sign-off |
-| top DRC | clean | not finished at landing | top sign-off |
+| top DRC | clean | not finished: stopped unfinished at landing | top sign-off |
 | top crossings, structure, equivalence, antenna, grid, IR | clean | pass | top sign-off |
 | flat timing over both levels | no negative slack | **func setup -5.222 ns (scan outputs), recovery -0.158 ns (slow), hold -0.085 ns (fast)** | `make check-flat-timing` |
 | idle power, standard cells | at most 15% of full load | 8.43 mW against 146.2 mW, 5.8% | `make check-power` |
