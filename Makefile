@@ -14,11 +14,23 @@ DESIGN_JSON_$(TOP) ?= design.json
 SOURCES_$(PARTITION) := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(PARTITION)))
 SOURCES_$(TOP) := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(TOP)))
 
-# The top is assembled from the views of the routed and filled partition. For a trial top, PARTITION_VIEW_STAGE=cts gives
-# views of the partition's clock tree (a view of the placed partition would carry its untreed clock net as 4.8 ns of
-# insertion delay).
-PARTITION_VIEW_STAGE ?= final
-PARTITION_VIEW_INPUT := $(if $(filter final,$(PARTITION_VIEW_STAGE)),build/$(PARTITION)/final.done,build/$(PARTITION)/$(PARTITION_VIEW_STAGE).odb)
+# LAYOUTS
+# Each level's hand-off layout is the last ECO round on its final database (build/BLOCK/ecoN/), or the final database
+# where a level has no round. The top is assembled
+# from the views of the partition's hand-off layout. For a trial top, PARTITION_VIEW_STAGE=cts gives views of the
+# partition's clock tree (a view of the placed partition would carry its untreed clock net as 4.8 ns of insertion
+# delay).
+ECO_ROUNDS_$(PARTITION) := 1 2
+ECO_ROUNDS_$(TOP) :=
+ECO_THREADS_1 := 4
+ECO_THREADS_2 := 8
+layout_stage = $(if $(ECO_ROUNDS_$(1)),eco$(lastword $(ECO_ROUNDS_$(1))),final)
+LAYOUT_STAGE_$(PARTITION) := $(call layout_stage,$(PARTITION))
+LAYOUT_STAGE_$(TOP) := $(call layout_stage,$(TOP))
+PARTITION_LAYOUT := build/$(PARTITION)/$(LAYOUT_STAGE_$(PARTITION))
+TOP_LAYOUT := build/$(TOP)/$(LAYOUT_STAGE_$(TOP))
+PARTITION_VIEW_STAGE ?= $(LAYOUT_STAGE_$(PARTITION))
+PARTITION_VIEW_INPUT := $(if $(filter final eco%,$(PARTITION_VIEW_STAGE)),build/$(PARTITION)/$(PARTITION_VIEW_STAGE).done,build/$(PARTITION)/$(PARTITION_VIEW_STAGE).odb)
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -26,7 +38,7 @@ SRAMS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)
 KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds)
 VIEW_LEFS_$(TOP) := build/$(PARTITION)/views/$(PARTITION).lef
-VIEW_GDS_$(TOP) := build/$(PARTITION)/final/$(PARTITION).gds
+VIEW_GDS_$(TOP) := $(PARTITION_LAYOUT)/$(PARTITION).gds
 
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
@@ -34,8 +46,8 @@ VIEW_GDS_$(TOP) := build/$(PARTITION)/final/$(PARTITION).gds
 
 all: partition top
 
-partition: build/$(PARTITION)/final.done build/$(PARTITION)/views.done
-top: build/$(TOP)/final.done build/$(TOP)/views.done
+partition: build/$(PARTITION)/$(LAYOUT_STAGE_$(PARTITION)).done build/$(PARTITION)/views.done
+top: build/$(TOP)/$(LAYOUT_STAGE_$(TOP)).done build/$(TOP)/views.done
 pictures: doc/images/$(PARTITION)_placed.png doc/images/$(TOP)_placed.png
 
 # STAMPS
@@ -59,11 +71,17 @@ $(call stamp,$(1),fill,flow/stages/fill.tcl,route)
 $(call stamp,$(1),final,flow/stages/final.tcl scripts/stream_gds.py,fill)
 endef
 
+define stamp_eco_rounds
+$(foreach round,$(ECO_ROUNDS_$(1)),$(call stamp,$(1),eco$(round),flow/stages/eco.tcl flow/$(1)/eco$(round).tcl,$(if $(filter 1,$(round)),final,eco$(shell expr $(round) - 1)),--setting round=$(round) --setting threads=$(ECO_THREADS_$(round))))
+endef
+
 FLOORPLAN_EXTRA_$(TOP) = $(wildcard build/$(PARTITION)/views.stamp)
 $(eval $(call stamp_block,$(PARTITION)))
+$(eval $(call stamp_eco_rounds,$(PARTITION)))
 $(call stamp,$(PARTITION),views,flow/stages/views.tcl,$(PARTITION_VIEW_STAGE),--setting stage=$(PARTITION_VIEW_STAGE))
 $(eval $(call stamp_block,$(TOP)))
-$(call stamp,$(TOP),views,flow/stages/views.tcl,final,--setting stage=final)
+$(eval $(call stamp_eco_rounds,$(TOP)))
+$(call stamp,$(TOP),views,flow/stages/views.tcl,$(LAYOUT_STAGE_$(TOP)),--setting stage=$(LAYOUT_STAGE_$(TOP)))
 
 # STAGE RUNS
 define run_openroad
@@ -124,14 +142,29 @@ build/%/final.done: build/%/final.stamp build/%/fill.odb
 		$(foreach gds,$(VIEW_GDS_$*),--block $(gds)))
 	touch $@
 
-# ECO ROUND
-# One repair round on a block's final database against sign-off's parasitics, written to build/BLOCK/eco/ with its GDS.
-# Sign-off reads it with -D stage=eco.
-eco-%: build/%/final.done
-	$(call run_openroad,eco)
-	$(PYTHON_EXE) scripts/stream_gds.py --def build/$*/eco/$*.def --top $* \
-		--map $(KIT_TECH)/sg13g2.map --out build/$*/eco/$*.gds \
-		$(foreach lef,$(KIT_LEFS) $(VIEW_LEFS_$*),--lef $(lef)) $(foreach gds,$(KIT_GDS) $(VIEW_GDS_$*),--gds $(gds))
+# ECO ROUNDS
+# Round N repairs the database before it (final, then ecoN-1) against the parasitics that sign-off extracts from that
+# database, and writes build/BLOCK/ecoN/ with its GDS. Each round keeps the thread count of its recorded run, since
+# the router's result depends on it.
+eco_input = $(if $(filter 1,$(1)),final,eco$(shell expr $(1) - 1))
+
+define eco_rule
+build/$(1)/eco$(2).done: build/$(1)/eco$(2).stamp build/$(1)/$(call eco_input,$(2)).done
+	rm -rf build/$(1)/eco$(2)_extraction
+	signoff run signoff/$(1).toml --only parasitics -D stage=$(call eco_input,$(2)) --out build/$(1)/eco$(2)_extraction \
+		> build/$(1)/logs/eco$(2)_extraction.out 2>&1 || { tail -n 30 build/$(1)/logs/eco$(2)_extraction.out; exit 1; }
+	BLOCK=$(1) NUM_CORES=$(ECO_THREADS_$(2)) ECO_ROUND=$(2) ECO_PARASITICS=build/$(1)/eco$(2)_extraction/parasitics \
+		openroad -exit -no_init -threads $(ECO_THREADS_$(2)) -log build/$(1)/logs/eco$(2).log flow/stages/eco.tcl \
+		> build/$(1)/logs/eco$(2).out 2>&1 || { tail -n 30 build/$(1)/logs/eco$(2).out; exit 1; }
+	$$(PYTHON_EXE) scripts/stream_gds.py --def build/$(1)/eco$(2)/$(1).def --top $(1) \
+		--map $$(KIT_TECH)/sg13g2.map --out build/$(1)/eco$(2)/$(1).gds \
+		$$(foreach lef,$$(KIT_LEFS) $$(VIEW_LEFS_$(1)),--lef $$(lef)) $$(foreach gds,$$(KIT_GDS) $$(VIEW_GDS_$(1)),--gds $$(gds))
+	$$(if $$(VIEW_GDS_$(1)),$$(PYTHON_EXE) scripts/merge_gds.py --gds build/$(1)/eco$(2)/$(1).gds \
+		--def build/$(1)/eco$(2)/$(1).def $$(foreach gds,$$(VIEW_GDS_$(1)),--block $$(gds)))
+	touch $$@
+endef
+
+$(foreach block,$(BLOCKS),$(foreach round,$(ECO_ROUNDS_$(block)),$(eval $(call eco_rule,$(block),$(round)))))
 
 # TIMING AND PHYSICAL VIEWS
 # One openroad session per corner, because a session with several corners writes the slow clock-to-output into every view.
@@ -147,23 +180,22 @@ build/$(1)/views.done: build/$(1)/views.stamp $(3)
 endef
 
 $(eval $(call views_rule,$(PARTITION),$(PARTITION_VIEW_STAGE),$(PARTITION_VIEW_INPUT)))
-$(eval $(call views_rule,$(TOP),final,build/$(TOP)/final.done))
+$(eval $(call views_rule,$(TOP),$(LAYOUT_STAGE_$(TOP)),$(TOP_LAYOUT).done))
 
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, Liberty and SPEF at three corners, netlist and constraints by mode, with their checksums.
 HANDOFF := build/handoff
 handoff: build/$(PARTITION)/views.done build/$(TOP)/views.done
 	rm -rf $(HANDOFF)
-	for block in $(BLOCKS); do \
-		mkdir -p $(HANDOFF)/$$block; \
-		cp build/$$block/final/$$block.gds build/$$block/final/$$block.v build/$$block/views/$$block.lef \
-			build/$$block/views/$${block}_*.lib build/$$block/views/$${block}_*.spef constraints/$$block*.sdc $(HANDOFF)/$$block/; \
-	done
+	$(foreach block,$(BLOCKS),mkdir -p $(HANDOFF)/$(block) && \
+		cp build/$(block)/$(LAYOUT_STAGE_$(block))/$(block).gds build/$(block)/$(LAYOUT_STAGE_$(block))/$(block).v \
+			build/$(block)/views/$(block).lef build/$(block)/views/$(block)_*.lib build/$(block)/views/$(block)_*.spef \
+			constraints/$(block)*.sdc $(HANDOFF)/$(block)/;)
 	cd $(HANDOFF) && sha256sum */* > MANIFEST
 	cat $(HANDOFF)/MANIFEST
 
 # SIGN-OFF
-# Both levels from their final databases, the partition first because the top's run reads its verdict, then the
+# Both levels from their hand-off layouts, the partition first because the top's run reads its verdict, then the
 # project's own scripts, which read the parasitics and drop maps of those runs. Every step runs, and the target fails at
 # the end if any step failed.
 OWN_CHECKS := check-scan check-xreset check-bist-netlist check-power check-sram-select check-gating check-flat-timing \
@@ -172,8 +204,8 @@ OWN_FAULTS := $(OWN_CHECKS:check-%=fault-%)
 SIGNOFF_CORES ?= 8
 signoff: all handoff
 	status=0; \
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(PARTITION).toml -D stage=$(LAYOUT_STAGE_$(PARTITION)) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(TOP).toml -D stage=$(LAYOUT_STAGE_$(TOP)) -j $(SIGNOFF_CORES) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \

@@ -5,8 +5,8 @@ CELL_LIBERTY ?= $(GATE_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_MODEL_DIR ?= $(GATE_KIT)/sg13g2_sram/verilog
 SRAM_MODELS ?= $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-PARTITION_NETLIST ?= build/$(PARTITION)/final/$(PARTITION).v
-TOP_NETLIST ?= build/$(TOP)/final/$(TOP).v
+PARTITION_NETLIST ?= $(PARTITION_LAYOUT)/$(PARTITION).v
+TOP_NETLIST ?= $(TOP_LAYOUT)/$(TOP).v
 PARTITION_SCAN_LOG ?= build/$(PARTITION)/logs/global_place.log
 TOP_SCAN_LOG ?= build/$(TOP)/logs/global_place.log
 CLOCK_GATE_MODELS := tb/gate/clock_gate_cells.v

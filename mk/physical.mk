@@ -17,8 +17,8 @@ physical_unfinished = tail -n 1 $(1)/summary.txt 2>/dev/null | grep -q "^result 
 KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 TM2_LAYERS := --map $(KLAYOUT_TECH)/sg13g2.map --rules $(KLAYOUT_TECH)/drc/rule_decks/sg13g2_tech_default.json
 TM2_KIT := $(TM2_LAYERS) --properties $(KLAYOUT_TECH)/sg13g2.lyp
-TOP_GDS ?= build/$(TOP)/final/$(TOP).gds
-PARTITION_GDS ?= build/$(PARTITION)/final/$(PARTITION).gds
+TOP_GDS ?= $(TOP_LAYOUT)/$(TOP).gds
+PARTITION_GDS ?= $(PARTITION_LAYOUT)/$(PARTITION).gds
 TM2_LAYOUTS ?= $(TOP)=$(TOP_GDS) $(PARTITION)=$(PARTITION_GDS)
 TM2_POWERED ?= $(TOP)
 

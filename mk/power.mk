@@ -4,10 +4,10 @@
 # prints is captured. The simulations live in POWER_WORK and are shared by check-power and check-sram-select.
 .PHONY: check-power fault-power check-sram-select fault-sram-select check-gating fault-gating
 
-POWER_PARTITION_NETLIST ?= build/$(PARTITION)/final/$(PARTITION).v
-POWER_TOP_NETLIST ?= build/$(TOP)/final/$(TOP).v
-POWER_PARTITION_DB ?= build/$(PARTITION)/final/$(PARTITION).odb
-POWER_TOP_DB ?= build/$(TOP)/final/$(TOP).odb
+POWER_PARTITION_NETLIST ?= $(PARTITION_LAYOUT)/$(PARTITION).v
+POWER_TOP_NETLIST ?= $(TOP_LAYOUT)/$(TOP).v
+POWER_PARTITION_DB ?= $(PARTITION_LAYOUT)/$(PARTITION).odb
+POWER_TOP_DB ?= $(TOP_LAYOUT)/$(TOP).odb
 POWER_THREADS ?= 4
 POWER_WORK ?= build/checks/power_activity
 POWER_EXTRA ?=

@@ -33,10 +33,10 @@ PARTITION_VIEW_LIBERTY_fast ?= build/$(PARTITION)/views/$(PARTITION)_fast.lib
 
 # LAYOUT AND PARASITICS
 # A level's sign-off extraction is taken where a sign-off run has written one, and the flow's own otherwise.
-TOP_NETLIST ?= build/$(TOP)/final/$(TOP).v
-PARTITION_NETLIST ?= build/$(PARTITION)/final/$(PARTITION).v
-TOP_ODB ?= build/$(TOP)/final/$(TOP).odb
-PARTITION_ODB ?= build/$(PARTITION)/final/$(PARTITION).odb
+TOP_NETLIST ?= $(TOP_LAYOUT)/$(TOP).v
+PARTITION_NETLIST ?= $(PARTITION_LAYOUT)/$(PARTITION).v
+TOP_ODB ?= $(TOP_LAYOUT)/$(TOP).odb
+PARTITION_ODB ?= $(PARTITION_LAYOUT)/$(PARTITION).odb
 timing_level_spef = $(firstword $(wildcard build/signoff/$(1)/parasitics/$(TIMING_CELL_CORNER_$(2)).spef) build/$(1)/views/$(1)_$(2).spef)
 TOP_SPEF_slow ?= $(call timing_level_spef,$(TOP),slow)
 TOP_SPEF_fast ?= $(call timing_level_spef,$(TOP),fast)

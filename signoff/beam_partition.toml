@@ -1,11 +1,11 @@
 include = "signoff/beam_partition.limits.toml"
 design = "designs/beam_partition.json"
 
-# The build folder can be pointed at a saved copy of an earlier run (-D build=...), and the layout at the ECO round's
-# result (-D stage=eco).
+# The layout is the hand-off layout, the last ECO round (-D stage=final or eco1 reads an earlier one), and the build
+# folder can be pointed at a saved copy of an earlier run (-D build=...).
 [vars]
 build = "build"
-stage = "final"
+stage = "eco2"
 
 [files]
 synth = "$build/beam_partition/synth/beam_partition.v"
@@ -25,6 +25,13 @@ output_ns = [0.0, 6.0]
 name = "seq_clock_enable"
 input_ns = [0.0, 6.0]
 against = "pin"
+
+# Partition bench: a start held at the last edge of a reset, the banks across a reset, and an abort followed at once by
+# a start. The top never drives the partition's ports in these ways, so the top's bench can't show them.
+[[extra_bench]]
+top = "beam_partition_tb"
+files = ["tb/beam_partition_tb.sv"]
+plusargs = ["+test=resets"]
 
 # Scan: the flow swaps every flop for its scan twin, rebuilds each inferred clock gate as the gate with a test enable on
 # test_scan_enable, and stitches two chains from test_scan_in to test_scan_out, which the RTL ties low.

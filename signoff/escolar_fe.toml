@@ -1,10 +1,16 @@
 include = "signoff/escolar_fe.limits.toml"
 design = "design.json"
 
+# The layout is the hand-off layout (-D stage=eco1 reads an ECO round), and the partition inside it is the partition's
+# hand-off layout.
+[vars]
+stage = "final"
+partition_stage = "eco2"
+
 [files]
 synth = "build/escolar_fe/synth/escolar_fe.v"
-odb = "build/escolar_fe/final/escolar_fe.odb"
-gds = "build/escolar_fe/final/escolar_fe.gds"
+odb = "build/escolar_fe/$stage/escolar_fe.odb"
+gds = "build/escolar_fe/$stage/escolar_fe.gds"
 
 # Test access from the TAP: half a functional period in every mode.
 [[timing.port]]
@@ -103,7 +109,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "beam_partition"
 lef = "build/beam_partition/views/beam_partition.lef"
-gds = "build/beam_partition/final/beam_partition.gds"
+gds = "build/beam_partition/$partition_stage/beam_partition.gds"
 lib = { slow = "build/beam_partition/views/beam_partition_slow.lib", typical = "build/beam_partition/views/beam_partition_typ.lib", fast = "build/beam_partition/views/beam_partition_fast.lib" }
 
 [[mode]]

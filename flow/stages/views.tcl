@@ -5,8 +5,8 @@ file mkdir $build/views
 
 # One corner per session: with several corners loaded, the fast view would get the slow corner's clock-to-output.
 read_views [list $corner]
-if {$stage eq "final"} {
-    read_db $build/final/$design.odb
+if {$stage eq "final" || [string match eco* $stage]} {
+    read_db $build/$stage/$design.odb
 } else {
     read_db $build/$stage.odb
 }
@@ -19,7 +19,7 @@ set_parasitic_estimates
 
 # PARASITICS
 # A routed database is extracted in this session; before routing the views use placement estimates.
-if {$stage in {route fill final}} {
+if {$stage in {route fill final} || [string match eco* $stage]} {
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $build/views/${design}_$corner.spef

@@ -1,0 +1,77 @@
+Partition ECO rounds
+====================
+
+The routed partition_13 missed setup, recovery, hold, slew, capacitance and port skew at sign-off, mostly on nets that
+detour around the 64x64 peak memory, which the flow's estimates draw straight across it. Each ECO round reads a
+routed database and the parasitics that sign-off extracted from it, repairs, legalizes, removes every signal wire and
+routes the whole partition again (``make partition`` runs the rounds after the final stage, and the partition's
+hand-off layout is the last round).
+
+Round 1
+-------
+
+Run partition_13_eco1, on the sign-off parasitics of partition_13, at 4 threads: ``repair_design`` with 5% margins,
+hold repair, then setup repair. Repair found 50 slew, 10 fanout and 80 capacitance violations on the extracted wires
+and inserted 16 buffers and 25 hold buffers. The timer saw every net that repair changed without wires (EST-0027), since
+this tool version stops a repair on a mix of estimated and extracted parasitics (EST-0104).
+
+Round 2
+-------
+
+Run partition_13_eco2, on the sign-off parasitics of partition_13_eco1, at 8 threads:
+
+- each ``test_scan_out`` port gets a buffer beside it, since chain 0 ends in the peak tracker and its net to the port
+  gave 3.0 ns of slew at the top's partition pins;
+- delay buffers that the tree builder put into branches that arrive more than 0.35 ns after the registers' mean
+  (slow corner) are taken out one at a time, where they drive only other tree buffers. delaybuf_46 (0.169 ns) and
+  delaybuf_47 (0.197 ns) went, and the latest register moved from 0.727 to 0.244 ns after the mean in the flow's
+  view. A first trial also removed delaybuf_45, which drives the peak tracker's clock gate from the north side of the
+  64x64, and the router then laid the merged net across the macro's Metal5 straps (12 shorts), so buffers that drive
+  gates or registers stay;
+- ``repair_design`` with 30% margins (161 slew, 4 fanout and 40 capacitance violations found, 85 cells resized, 23
+  buffers inserted), hold repair (1 buffer) and setup repair with a 0.1 ns margin;
+- a fresh global route (a first trial stopped on stale guides with RSZ-0074 and GRT-0703), then detailed routing,
+  which converged to 0 violations, and one antenna round for 8 nets.
+
+Results
+-------
+
+Slow corner from ``signoff run`` on each layout; hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ns)
+     - recovery (ns)
+     - hold (ns)
+     - slew pins
+     - capacitance pins
+     - port skew (ns)
+   * - partition_13
+     - -0.873
+     - -0.790
+     - -0.052
+     - 209
+     - 84
+     - 0.704
+   * - partition_13_eco1
+     - met
+     - -0.024
+     - 0.024
+     - 43
+     - 58
+     - 0.693
+   * - partition_13_eco2
+     - -2.217
+     - met
+     - 0.065
+     - 25
+     - 4
+     - within 0.5
+
+The setup miss of round 2 is one path, from u_peak_tracker/captured[3]_reg to u_memory_bist/fail_reg, through four
+1x buffers that round 2's repair added on the peak data bus to the BIST comparator. Seen without wires they looked
+sufficient; routed, they drive 220 to 363 fF each. The remaining slew pins are mostly the BIST address and enables of
+the peak memory and bank 0, whose nets run around the 64x64. The next round needs estimates for the nets it changes,
+for example by sizing each buffer that it adds for the length of its global route.

@@ -1,0 +1,392 @@
+`timescale 1ns/1ps
+
+module beam_partition_tb;
+
+  // SIZES
+  localparam int PULSES = 8;
+  localparam int DEPTHS = 1024;
+  localparam int GATES = 64;
+  localparam int GATE_DEPTHS = 16;
+  localparam int HYPOTHESES = 128;
+  localparam int WORD_SPACING = 5;
+  localparam int CREDIT_DELAY = 3;            // cycles from a result to its returned credit, as in the merge
+  localparam int QUIET_CYCLES = 40;
+  localparam int ABORT_AFTER = 3001;          // cycles from a start to its abort, inside the third sweep
+  localparam int RESET_AFTER = 5003;          // cycles from a start to a reset, inside the fifth sweep
+  localparam int RESET_CYCLES = 20;
+  localparam int START_LIMIT = 60000;
+
+  // PORTS
+  logic        clk;
+  logic        rst_n;
+  logic        rf_write;
+  logic [15:0] rf_sample;
+  logic        rf_buffer;
+  logic [2:0]  rf_pulse;
+  logic [9:0]  rf_depth;
+  logic        seq_clock_enable;
+  logic        seq_memory_enable;
+  logic        seq_start;
+  logic        seq_buffer;
+  logic        seq_abort;
+  logic        seq_busy;
+  logic        seq_sweeping;
+  logic        result_valid;
+  logic [5:0]  result_gate;
+  logic [6:0]  result_velocity;
+  logic [40:0] result_energy;
+  logic        result_credit;
+  logic        mbist_start;
+  logic        mbist_done;
+  logic        mbist_fail;
+  logic        test_mode;
+  logic        test_scan_enable;
+  logic        test_mbist_enable;
+  logic [1:0]  test_scan_in;
+  logic [1:0]  test_scan_out;
+
+  beam_partition dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .rf_write          (rf_write),
+    .rf_sample         (rf_sample),
+    .rf_buffer         (rf_buffer),
+    .rf_pulse          (rf_pulse),
+    .rf_depth          (rf_depth),
+    .seq_clock_enable  (seq_clock_enable),
+    .seq_memory_enable (seq_memory_enable),
+    .seq_start         (seq_start),
+    .seq_buffer        (seq_buffer),
+    .seq_abort         (seq_abort),
+    .seq_busy          (seq_busy),
+    .seq_sweeping      (seq_sweeping),
+    .result_valid      (result_valid),
+    .result_gate       (result_gate),
+    .result_velocity   (result_velocity),
+    .result_energy     (result_energy),
+    .result_credit     (result_credit),
+    .mbist_start       (mbist_start),
+    .mbist_done        (mbist_done),
+    .mbist_fail        (mbist_fail),
+    .test_mode         (test_mode),
+    .test_scan_enable  (test_scan_enable),
+    .test_mbist_enable (test_mbist_enable),
+    .test_scan_in      (test_scan_in),
+    .test_scan_out     (test_scan_out)
+  );
+
+  // RUN CONTROL
+  string test_name;
+  real period_ns;
+  int failures = 0;
+  longint unsigned cycle = 0;
+  longint unsigned watchdog_cycles = 400000;
+  bit finished = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    failures++;
+    $display("CHECK FAIL %s at %0.3f ns, cycle %0d: %s", test_name, $realtime, cycle, message);
+    if (failures >= 10)
+      finish_run();
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %s at %0.3f ns, cycle %0d: %s", test_name, $realtime, cycle, message);
+  endfunction
+
+  // LOOP BOUNDS
+  // Heavy loops take their bounds from variables, so that Verilator keeps them rolled.
+  int pulse_count = PULSES;
+  int depth_count = DEPTHS;
+  int gate_count = GATES;
+  int gate_depth_count = GATE_DEPTHS;
+  int hypothesis_count = HYPOTHESES;
+
+  // RANDOM NUMBERS
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] random_word();
+    logic [63:0] x;
+    x = random_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    random_state = x;
+    return x[63:32];
+  endfunction
+
+  // ARITHMETIC REFERENCE
+  logic signed [15:0] sample [PULSES][DEPTHS];
+  logic [6:0] expected_velocity [GATES];
+  longint unsigned expected_energy [GATES];
+
+  function automatic int offset(int pulse, int hypothesis);
+    return (pulse * (hypothesis - 64) + 8) >>> 4;
+  endfunction
+
+  function automatic void compute_reference();
+    int sums [DEPTHS];
+    longint unsigned energy;
+    int total;
+    int source;
+    for (int h = 0; h < hypothesis_count; h++) begin
+      for (int z = 0; z < depth_count; z++) begin
+        total = 0;
+        for (int p = 0; p < pulse_count; p++) begin
+          source = z + offset(p, h);
+          if (source >= 0 && source < DEPTHS)
+            total += int'(sample[p][source]);
+        end
+        sums[z] = total;
+      end
+      for (int g = 0; g < gate_count; g++) begin
+        energy = 0;
+        for (int z = g * gate_depth_count; z < (g + 1) * gate_depth_count; z++)
+          energy += longint'(sums[z]) * longint'(sums[z]);
+        if (h == 0 || energy > expected_energy[g]) begin
+          expected_energy[g] = energy;
+          expected_velocity[g] = 7'(h);
+        end
+      end
+    end
+  endfunction
+
+  // Low noise with one strong echo per pulse, and full scale at depth 0 of pulse 4, the first
+  // word of bank 2, so that a stray write to that word changes gate 0.
+  function automatic void generate_stimulus();
+    logic [31:0] value;
+    for (int p = 0; p < pulse_count; p++)
+      for (int z = 0; z < depth_count; z++) begin
+        value = random_word();
+        sample[p][z] = 16'($signed(value[10:0]));
+      end
+    for (int p = 0; p < pulse_count; p++)
+      sample[p][300 + 2 * p] = 16'sd20000;
+    sample[4][0] = 16'sd32767;
+    compute_reference();
+  endfunction
+
+  // DRIVE
+  // Inputs change a nanosecond after the edge, because Verilator runs a non-blocking assignment
+  // in a task of an initial block as a blocking one, which would race with the edge.
+  localparam real DRIVE_DELAY_NS = 1.0;
+
+  task automatic next_cycle();
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  task automatic quiet(int count);
+    repeat (count) next_cycle();
+  endtask
+
+  task automatic write_ensemble(logic buffer);
+    for (int p = 0; p < pulse_count; p++)
+      for (int z = 0; z < depth_count; z++) begin
+        next_cycle();
+        rf_write = 1'b1;
+        rf_sample = sample[p][z];
+        rf_buffer = buffer;
+        rf_pulse = 3'(p);
+        rf_depth = 10'(z);
+        next_cycle();
+        rf_write = 1'b0;
+        rf_sample = 16'(random_word());
+        rf_pulse = 3'(random_word());
+        rf_depth = 10'(random_word());
+        quiet(WORD_SPACING - 2);
+      end
+  endtask
+
+  // The start is sampled at edge 1, and busy and sweeping are high right after edge 2.
+  task automatic start(logic buffer);
+    next_cycle();
+    seq_start = 1'b1;
+    seq_buffer = buffer;
+    next_cycle();
+    seq_start = 1'b0;
+    seq_buffer = 1'b0;
+    next_cycle();
+    if (seq_busy !== 1'b1 || seq_sweeping !== 1'b1)
+      fail($sformatf("busy %b and sweeping %b two edges after a start", seq_busy, seq_sweeping));
+  endtask
+
+  // An abort in the sweeps drops both busy and sweeping right after edge 2.
+  task automatic abort();
+    next_cycle();
+    seq_abort = 1'b1;
+    next_cycle();
+    seq_abort = 1'b0;
+    next_cycle();
+    if (seq_busy !== 1'b0 || seq_sweeping !== 1'b0)
+      fail($sformatf("busy %b and sweeping %b two edges after an abort", seq_busy, seq_sweeping));
+  endtask
+
+  // RESULT MONITOR
+  bit results_expected = 0;
+  int received = 0;
+  logic [CREDIT_DELAY-1:0] credit_pipe = '0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_pipe <= '0;
+      result_credit <= 1'b0;
+    end else begin
+      credit_pipe <= {credit_pipe[CREDIT_DELAY-2:0], result_valid === 1'b1};
+      result_credit <= credit_pipe[CREDIT_DELAY-1];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && result_valid !== 1'b0) begin
+      if (result_valid !== 1'b1 || !results_expected) begin
+        fail($sformatf("result_valid %b with no result due", result_valid));
+      end else if (received >= gate_count) begin
+        fail("a 65th result");
+      end else begin
+        if (result_gate !== 6'(received))
+          fail($sformatf("result for gate %0d, expected gate %0d", result_gate, received));
+        else if (result_velocity !== expected_velocity[received] || result_energy !== 41'(expected_energy[received]))
+          fail($sformatf("gate %0d gives velocity %0d energy %0d, expected %0d and %0d", received, result_velocity,
+                         result_energy, expected_velocity[received], expected_energy[received]));
+        received++;
+      end
+    end
+  end
+
+  // A start is followed by 64 results, and busy falls after the last of them.
+  task automatic expect_results();
+    int waited = 0;
+    received = 0;
+    results_expected = 1;
+    while (seq_busy === 1'b1 && waited < START_LIMIT) begin
+      next_cycle();
+      waited++;
+    end
+    if (seq_busy !== 1'b0)
+      fail("busy still high long after the start");
+    if (received != gate_count)
+      fail($sformatf("%0d results before busy fell, expected %0d", received, gate_count));
+    quiet(CREDIT_DELAY + 2);
+    results_expected = 0;
+  endtask
+
+  task automatic check_quiet(int count, string after);
+    repeat (count) begin
+      next_cycle();
+      if (seq_busy !== 1'b0 || seq_sweeping !== 1'b0 || result_valid !== 1'b0) begin
+        fail($sformatf("busy %b, sweeping %b, result_valid %b after %s", seq_busy, seq_sweeping, result_valid, after));
+        break;
+      end
+    end
+  endtask
+
+  // RESETS
+  // The release lands mid-cycle, away from every edge.
+  task automatic reset_release();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // A reset in the sweeps leaves the partition idle, and seq_start high at the reset's last edge
+  // starts nothing. The memory enable rises before the release, so the banks see any stray access
+  // after it.
+  task automatic reset_with_start_pending();
+    @(negedge clk);
+    rst_n = 1'b0;
+    seq_memory_enable = 1'b0;
+    quiet(RESET_CYCLES);
+    seq_start = 1'b1;
+    seq_buffer = 1'b0;
+    seq_memory_enable = 1'b1;
+    next_cycle();
+    seq_start = 1'b0;
+    reset_release();
+    check_quiet(QUIET_CYCLES, "a reset with seq_start high at its last edge");
+  endtask
+
+  // RUNS
+  task automatic run_resets();
+    generate_stimulus();
+    quiet(RESET_CYCLES);
+    reset_release();
+    next_cycle();
+    seq_memory_enable = 1'b1;
+    quiet(2);
+    write_ensemble(1'b0);
+    quiet(4);
+
+    note("abort in the sweeps, then a start at once");
+    start(1'b0);
+    quiet(ABORT_AFTER);
+    abort();
+    check_quiet(QUIET_CYCLES, "an abort");
+    start(1'b0);
+    expect_results();
+
+    note("reset in the sweeps with a start pending, then the same buffer again");
+    start(1'b0);
+    quiet(RESET_AFTER);
+    reset_with_start_pending();
+    start(1'b0);
+    expect_results();
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "resets";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 10.0;
+    rst_n = 1'b0;
+    rf_write = 1'b0;
+    rf_sample = 16'd0;
+    rf_buffer = 1'b0;
+    rf_pulse = 3'd0;
+    rf_depth = 10'd0;
+    seq_clock_enable = 1'b1;
+    seq_memory_enable = 1'b0;
+    seq_start = 1'b0;
+    seq_buffer = 1'b0;
+    seq_abort = 1'b0;
+    mbist_start = 1'b0;
+    test_mode = 1'b0;
+    test_scan_enable = 1'b0;
+    test_mbist_enable = 1'b0;
+    test_scan_in = 2'b00;
+    if (offset(7, 0) != -28 || offset(7, 127) != 28 || offset(1, 55) != -1 || offset(1, 56) != 0)
+      fail("bench offsets differ from the specification");
+
+    fork
+      begin
+        clk = 1'b0;
+        forever #(period_ns / 2.0) clk = ~clk;
+      end
+      begin
+        #(real'(watchdog_cycles) * period_ns);
+        fail("watchdog: the run did not end");
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "resets": run_resets();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
