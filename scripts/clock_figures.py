@@ -1,11 +1,12 @@
 import argparse
-import concurrent.futures
 import pathlib
 import re
 import shutil
-import subprocess
 import sys
 import time
+
+from timing_sessions import (braced, conclude, empty_folder, finished_figures, pairs, resolved, run_sessions,
+                             session_file)
 
 CLOCK_PATH_SLEW = re.compile(r"^\s*set_max_transition\b.*\s-clock_path\b")
 
@@ -34,16 +35,6 @@ def arguments():
     return parser.parse_args()
 
 
-def pairs(values, option):
-    found = {}
-    for value in values:
-        key, separator, path = value.partition("=")
-        if not separator or not path:
-            raise SystemExit(f"clock figures: {option} takes CORNER=FILE, not {value}")
-        found.setdefault(key, []).append(path)
-    return found
-
-
 def clock_path_slew_limits(folder):
     """Every set_max_transition -clock_path command in the constraints, continued lines joined."""
     found = []
@@ -66,54 +57,14 @@ def clock_path_slew_limits(folder):
     return found
 
 
-def braced(value):
-    return "{" + str(value) + "}"
-
-
-def run_session(name, folder, script, timeout):
-    start = time.monotonic()
-    with (folder / "session.log").open("w") as handle:
-        try:
-            process = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
-                                     stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-            status = process.returncode
-        except subprocess.TimeoutExpired:
-            status = "timeout"
-    return name, status, time.monotonic() - start
-
-
-def read_figures(folder):
-    figures = {}
-    path = folder / "figures.txt"
-    if path.is_file():
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if len(words) != 2:
-                raise ValueError(f"{path}: unparsed line '{line}'")
-            figures[words[0]] = words[1]
-    return figures
-
-
-def last_error(log):
-    lines = [line for line in log.read_text(errors="replace").splitlines() if line.strip()]
-    errors = [line for line in lines if line.startswith(("Error", "[ERROR"))]
-    return (errors or lines or ["no output"])[-1][:200]
-
-
 def main():
     options = arguments()
-    out = pathlib.Path(options.out)
-    shutil.rmtree(out, ignore_errors=True)
-    out.mkdir(parents=True)
+    out = empty_folder(options.out)
     summary = []
     failures = []
 
     def finish():
-        verdict = "result PASS" if not failures else "result FAIL " + "; ".join(failures)
-        text = "\n".join(summary + [verdict]) + "\n"
-        (out / "summary.txt").write_text(text)
-        print(text, end="")
-        return 0 if not failures else 1
+        return conclude(out, summary, failures)
 
     # CLOCK-PATH SLEW
     # Without a clock-path slew limit in the constraints there is nothing to measure. With one, the slew at every pin of
@@ -129,13 +80,13 @@ def main():
         return finish()
 
     # INPUTS
-    spef = {options.partition: pairs(options.partition_spef, "--partition-spef"),
-            options.top: pairs(options.top_spef, "--top-spef")}
+    spef = {options.partition: pairs(options.partition_spef, "--partition-spef", "clock figures"),
+            options.top: pairs(options.top_spef, "--top-spef", "clock figures")}
     odb = {options.partition: options.partition_odb, options.top: options.top_odb}
     sdc = {options.partition: options.partition_sdc, options.top: options.top_sdc}
     sdc_variables = {options.partition: options.partition_sdc_variable, options.top: options.top_sdc_variable}
-    liberty = pairs(options.liberty, "--liberty")
-    views = pairs(options.view_liberty, "--view-liberty")
+    liberty = pairs(options.liberty, "--liberty", "clock figures")
+    views = pairs(options.view_liberty, "--view-liberty", "clock figures")
     if shutil.which("openroad") is None:
         failures.append("openroad is not installed")
         return finish()
@@ -163,44 +114,31 @@ def main():
             libraries = liberty[corner] + (views[corner] if level == options.top else [])
             settings = {
                 "level": level,
-                "libraries": "[list " + " ".join(braced(pathlib.Path(path).resolve()) for path in libraries) + "]",
-                "odb": braced(pathlib.Path(odb[level]).resolve()),
-                "spef": braced(pathlib.Path(spef[level][corner][-1]).resolve()),
+                "libraries": "[list " + " ".join(resolved(path) for path in libraries) + "]",
+                "odb": resolved(odb[level]),
+                "spef": resolved(spef[level][corner][-1]),
                 "sdc": braced(sdc[level]),
                 "sdc_variables": braced(" ".join(value.replace("=", " ", 1) for value in sdc_variables[level])),
                 "instances": braced(" ".join(options.instances) if level == options.top else ""),
                 "partition_clock": options.partition_clock,
                 "root": braced(root),
-                "out": braced(folder.resolve()),
+                "out": resolved(folder),
             }
-            script = folder / "session.tcl"
-            lines = [f"set figures({key}) {value}" for key, value in settings.items()]
-            lines.append("source " + braced(pathlib.Path(__file__).resolve().with_name("clock_figures.tcl")))
-            script.write_text("\n".join(lines) + "\n")
-            sessions[name] = (level, corner, folder, script)
+            session_file(folder, "figures", settings, "clock_figures.tcl")
+            sessions[name] = (level, corner, folder)
 
     start = time.monotonic()
-    results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        waiting = [pool.submit(run_session, name, folder, script, options.timeout)
-                   for name, (level, corner, folder, script) in sessions.items()]
-        for future in concurrent.futures.as_completed(waiting):
-            name, status, seconds = future.result()
-            results[name] = (status, seconds)
-            print(f"clock figures: {name} finished in {seconds:.0f} s with status {status}", flush=True)
+    folders = {name: folder for name, (level, corner, folder) in sessions.items()}
+    results = run_sessions("openroad", "clock figures", folders, options.jobs, options.timeout)
 
     # FIGURES
     measured = {}
-    for name, (level, corner, folder, script) in sessions.items():
+    for name, (level, corner, folder) in sessions.items():
         status, seconds = results[name]
         try:
-            figures = read_figures(folder)
+            figures = finished_figures(name, folder, status)
         except ValueError as error:
             failures.append(str(error))
-            continue
-        if status != 0 or figures.get("complete") != "1":
-            reason = "timed out" if status == "timeout" else last_error(folder / "session.log")
-            failures.append(f"{name} did not finish: {reason}")
             continue
         if f"{options.partition_clock}_insertion_mean_ns" not in figures:
             failures.append(f"{name} has no register on {options.partition_clock}")

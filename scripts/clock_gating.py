@@ -79,7 +79,7 @@ def main():
 
     summary = Summary(arguments.out)
     started = time.time()
-    try:
+    with summary.checking():
         cells = read_cells(arguments.liberty)
         levels = []
         modules = {}
@@ -125,10 +125,6 @@ def main():
         if share < GATED_SHARE_MINIMUM_PCT:
             summary.fail(f'{share:.2f}% of flops behind a clock gate, below {GATED_SHARE_MINIMUM_PCT:.0f}%')
         summary.passed()
-    except Summary.Failed:
-        pass
-    except Exception as error:
-        summary.fail(f'{type(error).__name__}: {error}', raise_failed=False)
     sys.exit(summary.exit_code)
 
 

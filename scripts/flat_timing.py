@@ -1,11 +1,12 @@
 import argparse
-import concurrent.futures
 import pathlib
 import re
 import shutil
-import subprocess
 import sys
 import time
+
+from timing_sessions import (braced, conclude, empty_folder, finished_figures, pairs, resolved, run_sessions,
+                             session_file)
 
 CHECKS = ["setup", "hold", "recovery", "removal"]
 BOUNDARY = ["into_partitions", "out_of_partitions"]
@@ -36,65 +37,6 @@ def arguments():
     parser.add_argument("--timeout", type=int, default=540)
     parser.add_argument("--out", required=True)
     return parser.parse_args()
-
-
-# A repeated NAME collects several files; a later SPEF or SDC of the same name replaces the earlier one.
-def pairs(values, option):
-    found = {}
-    for value in values:
-        key, separator, path = value.partition("=")
-        if not separator or not path:
-            raise SystemExit(f"flat timing: {option} takes NAME=FILE, not {value}")
-        found.setdefault(key, []).append(path)
-    return found
-
-
-def braced(value):
-    return "{" + str(value) + "}"
-
-
-def resolved(path):
-    return braced(pathlib.Path(path).resolve())
-
-
-def session_file(folder, settings):
-    lines = [f"set flat({key}) {value}" for key, value in settings.items()]
-    lines.append("source " + resolved(pathlib.Path(__file__).with_name("flat_timing.tcl")))
-    path = folder / "session.tcl"
-    path.write_text("\n".join(lines) + "\n")
-    return path
-
-
-def run_session(name, folder, script, timeout):
-    start = time.monotonic()
-    log = folder / "session.log"
-    with log.open("w") as handle:
-        try:
-            process = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
-                                     stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-            status = process.returncode
-        except subprocess.TimeoutExpired:
-            status = "timeout"
-    return name, status, time.monotonic() - start
-
-
-def read_figures(folder):
-    path = folder / "figures.txt"
-    figures = {}
-    if not path.is_file():
-        return figures
-    for line in path.read_text().splitlines():
-        words = line.split()
-        if len(words) != 2:
-            raise ValueError(f"{path}: unparsed line '{line}'")
-        figures[words[0]] = words[1]
-    return figures
-
-
-def last_error(log):
-    lines = [line for line in log.read_text(errors="replace").splitlines() if line.strip()]
-    errors = [line for line in lines if line.startswith("Error")]
-    return (errors or lines or ["no output"])[-1][:200]
 
 
 def judge(name, figures, instances):
@@ -128,24 +70,18 @@ def judge(name, figures, instances):
 
 def main():
     options = arguments()
-    out = pathlib.Path(options.out)
-    shutil.rmtree(out, ignore_errors=True)
-    out.mkdir(parents=True)
+    out = empty_folder(options.out)
     summary = []
     failures = []
 
     def finish():
-        verdict = "result PASS" if not failures else "result FAIL " + "; ".join(failures)
-        text = "\n".join(summary + [verdict]) + "\n"
-        (out / "summary.txt").write_text(text)
-        print(text, end="")
-        return 0 if not failures else 1
+        return conclude(out, summary, failures)
 
     # INPUTS
-    top_spef = pairs(options.top_spef, "--top-spef")
-    partition_spef = pairs(options.partition_spef, "--partition-spef")
-    liberty = pairs(options.liberty, "--liberty")
-    sdc = pairs(options.sdc, "--sdc")
+    top_spef = pairs(options.top_spef, "--top-spef", "flat timing")
+    partition_spef = pairs(options.partition_spef, "--partition-spef", "flat timing")
+    liberty = pairs(options.liberty, "--liberty", "flat timing")
+    sdc = pairs(options.sdc, "--sdc", "flat timing")
     if shutil.which("sta") is None:
         failures.append("sta is not installed")
         return finish()
@@ -190,31 +126,22 @@ def main():
                 "root": braced(root),
                 "out": resolved(folder),
             }
-            sessions[name] = (mode, corner, folder, session_file(folder, settings))
+            session_file(folder, "flat", settings, "flat_timing.tcl")
+            sessions[name] = (mode, corner, folder)
 
     start = time.monotonic()
-    results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        waiting = [pool.submit(run_session, name, folder, script, options.timeout)
-                   for name, (mode, corner, folder, script) in sessions.items()]
-        for future in concurrent.futures.as_completed(waiting):
-            name, status, seconds = future.result()
-            results[name] = (status, seconds)
-            print(f"flat timing: {name} finished in {seconds:.0f} s with status {status}", flush=True)
+    folders = {name: folder for name, (mode, corner, folder) in sessions.items()}
+    results = run_sessions("sta", "flat timing", folders, options.jobs, options.timeout)
 
     # FIGURES
     reading = {}
     negative = []
-    for name, (mode, corner, folder, script) in sessions.items():
+    for name, (mode, corner, folder) in sessions.items():
         status, seconds = results[name]
         try:
-            figures = read_figures(folder)
+            figures = finished_figures(name, folder, status)
         except ValueError as error:
             failures.append(str(error))
-            continue
-        if status != 0 or figures.get("complete") != "1":
-            reason = "timed out" if status == "timeout" else last_error(folder / "session.log")
-            failures.append(f"{name} did not finish: {reason}")
             continue
         log = (folder / "session.log").read_text(errors="replace").splitlines()
         unmatched = sum(1 for line in log if UNMATCHED_NAME.match(line))

@@ -14,6 +14,8 @@ import zlib
 
 import numpy
 
+from summary import write_summary
+
 
 # FONT
 # Rows of 5 x 7 glyphs, most significant bit on the left.
@@ -337,14 +339,12 @@ def main():
         failures.append(f"check did not run: {error}")
 
     figure("runtime_s", f"{time.time() - start:.1f}")
-    lines.append("result PASS" if not failures else "result FAIL " + "; ".join(failures))
     with open(os.path.join(arguments.out, "power.txt"), "w") as record:
         record.write("\n".join(notes) + "\n")
     for note in notes:
         print(f"ir-maps: {note}")
-    with open(os.path.join(arguments.out, "summary.txt"), "w") as summary:
-        summary.write("\n".join(lines) + "\n")
-    print("ir-maps: " + lines[-1])
+    verdict = write_summary(os.path.join(arguments.out, "summary.txt"), lines, failures)
+    print("ir-maps: " + verdict)
     sys.exit(1 if failures else 0)
 
 

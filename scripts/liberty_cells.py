@@ -69,6 +69,8 @@ def parse(path):
                 stack[-1].attributes.setdefault(name, arguments)
             continue
         raise ValueError(f'{path}: unexpected token {token!r} near token {position}')
+    if len(stack) != 1:
+        raise ValueError(f'{path}: group {stack[-1].kind} is not closed')
     libraries = root.children('library')
     if len(libraries) != 1:
         raise ValueError(f'{path}: expected one library group')

@@ -3,92 +3,7 @@ import argparse
 import re
 import sys
 
-
-# LIBERTY READER
-
-TOKEN = re.compile(r'\s*(?:("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"]+))')
-
-
-def tokens(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = text.replace("\\\n", " ")
-    position = 0
-    while True:
-        match = TOKEN.match(text, position)
-        if not match or match.end() == position:
-            rest = text[position:].strip()
-            if rest:
-                raise ValueError(f"unreadable Liberty text near: {rest[:60]!r}")
-            return
-        position = match.end()
-        quoted, punctuation, word = match.groups()
-        if quoted is not None:
-            yield ("word", quoted[1:-1])
-        elif punctuation is not None:
-            yield ("punct", punctuation)
-        else:
-            yield ("word", word)
-
-
-class Group:
-    def __init__(self, kind, arguments):
-        self.kind = kind
-        self.arguments = arguments
-        self.attributes = {}
-        self.groups = []
-
-    def children(self, kind):
-        return [group for group in self.groups if group.kind == kind]
-
-
-def parse_group(stream, kind, arguments):
-    group = Group(kind, arguments)
-    while True:
-        token = next(stream)
-        if token == ("punct", "}"):
-            return group
-        if token[0] != "word":
-            raise ValueError(f"unexpected {token[1]!r} in group {kind}")
-        name = token[1]
-        token = next(stream)
-        if token == ("punct", ":"):
-            value = []
-            for token in stream:
-                if token == ("punct", ";"):
-                    break
-                if token[0] == "punct" and token[1] in "{}":
-                    raise ValueError(f"attribute {name} is not closed")
-                value.append(token[1])
-            group.attributes[name] = " ".join(value)
-        elif token == ("punct", "("):
-            values = []
-            for token in stream:
-                if token == ("punct", ")"):
-                    break
-                if token != ("punct", ","):
-                    values.append(token[1])
-            token = next(stream)
-            if token == ("punct", "{"):
-                group.groups.append(parse_group(stream, name, values))
-            elif token != ("punct", ";"):
-                raise ValueError(f"unexpected {token[1]!r} after {name}(...)")
-        else:
-            raise ValueError(f"unexpected {token[1]!r} after {name}")
-
-
-def read_library(path):
-    with open(path) as handle:
-        stream = tokens(handle.read())
-    kind = next(stream)
-    if kind != ("word", "library"):
-        raise ValueError(f"{path} does not begin with a library group")
-    arguments = []
-    for token in stream:
-        if token == ("punct", "{"):
-            break
-        if token[0] == "word":
-            arguments.append(token[1])
-    return parse_group(stream, "library", arguments)
+from liberty_cells import parse
 
 
 # FUNCTIONS
@@ -117,22 +32,16 @@ def verilog_expression(function, names):
                 raise ValueError(f"unknown name {word} in function {function!r}")
             position += len(word)
             previous_operand = True
-        elif character == "(":
+        elif character in "(!":
             if previous_operand:
                 output.append("&")
-            output.append("(")
+            output.append("(" if character == "(" else "~")
             position += 1
             previous_operand = False
         elif character == ")":
             output.append(")")
             position += 1
             previous_operand = True
-        elif character == "!":
-            if previous_operand:
-                output.append("&")
-            output.append("~")
-            position += 1
-            previous_operand = False
         elif character == "'":
             raise ValueError(f"postfix negation is not handled in {function!r}")
         elif character in "*+^":
@@ -238,7 +147,7 @@ def main():
     parser.add_argument("--skip", action="append", default=[], help="cells modelled elsewhere")
     arguments = parser.parse_args()
 
-    library = read_library(arguments.liberty)
+    library = parse(arguments.liberty)
     models = []
     unmodelled = []
     for cell in library.children("cell"):

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from activity import read_window
 from liberty_cells import read_cells
 from netlist import read_modules, drivers, port_bits
-from power_simulation import CELL_LIBERTY, KIT, ROOT, SRAMS, RunError, capture
+from power_simulation import CELL_LIBERTY, KIT, ROOT, SRAMS, RunError, capture, replace_activity
 from summary import Summary
 
 IDLE_LIMIT_PCT = 15.0
@@ -170,7 +170,7 @@ def main():
 
     summary = Summary(arguments.out)
     started = time.time()
-    try:
+    with summary.checking(RunError):
         for path in (arguments.top_netlist, arguments.partition_netlist):
             if not os.path.exists(path):
                 summary.fail(f'missing input {path}')
@@ -184,12 +184,8 @@ def main():
 
         # ACTIVITY
         netlists = [arguments.partition_netlist, arguments.top_netlist]
-        results, times = capture(arguments.work, netlists, arguments.threads, summary.note,
-                                 {'build': 1800, 'rtl_run': 300, 'gate_run': 1800})
-        for item in arguments.activity:
-            window, files = item.split('=', 1)
-            results[window]['start'], results[window]['window'] = files.split(',')
-            summary.note(f'activity of {window} replaced by {files}')
+        results, times = capture(arguments.work, netlists, arguments.threads, summary.note)
+        replace_activity(results, arguments.activity, summary.note)
         for key, value in times.items():
             summary.figure(key, f'{value:.0f}')
 
@@ -292,15 +288,7 @@ def main():
             failures.append(f'idle at {idle_ratio:.1f}% of full load, over {IDLE_LIMIT_PCT:.0f}%')
         if one_beam_ratio > ONE_BEAM_LIMIT_PCT:
             failures.append(f'one beam at {one_beam_ratio:.1f}% of full load, over {ONE_BEAM_LIMIT_PCT:.0f}%')
-        if failures:
-            summary.fail(' and '.join(failures))
-        summary.passed()
-    except Summary.Failed:
-        pass
-    except RunError as error:
-        summary.fail(str(error), raise_failed=False)
-    except Exception as error:
-        summary.fail(f'{type(error).__name__}: {error}', raise_failed=False)
+        summary.conclude(failures)
     sys.exit(summary.exit_code)
 
 

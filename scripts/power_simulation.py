@@ -32,6 +32,7 @@ RUNS = [
 COMMON_FLAGS = ['--timescale', '1ns/1ps', '--x-assign', '0', '--x-initial', '0', '-Wno-fatal', '-Wno-lint',
                 '-Wno-style', '-Wno-TIMESCALEMOD', '-Wno-MULTIDRIVEN', '-Wno-COMBDLY', '-DFUNCTIONAL']
 RECORD_FLAGS = ['--binary', '--timing', '--top-module', 'power_harness', '-o', 'power_record']
+TIMEOUTS = {'build': 1800, 'rtl_run': 300, 'gate_run': 1800}  # seconds
 REPLAY_FLAGS = ['--cc', '--exe', '--build', '--trace-saif', '--trace-underscore', '--top-module', 'escolar_fe', '-o', 'power_replay']
 
 
@@ -135,7 +136,7 @@ def figures(log_path):
     return found, passed
 
 
-def capture(folder, netlists, threads, log, timeouts, windows=None):
+def capture(folder, netlists, threads, log, windows=None, timeouts=TIMEOUTS):
     """Activity of each window on the netlists, from the bench's traffic.
 
     The bench runs on the RTL under the recording harness, which gives the window figures and a record of every
@@ -228,6 +229,14 @@ def capture_locked(folder, netlists, threads, log, timeouts, windows_wanted):
     return results, times
 
 
+def replace_activity(results, replacements, log):
+    """Activity given as WINDOW=START_SAIF,WINDOW_SAIF in place of the captured one, for a damaged input."""
+    for item in replacements:
+        window, files = item.split('=', 1)
+        results[window]['start'], results[window]['window'] = files.split(',')
+        log(f'activity of {window} replaced by {files}')
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--netlist', action='append', required=True, help='partition first, then the top')
@@ -236,8 +245,7 @@ def main():
     parser.add_argument('--threads', type=int, default=4)
     arguments = parser.parse_args()
     try:
-        results, _ = capture(arguments.work, arguments.netlist, arguments.threads, print,
-                             {'build': 1800, 'rtl_run': 300, 'gate_run': 1800}, arguments.window)
+        results, _ = capture(arguments.work, arguments.netlist, arguments.threads, print, arguments.window)
     except RunError as error:
         sys.exit(f'activity capture failed: {error}')
     for name, result in results.items():

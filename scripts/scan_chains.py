@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import re
-import sys
+
+from simulation_summary import finish
 
 
 # FLOW LOGS
@@ -147,13 +148,7 @@ def main():
 
     for chain in sorted(planned):
         lines.append(f"figure planned_chain_{chain}_length_flops {planned[chain]}")
-    lines.append("result PASS" if not failures else f"result FAIL {failures[0]}")
-    with open(arguments.summary, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    for failure in failures[1:]:
-        print(f"also: {failure}")
-    sys.exit(1 if failures else 0)
+    finish(arguments.summary, lines, failures)
 
 
 if __name__ == "__main__":

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from summary import write_summary
+
 
 # Each simulation log must hold exactly one result line, and every figure line must read as a key and a value.
 def read_log(path):
@@ -24,6 +26,15 @@ def read_log(path):
     return figures, results[0]
 
 
+# The verdict names the first failure, and the others follow it on the console.
+def finish(path, lines, failures):
+    verdict = write_summary(path, lines, failures[:1])
+    print("\n".join(lines + [verdict]))
+    for failure in failures[1:]:
+        print(f"also: {failure}")
+    sys.exit(1 if failures else 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--summary", required=True)
@@ -43,13 +54,7 @@ def main():
         if result != "result PASS":
             failures.append(result[len("result FAIL "):])
 
-    lines.append("result PASS" if not failures else f"result FAIL {failures[0]}")
-    with open(arguments.summary, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    for failure in failures[1:]:
-        print(f"also: {failure}")
-    sys.exit(1 if failures else 0)
+    finish(arguments.summary, lines, failures)
 
 
 if __name__ == "__main__":

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from activity import read_window
 from netlist import read_modules
-from power_simulation import SRAMS, RunError, capture
+from power_simulation import SRAMS, RunError, capture, replace_activity
 from summary import Summary
 
 SCOPE = 'TOP/escolar_fe'
@@ -51,7 +51,7 @@ def main():
 
     summary = Summary(arguments.out)
     started = time.time()
-    try:
+    with summary.checking(RunError):
         top = read_modules(arguments.top_netlist).get('escolar_fe')
         partition = read_modules(arguments.partition_netlist).get('beam_partition')
         if top is None or partition is None:
@@ -64,12 +64,9 @@ def main():
         disabled = [f'u_beam{beam}' for beam in arguments.disabled_beams.split(',')]
         active = [instance for instance in instances if instance not in disabled]
 
-        results, _ = capture(arguments.work, [arguments.partition_netlist, arguments.top_netlist], arguments.threads,
-                             summary.note, {'build': 1800, 'rtl_run': 300, 'gate_run': 1800})
-        for item in arguments.activity:
-            window, files = item.split('=', 1)
-            results[window]['start'], results[window]['window'] = files.split(',')
-            summary.note(f'activity of {window} replaced by {files}')
+        netlists = [arguments.partition_netlist, arguments.top_netlist]
+        results, _ = capture(arguments.work, netlists, arguments.threads, summary.note)
+        replace_activity(results, arguments.activity, summary.note)
 
         # idle: every partition; one beam: the disabled ones, and the active one as a control
         checked = {'idle': instances, 'one_beam_disabled': disabled}
@@ -101,15 +98,7 @@ def main():
         summary.figure('runtime_s', f'{time.time() - started:.0f}')
         if control == 0:
             failures.append('no select toggles in the active beam either, so the activity is not credible')
-        if failures:
-            summary.fail(' and '.join(failures))
-        summary.passed()
-    except Summary.Failed:
-        pass
-    except RunError as error:
-        summary.fail(str(error), raise_failed=False)
-    except Exception as error:
-        summary.fail(f'{type(error).__name__}: {error}', raise_failed=False)
+        summary.conclude(failures)
     sys.exit(summary.exit_code)
 
 

@@ -1,3 +1,4 @@
+import contextlib
 import os
 
 
@@ -49,3 +50,28 @@ class Summary:
     def passed(self):
         self.write('result PASS')
         self.exit_code = 0
+
+    def conclude(self, failures):
+        if failures:
+            self.fail(' and '.join(failures))
+        self.passed()
+
+    @contextlib.contextmanager
+    def checking(self, *reported):
+        """Turns an error of the check into its verdict. An error of a kind in reported is given by its text alone."""
+        try:
+            yield
+        except Summary.Failed:
+            pass
+        except reported as error:
+            self.fail(str(error), raise_failed=False)
+        except Exception as error:
+            self.fail(f'{type(error).__name__}: {error}', raise_failed=False)
+
+
+def write_summary(path, lines, failures):
+    """summary.txt of the figure lines and a verdict that names every failure. Returns the verdict."""
+    verdict = 'result FAIL ' + '; '.join(failures) if failures else 'result PASS'
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines + [verdict]) + '\n')
+    return verdict

@@ -11,6 +11,8 @@ import traceback
 import klayout.db as db
 import klayout.rdb as rdb
 
+from summary import write_summary
+
 
 def map_layer(map_file, name, purpose):
     for line in open(map_file):
@@ -167,10 +169,8 @@ def main():
         failures.append(f"check did not run: {error}")
 
     figure("runtime_s", f"{time.time() - start:.1f}")
-    lines.append("result PASS" if not failures else "result FAIL " + "; ".join(failures))
-    with open(os.path.join(arguments.out, "summary.txt"), "w") as summary:
-        summary.write("\n".join(lines) + "\n")
-    print("tm2-spacing: " + lines[-1])
+    verdict = write_summary(os.path.join(arguments.out, "summary.txt"), lines, failures)
+    print("tm2-spacing: " + verdict)
     sys.exit(1 if failures else 0)
 
 

@@ -51,7 +51,7 @@ module partition_reset_state_tb;
 
   always #5 clk = ~clk;
 
-  `include "reset_checks.svh"
+  `include "tb/gate/reset_checks.svh"
 
   task automatic check_all();
     `CHECK_PARTITION(dut)
@@ -63,11 +63,6 @@ module partition_reset_state_tb;
   int enable;
 
   initial begin
-    signals = 0;
-    bits = 0;
-    samples = 0;
-    unknown_samples = 0;
-    first_unknown = "";
     if (!$value$plusargs("clock_enable=%d", enable)) $fatal(1, "reset: +clock_enable=0 or 1 is missing");
     seq_clock_enable = enable[0];
     #1.7;
@@ -76,10 +71,7 @@ module partition_reset_state_tb;
     rst_n = 1'b1;
     release_ns = $realtime;
 
-    counting = 1'b1;
-    check_all();
-    counting = 1'b0;
-    samples = 1;
+    first_sample();
     while ($realtime < release_ns + WINDOW_NS) begin
       @(negedge clk);
       check_all();

@@ -17,6 +17,14 @@
     end
   endtask
 
+  // The first sample also counts the signals and bits that check_all covers.
+  task automatic first_sample();
+    counting = 1'b1;
+    check_all();
+    counting = 1'b0;
+    samples = 1;
+  endtask
+
 `define CHECK(signal) check(`"signal`", $bits(signal), ^(signal));
 
 `define CHECK_MACRO(path) \

@@ -10,36 +10,13 @@ module reset_state_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
-  wire [31:0] result_data;
-  wire result_valid;
-  wire [7:0] ring_out;
-  wire [10:0] test_scan_out;
-  wire test_mbist_done;
-  wire test_mbist_fail;
+  logic test_mode = 1'b0;
+  logic test_scan_enable = 1'b0;
+  logic [10:0] test_scan_in = '0;
+  logic test_mbist_enable = 1'b0;
+  logic test_mbist_start = 1'b0;
 
-  escolar_fe dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .rf_data(64'd0),
-    .rf_valid(1'b0),
-    .rf_pulse_start(1'b0),
-    .rf_ensemble_start(1'b0),
-    .result_data(result_data),
-    .result_valid(result_valid),
-    .result_ready(1'b1),
-    .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
-    .ring_in(8'd0),
-    .ring_out(ring_out),
-    .test_mode(1'b0),
-    .test_scan_enable(1'b0),
-    .test_scan_in(11'd0),
-    .test_scan_out(test_scan_out),
-    .test_mbist_enable(1'b0),
-    .test_mbist_start(1'b0),
-    .test_mbist_done(test_mbist_done),
-    .test_mbist_fail(test_mbist_fail)
-  );
+  `include "tb/gate/escolar_fe_instance.svh"
 
   // Both clocks run through the reset, with ring_clk out of phase with clk
   always #5 clk = ~clk;
@@ -48,7 +25,7 @@ module reset_state_tb;
     forever #20 ring_clk = ~ring_clk;
   end
 
-  `include "reset_checks.svh"
+  `include "tb/gate/reset_checks.svh"
 
   task automatic check_all();
     // Top outputs
@@ -94,11 +71,6 @@ module reset_state_tb;
   real release_ns;
 
   initial begin
-    signals = 0;
-    bits = 0;
-    samples = 0;
-    unknown_samples = 0;
-    first_unknown = "";
     // Every flop is unknown until the resets assert
     #1.7;
     rst_n = 1'b0;
@@ -109,10 +81,7 @@ module reset_state_tb;
     release_ns = $realtime;
 
     // Count the signals once, then sample at every edge of either clock
-    counting = 1'b1;
-    check_all();
-    counting = 1'b0;
-    samples = 1;
+    first_sample();
     while ($realtime < release_ns + WINDOW_NS) begin
       @(negedge clk or negedge ring_clk);
       check_all();
