@@ -46,6 +46,9 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out*}]
 # static in every mode and sign-off holds them by case analysis, so here they are only bounded by the shift period.
 if {![info exists sdc_mode]} {
     set_max_delay 50.0 -from [get_ports {test_mode test_scan_enable test_mbist_enable}]
+    # The scan outputs are gated by the scan enable, which the modes hold low outside shift, so here they are also
+    # bounded by the shift period.
+    set_max_delay 50.0 -to [get_ports {test_scan_out*}]
 }
 
 # TEST ACCESS

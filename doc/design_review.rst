@@ -173,11 +173,15 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
        clock-domain crossing check
    * - LR-1
      - The 30 um channel between P2 and P3 (and between P0 and P1) carries the 106 signal nets of the outer
-       partition from its pins to the north and south channels. It offers about 112 upright tracks on Metal2,
-       Metal4 and TopMetal1 after the routing reserve, and the top's global route overflowed there (1,148
-       and 1,251 in runs top_03 and top_04).
+       partition from its pins to the north and south channels. All 106 pins stand in a 452 um band on the
+       partition's edge. The channel has 141 upright tracks on Metal2, Metal4 and TopMetal1, of which the
+       routing reserve and the via stacks from every row's rails to the top's TopMetal1 straps took up to
+       65, and the top's global route overflowed there (1,148 and 1,251 in runs top_03 and top_04, 1,376 in
+       run top_09).
      - high
-     - The two outer channels are 60 um wide, which halves their track use. The top area pays the 60 um.
-       The partition's abstract also keeps its real TopMetal1 shapes, since the default bloat had merged
-       its straps into one obstruction.
-     - the top's global route overflow, runs top_05 and later
+     - The outer channels stay 30 um wide, as the floorplan requirements demand. They keep rows only
+       beside the pin band, so the straps have no via stacks above and below it, and the top's routing
+       reserve is 0.1 on the upright layers, since its rows are a tenth full. The partition's abstract
+       keeps its real TopMetal1 shapes, since the default bloat had merged its straps into one
+       obstruction. Runs top_05 to top_08 had 60 um channels, which broke the requirement.
+     - the top's global route overflow, run top_10 and later

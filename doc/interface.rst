@@ -440,6 +440,10 @@ Sequencer
   first word of the ensemble that overwrites it.
 * The partition does not block ``seq_start`` during a memory BIST nor ``mbist_start`` during sweeps.
   The top sends neither.
+* The partition takes a ``seq_start`` 2 cycles after an abort has taken effect.
+* The partition ignores ``seq_start`` while ``rst_n`` is low. A partition reset leaves the ensemble
+  banks as they are, even with ``seq_memory_enable`` high at the release, so a buffer written before
+  the reset can be swept after it.
 
 Results and credits
 ~~~~~~~~~~~~~~~~~~~
@@ -788,6 +792,11 @@ Test controls
 buffers only, so every chain shifts from reset with every ``seq_clock_enable`` low. With
 ``test_mode`` high the resets bypass their synchronizers and follow the ports directly, so that the
 synchronizer flops on the chains do not pulse a reset while shifting.
+
+Each ``test_scan_out`` port is the AND of its chain's last flop and ``test_scan_enable``, so the scan
+outputs read 0 outside ``shift``. The partitions' chain ends cross the die to the west edge, and the
+gate keeps those long routes out of the functional timing. Inside a partition each scan output has a
+buffer beside its pin.
 
 
 Where requests meet

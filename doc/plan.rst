@@ -530,29 +530,33 @@ band between the bank rows is H - 2 x 336.46 = 589 um tall, 549 um between the h
 Top floorplan
 ~~~~~~~~~~~~~
 
-The die is a 5:1 rectangle. From west to east it holds P0, a 60 um channel, P1, the top area, P2, a
-60 um channel and P3, with a routing channel of height c along the north and the south edge. The
+The die is a 5:1 rectangle. From west to east it holds P0, a 30 um channel, P1, the top area, P2, a
+30 um channel and P3, with a routing channel of height c along the north and the south edge. The
 beamformer abuts the south edge and the Doppler back end the north edge.
 
-The die is H + 2c tall and therefore 5(H + 2c) long. The four partitions and the two 60 um channels
-take 4 x 1,589 + 2 x 60 = 6,476 um of that length, so the top area is
+The die is H + 2c tall and therefore 5(H + 2c) long. The four partitions and the two 30 um channels
+take 4 x 1,589 + 2 x 30 = 6,416 um of that length, so the top area is
 
-    W = 5H + 10c - 6,476 um
+    W = 5H + 10c - 6,416 um
 
 wide. Every micrometre of error in H moves W by 5 um, so c is the free parameter that closes the
 outline. It is at least 50 um and is set at RTL freeze as the smallest value that keeps the top
 area's density at most 55%:
 
-    c = max(50, (A\ :sub:`top` / (0.55 H) + 6,476 - 5H) / 10) um
+    c = max(50, (A\ :sub:`top` / (0.55 H) + 6,416 - 5H) / 10) um
 
 Top cells (repeaters, RF distribution registers) may also stand in the channels. The top's 10,000
 cells at the partition's mix of 24 um\ :sup:`2` per cell take about 242,000 um\ :sup:`2`.
 
 The partitions are placed with P0 and P1 in R0 and P2 and P3 in MY, so that every partition's signal
 pins face the top area. Over a partition the top has only TopMetal1, which runs north to south, so
-every east-west top net runs in the north or south channel and enters a 60 um channel to reach P0 or
-P3. Each of those channels carries the 106 signal nets of its outer partition upright, about half of its
-tracks after the routing reserve (LR-1 in the design review). Repeaters go in the channels. The longest top route, from the top area to the pins of P0 or P3,
+every east-west top net runs in the north or south channel and enters a 30 um channel to reach P0 or
+P3. Each of those channels carries the 106 signal nets of its outer partition upright, which takes most
+of its tracks (LR-1 in the design review). The outer channels therefore keep cell rows only beside the
+partition's pin band, with 20 um to spare at each end, for the pin buffers and antenna diodes; without
+rows there are no via stacks from rails to the TopMetal1 straps. The top's routing reserve is low
+(Metal2, Metal4, Metal5 and TopMetal1 0.1, Metal3 0.15), since its cells fill about a tenth of its
+rows. Repeaters go in the channels. The longest top route, from the top area to the pins of P0 or P3,
 is about 2.5 mm.
 
 Pins
@@ -659,7 +663,7 @@ width is the two bank columns and their gap rounded up to whole sites. The top's
 count take 225,358 um\ :sup:`2`.
 
 With the smallest channel, c = 50 um, the die is 5(H + 2c) = 7,322.9 um long and 1,464.6 um high,
-and the top area was 905.8 um wide with the 30 um outer channels of the first plan. That is far more than the top's cells need
+and the top area was 905.8 um wide. That is far more than the top's cells need
 (about 19% density over the full height), so c stays at its minimum and the top area's extra width is
 given to routing and to the trunks toward P0 and P3. A larger H, as from the routed area at the
 final 52% utilization, moves the top area five times as far, so the outline is derived again from
@@ -679,7 +683,7 @@ scan flops, clock tree, hold buffers and antenna diodes, which is 64.3% of its f
 rounded up to 399 rows, so the partition is 1,589.28 x 1,508.22 um. The top's cells take about
 240,000 um\ :sup:`2`, so the density bound on c gives less than 50 um and c stays at 50 um. The die is
 therefore 5 x 1,608.22 = 8,041.1 um long and 1,608.22 um high, 12.93 mm\ :sup:`2`, and the top area is
-1,564.0 um wide. Both floorplans derive these sizes from the partition's routed area and c in their
+1,624.0 um wide. Both floorplans derive these sizes from the partition's routed area and c in their
 setup scripts.
 
 RTL freeze
@@ -917,6 +921,13 @@ The self-checking testbench ``escolar_fe_tb`` has these runs:
      - every acquisition error and its counter, including an overrun
    * - ``edges``
      - the ``edges`` case
+
+The partition bench ``beam_partition_tb`` drives one partition's ports in ways that the top never
+does. Its run ``resets`` writes an ensemble, aborts it in the third sweep and starts it again at once,
+then resets the partition in the fifth sweep with ``seq_start`` high at the reset's last edge and
+``seq_memory_enable`` high before the release, and sweeps the same buffer again. It checks all 64
+results against the plan's arithmetic each time. Sign-off counts it for the partition's mutants and
+coverage, but not at a release.
 
 ``make proof`` runs the SBY proof of the bank read latency and the window fill described under
 `Bank schedule`_, k-induction on smtbmc with yices and the cover task on smtbmc with z3.

@@ -26,3 +26,6 @@ top_06,escolar_fe,cts,12849,301178,9.2,-1.378,-1.70,0.030,,,,416 diodes at parti
 top_06,escolar_fe,route,13023,303502,9.3,-3.721,-8.54,-0.016,,0,36.3,"slack columns from own extraction under the flow's mode-free constraints; worst path the core reset synchronizer's recovery to u_result_merge, which sign-off does not report in its modes"
 partition_13_eco1,beam_partition,eco,,638590,,-0.024,,0.024,,0,,"ECO round on sign-off parasitics of partition_13, every signal net rerouted; slack columns from sign-off (recovery at slow, hold at fast)"
 top_07,escolar_fe,place,10129,239176,7.3,-1.469,-1.89,-0.770,0,,,top_06 with the supply taps apart; the layout picture of the top comes from this placement
+top_08,escolar_fe,cts,14684,,10.0,0.04,,-0.02,0,,,"60 um outer channels; place-stage buffers replaced by buffers at the corners of partition routes and repair at 600 um wire length; scan outputs gated by the scan enable; slack and overflow from a global route of the tree (func, slow); 8 slew pins, 0 capacitance"
+top_09,escolar_fe,cts,,,9.9,-0.26,,-0.02,1376,,,"top_08 with 30 um outer channels; overflow in and around the P0 to P1 channel; figures from a global route of the tree (func, slow)"
+top_10,escolar_fe,cts,,,9.8,-0.06,,-0.01,0,,,"top_09 with rows in the outer channels only beside the pin band and a routing reserve of 0.1 on the upright layers; figures from a global route of the tree (func, slow); 8 slew pins, 0 capacitance"

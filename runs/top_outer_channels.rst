@@ -29,10 +29,29 @@ y 0 to 400 and 1,000 to 1,400 um, beside the banks::
 TopMetal1 over a partition helps a net only after it has left the partition's pin strip, so the 30 um channel's own
 upright tracks (about 112 after the routing reserve on Metal2, Metal4 and TopMetal1) bound the route.
 
-Fix
----
+First fix
+---------
 
-The outer channels are 60 um wide (row LR-1 of the design review), paid from the top area.
+Runs top_05 to top_08 had 60 um outer channels, paid from the top area, which routed without overflow but broke the
+floorplan requirement of at most 30 um between partitions.
+
+Second cause
+------------
+
+top_09 placed the top with 30 um channels again, on the current flow (channel repeaters, scan output gates), and its
+global route on the clock-tree database overflowed by 1,376 (Metal2 52, Metal3 7, Metal4 187, Metal5 348, TopMetal1
+782), nearly all in and around the P0 to P1 channel at y 0 to 400 and 1,200 to 1,560 um, where the router spilled onto
+the partitions once the channel was full. The channel's gcells offered 9 to 23 upright tracks each against about 26 for
+a clear gcell. The top's grid puts a VDD and a VSS TopMetal1 strap into each outer channel, with a via stack on every
+row's rails through Metal2 to Metal5, and the channel also held about 20 nets of the top's own cells that the placer
+had put there. All 106 partition pins stand in the band y 556.8 to 1,008.3 um of the partition.
+
+Second fix
+----------
+
+The outer channels keep rows only beside the pin band, 20 um to spare at each end (548 rows removed), so no via stacks
+and no top cells stand above or below it, and the top's routing reserve is 0.1 on Metal2, Metal4, Metal5 and TopMetal1
+and 0.15 on Metal3. top_10 routed globally with no overflow.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +76,21 @@ The outer channels are 60 um wide (row LR-1 of the design review), paid from the
      - real shapes
      - +0.114
      - 0
+   * - top_09
+     - 30
+     - real shapes
+     - -0.26
+     - 1,376
+   * - top_10
+     - 30, rows in the pin band
+     - real shapes
+     - -0.06
+     - 0
+
+The slacks of top_03 to top_05 are from the placement stage. Those of top_09 and top_10 are from a global route of the
+clock-tree database in the functional mode (slow corner), on views of partition_13; the worst path of top_10 is the
+scan input of u_beam2 from the west edge, timed at the functional period. top_09 and top_10 ran from a copy of the
+flow scripts, so they have no commit of their own; the settings they tested are those of the commit that records them.
 
 The worst setup path at placement is the core reset synchronizer's output to a result merge register, timed with
 ideal clocks before the reset tree is built. top_04 and top_05 ran from a copy of the flow scripts on the views of

@@ -42,7 +42,7 @@ PLAN = {
     "escolar_fe": {
         "aspect": 5.0,
         "channel_min_um": 50.0,
-        "partition_gap_um": 60.0,
+        "partition_gap_um": 30.0,
         "partitions": "u_beam0:R0 u_beam1:R0 u_beam2:MY u_beam3:MY",
         "south_pins": "clk rf_*",
         "north_pins": "result_*",

@@ -1,3 +1,173 @@
+set block [ord::get_db_block]
+
+# BUFFERS OF THE PLACE STAGE
+# The place stage buffered the long nets on their straight lines, so those buffers are taken out before the
+# partition routes are laid. No clock tree exists yet.
+remove_buffers
+
+# SCAN OUTPUT GATES
+# Each scan output port takes an AND of its chain's last output and test_scan_enable, placed at the port. The mode
+# constraints hold the scan enable low outside shift, so the ports are constant there, and the long routes from the
+# east partitions' chains to the west edge are timed only at the shift period.
+set gate_master [[ord::get_db] findMaster sg13g2_and2_2]
+set scan_enable [[$block findBTerm test_scan_enable] getNet]
+set gates 0
+foreach port [$block getBTerms] {
+    if {![regexp {^test_scan_out\[(\d+)\]$} [$port getName] -> chain]} continue
+    set chain_end [$port getNet]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    $port disconnect
+    $port connect $gated
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm X] connect $gated
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $gate setLocation [dbu $core_margin] [$pin_box yMin]
+    $gate setPlacementStatus PLACED
+    incr gates
+}
+puts "scan: $gates scan outputs gated by test_scan_enable"
+
+# PARTITION ROUTES
+# A net between an outer partition and the top area must run along a channel and along the gap beside the partition,
+# about twice the straight distance that repair estimates. Repair also puts its buffers on that straight line, over the
+# partitions. Each such pin therefore gets fixed buffers at the corners of its route: beside the pin, in the gap at the
+# channel, and at the top area's edge in the channel. Repair then buffers the straight runs between them, whose
+# estimates are right.
+set route_master [[ord::get_db] findMaster sg13g2_buf_4]
+set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+set south_y [expr {($core_margin + $channel_height - $partition_halo) / 2.0}]
+set north_y [expr {$die_height - $south_y}]
+set columns {}
+set edges {}
+foreach {name orientation} $partitions {
+    set box [[$block findInst $name] getBBox]
+    lappend edges [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+}
+foreach {west east} [lrange $edges 1 end-1] {
+    lappend columns [list [expr {$west + $partition_halo}] [expr {$east - $partition_halo}]]
+}
+
+proc column_of {x} {
+    foreach column $::columns {
+        if {$x >= [lindex $column 0] && $x <= [lindex $column 1]} {
+            return $column
+        }
+    }
+    return ""
+}
+
+# The pin is cut from its net through a new buffer at (x, y), and the buffer's pin left on that net is returned.
+proc buffer_pin {pin x y} {
+    global block route_master route_buffers
+    set net [$pin getNet]
+    set name partition_route_$route_buffers
+    set buffer [odb::dbInst_create $block $route_master $name]
+    set inner [odb::dbNet_create $block $name]
+    $pin disconnect
+    $pin connect $inner
+    if {[$pin isInputSignal]} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+        set outer [$buffer findITerm A]
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+        set outer [$buffer findITerm X]
+    }
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr route_buffers
+    return $outer
+}
+
+# Mean place of the pins and ports at the other end of a partition pin's net: its driver, or its loads.
+proc far_end {pin} {
+    set xs {}
+    set ys {}
+    set net [$pin getNet]
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$pin isInputSignal] != [$other isOutputSignal]} continue
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        lappend xs [ord::dbu_to_microns [[$inst getBBox] xMin]]
+        lappend ys [ord::dbu_to_microns [[$inst getBBox] yMin]]
+    }
+    foreach port [$net getBTerms] {
+        set box [[lindex [$port getBPins] 0] getBBox]
+        lappend xs [ord::dbu_to_microns [$box xMin]]
+        lappend ys [ord::dbu_to_microns [$box yMin]]
+    }
+    if {[llength $xs] == 0} {
+        return ""
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Registers and clock gates stay in the top area, where the tree can reach them. The placer pulls a beam's enable
+# registers into the gap beside an outer partition, and the tree's leaf then spans the channel route unbuffered.
+set top_column [column_of [expr {([lindex $edges 3] + [lindex $edges 4]) / 2.0}]]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    set x [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set west [expr {[lindex $top_column 0] + 2.0}]
+    set east [expr {[lindex $top_column 1] - 2.0 - $width}]
+    if {$x >= $west && $x <= $east} continue
+    set y [ord::dbu_to_microns [[$inst getBBox] yMin]]
+    $inst setLocation [dbu [expr {$x < $west ? $west : $east}]] [dbu $y]
+    incr moved
+}
+puts "route: $moved registers moved into the top area"
+
+set route_buffers 0
+set buffer_width [ord::dbu_to_microns [$route_master getWidth]]
+foreach {name orientation} $partitions {
+    set partition [$block findInst $name]
+    set outline [$partition getBBox]
+    if {$orientation eq "R0"} {
+        set pin_x [expr {[ord::dbu_to_microns [$outline xMax]] + $partition_halo + 2.0}]
+    } else {
+        set pin_x [expr {[ord::dbu_to_microns [$outline xMin]] - $partition_halo - 2.0 - $buffer_width}]
+    }
+    set pin_column [column_of $pin_x]
+    foreach pin [$partition getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$pin getMTerm] getName] eq "clk"} continue
+        set end [far_end $pin]
+        if {$end eq ""} continue
+        lassign $end end_x end_y
+        if {$end_x >= [lindex $pin_column 0] && $end_x <= [lindex $pin_column 1]} continue
+
+        set pin_y [ord::dbu_to_microns [[$pin getBBox] yMin]]
+        set in_channel [expr {$end_y < $channel_height || $end_y > $die_height - $channel_height}]
+        if {$in_channel} {
+            set channel_y [expr {$end_y < $channel_height ? $south_y : $north_y}]
+        } else {
+            set channel_y [expr {$pin_y + $end_y > $north_y + $south_y ? $north_y : $south_y}]
+        }
+        set outer [buffer_pin $pin $pin_x $pin_y]
+        set outer [buffer_pin $outer $pin_x $channel_y]
+        set end_column [column_of $end_x]
+        if {!$in_channel && $end_column ne ""} {
+            set edge_x [expr {$end_x < $pin_x ? [lindex $end_column 1] - 10.0 - $buffer_width : [lindex $end_column 0] + 10.0}]
+            buffer_pin $outer $edge_x $channel_y
+        }
+    }
+}
+puts "route: $route_buffers buffers at the corners of partition routes"
+
+# REPAIR ON THE CORNERED ROUTES
+# The margins exceed the place stage's because global routes add some length to every estimate.
+estimate_parasitics -placement
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 600
+detailed_placement
+
 # TREES
 # The core tree reaches the top's registers and the partitions' clock pins, whose insertion delay their timing views give.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
@@ -5,15 +175,21 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
     -distance_between_buffers $clock_buffer_distance -repair_clock_nets
 
 # FANOUT
+# A split copy shares its buffer's input net. Left at the centroid of the sinks that it takes, it hangs an unbuffered
+# branch of that net across the tree, so it is moved beside its original, whose net to those sinks it halves.
 source flow/lib/clock.tcl
 split_clock_fanout 8
+foreach copy [$block getInsts] {
+    if {![regexp {^(.*)_split_\d+$} [$copy getName] -> original_name]} continue
+    set original [$block findInst $original_name]
+    $copy setLocation {*}[$original getLocation]
+}
 detailed_placement
 
 # PARTITION ANTENNA DIODES
 # The partitions' abstract carries no antenna figures, so check_antennas can't see a long top net that ends on a
 # partition input or starts at a partition output. A diode goes just outside the pin edge beside each partition input,
 # and beside each top gate that a partition output drives. Detailed placement legalizes them.
-set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
 foreach {name orientation} $partitions {

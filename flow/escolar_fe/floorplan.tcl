@@ -25,6 +25,39 @@ foreach {name orientation} $partitions x $columns {
 }
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# OUTER GAPS
+# The outer gaps keep rows only beside the partition pins, for the pin buffers and diodes. Above and below, every row
+# would get a via stack from its rails to each TopMetal1 strap, which takes the upright tracks that the partition nets
+# need on their way to the channels.
+set pin_bottom ""
+set pin_top ""
+foreach terminal [$partition_master getMTerms] {
+    if {[$terminal getSigType] ne "SIGNAL"} continue
+    set box [$terminal getBBox]
+    if {$pin_bottom eq "" || [$box yMin] < $pin_bottom} {
+        set pin_bottom [$box yMin]
+    }
+    if {$pin_top eq "" || [$box yMax] > $pin_top} {
+        set pin_top [$box yMax]
+    }
+}
+set band_bottom [expr {[dbu $channel_height] + $pin_bottom - [dbu $pin_band_margin]}]
+set band_top [expr {[dbu $channel_height] + $pin_top + [dbu $pin_band_margin]}]
+set outer_gaps [list [list [dbu $partition_width] [dbu [expr {$partition_width + $partition_gap}]]] \
+    [list [dbu [expr {$die_width - $partition_width - $partition_gap}]] [dbu [expr {$die_width - $partition_width}]]]]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach gap $outer_gaps {
+        if {[$box xMin] < [lindex $gap 0] || [$box xMax] > [lindex $gap 1]} continue
+        if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} continue
+        odb::dbRow_destroy $row
+        incr removed
+        break
+    }
+}
+puts "floorplan: $removed rows removed from the outer gaps outside the pin band"
+
 # ROUTING OVER PARTITIONS
 # A partition routes Metal1 to Metal5 itself, so the top keeps off those layers over it, except a strip along its pin edge.
 foreach {name orientation} $partitions {

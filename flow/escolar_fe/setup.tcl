@@ -15,8 +15,8 @@ set clock_gate_min_flops 4
 set site_width 0.48
 set row_height 3.78
 set channel_height 50.0
-# The outer channels carry the outer partitions' 106 signal nets upright, at about half their tracks.
-set partition_gap 60.0
+set partition_gap 30.0
+set pin_band_margin 20.0
 set partition_halo 5.0
 set core_margin 2.0
 set partitions {u_beam0 R0 u_beam1 R0 u_beam2 MY u_beam3 MY}
@@ -56,9 +56,9 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 100
 
 # ROUTING
-# The top's cells are sparse, so its layers keep little in reserve for pin access, and the gaps between partitions
-# keep room for the 106 wires of each outer partition.
-set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The top's cells are sparse, at about 10% utilization, so its layers keep little in reserve for pin access. The outer
+# gaps need most of their upright tracks for the 106 wires of each outer partition.
+set layer_adjustments {Metal2 0.1 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set hold_margin_ns 0.03
 # Hold margin of the round on the routed wires' own extraction, which reads a little kinder than sign-off's corners.
 set route_hold_margin_ns 0.08
