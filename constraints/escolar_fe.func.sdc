@@ -3,6 +3,8 @@
 set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low outside shift, so the scan inputs of the flops are not timed.
 set_case_analysis 0 [get_ports test_scan_enable]
+# The scan inputs carry data only while shifting, and the TAP holds them low otherwise.
+set_case_analysis 0 [get_ports {test_scan_in[*]}]
 # Memory BIST is disabled in functional operation.
 set_case_analysis 0 [get_ports test_mbist_enable]
 

@@ -3,6 +3,8 @@
 set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low while the BIST engine runs.
 set_case_analysis 0 [get_ports test_scan_enable]
+# The scan inputs carry data only while shifting, and the TAP holds them low otherwise.
+set_case_analysis 0 [get_ports {test_scan_in[*]}]
 # The BIST controller starts the partition engines in this mode.
 set_case_analysis 1 [get_ports test_mbist_enable]
 

@@ -762,7 +762,7 @@ Test controls
 -------------
 
 ``test_mode``, ``test_scan_enable`` and ``test_mbist_enable`` are static within a mode and 0 in
-``func``.
+``func``. The TAP holds ``test_scan_in`` low outside ``shift``.
 
 .. list-table::
    :header-rows: 1

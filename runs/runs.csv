@@ -29,3 +29,5 @@ top_07,escolar_fe,place,10129,239176,7.3,-1.469,-1.89,-0.770,0,,,top_06 with the
 top_08,escolar_fe,cts,14684,,10.0,0.04,,-0.02,0,,,"60 um outer channels; place-stage buffers replaced by buffers at the corners of partition routes and repair at 600 um wire length; scan outputs gated by the scan enable; slack and overflow from a global route of the tree (func, slow); 8 slew pins, 0 capacitance"
 top_09,escolar_fe,cts,,,9.9,-0.26,,-0.02,1376,,,"top_08 with 30 um outer channels; overflow in and around the P0 to P1 channel; figures from a global route of the tree (func, slow)"
 top_10,escolar_fe,cts,,,9.8,-0.06,,-0.01,0,,,"top_09 with rows in the outer channels only beside the pin band and a routing reserve of 0.1 on the upright layers; figures from a global route of the tree (func, slow); 8 slew pins, 0 capacitance"
+partition_13_eco2,beam_partition,eco,30962,639052,52.4,-2.217,-2.22,0.065,0,0,45,"second ECO round on sign-off parasitics of partition_13_eco1: scan output buffers, delaybuf_46 and delaybuf_47 out of the late clock branches, repair at 30% margins; slack columns from sign-off (setup at slow, one endpoint; hold at fast); recovery and port skew met; 25 slew and 4 capacitance pins at slow"
+top_11,escolar_fe,route,14451,317023,9.7,-0.728,-6.49,-0.003,0,0,46,"top_10's flow on views of partition_13_eco2; slack columns from own extraction under the flow's mode-free constraints; 6 nets over the antenna ratio after three rounds"

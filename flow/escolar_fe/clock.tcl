@@ -29,6 +29,10 @@ foreach port [$block getBTerms] {
 }
 puts "scan: $gates scan outputs gated by test_scan_enable"
 
+# PORT BUFFERS
+# The place stage's port buffers went with the rest, and sign-off wants a buffer at every port that switches.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # PARTITION ROUTES
 # A net between an outer partition and the top area must run along a channel and along the gap beside the partition,
 # about twice the straight distance that repair estimates. Repair also puts its buffers on that straight line, over the
@@ -58,13 +62,15 @@ proc column_of {x} {
     return ""
 }
 
-# The pin is cut from its net through a new buffer at (x, y), and the buffer's pin left on that net is returned.
+# The pin is cut from its net through a new buffer at (x, y), and the buffer's pin left on that net is returned. The
+# new net must not share the buffer's name: OpenSTA reads such a SPEF name as the instance (STA-1652), which left 623
+# nets without parasitics at sign-off in run top_11.
 proc buffer_pin {pin x y} {
     global block route_master route_buffers
     set net [$pin getNet]
     set name partition_route_$route_buffers
     set buffer [odb::dbInst_create $block $route_master $name]
-    set inner [odb::dbNet_create $block $name]
+    set inner [odb::dbNet_create $block partition_route_net_$route_buffers]
     $pin disconnect
     $pin connect $inner
     if {[$pin isInputSignal]} {
@@ -221,5 +227,23 @@ foreach {name orientation} $partitions {
         }
     }
 }
-global_connect
 puts "antenna: $diodes diodes at partition pins"
+
+# ROUTE BUFFER DIODES
+# Three antenna rounds after detailed routing left 6 long channel nets over the ratio at the inputs of corner and
+# wire-length buffers (run top_11), where the router's diodes found no room, so each of those inputs gets a diode
+# beside it now.
+set route_diodes 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(partition_route_|wire)\d+$} [$inst getName]]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set diode [odb::dbInst_create $block $diode_master route_antenna_$route_diodes]
+    set box [$inst getBBox]
+    $diode setLocation [expr {[$box xMin] - [$diode_master getWidth]}] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$input getNet]
+    incr route_diodes
+}
+global_connect
+puts "antenna: $route_diodes diodes at route buffer inputs"
