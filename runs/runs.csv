@@ -31,3 +31,5 @@ top_09,escolar_fe,cts,,,9.9,-0.26,,-0.02,1376,,,"top_08 with 30 um outer channel
 top_10,escolar_fe,cts,,,9.8,-0.06,,-0.01,0,,,"top_09 with rows in the outer channels only beside the pin band and a routing reserve of 0.1 on the upright layers; figures from a global route of the tree (func, slow); 8 slew pins, 0 capacitance"
 partition_13_eco2,beam_partition,eco,30962,639052,52.4,-2.217,-2.22,0.065,0,0,45,"second ECO round on sign-off parasitics of partition_13_eco1: scan output buffers, delaybuf_46 and delaybuf_47 out of the late clock branches, repair at 30% margins; slack columns from sign-off (setup at slow, one endpoint; hold at fast); recovery and port skew met; 25 slew and 4 capacitance pins at slow"
 top_11,escolar_fe,route,14451,317023,9.7,-0.728,-6.49,-0.003,0,0,46,"top_10's flow on views of partition_13_eco2; slack columns from own extraction under the flow's mode-free constraints; 6 nets over the antenna ratio after three rounds"
+top_12,escolar_fe,route,16098,327314,10.0,-0.978,-6.88,-0.015,0,0,36,"top_11 with distinct corner-buffer net names, port buffers from buffer_ports, a diode at each route-buffer input; slack columns from own extraction under the flow's mode-free constraints; broken: two RF and log-power registers lost their drivers and the scan outputs looped, through a net still named after its port; not used"
+top_13,escolar_fe,route,17489,333677,10.2,-0.694,-6.94,-0.000,0,0,37,"scan gate net keeps the port's name, no buffer_ports, two diodes at each channel buffer input; slack columns from own extraction under the flow's mode-free constraints; sign-off subset: 10 checks pass, antenna 2 nets, 71 slew and 15 capacitance pins, func setup -0.755 ns at 9 endpoints"

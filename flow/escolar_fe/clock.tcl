@@ -8,14 +8,16 @@ remove_buffers
 # SCAN OUTPUT GATES
 # Each scan output port takes an AND of its chain's last output and test_scan_enable, placed at the port. The mode
 # constraints hold the scan enable low outside shift, so the ports are constant there, and the long routes from the
-# east partitions' chains to the west edge are timed only at the shift period.
+# east partitions' chains to the west edge are timed only at the shift period. The port's net keeps the port's name,
+# since a net named after a port that no longer reaches it confuses later steps that find a port's net by name.
 set gate_master [[ord::get_db] findMaster sg13g2_and2_2]
 set scan_enable [[$block findBTerm test_scan_enable] getNet]
 set gates 0
 foreach port [$block getBTerms] {
     if {![regexp {^test_scan_out\[(\d+)\]$} [$port getName] -> chain]} continue
     set chain_end [$port getNet]
-    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    $chain_end rename scan_chain_end_$chain
+    set gated [odb::dbNet_create $block [$port getName]]
     $port disconnect
     $port connect $gated
     set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
@@ -29,9 +31,6 @@ foreach port [$block getBTerms] {
 }
 puts "scan: $gates scan outputs gated by test_scan_enable"
 
-# PORT BUFFERS
-# The place stage's port buffers went with the rest, and sign-off wants a buffer at every port that switches.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # PARTITION ROUTES
 # A net between an outer partition and the top area must run along a channel and along the gap beside the partition,
@@ -231,19 +230,21 @@ puts "antenna: $diodes diodes at partition pins"
 
 # ROUTE BUFFER DIODES
 # Three antenna rounds after detailed routing left 6 long channel nets over the ratio at the inputs of corner and
-# wire-length buffers (run top_11), where the router's diodes found no room, so each of those inputs gets a diode
-# beside it now.
+# wire-length buffers (run top_11), where the router's diodes found no room, and one diode beside each of those inputs
+# still left the same 6 at ratios up to 315 against 200 (run top_12), so each input gets two.
 set route_diodes 0
 foreach inst [$block getInsts] {
     if {![regexp {^(partition_route_|wire)\d+$} [$inst getName]]} continue
     set input [$inst findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-    set diode [odb::dbInst_create $block $diode_master route_antenna_$route_diodes]
     set box [$inst getBBox]
-    $diode setLocation [expr {[$box xMin] - [$diode_master getWidth]}] [$box yMin]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$input getNet]
-    incr route_diodes
+    foreach offset {1 2} {
+        set diode [odb::dbInst_create $block $diode_master route_antenna_$route_diodes]
+        $diode setLocation [expr {[$box xMin] - $offset * [$diode_master getWidth]}] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$input getNet]
+        incr route_diodes
+    }
 }
 global_connect
 puts "antenna: $route_diodes diodes at route buffer inputs"
