@@ -118,7 +118,8 @@ a damaged input. `make handoff` collects each level's GDS, LEF, Liberty and SPEF
 netlist and constraints in `build/handoff/`. Neither `make signoff` nor `make handoff` has yet run
 from end to end: the results above come from their steps run one at a time.
 
-Other targets: `make partition` (through its ECO rounds and views), `make top`, `make proof`, `make early`,
+Other targets: `make partition` (through its ECO rounds, each of which takes its parasitics from
+`signoff run --only parasitics` on the layout before it, and its views), `make top`, `make proof`, `make early`,
 `make pictures`. Every stage reruns when the content of its inputs changes, and `build/` holds every
 generated file (it may be a link to a cache folder). `designs/beam_partition.json` is generated
 from `design.json` by `scripts/partition_design.py`, and CI fails when it is stale.
