@@ -20,10 +20,15 @@ SOURCES_$(TOP) := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(TOP)
 # from the views of the partition's hand-off layout. For a trial top, PARTITION_VIEW_STAGE=cts gives views of the
 # partition's clock tree (a view of the placed partition would carry its untreed clock net as 4.8 ns of insertion
 # delay).
-ECO_ROUNDS_$(PARTITION) := 1 2
-ECO_ROUNDS_$(TOP) :=
-ECO_THREADS_1 := 4
-ECO_THREADS_2 := 8
+ECO_ROUNDS_$(PARTITION) := 1 2 3
+ECO_ROUNDS_$(TOP) := 1
+ECO_THREADS_$(PARTITION)_1 := 4
+ECO_THREADS_$(PARTITION)_2 := 8
+ECO_THREADS_$(PARTITION)_3 := 8
+ECO_THREADS_$(TOP)_1 := 8
+# Scripts that a round's ecoN.tcl sources, beyond the stage's own.
+ECO_INPUTS_$(PARTITION)_3 := flow/lib/sizing.tcl
+ECO_INPUTS_$(TOP)_1 := flow/lib/sizing.tcl
 layout_stage = $(if $(ECO_ROUNDS_$(1)),eco$(lastword $(ECO_ROUNDS_$(1))),final)
 LAYOUT_STAGE_$(PARTITION) := $(call layout_stage,$(PARTITION))
 LAYOUT_STAGE_$(TOP) := $(call layout_stage,$(TOP))
@@ -72,7 +77,7 @@ $(call stamp,$(1),final,flow/stages/final.tcl scripts/stream_gds.py,fill)
 endef
 
 define stamp_eco_rounds
-$(foreach round,$(ECO_ROUNDS_$(1)),$(call stamp,$(1),eco$(round),flow/stages/eco.tcl flow/$(1)/eco$(round).tcl,$(if $(filter 1,$(round)),final,eco$(shell expr $(round) - 1)),--setting round=$(round) --setting threads=$(ECO_THREADS_$(round))))
+$(foreach round,$(ECO_ROUNDS_$(1)),$(call stamp,$(1),eco$(round),flow/stages/eco.tcl flow/$(1)/eco$(round).tcl $(ECO_INPUTS_$(1)_$(round)),$(if $(filter 1,$(round)),final,eco$(shell expr $(round) - 1)),--setting round=$(round) --setting threads=$(ECO_THREADS_$(1)_$(round))))
 endef
 
 FLOORPLAN_EXTRA_$(TOP) = $(wildcard build/$(PARTITION)/views.stamp)
@@ -153,8 +158,8 @@ build/$(1)/eco$(2).done: build/$(1)/eco$(2).stamp build/$(1)/$(call eco_input,$(
 	rm -rf build/$(1)/eco$(2)_extraction
 	signoff run signoff/$(1).toml --only parasitics -D stage=$(call eco_input,$(2)) --out build/$(1)/eco$(2)_extraction \
 		> build/$(1)/logs/eco$(2)_extraction.out 2>&1 || { tail -n 30 build/$(1)/logs/eco$(2)_extraction.out; exit 1; }
-	BLOCK=$(1) NUM_CORES=$(ECO_THREADS_$(2)) ECO_ROUND=$(2) ECO_PARASITICS=build/$(1)/eco$(2)_extraction/parasitics \
-		openroad -exit -no_init -threads $(ECO_THREADS_$(2)) -log build/$(1)/logs/eco$(2).log flow/stages/eco.tcl \
+	BLOCK=$(1) NUM_CORES=$(ECO_THREADS_$(1)_$(2)) ECO_ROUND=$(2) ECO_PARASITICS=build/$(1)/eco$(2)_extraction/parasitics \
+		openroad -exit -no_init -threads $(ECO_THREADS_$(1)_$(2)) -log build/$(1)/logs/eco$(2).log flow/stages/eco.tcl \
 		> build/$(1)/logs/eco$(2).out 2>&1 || { tail -n 30 build/$(1)/logs/eco$(2).out; exit 1; }
 	$$(PYTHON_EXE) scripts/stream_gds.py --def build/$(1)/eco$(2)/$(1).def --top $(1) \
 		--map $$(KIT_TECH)/sg13g2.map --out build/$(1)/eco$(2)/$(1).gds \

@@ -45,3 +45,30 @@ failed three:
 
 Routing, LVS, DRC, power, IR, gate simulation and the bench were not run on top_13. On its final netlists, with the
 partition's eco2 netlist, the own scan flush of all 11 chains and the four-state reset run pass.
+
+Diagnosis of top_13's slew and capacitance pins
+-----------------------------------------------
+
+The routed wires of top_13 (``build/escolar_fe/final``, read from its DEF) show 24 channel nets of 5.7 to 6.2 mm
+whose ends lie 0.5 to 1.6 mm apart, for example net8539 from wire8542 (x 1,607 um, y 1,047 um, in the gap between P0
+and P1) to the corner buffer partition_route_145 (y 1,591 um): 5.9 mm, down the gap to the south channel, east to the
+top area's west edge, up that edge and back west along the north channel, 1.22 pF in sign-off's extraction. The
+global route of top_13 had needed 16 or more extra iterations to clear its overflow; it cleared it by these detours
+around the north end of the gap's pin band, where the two diodes at each channel buffer input (about 1,500 cells in
+all) sat among the pin buffers. top_11's report of no slew pin does not clear the diodes: its 623 channel nets had no
+parasitics at sign-off (STA-1652), so its channel nets were not judged.
+
+top_14 (trial at the clock-tree stage and global route)
+-------------------------------------------------------
+
+top_13's placement with the clock-tree stage changed: no diodes at the channel buffers, 8x corner buffers, every
+wire-length buffer at least 8x (904 widened; an 8x input has 2.3 times the 4x input's gate area, so the same wire
+meets the antenna ratio), and a buffer at each port whose net meets anything but one buffer (147 ports, clocks left to
+the trees). The tree stage ended with 14,455 cells (top_13: 17,489 after routing) and slack +0.187 ns (setup) and
++0.030 ns (hold) on placement estimates. A global route with the route stage's layer adjustments then had no
+overflow, none of top_13's 5.8 mm channel detours, no pin over a slew or capacitance limit on global-route
+parasitics, and slack +0.29 ns (setup) and -0.03 ns (hold, before the stage's hold repair). Seven 2-pin nets between
+wire-length buffers still run 3.1 to 4.7 mm for 1.5 to 1.6 mm between their ends: repair put their buffers on the
+straight line across P1, where the top may not route, so the route goes round by a channel. The trial widened only
+the top level's wire* buffers; 413 more inside modules (u_sequencer/wire*) and the max_length* buffers are widened in
+the flow from then on.

@@ -5,7 +5,7 @@ design = "designs/beam_partition.json"
 # folder can be pointed at a saved copy of an earlier run (-D build=...).
 [vars]
 build = "build"
-stage = "eco2"
+stage = "eco3"
 
 [files]
 synth = "$build/beam_partition/synth/beam_partition.v"

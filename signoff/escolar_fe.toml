@@ -4,8 +4,8 @@ design = "design.json"
 # The layout is the hand-off layout (-D stage=eco1 reads an ECO round), and the partition inside it is the partition's
 # hand-off layout.
 [vars]
-stage = "final"
-partition_stage = "eco2"
+stage = "eco1"
+partition_stage = "eco3"
 
 [files]
 synth = "build/escolar_fe/synth/escolar_fe.v"

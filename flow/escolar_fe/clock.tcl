@@ -31,6 +31,64 @@ foreach port [$block getBTerms] {
 }
 puts "scan: $gates scan outputs gated by test_scan_enable"
 
+# PORT BUFFERS
+# Every digital port reaches the logic through a buffer beside it. The place stage's port buffers went with the other
+# buffers above, and buffer_ports skips inputs under case analysis and, run here, wired registers to the net that the
+# scan gate had taken from its port (run top_12). So each port whose net meets anything but one buffer gets its own:
+# an input's net keeps the port and feeds the buffer, which drives the old loads on a new net; an output's old net is
+# renamed and drives the buffer, whose output takes a new net under the port's name. Clock ports are left to the trees.
+set clock_ports {clk ring_clk}
+set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set core_box [$block getCoreArea]
+set port_buffers 0
+proc only_buffers {net skip} {
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $skip} continue
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {[$port getIoType] eq "INPUT"} {
+        if {[llength $iterms] > 0 && [only_buffers $net ""]} continue
+    } elseif {[llength $iterms] == 1 && [only_buffers $net ""]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
+    if {[$port getIoType] eq "INPUT"} {
+        set inner [odb::dbNet_create $block port_buffer_net_$port_buffers]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        set port_name [$port getName]
+        $net rename port_buffer_net_$port_buffers
+        set outer [odb::dbNet_create $block $port_name]
+        if {$outer eq "NULL"} {
+            error "ports: no new net for $port_name"
+        }
+        $port disconnect
+        $port connect $outer
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $outer
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core_box xMin]), [$core_box xMax] - [$port_master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core_box yMin]), [$core_box yMax] - [$port_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "ports: $port_buffers port buffers"
+
 
 # PARTITION ROUTES
 # A net between an outer partition and the top area must run along a channel and along the gap beside the partition,
@@ -38,7 +96,7 @@ puts "scan: $gates scan outputs gated by test_scan_enable"
 # partitions. Each such pin therefore gets fixed buffers at the corners of its route: beside the pin, in the gap at the
 # channel, and at the top area's edge in the channel. Repair then buffers the straight runs between them, whose
 # estimates are right.
-set route_master [[ord::get_db] findMaster sg13g2_buf_4]
+set route_master [[ord::get_db] findMaster sg13g2_buf_8]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set south_y [expr {($core_margin + $channel_height - $partition_halo) / 2.0}]
 set north_y [expr {$die_height - $south_y}]
@@ -171,6 +229,23 @@ puts "route: $route_buffers buffers at the corners of partition routes"
 # The margins exceed the place stage's because global routes add some length to every estimate.
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 600
+
+# GATE AREA ON LONG ROUTES
+# A long channel route meets its receiving buffer's gate on Metal2 in the outer gap, where the router's diodes found no
+# room: 6 nets stayed over the antenna ratio (up to 315 against 200) at the inputs of 4x wire-length buffers (run
+# top_11), and two diodes placed beside each such input ahead of routing still left 2 (run top_13). An 8x buffer has
+# 2.3 times the 4x buffer's gate area, so the same wire meets the ratio; every wire-length buffer (repair's wire* and
+# max_length*, inside modules too) gets at least that drive, and the corner buffers above are 8x too.
+set wide_master [[ord::get_db] findMaster sg13g2_buf_8]
+set widened 0
+foreach inst [$block getInsts] {
+    if {![regexp {(^|/)(wire|max_length)\d+$} [$inst getName]]} continue
+    if {[regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive] && $drive < 8} {
+        $inst swapMaster $wide_master
+        incr widened
+    }
+}
+puts "antenna: $widened wire-length buffers widened to 8x"
 detailed_placement
 
 # TREES
@@ -227,24 +302,3 @@ foreach {name orientation} $partitions {
     }
 }
 puts "antenna: $diodes diodes at partition pins"
-
-# ROUTE BUFFER DIODES
-# Three antenna rounds after detailed routing left 6 long channel nets over the ratio at the inputs of corner and
-# wire-length buffers (run top_11), where the router's diodes found no room, and one diode beside each of those inputs
-# still left the same 6 at ratios up to 315 against 200 (run top_12), so each input gets two.
-set route_diodes 0
-foreach inst [$block getInsts] {
-    if {![regexp {^(partition_route_|wire)\d+$} [$inst getName]]} continue
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-    set box [$inst getBBox]
-    foreach offset {1 2} {
-        set diode [odb::dbInst_create $block $diode_master route_antenna_$route_diodes]
-        $diode setLocation [expr {[$box xMin] - $offset * [$diode_master getWidth]}] [$box yMin]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect [$input getNet]
-        incr route_diodes
-    }
-}
-global_connect
-puts "antenna: $route_diodes diodes at route buffer inputs"
