@@ -75,3 +75,21 @@ The setup miss of round 2 is one path, from u_peak_tracker/captured[3]_reg to u_
 sufficient; routed, they drive 220 to 363 fF each. The remaining slew pins are mostly the BIST address and enables of
 the peak memory and bank 0, whose nets run around the 64x64. The next round needs estimates for the nets it changes,
 for example by sizing each buffer that it adds for the length of its global route.
+
+Round 3
+-------
+
+Run partition_13_eco3, on the sign-off parasitics of partition_13_eco2, at 8 threads. The round adds no cell and no
+net, so the repair sees every net with its extracted wires (``flow/lib/sizing.tcl``):
+
+- the driver of each pin over a slew or capacitance limit is upsized one drive step, round after round: 28 pins, 12
+  drivers, then 1 pin, 1 driver, then none (the first try missed the macros' pins, whose instance names keep their
+  brackets escaped in the database);
+- on the paths with less than 0.3 ns of setup slack, every stage slower than 0.3 ns with a larger drive in its family
+  is upsized one step, round after round while the worst slack improves: 52 cells took the flow's worst setup slack
+  (its mode-free constraints, slow corner) from -0.419 to +0.227 ns, 4 more to +0.500 ns. ``repair_timing``'s own
+  size-up move stopped this tool version with a segmentation fault in the global router's net callback, so it is not
+  used;
+- worst hold stayed at +0.04 ns (fast corner, flow constraints), so no hold buffer was added;
+- a fresh global route (0 overflow), detailed routing to 0 violations and no antenna violation; the detailed route
+  took 6 minutes.
