@@ -21,14 +21,18 @@ SOURCES_$(TOP) := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(TOP)
 # partition's clock tree (a view of the placed partition would carry its untreed clock net as 4.8 ns of insertion
 # delay).
 ECO_ROUNDS_$(PARTITION) := 1 2 3
-ECO_ROUNDS_$(TOP) := 1
+ECO_ROUNDS_$(TOP) := 1 2
 ECO_THREADS_$(PARTITION)_1 := 4
 ECO_THREADS_$(PARTITION)_2 := 8
 ECO_THREADS_$(PARTITION)_3 := 8
 ECO_THREADS_$(TOP)_1 := 8
+ECO_THREADS_$(TOP)_2 := 4
 # Scripts that a round's ecoN.tcl sources, beyond the stage's own.
 ECO_INPUTS_$(PARTITION)_3 := flow/lib/sizing.tcl
 ECO_INPUTS_$(TOP)_1 := flow/lib/sizing.tcl
+# A round that changes only supply shapes runs its own stage, which neither repairs nor routes.
+ECO_STAGE_$(TOP)_2 := flow/stages/eco_layout.tcl
+eco_stage = $(or $(ECO_STAGE_$(1)_$(2)),flow/stages/eco.tcl)
 layout_stage = $(if $(ECO_ROUNDS_$(1)),eco$(lastword $(ECO_ROUNDS_$(1))),final)
 LAYOUT_STAGE_$(PARTITION) := $(call layout_stage,$(PARTITION))
 LAYOUT_STAGE_$(TOP) := $(call layout_stage,$(TOP))
@@ -77,7 +81,7 @@ $(call stamp,$(1),final,flow/stages/final.tcl scripts/stream_gds.py,fill)
 endef
 
 define stamp_eco_rounds
-$(foreach round,$(ECO_ROUNDS_$(1)),$(call stamp,$(1),eco$(round),flow/stages/eco.tcl flow/$(1)/eco$(round).tcl $(ECO_INPUTS_$(1)_$(round)),$(if $(filter 1,$(round)),final,eco$(shell expr $(round) - 1)),--setting round=$(round) --setting threads=$(ECO_THREADS_$(1)_$(round))))
+$(foreach round,$(ECO_ROUNDS_$(1)),$(call stamp,$(1),eco$(round),$(call eco_stage,$(1),$(round)) flow/$(1)/eco$(round).tcl $(ECO_INPUTS_$(1)_$(round)),$(if $(filter 1,$(round)),final,eco$(shell expr $(round) - 1)),--setting round=$(round) --setting threads=$(ECO_THREADS_$(1)_$(round))))
 endef
 
 FLOORPLAN_EXTRA_$(TOP) = $(wildcard build/$(PARTITION)/views.stamp)
@@ -159,7 +163,7 @@ build/$(1)/eco$(2).done: build/$(1)/eco$(2).stamp build/$(1)/$(call eco_input,$(
 	signoff run signoff/$(1).toml --only parasitics -D stage=$(call eco_input,$(2)) --out build/$(1)/eco$(2)_extraction \
 		> build/$(1)/logs/eco$(2)_extraction.out 2>&1 || { tail -n 30 build/$(1)/logs/eco$(2)_extraction.out; exit 1; }
 	BLOCK=$(1) NUM_CORES=$(ECO_THREADS_$(1)_$(2)) ECO_ROUND=$(2) ECO_PARASITICS=build/$(1)/eco$(2)_extraction/parasitics \
-		openroad -exit -no_init -threads $(ECO_THREADS_$(1)_$(2)) -log build/$(1)/logs/eco$(2).log flow/stages/eco.tcl \
+		openroad -exit -no_init -threads $(ECO_THREADS_$(1)_$(2)) -log build/$(1)/logs/eco$(2).log $(call eco_stage,$(1),$(2)) \
 		> build/$(1)/logs/eco$(2).out 2>&1 || { tail -n 30 build/$(1)/logs/eco$(2).out; exit 1; }
 	$$(PYTHON_EXE) scripts/stream_gds.py --def build/$(1)/eco$(2)/$(1).def --top $(1) \
 		--map $$(KIT_TECH)/sg13g2.map --out build/$(1)/eco$(2)/$(1).gds \

@@ -33,3 +33,8 @@ partition_13_eco2,beam_partition,eco,30962,639052,52.4,-2.217,-2.22,0.065,0,0,45
 top_11,escolar_fe,route,14451,317023,9.7,-0.728,-6.49,-0.003,0,0,46,"top_10's flow on views of partition_13_eco2; slack columns from own extraction under the flow's mode-free constraints; 6 nets over the antenna ratio after three rounds"
 top_12,escolar_fe,route,16098,327314,10.0,-0.978,-6.88,-0.015,0,0,36,"top_11 with distinct corner-buffer net names, port buffers from buffer_ports, a diode at each route-buffer input; slack columns from own extraction under the flow's mode-free constraints; broken: two RF and log-power registers lost their drivers and the scan outputs looped, through a net still named after its port; not used"
 top_13,escolar_fe,route,17489,333677,10.2,-0.694,-6.94,-0.000,0,0,37,"scan gate net keeps the port's name, no buffer_ports, two diodes at each channel buffer input; slack columns from own extraction under the flow's mode-free constraints; sign-off subset: 10 checks pass, antenna 2 nets, 71 slew and 15 capacitance pins, func setup -0.755 ns at 9 endpoints"
+partition_13_eco3,beam_partition,eco,30962,639324,52.4,0.648,0.00,0.041,0,0,32,"third ECO round on sign-off parasitics of partition_13_eco2: drivers upsized only (13 for slew and capacitance, 56 on setup paths), no new net; slack columns from sign-off (setup at slow, hold at fast); 1 slew and 1 capacitance pin at slow, 60 ports without a buffer"
+top_14,escolar_fe,cts,14455,332627,10.2,0.187,0.00,0.030,0,,2,"trial on top_13's placement: no channel-buffer diodes, 8x corner and top-level wire-length buffers, 147 port buffers; a global route of it had no overflow, no channel detour and no slew or capacitance pin, setup +0.29 ns and hold -0.03 ns on global-route parasitics"
+top_15,escolar_fe,route,14519,339402,10.4,-1.406,-47.67,0.006,0,0,32,"top_14's flow, module-level wire-length buffers widened too, on views of partition_13_eco3; slack columns from own extraction under the flow's mode-free constraints"
+top_15_eco1,escolar_fe,eco,14533,339730,10.4,1.201,0.00,0.065,0,0,33,"sizing round on sign-off parasitics of top_15 (23 cells) and 14 hold buffers; slack columns from sign-off (setup at slow, hold at fast); sign-off stopped after IR (VSS 1.66%) and LVS (one VDD-VSS short)"
+top_15_eco2,escolar_fe,eco,14533,339730,10.4,1.201,0.00,0.065,0,0,2,"supply-only round: VSS taps carried to the straps over the partitions, 10 VDD shapes cut out of the taps' corridors; netlist unchanged"

@@ -72,3 +72,47 @@ wire-length buffers still run 3.1 to 4.7 mm for 1.5 to 1.6 mm between their ends
 straight line across P1, where the top may not route, so the route goes round by a channel. The trial widened only
 the top level's wire* buffers; 413 more inside modules (u_sequencer/wire*) and the max_length* buffers are widened in
 the flow from then on.
+
+top_15 (hand-off top, top_15_eco1)
+----------------------------------
+
+The flow of the top_14 trial, with the module-level wire-length buffers widened too (1,366 in all), built from the
+floorplan on the views of partition_13_eco3 at 9 threads (82 minutes to views): 147 port buffers, 638 corner
+buffers, 421 partition-pin diodes, 635 hold buffers at the tree stage. The route stage had no overflow, converged to
+0 routing violations and left no antenna violation; on its own extraction under the flow's mode-free constraints it
+read setup -1.406 ns, through 1x fanout buffers of the result merge's select logic, and hold +0.006 ns.
+
+The top's first ECO round (``flow/escolar_fe/eco1.tcl``) sized on sign-off's extraction of that layout: 23 cells
+took the flow's worst setup from -1.950 to -0.438 ns; what is left under the flow's constraints is three scan-input
+routes to P2 and P3 (test_scan_in[4], [6], [7]), which the mode constraints time only in shift, at 50 ns. No pin was
+over a limit, and hold repair added 14 buffers (+0.03 ns). Detailed routing converged to 0 violations, with no
+antenna violation. None of top_13's 5.8 mm channel detours is left in the routed wires: the longest signal nets are
+the sequencer's 2-pin nets across P1 (3.1 mm for 2.4 mm between their wires' extremes).
+
+A ``signoff run signoff/escolar_fe.toml -D stage=eco1 --record`` of top_15_eco1 was stopped after 25 minutes, once
+the supply miss below was found; it had passed structure, equivalence, placement, bench, grid, crossings,
+parasitics, corners, coverage, macros, clocks, constrained, exceptions, sdc, power, gatesim and rtl, and:
+
+- antenna, electrical (slew, capacitance, fanout and port buffers) and slack passed in every mode and corner: worst
+  setup +1.201 ns (func and mbist, slow), +3.284 ns (shift, slow); worst hold +0.065 ns (fast). They failed only on
+  the pending rows of top_13, which no longer matched a miss and are taken out;
+- ir failed on VSS: 1.66% of drop (19.9 mV, at u_beam3) against 1%, while VDD read 0.54%. VSS read 7 to 20 mV above
+  ground all along the die, VDD at most 6.5 mV below its supply;
+- lvs found one short between VDD and VSS, reported at u_core_reset/metastable_reg_3 (a tie cell at 3,222 um,
+  614 um).
+
+top_15_eco2 (supply taps)
+-------------------------
+
+The grid stage lands each rail's three taps per long edge on the rail's TopMetal2 strap nearest the edge. At both
+edges that strap is VSS's (13.78 to 23.78 um from the edge), inside the 50 um channel, where no partition pin lies
+under it; VDD's taps reach the next strap, which overlaps the partitions' edges. VSS's current thus reaches its taps
+mainly through the top area's TopMetal1 straps, the likely cause of its drop. The top's second ECO round
+(``flow/escolar_fe/eco2.tcl``, run by a stage that neither repairs nor routes) carries each such tap on TopMetal2 to
+the next VSS strap over the partitions, through 40 um gaps cut into the VDD straps in its way (the channel strap and
+the 5 um strap over P0's and P3's edge) with their TopVia2 cuts. The LVS short came from the same taps: each VSS tap
+at the north edge at 1/6 and 5/6 of the die crossed the 5 um VDD strap that the partitions' grid lays along P0's and
+P3's north edge (1,591.5 to 1,596.5 um), an overlap on TopMetal2 that a check of every VDD against every VSS box of
+the database's supply wires found on top_15_eco1 (2 on TopMetal2, none on TopMetal1, Metal5 or Metal1). The round
+clears every tap's whole corridor of the other net's straps as well: 6 taps carried, 10 VDD shapes cut, and the same
+check finds no overlap after it. No cell and no signal wire changed; the netlist is identical to top_15_eco1's.

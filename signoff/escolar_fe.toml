@@ -1,10 +1,10 @@
 include = "signoff/escolar_fe.limits.toml"
 design = "design.json"
 
-# The layout is the hand-off layout (-D stage=eco1 reads an ECO round), and the partition inside it is the partition's
-# hand-off layout.
+# The layout is the hand-off layout (-D stage=final or eco1 reads an earlier one), and the partition inside it is the
+# partition's hand-off layout.
 [vars]
-stage = "eco1"
+stage = "eco2"
 partition_stage = "eco3"
 
 [files]
