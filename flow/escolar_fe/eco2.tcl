@@ -57,6 +57,43 @@ proc cut_gap {box x0 x1} {
     }
 }
 
+# MANUFACTURING GRID
+# The grid stage placed the taps at 1/6 and 5/6 of the die length without rounding, so they, the gaps cut for them and
+# their pins stood off the kit's 5 nm grid (TopMetal2 Offgrid, 144 marks in run top_15_eco2's DRC). Every supply
+# TopMetal2 box and every supply pin box is set on the grid here, before the taps are carried.
+set grid [$tech getManufacturingGrid]
+proc on_grid {value} {
+    return [expr {round(double($value) / $::grid) * $::grid}]
+}
+set snapped 0
+foreach net {VDD VSS} {
+    foreach box [metal2_boxes $net] {
+        set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set gridded [lmap value $coordinates {on_grid $value}]
+        if {$gridded eq $coordinates} continue
+        set wire [$box getSWire]
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $wire $top_metal2 {*}$gridded $type
+        incr snapped
+    }
+    set port [$block findBTerm $net]
+    foreach pin [$port getBPins] {
+        set boxes {}
+        foreach box [$pin getBoxes] {
+            lappend boxes [list [$box getTechLayer] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {on_grid $value}]]
+        }
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $port]
+        $pin setPlacementStatus $status
+        foreach entry $boxes {
+            odb::dbBox_create $pin [lindex $entry 0] {*}[lindex $entry 1]
+        }
+    }
+}
+puts "supply grid: $snapped TopMetal2 boxes set on the manufacturing grid"
+
 # Cuts the other net's straps out of a tap's corridor, from y0 to y1, with the clearance on every side.
 proc clear_corridor {tap other y0 y1} {
     set x0 [expr {[$tap xMin] - $::clearance}]
