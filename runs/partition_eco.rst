@@ -93,3 +93,10 @@ net, so the repair sees every net with its extracted wires (``flow/lib/sizing.tc
 - worst hold stayed at +0.04 ns (fast corner, flow constraints), so no hold buffer was added;
 - a fresh global route (0 overflow), detailed routing to 0 violations and no antenna violation; the detailed route
   took 6 minutes.
+
+Sign-off of partition_13_eco3 (``--record``): 26 checks pass; setup +0.648 ns (slow), hold +0.041 ns (fast),
+recovery met, power 44.05 mW. Electrical stays open on 1 slew pin (bank 1's A_BM[16], 0.619 ns against 0.595) and 1
+capacitance pin (g_lane[0].u_lane/energy[22]_reg/Q, 302.1 fF against 300), both at nets that the round's fresh routes
+moved, and on 60 ports that meet logic with no buffer (port_buffers); typical and fast pass. The run's verdict was
+FAIL only because the pending slack row of round 2 no longer matched a miss; the row is removed, and slack and
+electrical run again alone gave PASS and OPEN.

@@ -116,3 +116,17 @@ P3's north edge (1,591.5 to 1,596.5 um), an overlap on TopMetal2 that a check of
 the database's supply wires found on top_15_eco1 (2 on TopMetal2, none on TopMetal1, Metal5 or Metal1). The round
 clears every tap's whole corridor of the other net's straps as well: 6 taps carried, 10 VDD shapes cut, and the same
 check finds no overlap after it. No cell and no signal wire changed; the netlist is identical to top_15_eco1's.
+
+``signoff run signoff/escolar_fe.toml -D stage=eco2 --record`` (run top_15_eco2, figures in ``runs/signoff.csv``):
+SIGNOFF FAIL with 28 checks passing. Slack, antenna, electrical, routing, LVS, gatesim, rtl, mutants (26 of 30, 16
+of 20 in control) and the rest pass; IR reads VDD 0.81% and VSS 0.41% (limit 1%); power 183.8 mW at full load with
+the four partitions. DRC failed on one rule family only: 112 TopMetal2 drawing and 32 TopMetal2 pin marks off the
+kit's 5 nm grid, all at the supply taps at 1/6 and 5/6 of the die and the gaps cut beside them. The grid stage places
+those taps at a fraction of the die length without rounding (1,325.184 um), and the ECO round's gaps took the same
+offsets. levels stays open because the partition's run is not signed off.
+
+The ECO round now first sets every supply TopMetal2 box and supply pin box on the manufacturing grid (16 boxes
+moved by at most 2.5 nm), then carries the taps as before; the database then has no off-grid supply coordinate and
+no VDD-VSS overlap on any supply layer. Since only supply shapes moved, DRC, LVS, grid and IR were run again on that
+layout (``--only drc,lvs,grid,ir``, run top_15_eco2 with gridded taps): grid, IR (unchanged) and LVS pass;
+its DRC had not finished when this record was written.

@@ -12,81 +12,97 @@ four copies of the hardened partition `beam_partition` (five SRAMs each) and the
 The partition alone after placement is in `doc/images/beam_partition_placed.png`.
 
 The design is **not signed off**. The RTL is frozen and both levels are routed to GDS at the frozen
-outline. The partition's hand-off layout (run partition_13_eco2, after two ECO rounds) had a full
-`signoff run`: SIGNOFF OPEN, 26 checks pass, and three are open with their figures in
-`signoff/pending`. The top was rebuilt this round with 30 um outer channels, as the floorplan
-requirements demand (run top_13); only the sign-off checks that take minutes were run on it, and
-three of them fail (see Status).
+outline. The partition's hand-off layout (run partition_13_eco3, after three ECO rounds) had a full
+`signoff run`: 26 checks pass and two stay open, its mutant draw (25 of 30) and its electrical
+check (1 slew pin, 1 capacitance pin and 60 ports without a buffer); the recorded verdict is FAIL
+only from a pending slack row that no longer matched a miss, which is removed, and slack run again
+alone passes. The top's hand-off layout
+(run top_15_eco2) had a full `signoff run`: SIGNOFF FAIL, 28 checks pass, DRC failed on 144
+off-grid marks at the TopMetal2 supply taps, and levels stays open while the partition is not signed
+off. The taps are now set on the 5 nm grid by the same ECO round; LVS, grid and IR pass on that
+layout, and its DRC had not finished at this writing. Every miss is in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
-Partition figures come from run partition_13_eco2, made with the flow of commit `b642e0a`, and from
-`signoff run signoff/beam_partition.toml -D stage=eco2 --record` on it (the figures are in
-`runs/signoff.csv`). Top figures are named with their run (top_13 with the flow of commit `54bc7f8`). The
-scan, reset, BIST-netlist, gating and TopMetal2 checks ran on the new layouts; the power, SRAM
-select, flat timing, clock figure and IR map figures are from the previous layouts (partition_13 and
-top_06) and were not run again, since they need the top's full sign-off run. The own-check scripts
-were consolidated since, and gave the same summaries on those layouts.
+Partition figures come from run partition_13_eco3, made with the flow of commit `8aaab5b`, and from
+`signoff run signoff/beam_partition.toml -D stage=eco3 --record` on it. Top figures come from run
+top_15_eco2 (top_15 and its first ECO round with the flow of commit `99a6985`, its second round with
+the flow of commit `eab4ad3`) and from `signoff run signoff/escolar_fe.toml -D stage=eco2 --record` on
+it; commit `9903b97` sets that round's supply taps on the 5 nm grid, and DRC, LVS, grid and IR were
+run again on the result (`--only drc,lvs,grid,ir`), since nothing else changed. Recorded figures
+are in `runs/signoff.csv`. The own checks ran on these layouts: the power, scan, reset, BIST and
+gating checks read top_15_eco1's netlist, which the second round leaves unchanged, the power check
+read top_15_eco1's extraction, whose signal wires are the same, the IR maps read the recorded run,
+and TopMetal2 spacing read the gridded taps.
 
 | target | limit | result | source |
 |---|---|---|---|
 | bench on RTL | pass | 10 of 10 runs, and the partition bench's run | `signoff run`, both levels |
-| bench on synthesized and final netlists | pass | pass at the partition | partition sign-off, gatesim |
+| bench on synthesized and final netlists | pass | pass at both levels | sign-off gatesim, both levels |
 | ensemble cycles | at most 46,000 | 45,035 | bench run `workload` |
 | coverage | 90% of lines and branches | 99.3% lines, 98.8% branches (top); 98.9% and 98.5% by the top's bench alone at the partition | `signoff run`, coverage |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | CI |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | top sign-off |
 | mutants, partition draw | 26 of 30, 14 of 20 in control | **25 of 30** with the partition bench (23 by the top's bench alone), 18 of 20 | partition sign-off |
-| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 30,962 placed (partition) | partition sign-off size |
-| partition utilization | 52% | 52.4% | run partition_13_eco2 |
+| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 30,962 placed (partition); 14,519 at the top's routing | partition sign-off size, run top_15 |
+| partition utilization | 52% | 52.4% | run partition_13_eco3 |
 | die | 5:1, outer channels at most 30 um | 8,041.1 x 1,608.2 um, 12.93 mm<sup>2</sup>, 30 um channels | *ESCOLAR-FE design plan*, Frozen outline |
-| partition setup, recovery, hold | no negative slack | **setup -2.217 ns at one path** (slow, func and mbist); recovery and hold (fast, +0.065 ns) met | partition sign-off |
-| partition slew and capacitance | Liberty limits | **25 and 4 pins over (slow)** | partition sign-off |
-| partition port skew | 0.5 ns | 0.233 ns | partition sign-off |
-| partition DRC, LVS, antenna, routing, crossings, equivalence, IR, grid, gatesim | clean | pass (DRC without density) | partition sign-off |
-| partition power, full-load window | | 44.0 mW with SRAMs | partition sign-off |
-| top checks that take minutes (structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions) | clean | pass | `signoff run --only ...`, run top_13 |
-| top antenna | clean | **2 nets over** (ratio 315 and 232 against 200) | same, run top_13 |
-| top slew and capacitance | Liberty limits | **71 and 15 pins over (slow)**, 44 ports without a buffer | same, run top_13 |
-| top setup and hold in its modes | no negative slack | **func setup -0.755 ns** at 9 endpoints; hold met | same, run top_13 |
-| top routing, LVS, DRC, power, IR, gatesim | clean | not run on top_13 | |
-| idle power, standard cells | at most 15% of full load | 8.43 mW against 146.2 mW, 5.8% | `make check-power` (partition_13, top_06) |
-| one-beam power, standard cells | at most 38% of full load | 43.3 mW, 29.6% | `make check-power` (partition_13, top_06) |
-| SRAM select toggles, idle or disabled beam | none | 0 and 0 | `make check-sram-select` (partition_13, top_06) |
-| flops behind clock gates | at least 90% | 98.99% of 22,535 | `make check-gating` (partition_13_eco2, top_13) |
-| scan flush, 11 chains, partition clocks stopped | pass | pass, through the top's scan output gates | `make check-scan` (partition_13_eco2, top_13) |
-| no unknown control output after reset (Icarus) | pass | pass | `make check-xreset` (partition_13_eco2, top_13) |
-| memory BIST on the final netlist | pass | pass, done at cycle 10,260 | `make check-bist-netlist` (partition_13_eco2, top_13) |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation, closest wide pair 7.28 um | `make check-tm2-spacing` (partition_13_eco2, top_13) |
-| static IR drop at 1.25 x full load | 2% per rail | partition plus top 0.96% (VDD), 0.69% (VSS) | `make check-ir-maps` (partition_13, top_06) |
-| flat timing over both levels | no negative slack | **func setup -5.222 ns, recovery -0.158 ns, hold -0.085 ns** | `make check-flat-timing` (partition_13, top_06) |
+| partition setup, recovery, hold | no negative slack | setup +0.648 ns (slow), hold +0.041 ns (fast), recovery met | partition sign-off |
+| partition slew, capacitance, port buffers | Liberty limits, a buffer at each port | **1 slew pin (0.619 ns against 0.595), 1 capacitance pin (302.1 fF against 300), 60 ports without a buffer** (slow) | partition sign-off |
+| partition DRC, LVS, antenna, routing, crossings, equivalence, IR, grid, clocks, gatesim | clean | pass (DRC without density) | partition sign-off |
+| partition power, full-load window | | 44.05 mW with SRAMs | partition sign-off |
+| top setup and hold in func, shift and mbist | no negative slack | setup +1.201 ns (func and mbist, slow), +3.284 ns (shift, slow); hold +0.065 ns (fast) | top sign-off |
+| top antenna, slew, capacitance, fanout, port buffers | clean | pass | top sign-off |
+| top structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions, gatesim | clean | pass | top sign-off |
+| top routing, LVS, IR, power | clean | pass; IR 0.81% (VDD) and 0.41% (VSS) against 1%; 183.8 mW at full load with the partitions | top sign-off |
+| top DRC | clean | **144 off-grid marks** (TopMetal2 taps and pins) in the recorded run; not finished on the gridded taps | top sign-off; `--only drc,lvs,grid,ir` on the gridded taps |
+| idle power, standard cells | at most 15% of full load | 6.52 mW against 144.19 mW, 4.52% | `make check-power` |
+| one-beam power, standard cells | at most 38% of full load | 41.47 mW, 28.76% | `make check-power` |
+| SRAM select toggles, idle or disabled beam | none | 0 and 0 | `make check-sram-select` |
+| flops behind clock gates | at least 90% | 98.99% of 22,535 | `make check-gating` |
+| scan flush, 11 chains, partition clocks stopped | pass | pass, through the top's scan output gates | `make check-scan` |
+| no unknown control output after reset (Icarus) | pass | pass | `make check-xreset` |
+| memory BIST on the final netlist | pass | pass, done at cycle 10,260 | `make check-bist-netlist` |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation, closest wide pair 7.28 um | `make check-tm2-spacing` |
+| static IR drop at 1.25 x full load | 2% per rail | partition plus top 1.29% (VDD), 0.60% (VSS) | `make check-ir-maps` |
+| flat timing over both levels | no negative slack | **hold -0.021 ns at one endpoint** (fast, every mode): P1's u_memory_bist/fail_reg to the top's u_bist_controller/fail_registered[1]_reg; setup +0.553 ns (func, slow), recovery and removal met | `make check-flat-timing` |
+| clock per level (slow) | | partition: insertion 2.75 ns, skew 0.40 ns, SRAM clock pins 0.38 to 0.48 ns ahead of the registers; top: clk insertion 4.92 ns, skew 0.42 ns, ring_clk 1.73 ns and 0.12 ns; utilization 52.4% and 10.4% | `make check-clock-figures` |
 
 ## Status
 
 Closed: specification and interface notes (`doc/`), reference model, RTL of both levels (frozen),
 the testbench with coverage and the partition bench, the refill proof, constraints by mode, the
-frozen outline with 30 um outer channels, the flow of both levels to GDS with the partition's two
-ECO rounds and views, the project's own checks, CI.
+frozen outline with 30 um outer channels, the flow of both levels to GDS with the ECO rounds and
+views, a full `signoff run` of both levels' hand-off layouts, the project's own checks on them, CI.
 
 Open:
-- the partition's last setup path, its 25 slew and 4 capacitance pins, and five mutants of its
-  draw (`signoff/pending`); the partition can't sign off while its mutant draw stays at 25 of 30;
-- the top (run top_13): 2 antenna nets, 71 slew and 15 capacitance pins, 44 ports without a buffer,
-  func setup -0.755 ns, and its routing, LVS, DRC, power, IR and gate simulation checks, which were
-  not run on this layout (run record *Top rebuilds on the partition's ECO layout*);
-- the power, SRAM select, flat timing, clock figure and IR map checks on the new layouts,
-  and `make signoff` and `make handoff` from end to end;
+- the partition's mutant draw (25 of 30; five survivors change nothing at a port), its one slew
+  and one capacitance pin, and its 60 ports without a buffer (`signoff/pending`); the partition
+  can't sign off while its mutant draw stays at 25 of 30, and the top can't while the partition
+  doesn't;
+- the top's DRC on the gridded supply taps  (its run had not finished), and the flat hold miss of -0.021 ns at P1's
+  BIST fail output;
+- `make signoff` from end to end (`make handoff` ran, on the existing build);
 - the cell budget: a partition is about 4,000 cells over the plan's 18,000 at the smallest lane count.
 
 Known weaknesses:
-- The ECO rounds see the nets that they change without wires (EST-0027), because this OpenROAD
-  stops a repair on a mix of estimated and extracted parasitics (EST-0104). Buffers that they add on
-  nets that detour around the 64x64 come out too weak once routed: the partition's one setup miss
-  runs through four such 1x buffers (run record *Partition ECO rounds*).
+- The ECO rounds that add cells see the nets they change without wires (EST-0027), because this
+  OpenROAD stops a repair on a mix of estimated and extracted parasitics (EST-0104); rounds that
+  only resize (the partition's third, the top's first) keep every net's extracted wires.
+  `repair_timing`'s own size-up move crashed on a routed database here, so setup sizing is the
+  project's own loop (`flow/lib/sizing.tcl`).
+- The top's supply taps are carried to the partitions' straps by an ECO round on the routed
+  database; the grid stage itself still lands VSS's taps on a strap in the channel (run record
+  *Top rebuilds on the partition's ECO layout*, top_15_eco2).
 - Five mutants of the partition's draw survive; none of them changes what reaches a port (the
   reasons are in `signoff/pending`). Two more are caught only by the partition bench, which
   sign-off does not count at a release.
+- The SRAM clock pins lead the partition's registers by 0.38 to 0.48 ns at the slow corner, not
+  the plan's 0.8 ns (DR-09); the SRAM pins' hold passes at sign-off at every corner.
 - The top balances the partitions' insertion with a chain of about 30 delay buffers ahead of its own
   register tree.
+- Seven 2-pin nets between the top's wire-length buffers run about 3 mm round P1 for 1.6 mm between
+  their ends, since repair places their buffers on the straight line across the partition.
 - The top's crossing list names two clock gates of the ring node by their synthesized instance names.
 - The refill proof covers one bank and its two windows, with the other six windows as a free input.
 - The own power figures come from zero-delay simulation, so glitch power is not counted.
@@ -115,11 +131,13 @@ reset run, memory BIST on the final netlist, the power figures with the SRAM sel
 share of gated flops, flat timing across both levels, utilization, skew and insertion delay per
 level, TopMetal2 spacing and the full-load IR maps. `make own-faults` shows each own check failing on
 a damaged input. `make handoff` collects each level's GDS, LEF, Liberty and SPEF at three corners,
-netlist and constraints in `build/handoff/`. Neither `make signoff` nor `make handoff` has yet run
-from end to end: the results above come from their steps run one at a time.
+netlist and constraints in `build/handoff/`. `make handoff` ran on the build of these
+results; `make signoff` has not run from end to end, and the results above come from its steps run
+one at a time.
 
 Other targets: `make partition` (through its ECO rounds, each of which takes its parasitics from
-`signoff run --only parasitics` on the layout before it, and its views), `make top`, `make proof`, `make early`,
+`signoff run --only parasitics` on the layout before it, and its views), `make top` (likewise, its
+second round changing only supply shapes), `make proof`, `make early`,
 `make pictures`. Every stage reruns when the content of its inputs changes, and `build/` holds every
 generated file (it may be a link to a cache folder). `designs/beam_partition.json` is generated
 from `design.json` by `scripts/partition_design.py`, and CI fails when it is stale.
