@@ -16,8 +16,7 @@ outline. The partition's hand-off layout (run partition_13_eco3, after three ECO
 `signoff run`: 26 checks pass and two stay open, its mutant draw (25 of 30) and its electrical
 check (1 slew pin, 1 capacitance pin and 60 ports without a buffer); the recorded verdict is FAIL
 only from a pending slack row that no longer matched a miss, which is removed, and slack run again
-alone passes. The top's hand-off layout
-(run top_15_eco2) had a full `signoff run`: SIGNOFF FAIL, 28 checks pass, DRC failed on 144
+alone passes. The top's hand-off layout (run top_15_eco2) had a full `signoff run`: SIGNOFF FAIL, 28 checks pass, DRC failed on 144
 off-grid marks at the TopMetal2 supply taps, and levels stays open while the partition is not signed
 off. The taps are now set on the 5 nm grid by the same ECO round; LVS, grid and IR pass on that
 layout, and its DRC had not finished at this writing. Every miss is in `signoff/pending` with its
@@ -80,20 +79,22 @@ Open:
   and one capacitance pin, and its 60 ports without a buffer (`signoff/pending`); the partition
   can't sign off while its mutant draw stays at 25 of 30, and the top can't while the partition
   doesn't;
-- the top's DRC on the gridded supply taps  (its run had not finished), and the flat hold miss of -0.021 ns at P1's
-  BIST fail output;
+- the top's DRC on the gridded supply taps (its run had not finished), and the flat hold miss of
+  -0.021 ns at P1's BIST fail output;
 - `make signoff` from end to end (`make handoff` ran, on the existing build);
 - the cell budget: a partition is about 4,000 cells over the plan's 18,000 at the smallest lane count.
 
 Known weaknesses:
 - The ECO rounds that add cells see the nets they change without wires (EST-0027), because this
   OpenROAD stops a repair on a mix of estimated and extracted parasitics (EST-0104); rounds that
-  only resize (the partition's third, the top's first) keep every net's extracted wires.
+  only resize (the partition's third; the top's first, but for its 14 hold buffers) keep every
+  net's extracted wires.
   `repair_timing`'s own size-up move crashed on a routed database here, so setup sizing is the
   project's own loop (`flow/lib/sizing.tcl`).
 - The top's supply taps are carried to the partitions' straps by an ECO round on the routed
-  database; the grid stage itself still lands VSS's taps on a strap in the channel (run record
-  *Top rebuilds on the partition's ECO layout*, top_15_eco2).
+  database, which also sets them on the 5 nm grid; the grid stage itself still lands VSS's taps on
+  a strap in the channel, off the grid (run record *Top rebuilds on the partition's ECO layout*,
+  top_15_eco2).
 - Five mutants of the partition's draw survive; none of them changes what reaches a port (the
   reasons are in `signoff/pending`). Two more are caught only by the partition bench, which
   sign-off does not count at a release.
