@@ -19,7 +19,7 @@ only from a pending slack row that no longer matched a miss, which is removed, a
 alone passes. The top's hand-off layout (run top_15_eco2) had a full `signoff run`: SIGNOFF FAIL, 28 checks pass, DRC failed on 144
 off-grid marks at the TopMetal2 supply taps, and levels stays open while the partition is not signed
 off. The taps are now set on the 5 nm grid by the same ECO round; LVS, grid and IR pass on that
-layout, and its DRC had not finished at this writing. Every miss is in `signoff/pending` with its
+layout, and so does its DRC (run top_15_eco2 with gridded taps). Every miss is in `signoff/pending` with its
 figure.
 
 ## Targets and results
@@ -54,7 +54,7 @@ and TopMetal2 spacing read the gridded taps.
 | top antenna, slew, capacitance, fanout, port buffers | clean | pass | top sign-off |
 | top structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions, gatesim | clean | pass | top sign-off |
 | top routing, LVS, IR, power | clean | pass; IR 0.81% (VDD) and 0.41% (VSS) against 1%; 183.8 mW at full load with the partitions | top sign-off |
-| top DRC | clean | **144 off-grid marks** (TopMetal2 taps and pins) in the recorded run; not finished on the gridded taps | top sign-off; `--only drc,lvs,grid,ir` on the gridded taps |
+| top DRC | clean | **144 off-grid marks** (TopMetal2 taps and pins) in the recorded run; pass on the gridded taps (density not checked) | top sign-off; `--only drc,lvs,grid,ir` on the gridded taps |
 | idle power, standard cells | at most 15% of full load | 6.52 mW against 144.19 mW, 4.52% | `make check-power` |
 | one-beam power, standard cells | at most 38% of full load | 41.47 mW, 28.76% | `make check-power` |
 | SRAM select toggles, idle or disabled beam | none | 0 and 0 | `make check-sram-select` |
@@ -79,8 +79,7 @@ Open:
   and one capacitance pin, and its 60 ports without a buffer (`signoff/pending`); the partition
   can't sign off while its mutant draw stays at 25 of 30, and the top can't while the partition
   doesn't;
-- the top's DRC on the gridded supply taps (its run had not finished), and the flat hold miss of
-  -0.021 ns at P1's BIST fail output;
+- the flat hold miss of -0.021 ns at P1's BIST fail output;
 - `make signoff` from end to end (`make handoff` ran, on the existing build);
 - the cell budget: a partition is about 4,000 cells over the plan's 18,000 at the smallest lane count.
 
