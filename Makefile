@@ -20,18 +20,24 @@ SOURCES_$(TOP) := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(TOP)
 # from the views of the partition's hand-off layout. For a trial top, PARTITION_VIEW_STAGE=cts gives views of the
 # partition's clock tree (a view of the placed partition would carry its untreed clock net as 4.8 ns of insertion
 # delay).
-ECO_ROUNDS_$(PARTITION) := 1 2 3
+ECO_ROUNDS_$(PARTITION) := 1 2 3 4 5
 ECO_ROUNDS_$(TOP) := 1 2
 ECO_THREADS_$(PARTITION)_1 := 4
 ECO_THREADS_$(PARTITION)_2 := 8
 ECO_THREADS_$(PARTITION)_3 := 8
+ECO_THREADS_$(PARTITION)_4 := 8
+ECO_THREADS_$(PARTITION)_5 := 8
 ECO_THREADS_$(TOP)_1 := 8
 ECO_THREADS_$(TOP)_2 := 4
 # Scripts that a round's ecoN.tcl sources, beyond the stage's own.
 ECO_INPUTS_$(PARTITION)_3 := flow/lib/sizing.tcl
+ECO_INPUTS_$(PARTITION)_4 := flow/lib/sizing.tcl flow/lib/ports.tcl
+ECO_INPUTS_$(PARTITION)_5 := flow/lib/sizing.tcl
 ECO_INPUTS_$(TOP)_1 := flow/lib/sizing.tcl
 # A round that changes only supply shapes runs its own stage, which neither repairs nor routes.
 ECO_STAGE_$(TOP)_2 := flow/stages/eco_layout.tcl
+# A round that only resizes cells legalizes and routes again only what it touched.
+ECO_STAGE_$(PARTITION)_5 := flow/stages/eco_sizing.tcl
 eco_stage = $(or $(ECO_STAGE_$(1)_$(2)),flow/stages/eco.tcl)
 layout_stage = $(if $(ECO_ROUNDS_$(1)),eco$(lastword $(ECO_ROUNDS_$(1))),final)
 LAYOUT_STAGE_$(PARTITION) := $(call layout_stage,$(PARTITION))
@@ -64,6 +70,8 @@ pictures: doc/images/$(PARTITION)_placed.png doc/images/$(TOP)_placed.png
 # here, while make reads this file, and only when that content changes, so a fresh checkout over an old build/ starts
 # nothing and a changed input restarts the chain from its stage.
 FLOW_LIBRARY := flow/lib/common.tcl flow/lib/kit.tcl
+# Scripts that a block's clock.tcl sources, beyond the stage's own.
+CLOCK_INPUTS_$(TOP) := flow/lib/ports.tcl
 stamp = $(if $(shell $(PYTHON) scripts/stamp.py build/$(1)/$(2).stamp $(3) $(wildcard build/$(1)/$(4).stamp) $(5) >&2 || echo failed),\
 	$(error the $(2) stamp of $(1) could not be written))
 
@@ -74,7 +82,7 @@ $(call stamp,$(1),scan,flow/stages/scan.tcl flow/lib/scan.tcl,floorplan)
 $(call stamp,$(1),grid,flow/stages/grid.tcl flow/$(1)/grid.tcl,scan)
 $(call stamp,$(1),global_place,flow/stages/global_place.tcl $(wildcard flow/$(1)/place.tcl),grid)
 $(call stamp,$(1),place,flow/stages/place.tcl,global_place)
-$(call stamp,$(1),cts,flow/stages/cts.tcl flow/$(1)/clock.tcl flow/lib/clock.tcl,place)
+$(call stamp,$(1),cts,flow/stages/cts.tcl flow/$(1)/clock.tcl flow/lib/clock.tcl $(CLOCK_INPUTS_$(1)),place)
 $(call stamp,$(1),route,flow/stages/route.tcl,cts)
 $(call stamp,$(1),fill,flow/stages/fill.tcl,route)
 $(call stamp,$(1),final,flow/stages/final.tcl scripts/stream_gds.py,fill)

@@ -435,6 +435,8 @@ Sequencer
   ``seq_busy`` fall right after edge 2. No ``result_valid`` follows for that ensemble, and the credit
   counter keeps its value. In readout or idle, ``seq_abort`` is ignored. When it meets the last peak
   write, the abort wins.
+* From the first edge at which ``seq_busy`` is low after an abort until the next ``seq_start``, the
+  peak memory takes no write. A write already in flight may still land at edge 2.
 * The top never sends ``seq_abort`` within 2 cycles of a ``seq_start``.
 * The top's abort for a buffer reaches the partition pins one cycle before the write command of the
   first word of the ensemble that overwrites it.

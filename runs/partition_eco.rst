@@ -100,3 +100,66 @@ capacitance pin (g_lane[0].u_lane/energy[22]_reg/Q, 302.1 fF against 300), both 
 moved, and on 60 ports that meet logic with no buffer (port_buffers); typical and fast pass. The run's verdict was
 FAIL only because the pending slack row of round 2 no longer matched a miss; the row is removed, and slack and
 electrical run again alone gave PASS and OPEN.
+
+Round 4
+-------
+
+Run partition_13_eco4, on the sign-off parasitics of partition_13_eco3, at 8 threads (``flow/beam_partition/eco4.tcl``):
+
+- every port whose net meets anything but one buffer gets an ``sg13g2_buf_4`` beside its pin, by the same procedure
+  as the top's ports (``flow/lib/ports.tcl``): 101 buffers, against the 60 ports that sign-off listed, since an input
+  that feeds a buffer and logic together also gets one;
+- drivers of pins near a limit are upsized: 90% of the capacitance limit everywhere, and 0.535 ns at the SRAM inputs,
+  whose slow-corner limit is 0.595 ns (the standard cells' limits lie far above the slews here). 46, 30 and 29
+  drivers were upsized in three passes; 119 stayed near a limit, 16 of them SRAM data pins driven by hold delay
+  cells, which come in one drive only;
+- each such delay cell gets a short delay cell and a 1x buffer after it. A 4x buffer alone sharpened the slew at the
+  SRAM so much that the macro's hold time rose above the path (-0.021 ns in a trial on the same parasitics); with the
+  extra delay cell, worst hold stayed at +0.02 ns (flow constraints, fast corner);
+- a fresh global route (0 overflow), a full detailed route to 0 violations and no antenna violation.
+
+``signoff run --only electrical,slack`` on partition_13_eco4: port buffers and slew pass (worst slew 0.576 ns at bank
+0's A_DIN[35], against 0.595), setup +0.676 ns, hold +0.052 ns. One pin stayed over the capacitance limit at the slow
+corner, lane 0's energy[34] register output, 310.8 fF against 300 fF: the fresh routes lengthened that net from under
+270 fF, the margin that the round held it to.
+
+Round 5
+-------
+
+Run partition_13_eco5, on the sign-off parasitics of partition_13_eco4, at 8 threads. This round only resizes
+(``flow/stages/eco_sizing.tcl``): the drivers of pins over 90% of the capacitance limit are upsized (5 cells, one of
+them three steps), every other cell is locked while the placer legalizes them, and only the 22 nets on the resized
+cells lose their wires and are routed again, so every other route stays as sign-off measured it. The detailed route
+reported 1,748 violations in its first pass, around the reopened nets, and 0 after five passes; one antenna
+violation was repaired by a diode.
+
+``signoff run --only electrical,slack`` on partition_13_eco5: electrical passes at every corner and mode (slew,
+capacitance, fanout, port buffers), setup +0.674 ns (slow), hold +0.053 ns (fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ns)
+     - hold (ns)
+     - slew pins
+     - capacitance pins
+     - ports without buffer
+   * - partition_13_eco3
+     - +0.648
+     - +0.041
+     - 1
+     - 1
+     - 60
+   * - partition_13_eco4
+     - +0.676
+     - +0.052
+     - 0
+     - 1
+     - 0
+   * - partition_13_eco5
+     - +0.674
+     - +0.053
+     - 0
+     - 0
+     - 0

@@ -5,7 +5,7 @@ design = "designs/beam_partition.json"
 # folder can be pointed at a saved copy of an earlier run (-D build=...).
 [vars]
 build = "build"
-stage = "eco3"
+stage = "eco5"
 
 [files]
 synth = "$build/beam_partition/synth/beam_partition.v"
@@ -26,8 +26,9 @@ name = "seq_clock_enable"
 input_ns = [0.0, 6.0]
 against = "pin"
 
-# Partition bench: a start held at the last edge of a reset, the banks across a reset, and an abort followed at once by
-# a start. The top never drives the partition's ports in these ways, so the top's bench can't show them.
+# Partition bench: a start held at the last edge of a reset, the banks across a reset, aborts at each depth of a gate
+# with no peak memory write after them, and an abort followed by a start. The top never drives the partition's ports
+# in these ways, so the top's bench can't show them.
 [[extra_bench]]
 top = "beam_partition_tb"
 files = ["tb/beam_partition_tb.sv"]

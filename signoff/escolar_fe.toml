@@ -5,7 +5,7 @@ design = "design.json"
 # partition's hand-off layout.
 [vars]
 stage = "eco2"
-partition_stage = "eco3"
+partition_stage = "eco5"
 
 [files]
 synth = "build/escolar_fe/synth/escolar_fe.v"

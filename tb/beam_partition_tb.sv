@@ -12,6 +12,7 @@ module beam_partition_tb;
   localparam int CREDIT_DELAY = 3;            // cycles from a result to its returned credit, as in the merge
   localparam int QUIET_CYCLES = 40;
   localparam int ABORT_AFTER = 3001;          // cycles from a start to its abort, inside the third sweep
+  localparam int PHASE_ABORT_AFTER = 1500;    // cycles from a start to the first of the gate-depth aborts, inside the second sweep
   localparam int RESET_AFTER = 5003;          // cycles from a start to a reset, inside the fifth sweep
   localparam int RESET_CYCLES = 20;
   localparam int START_LIMIT = 60000;
@@ -179,6 +180,11 @@ module beam_partition_tb;
     compute_reference();
   endfunction
 
+  // PEAK MEMORY WRITES
+  // Set and cleared a nanosecond after an edge, like every input, so that the check at the macro
+  // clock never races with it.
+  bit peak_writes_barred = 0;
+
   // DRIVE
   // Inputs change a nanosecond after the edge, because Verilator runs a non-blocking assignment
   // in a task of an initial block as a blocking one, which would race with the edge.
@@ -191,6 +197,11 @@ module beam_partition_tb;
 
   task automatic quiet(int count);
     repeat (count) next_cycle();
+  endtask
+
+  task automatic align(int modulus);
+    while (cycle % modulus != 0)
+      next_cycle();
   endtask
 
   task automatic write_ensemble(logic buffer);
@@ -216,6 +227,7 @@ module beam_partition_tb;
     next_cycle();
     seq_start = 1'b1;
     seq_buffer = buffer;
+    peak_writes_barred = 1'b0;
     next_cycle();
     seq_start = 1'b0;
     seq_buffer = 1'b0;
@@ -224,7 +236,8 @@ module beam_partition_tb;
       fail($sformatf("busy %b and sweeping %b two edges after a start", seq_busy, seq_sweeping));
   endtask
 
-  // An abort in the sweeps drops both busy and sweeping right after edge 2.
+  // An abort in the sweeps drops both busy and sweeping right after edge 2. From edge 3 on, the
+  // peak memory must take no write until the next start.
   task automatic abort();
     next_cycle();
     seq_abort = 1'b1;
@@ -233,6 +246,7 @@ module beam_partition_tb;
     next_cycle();
     if (seq_busy !== 1'b0 || seq_sweeping !== 1'b0)
       fail($sformatf("busy %b and sweeping %b two edges after an abort", seq_busy, seq_sweeping));
+    peak_writes_barred = seq_busy === 1'b0;
   endtask
 
   // RESULT MONITOR
@@ -329,6 +343,17 @@ module beam_partition_tb;
     write_ensemble(1'b0);
     quiet(4);
 
+    // Every start sits on the same cycle modulo 16, because the fill time follows the phase of the
+    // banks' four-slot schedule. The abort offsets 0 to 15 then meet 16 consecutive depths.
+    note("aborts at each of the 16 depths of a gate, each followed by a start");
+    for (int phase = 0; phase < GATE_DEPTHS; phase++) begin
+      align(GATE_DEPTHS);
+      start(1'b0);
+      quiet(PHASE_ABORT_AFTER + phase);
+      abort();
+      check_quiet(QUIET_CYCLES, $sformatf("an abort %0d cycles after a start", PHASE_ABORT_AFTER + phase));
+    end
+
     note("abort in the sweeps, then a start at once");
     start(1'b0);
     quiet(ABORT_AFTER);
@@ -390,3 +415,26 @@ module beam_partition_tb;
   end
 
 endmodule
+
+// PEAK MEMORY CHECK
+// Bound to the macro module, which keeps its name and pins in every netlist, so that the same check
+// runs on RTL and gates without a path into the partition.
+module peak_write_check (
+  input logic       A_CLK,
+  input logic       A_MEN,
+  input logic       A_WEN,
+  input logic [5:0] A_ADDR
+);
+
+  always @(posedge A_CLK)
+    if (beam_partition_tb.peak_writes_barred && A_MEN === 1'b1 && A_WEN === 1'b1)
+      beam_partition_tb.fail($sformatf("peak memory write to word %0d after an abort, before the next start", A_ADDR));
+
+endmodule
+
+bind RM_IHPSG13_1P_64x64_c2_bm_bist peak_write_check u_peak_write_check (
+  .A_CLK  (A_CLK),
+  .A_MEN  (A_MEN),
+  .A_WEN  (A_WEN),
+  .A_ADDR (A_ADDR)
+);

@@ -32,62 +32,10 @@ foreach port [$block getBTerms] {
 puts "scan: $gates scan outputs gated by test_scan_enable"
 
 # PORT BUFFERS
-# Every digital port reaches the logic through a buffer beside it. The place stage's port buffers went with the other
-# buffers above, and buffer_ports skips inputs under case analysis and, run here, wired registers to the net that the
-# scan gate had taken from its port (run top_12). So each port whose net meets anything but one buffer gets its own:
-# an input's net keeps the port and feeds the buffer, which drives the old loads on a new net; an output's old net is
-# renamed and drives the buffer, whose output takes a new net under the port's name. Clock ports are left to the trees.
-set clock_ports {clk ring_clk}
-set port_master [[ord::get_db] findMaster sg13g2_buf_4]
-set core_box [$block getCoreArea]
-set port_buffers 0
-proc only_buffers {net skip} {
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $skip} continue
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} continue
-    set iterms [$net getITerms]
-    if {[$port getIoType] eq "INPUT"} {
-        if {[llength $iterms] > 0 && [only_buffers $net ""]} continue
-    } elseif {[llength $iterms] == 1 && [only_buffers $net ""]} {
-        continue
-    }
-    set buffer [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
-    if {[$port getIoType] eq "INPUT"} {
-        set inner [odb::dbNet_create $block port_buffer_net_$port_buffers]
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $inner
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $inner
-    } else {
-        set port_name [$port getName]
-        $net rename port_buffer_net_$port_buffers
-        set outer [odb::dbNet_create $block $port_name]
-        if {$outer eq "NULL"} {
-            error "ports: no new net for $port_name"
-        }
-        $port disconnect
-        $port connect $outer
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $outer
-    }
-    set pin_box [[lindex [$port getBPins] 0] getBBox]
-    set x [expr {min(max([$pin_box xMin], [$core_box xMin]), [$core_box xMax] - [$port_master getWidth])}]
-    set y [expr {min(max([$pin_box yMin], [$core_box yMin]), [$core_box yMax] - [$port_master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-}
-puts "ports: $port_buffers port buffers"
+# The place stage's port buffers went with the other buffers above, and buffer_ports, run here, wired registers to the
+# net that the scan gate had taken from its port (run top_12), so the ports get the project's own buffers.
+source flow/lib/ports.tcl
+buffer_ports_at_pins sg13g2_buf_4 {clk ring_clk}
 
 
 # PARTITION ROUTES
