@@ -163,3 +163,8 @@ capacitance, fanout, port buffers), setup +0.674 ns (slow), hold +0.053 ns (fast
      - 0
      - 0
      - 0
+
+Sign-off of partition_13_eco5 (``signoff run signoff/beam_partition.toml --record``, 53 minutes): SIGNOFF PASS, 29
+checks pass (frozen, rebuilt, levels, faults and record have nothing to judge). Setup +0.674 ns (slow), hold +0.053
+ns (fast), power 44.06 mW, mutants 26 of 30 (all) and 17 of 20 (control) with the partition bench, DRC without
+density. Figures are in ``runs/signoff.csv``.

@@ -38,3 +38,5 @@ top_14,escolar_fe,cts,14455,332627,10.2,0.187,0.00,0.030,0,,2,"trial on top_13's
 top_15,escolar_fe,route,14519,339402,10.4,-1.406,-47.67,0.006,0,0,32,"top_14's flow, module-level wire-length buffers widened too, on views of partition_13_eco3; slack columns from own extraction under the flow's mode-free constraints"
 top_15_eco1,escolar_fe,eco,14533,339730,10.4,1.201,0.00,0.065,0,0,33,"sizing round on sign-off parasitics of top_15 (23 cells) and 14 hold buffers; slack columns from sign-off (setup at slow, hold at fast); sign-off stopped after IR (VSS 1.66%) and LVS (one VDD-VSS short)"
 top_15_eco2,escolar_fe,eco,14533,339730,10.4,1.201,0.00,0.065,0,0,2,"supply-only round: VSS taps carried to the straps over the partitions, 10 VDD shapes cut out of the taps' corridors; netlist unchanged"
+partition_13_eco4,beam_partition,eco,31090,,,0.676,0.00,0.052,0,0,40,"fourth ECO round on sign-off parasitics of partition_13_eco3: 101 port buffers, drivers near a limit upsized (105), 8 delay cells at SRAM inputs followed by a delay cell and a 1x buffer; full detailed route; slack columns from sign-off (setup at slow, hold at fast); electrical open on 1 capacitance pin (310.8 fF against 300)"
+partition_13_eco5,beam_partition,eco,31092,642307,52.6,0.674,0.00,0.053,0,0,28,"fifth ECO round on sign-off parasitics of partition_13_eco4: 5 drivers upsized in place, 22 nets routed again; full sign-off --record: SIGNOFF PASS, 29 checks; slack columns from sign-off (setup at slow, hold at fast)"
