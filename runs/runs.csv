@@ -40,3 +40,6 @@ top_15_eco1,escolar_fe,eco,14533,339730,10.4,1.201,0.00,0.065,0,0,33,"sizing rou
 top_15_eco2,escolar_fe,eco,14533,339730,10.4,1.201,0.00,0.065,0,0,2,"supply-only round: VSS taps carried to the straps over the partitions, 10 VDD shapes cut out of the taps' corridors; netlist unchanged"
 partition_13_eco4,beam_partition,eco,31090,,,0.676,0.00,0.052,0,0,40,"fourth ECO round on sign-off parasitics of partition_13_eco3: 101 port buffers, drivers near a limit upsized (105), 8 delay cells at SRAM inputs followed by a delay cell and a 1x buffer; full detailed route; slack columns from sign-off (setup at slow, hold at fast); electrical open on 1 capacitance pin (310.8 fF against 300)"
 partition_13_eco5,beam_partition,eco,31092,642307,52.6,0.674,0.00,0.053,0,0,28,"fifth ECO round on sign-off parasitics of partition_13_eco4: 5 drivers upsized in place, 22 nets routed again; full sign-off --record: SIGNOFF PASS, 29 checks; slack columns from sign-off (setup at slow, hold at fast)"
+top_16,escolar_fe,route,14636,342089,10.5,-0.227,-0.42,-0.005,0,0,39,"top_15's flow (port buffers from flow/lib/ports.tcl) on views of partition_13_eco5, 8 threads; slack columns from own extraction under the flow's mode-free constraints"
+top_16_eco1,escolar_fe,eco,14652,342230,10.5,0.289,0.00,0.055,0,0,30,"sizing round on sign-off parasitics of top_16: no cell upsized, 5 hold buffers, 7 antenna nets repaired in the full detailed route; slack columns are top_16_eco2's sign-off (same netlist)"
+top_16_eco2,escolar_fe,eco,14652,342230,10.5,0.289,0.00,0.055,0,0,2,"supply-only round: 16 TopMetal2 boxes gridded, 6 taps carried, 10 shapes cut; full sign-off --record: SIGNOFF PASS, 30 checks; slack columns from sign-off (worst setup-type slack, recovery at slow; hold at fast); flat timing hold -0.031 ns"

@@ -130,3 +130,67 @@ moved by at most 2.5 nm), then carries the taps as before; the database then has
 no VDD-VSS overlap on any supply layer. Since only supply shapes moved, DRC, LVS, grid and IR were run again on that
 layout (``--only drc,lvs,grid,ir``, run top_15_eco2 with gridded taps): grid, IR (unchanged) and LVS pass;
 DRC passes too (density not checked), so the hand-off layout has no DRC miss left.
+
+top_16 (hand-off top, top_16_eco2)
+----------------------------------
+
+The partition's fourth and fifth ECO rounds changed its views, so the top was built again from the floorplan, with
+the flow of top_15 (its port buffers now from the shared ``flow/lib/ports.tcl``), on the views of partition_13_eco5,
+at 8 threads: 86 minutes from the floorplan to the views, both ECO rounds included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup (ns)
+     - hold (ns)
+   * - place
+     - 10,098
+     - +1.882
+     - -0.762
+   * - cts
+     - 14,548
+     - +0.109
+     - +0.030
+   * - route (own extraction)
+     - 14,636
+     - -0.227
+     - -0.005
+
+The slack columns use the flow's mode-free constraints; top_15's route stage read -1.406 ns there. The route stage had
+no overflow and no routing or antenna violation. The first ECO round, on sign-off's extraction of the final
+database, found no stage to upsize (worst setup -0.347 ns under the flow's constraints; those paths were not traced,
+and sign-off's mode constraints pass them) and no pin over a limit, and added 5 hold buffers; its full detailed route
+converged to 0 violations after 7 antenna nets were repaired. The second round set 16 TopMetal2 boxes on the grid,
+carried the 6 taps and cut 10 shapes of the other net, as for top_15.
+
+``signoff run signoff/escolar_fe.toml --record -j 12`` on top_16_eco2, with the partition's hand-off layout
+partition_13_eco5 (99 minutes, 97 of them in DRC): SIGNOFF PASS, 30 checks pass. Worst setup-type slack +0.289 ns
+(recovery, func, slow), setup +0.459 ns, hold +0.055 ns (fast, every mode), electrical and antenna clean, IR 0.84%
+(VDD) and 0.51% (VSS) against 1%, power 184.1 mW at full load with the partitions, DRC without density, LVS with the
+partition as a black box that its own run passed, levels pass on the partition's SIGNOFF PASS, mutants 26 of 30 and
+16 of 20 in control. Figures are in ``runs/signoff.csv``.
+
+Flat timing on top_16_eco2
+--------------------------
+
+``make check-flat-timing`` (both levels' final netlists, sign-off's extraction of each, every mode, slow and fast)
+fails on hold at the fast corner at three outputs of P1:
+
+.. code-block:: text
+
+   hold -0.0309 u_result_merge/input_word[123]_reg/D u_beam1/u_result_readout/result_energy[15]_reg/Q
+   hold -0.0133 u_bist_controller/done_registered[1]_reg/D u_beam1/u_memory_bist/done_reg/Q
+   hold -0.0078 u_sequencer/busy_registered[1]_reg/D u_beam1/u_sweep_control/busy_reg/Q
+
+Setup is +0.462 ns (func, slow), and recovery and removal are met. The top's sign-off, which times the partitions by
+their views, reads +0.055 ns at the worst of these. In the flat netlist P1's registers are clocked 0.147 ns ahead of
+the top's mean arrival at the fast corner (P2's 0.220 ns, ``make check-clock-figures``), and the data path from P1's
+port buffer to the merge's register, which stands beside P1's pins, is 0.007 ns of wire. The flat clock-to-output
+from P1's clock pin is 1.24 ns; the fast view gives 1.36 to 1.41 ns. A fast view written for a trial from sign-off's
+fast extraction (minimum RC) instead of the flow's nominal one gave 0.04 ns less; removing the flow's derates from the
+view session changed nothing, since the timing model does not carry them. The rest of the difference was not traced.
+The views, and the top's tree balanced against them, therefore need sign-off's extraction per corner, and the top a
+rebuild on those views; this did not fit in the run that produced the hand-off layouts, and the miss stands in
+``signoff/pending``.

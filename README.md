@@ -11,29 +11,21 @@ four copies of the hardened partition `beam_partition` (five SRAMs each) and the
 
 The partition alone after placement is in `doc/images/beam_partition_placed.png`.
 
-The design is **not signed off**. The RTL is frozen and both levels are routed to GDS at the frozen
-outline. The partition's hand-off layout (run partition_13_eco3, after three ECO rounds) had a full
-`signoff run`: 26 checks pass and two stay open, its mutant draw (25 of 30) and its electrical
-check (1 slew pin, 1 capacitance pin and 60 ports without a buffer); the recorded verdict is FAIL
-only from a pending slack row that no longer matched a miss, which is removed, and slack run again
-alone passes. The top's hand-off layout (run top_15_eco2) had a full `signoff run`: SIGNOFF FAIL, 28 checks pass, DRC failed on 144
-off-grid marks at the TopMetal2 supply taps, and levels stays open while the partition is not signed
-off. The taps are now set on the 5 nm grid by the same ECO round; LVS, grid and IR pass on that
-layout, and so does its DRC (run top_15_eco2 with gridded taps). Every miss is in `signoff/pending` with its
-figure.
+The design is **not signed off**: `signoff run` gives SIGNOFF PASS at both levels, and one of the
+project's own checks, flat timing across both levels, still fails on hold by 0.031 ns. The RTL is
+frozen and both levels are routed to GDS at the frozen outline. The partition's hand-off layout
+(run partition_13_eco5, after five ECO rounds) and the top's (run top_16_eco2, rebuilt on the
+partition's views, after two ECO rounds) each had a full recorded `signoff run` with SIGNOFF PASS.
+`signoff/pending` holds the flat timing miss with its figure.
 
 ## Targets and results
 
-Partition figures come from run partition_13_eco3, made with the flow of commit `8aaab5b`, and from
-`signoff run signoff/beam_partition.toml -D stage=eco3 --record` on it. Top figures come from run
-top_15_eco2 (top_15 and its first ECO round with the flow of commit `99a6985`, its second round with
-the flow of commit `eab4ad3`) and from `signoff run signoff/escolar_fe.toml -D stage=eco2 --record` on
-it; commit `9903b97` sets that round's supply taps on the 5 nm grid, and DRC, LVS, grid and IR were
-run again on the result (`--only drc,lvs,grid,ir`), since nothing else changed. Recorded figures
-are in `runs/signoff.csv`. The own checks ran on these layouts: the power, scan, reset, BIST and
-gating checks read top_15_eco1's netlist, which the second round leaves unchanged, the power check
-read top_15_eco1's extraction, whose signal wires are the same, the IR maps read the recorded run,
-and TopMetal2 spacing read the gridded taps.
+Partition figures come from run partition_13_eco5, made with the flow of commit `f4c2c27`, and from
+`signoff run signoff/beam_partition.toml --record` on it. Top figures come from run top_16_eco2, built
+from the floorplan on the partition's views with the flow of the same commit, and from `signoff run
+signoff/escolar_fe.toml --record` on it. Recorded figures are in `runs/signoff.csv`. The own checks
+read the same layouts, with each level's extraction from its recorded sign-off run (the power check
+takes the partition's from its views).
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -42,63 +34,71 @@ and TopMetal2 spacing read the gridded taps.
 | ensemble cycles | at most 46,000 | 45,035 | bench run `workload` |
 | coverage | 90% of lines and branches | 99.3% lines, 98.8% branches (top); 98.9% and 98.5% by the top's bench alone at the partition | `signoff run`, coverage |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | top sign-off |
-| mutants, partition draw | 26 of 30, 14 of 20 in control | **25 of 30** with the partition bench (23 by the top's bench alone), 18 of 20 | partition sign-off |
-| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 30,962 placed (partition); 14,519 at the top's routing | partition sign-off size, run top_15 |
-| partition utilization | 52% | 52.4% | run partition_13_eco3 |
+| mutants, partition draw | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20, with the partition bench (23 of 30 by the top's bench alone) | partition sign-off |
+| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 31,092 placed (partition); 14,652 placed at the top | partition sign-off size, runs partition_13_eco5 and top_16_eco2 |
+| partition utilization | 52% | 52.6% | `make check-clock-figures` |
 | die | 5:1, outer channels at most 30 um | 8,041.1 x 1,608.2 um, 12.93 mm<sup>2</sup>, 30 um channels | *ESCOLAR-FE design plan*, Frozen outline |
-| partition setup, recovery, hold | no negative slack | setup +0.648 ns (slow), hold +0.041 ns (fast), recovery met | partition sign-off |
-| partition slew, capacitance, port buffers | Liberty limits, a buffer at each port | **1 slew pin (0.619 ns against 0.595), 1 capacitance pin (302.1 fF against 300), 60 ports without a buffer** (slow) | partition sign-off |
+| partition setup, recovery, hold | no negative slack | setup +0.674 ns (slow), hold +0.053 ns (fast), recovery met | partition sign-off |
+| partition slew, capacitance, fanout, port buffers | Liberty limits, a buffer at each port | pass (worst slew 0.576 ns against 0.595 at an SRAM input) | partition sign-off |
 | partition DRC, LVS, antenna, routing, crossings, equivalence, IR, grid, clocks, gatesim | clean | pass (DRC without density) | partition sign-off |
-| partition power, full-load window | | 44.05 mW with SRAMs | partition sign-off |
-| top setup and hold in func, shift and mbist | no negative slack | setup +1.201 ns (func and mbist, slow), +3.284 ns (shift, slow); hold +0.065 ns (fast) | top sign-off |
+| partition power, full-load window | | 44.06 mW with SRAMs | partition sign-off |
+| top setup, recovery and hold in func, shift and mbist | no negative slack | setup +0.459 ns, recovery +0.289 ns (func and mbist, slow); hold +0.055 ns (fast) | top sign-off |
 | top antenna, slew, capacitance, fanout, port buffers | clean | pass | top sign-off |
-| top structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions, gatesim | clean | pass | top sign-off |
-| top routing, LVS, IR, power | clean | pass; IR 0.81% (VDD) and 0.41% (VSS) against 1%; 183.8 mW at full load with the partitions | top sign-off |
-| top DRC | clean | **144 off-grid marks** (TopMetal2 taps and pins) in the recorded run; pass on the gridded taps (density not checked) | top sign-off; `--only drc,lvs,grid,ir` on the gridded taps |
-| idle power, standard cells | at most 15% of full load | 6.52 mW against 144.19 mW, 4.52% | `make check-power` |
-| one-beam power, standard cells | at most 38% of full load | 41.47 mW, 28.76% | `make check-power` |
+| top structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions, gatesim, levels | clean | pass | top sign-off |
+| top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.84% (VDD) and 0.51% (VSS) against 1%; 184.1 mW at full load with the partitions | top sign-off |
+| idle power, standard cells | at most 15% of full load | 6.69 mW against 144.43 mW, 4.63% | `make check-power` |
+| one-beam power, standard cells | at most 38% of full load | 41.69 mW, 28.86% | `make check-power` |
 | SRAM select toggles, idle or disabled beam | none | 0 and 0 | `make check-sram-select` |
 | flops behind clock gates | at least 90% | 98.99% of 22,535 | `make check-gating` |
 | scan flush, 11 chains, partition clocks stopped | pass | pass, through the top's scan output gates | `make check-scan` |
 | no unknown control output after reset (Icarus) | pass | pass | `make check-xreset` |
 | memory BIST on the final netlist | pass | pass, done at cycle 10,260 | `make check-bist-netlist` |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation, closest wide pair 7.28 um | `make check-tm2-spacing` |
-| static IR drop at 1.25 x full load | 2% per rail | partition plus top 1.29% (VDD), 0.60% (VSS) | `make check-ir-maps` |
-| flat timing over both levels | no negative slack | **hold -0.021 ns at one endpoint** (fast, every mode): P1's u_memory_bist/fail_reg to the top's u_bist_controller/fail_registered[1]_reg; setup +0.553 ns (func, slow), recovery and removal met | `make check-flat-timing` |
-| clock per level (slow) | | partition: insertion 2.75 ns, skew 0.40 ns, SRAM clock pins 0.38 to 0.48 ns ahead of the registers; top: clk insertion 4.92 ns, skew 0.42 ns, ring_clk 1.73 ns and 0.12 ns; utilization 52.4% and 10.4% | `make check-clock-figures` |
+| static IR drop at 1.25 x full load | 2% per rail | partition plus top 1.31% (VDD), 0.73% (VSS) | `make check-ir-maps` |
+| flat timing over both levels | no negative slack | **hold -0.031 ns at 3 endpoints** (fast, every mode), worst P1's result_energy[15] register to the top's u_result_merge/input_word[123]_reg; setup +0.462 ns (func, slow), recovery and removal met | `make check-flat-timing` |
+| clock per level (slow) | | partition: insertion 2.76 ns, skew 0.38 ns, SRAM clock pins 0.40 to 0.52 ns ahead of the registers; top: clk insertion 5.19 ns, skew 0.43 ns, ring_clk 1.77 ns and 0.16 ns; utilization 52.6% and 10.5% | `make check-clock-figures` |
 
 ## Status
 
 Closed: specification and interface notes (`doc/`), reference model, RTL of both levels (frozen),
 the testbench with coverage and the partition bench, the refill proof, constraints by mode, the
 frozen outline with 30 um outer channels, the flow of both levels to GDS with the ECO rounds and
-views, a full `signoff run` of both levels' hand-off layouts, the project's own checks on them, CI.
+views, a full `signoff run` of both levels' hand-off layouts with SIGNOFF PASS, the project's own
+checks on them (all but flat timing pass), CI.
 
 Open:
-- the partition's mutant draw (25 of 30; five survivors change nothing at a port), its one slew
-  and one capacitance pin, and its 60 ports without a buffer (`signoff/pending`); the partition
-  can't sign off while its mutant draw stays at 25 of 30, and the top can't while the partition
-  doesn't;
-- the flat hold miss of -0.021 ns at P1's BIST fail output;
-- `make signoff` from end to end (`make handoff` ran, on the existing build);
+- flat timing across both levels: hold -0.031 ns at three of P1's outputs at the fast corner
+  (`signoff/pending`, run record *Top rebuilds on the partition's ECO layout*, top_16). The
+  partition's views are written from the flow's nominal extraction rather than sign-off's per
+  corner, and the top's tree is balanced against them; the fix is views from sign-off's
+  extraction and a top rebuild on them;
+- `make signoff` from end to end (`make handoff` ran, on the build of these results);
 - the cell budget: a partition is about 4,000 cells over the plan's 18,000 at the smallest lane count.
 
 Known weaknesses:
 - The ECO rounds that add cells see the nets they change without wires (EST-0027), because this
   OpenROAD stops a repair on a mix of estimated and extracted parasitics (EST-0104); rounds that
-  only resize (the partition's third; the top's first, but for its 14 hold buffers) keep every
-  net's extracted wires.
+  only resize (the partition's third and fifth; the top's first, but for its 5 hold buffers) keep
+  every net's extracted wires.
   `repair_timing`'s own size-up move crashed on a routed database here, so setup sizing is the
   project's own loop (`flow/lib/sizing.tcl`).
 - The top's supply taps are carried to the partitions' straps by an ECO round on the routed
   database, which also sets them on the 5 nm grid; the grid stage itself still lands VSS's taps on
   a strap in the channel, off the grid (run record *Top rebuilds on the partition's ECO layout*,
-  top_15_eco2).
-- Five mutants of the partition's draw survive; none of them changes what reaches a port (the
-  reasons are in `signoff/pending`). Two more are caught only by the partition bench, which
-  sign-off does not count at a release.
-- The SRAM clock pins lead the partition's registers by 0.38 to 0.48 ns at the slow corner, not
+  top_15_eco2 and top_16).
+- Four mutants of the partition's draw survive, none of which changes what reaches a port. The
+  partition's draw reaches 26 of 30 only with the partition bench, which sign-off does not count at
+  a release; the top's bench alone catches 23.
+- The check that no peak memory write follows an abort observes the SRAM macro through a `bind`,
+  since no port shows such a write.
+- The top's bench takes about 37 s of sign-off's 40 s budget for all of a bench's runs.
+- The SRAM clock pins lead the partition's registers by 0.40 to 0.52 ns at the slow corner, not
   the plan's 0.8 ns (DR-09); the SRAM pins' hold passes at sign-off at every corner.
+- The partition's fourth ECO round repeats the sizing loop of `flow/lib/sizing.tcl` with its own
+  SRAM-pin margin, and the sizing-only round stage repeats the routing tail of the ECO stage; both
+  were left so as not to change the inputs of rounds already recorded.
+- Hold delay cells at SRAM data inputs come in one drive; where one drove two pins near the slew
+  limit, the fourth round follows it with a delay cell and a 1x buffer.
 - The top balances the partitions' insertion with a chain of about 30 delay buffers ahead of its own
   register tree.
 - Seven 2-pin nets between the top's wire-length buffers run about 3 mm round P1 for 1.6 mm between
