@@ -787,15 +787,19 @@ Budgets
 Cells
 ~~~~~
 
-At L = 4 we plan 18,000 cells per partition and 10,000 in the top, 82,000 in all and 28,000 unique.
-They are counted at the first synthesis, and L is then set within 3 to 5 to come nearest 18,000. The
-macros of the four partitions take 4 x 1,106,274 = 4,425,096 um\ :sup:`2`.
+The planned size is about 23,500 synthesized cells per partition at L = 3 and 8,900 in the top, about
+103,000 in all and 32,400 unique. These are sign-off's counts of the frozen RTL (23,543 and 8,873,
+runs partition_13_eco5 and top_16_eco2). The macros of the four partitions take 4 x 1,106,274 =
+4,425,096 um\ :sup:`2`.
+
+The first estimate was 18,000 cells per partition at L = 4 and 10,000 in the top, 82,000 in all and
+28,000 unique, with L to be set within 3 to 5 to come nearest 18,000 at the first synthesis.
 
 The first synthesis of the partition (flat, slow-corner library, SRAMs as black boxes) gave 23,172
-cells at L = 3, 25,606 at L = 4 and 29,789 at L = 5. Every value is above the plan's 18,000, and L = 3
+cells at L = 3, 25,606 at L = 4 and 29,789 at L = 5. Every value is above the first estimate's 18,000, and L = 3
 comes nearest, so ``LANES`` is 3. The RTL with the fill overlap of `Sweep sequence`_ synthesizes to
-22,399 cells at L = 3, about 4,400 over the plan, and four partitions with the top's 9,669 cells come
-to about 99,000 cells against the planned 82,000. These counts leave out the clock gates, scan, hold
+22,399 cells at L = 3, about 4,400 over that estimate, and four partitions with the top's 9,669 cells
+came to about 99,000 cells against 82,000. These counts leave out the clock gates, scan, hold
 buffers and clock tree that the flow adds, and are estimates of the placed design.
 
 Throughput

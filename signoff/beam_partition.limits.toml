@@ -24,3 +24,7 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "macro_area_um2"
 min = 1106000
+
+[[goal]]
+figure = "die_area_um2"
+max = 2400000

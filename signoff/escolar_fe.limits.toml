@@ -56,3 +56,7 @@ output_ns = [0.0, 18.0]
 [[goal]]
 figure = "bench_ensemble_cycles"
 max = 46000
+
+[[goal]]
+figure = "die_area_um2"
+max = 12940000
