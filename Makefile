@@ -21,21 +21,18 @@ SOURCES_$(TOP) := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(TOP)
 # partition's clock tree (a view of the placed partition would carry its untreed clock net as 4.8 ns of insertion
 # delay).
 ECO_ROUNDS_$(PARTITION) := 1 2 3 4 5
-ECO_ROUNDS_$(TOP) := 1 2
+ECO_ROUNDS_$(TOP) := 1
 ECO_THREADS_$(PARTITION)_1 := 4
 ECO_THREADS_$(PARTITION)_2 := 8
 ECO_THREADS_$(PARTITION)_3 := 8
 ECO_THREADS_$(PARTITION)_4 := 8
 ECO_THREADS_$(PARTITION)_5 := 8
 ECO_THREADS_$(TOP)_1 := 8
-ECO_THREADS_$(TOP)_2 := 4
 # Scripts that a round's ecoN.tcl sources, beyond the stage's own.
 ECO_INPUTS_$(PARTITION)_3 := flow/lib/sizing.tcl
 ECO_INPUTS_$(PARTITION)_4 := flow/lib/sizing.tcl flow/lib/ports.tcl
 ECO_INPUTS_$(PARTITION)_5 := flow/lib/sizing.tcl
 ECO_INPUTS_$(TOP)_1 := flow/lib/sizing.tcl
-# A round that changes only supply shapes runs its own stage, which neither repairs nor routes.
-ECO_STAGE_$(TOP)_2 := flow/stages/eco_layout.tcl
 # A round that only resizes cells legalizes and routes again only what it touched.
 ECO_STAGE_$(PARTITION)_5 := flow/stages/eco_sizing.tcl
 eco_stage = $(or $(ECO_STAGE_$(1)_$(2)),flow/stages/eco.tcl)
@@ -185,11 +182,18 @@ $(foreach block,$(BLOCKS),$(foreach round,$(ECO_ROUNDS_$(block)),$(eval $(call e
 
 # TIMING AND PHYSICAL VIEWS
 # One openroad session per corner, because a session with several corners writes the slow clock-to-output into every view.
+# A routed layout is timed on sign-off's extraction at each corner, so that the top sees the delays that sign-off and
+# flat timing see.
 define views_rule
 build/$(1)/views.done: build/$(1)/views.stamp $(3)
 	@mkdir -p build/$(1)/views build/$(1)/logs
+	rm -rf build/$(1)/views_extraction
+	$(if $(filter final eco%,$(2)),signoff run signoff/$(1).toml --only parasitics -D stage=$(2) \
+		--out build/$(1)/views_extraction > build/$(1)/logs/views_extraction.out 2>&1 \
+		|| { tail -n 30 build/$(1)/logs/views_extraction.out; exit 1; })
 	for corner in slow typ fast; do \
-		BLOCK=$(1) VIEW_STAGE=$(2) VIEW_CORNER=$$$$corner $$(OPENROAD) \
+		BLOCK=$(1) VIEW_STAGE=$(2) VIEW_CORNER=$$$$corner VIEW_PARASITICS=build/$(1)/views_extraction/parasitics \
+			$$(OPENROAD) \
 			-log build/$(1)/logs/views_$$$$corner.log flow/stages/views.tcl > /dev/null 2>&1 \
 			|| { tail -n 30 build/$(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
@@ -267,5 +271,5 @@ early: build/$(PARTITION)/global_place.odb build/$(TOP)/synth.done
 	signoff run signoff/$(TOP).toml --early build/$(TOP)/synth/$(TOP).v --out build/signoff_early_top
 
 include proof/proof.mk
-include mk/gate.mk mk/power.mk mk/timing.mk mk/physical.mk
+include mk/gate.mk mk/power.mk mk/timing.mk mk/physical.mk mk/pictures.mk
 include mk/ci.mk

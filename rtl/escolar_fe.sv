@@ -399,6 +399,7 @@ module escolar_fe (
     .clock                   (ring_clk),
     .reset_n                 (ring_reset_n),
     .core_reset_n            (core_reset_n),
+    .test_scan_enable        (test_scan_enable),
     .ring_in                 (ring_in),
     .ring_out                (ring_out),
     .write_request           (write_request),

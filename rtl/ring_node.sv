@@ -3,6 +3,7 @@ module ring_node (
   input  logic            clock,
   input  logic            reset_n,
   input  logic            core_reset_n,          // synchronized core reset, core domain
+  input  logic            test_scan_enable,
 
   input  logic [7:0]      ring_in,
   output logic [7:0]      ring_out,
@@ -312,11 +313,56 @@ module ring_node (
     end
   end
 
+  // WRITABLE COPY CLOCK GATES
+  // The enables of these two gates read the core's write count, so the crossing list names the gates. They are
+  // instantiated here rather than inferred, to keep their names through synthesis.
+  logic beam_enable_load;
+  logic threshold_load;
+  logic beam_enable_clock;
+  logic threshold_clock;
+
+  assign beam_enable_load = (push && !push_target) || (take && current);
+  assign threshold_load = (push && push_target) || (take && current);
+
+  clock_gate u_beam_enable_gate (
+    .enable      (beam_enable_load),
+    .test_enable (test_scan_enable),
+    .clock_in    (clock),
+    .clock_out   (beam_enable_clock)
+  );
+
+  clock_gate u_threshold_gate (
+    .enable      (threshold_load),
+    .test_enable (test_scan_enable),
+    .clock_in    (clock),
+    .clock_out   (threshold_clock)
+  );
+
+  // A write updates its copy at once, and a snapshot taken before the
+  // core applied that write must not bring the old value back.
+  always_ff @(posedge beam_enable_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_beam_enable <= 4'd0;
+    end else if (push && !push_target) begin
+      copy_beam_enable <= in_byte[3:0];
+    end else begin
+      copy_beam_enable <= snapshot_beam_enable;
+    end
+  end
+
+  always_ff @(posedge threshold_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_threshold <= '0;
+    end else if (push && push_target) begin
+      copy_threshold <= push_value;
+    end else begin
+      copy_threshold <= snapshot_threshold;
+    end
+  end
+
   // COPY REGISTERS
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      copy_beam_enable <= 4'd0;
-      copy_threshold <= '0;
       copy_status <= 8'd0;
       copy_active_mask <= 4'd0;
       copy_ensemble_count <= 16'd0;
@@ -334,18 +380,6 @@ module ring_node (
         copy_drop_count <= snapshot_drop_count;
       end
 
-      // A write updates its copy at once, and a snapshot taken before the
-      // core applied that write must not bring the old value back.
-      if (push && !push_target) begin
-        copy_beam_enable <= in_byte[3:0];
-      end else if (take && current) begin
-        copy_beam_enable <= snapshot_beam_enable;
-      end
-      if (push && push_target) begin
-        copy_threshold <= push_value;
-      end else if (take && current) begin
-        copy_threshold <= snapshot_threshold;
-      end
 
       if (!core_up) begin
         latched_count_high <= 8'd0;

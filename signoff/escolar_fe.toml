@@ -1,10 +1,10 @@
 include = "signoff/escolar_fe.limits.toml"
 design = "design.json"
 
-# The layout is the hand-off layout (-D stage=final or eco1 reads an earlier one), and the partition inside it is the
+# The layout is the hand-off layout (-D stage=final reads an earlier one), and the partition inside it is the
 # partition's hand-off layout.
 [vars]
-stage = "eco2"
+stage = "eco1"
 partition_stage = "eco5"
 
 [files]
@@ -91,7 +91,7 @@ reason = "each domain clears its handshake flops through a synchronized copy of 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.snapshot_*_reg"]
-to = ["u_ring_node.copy_*_reg", "u_ring_node._855_.GATE", "u_ring_node._856_.GATE"]
+to = ["u_ring_node.copy_*_reg", "u_ring_node.u_beam_enable_gate.u_cell.GATE", "u_ring_node.u_threshold_gate.u_cell.GATE"]
 reason = "status snapshot held stable from request to acknowledge; the ring side loads its copies after the synchronized request"
 
 [[crossing]]

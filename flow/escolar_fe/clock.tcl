@@ -178,6 +178,195 @@ puts "route: $route_buffers buffers at the corners of partition routes"
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 600
 
+# REPEATERS OVER PARTITIONS
+# Repair spaces a long wire's buffers along the straight line between its ends. Where that line crosses a partition
+# they stand over it, where there are no rows, and legalization takes each to the nearest row on either side. A net
+# between the two sides then goes round by a channel: in top_16, seven 2-pin nets routed 2.9 to 3.1 mm for 1.6 mm
+# between their ends. Most came from cells that global placement had left beside P0 and P3, which the global placement
+# step now moves into the top area, but a net from the top area to a port on the west edge crosses in the same way.
+# Each chain of such buffers is spread instead along a route clear of the partitions, an L where one is clear and
+# otherwise down to the nearer channel, along it and up again, with one buffer on each corner. Repair then buffers the
+# longer straight runs. A chain too short to hold every corner leaves a run over a partition, so the step repeats.
+set outlines {}
+foreach {name orientation} $partitions {
+    set box [[$block findInst $name] getBBox]
+    lappend outlines [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
+proc box_centre {box} {
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc over_partition {inst} {
+    lassign [box_centre [$inst getBBox]] x y
+    foreach outline $::outlines {
+        lassign $outline left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc spans_overlap {a0 a1 b0 b1} {
+    if {$a0 == $a1} {
+        return [expr {$a0 > $b0 && $a0 < $b1}]
+    }
+    return [expr {max(min($a0, $a1), $b0) < min(max($a0, $a1), $b1)}]
+}
+
+# A level or upright run is clear if it keeps out of every partition less its halo, so that runs along a partition's
+# edge and from its pins are clear.
+proc run_is_clear {x0 y0 x1 y1} {
+    foreach outline $::outlines {
+        lassign $outline left bottom right top
+        set left [expr {$left + $::partition_halo}]
+        set right [expr {$right - $::partition_halo}]
+        set bottom [expr {$bottom + $::partition_halo}]
+        set top [expr {$top - $::partition_halo}]
+        if {[spans_overlap $x0 $x1 $left $right] && [spans_overlap $y0 $y1 $bottom $top]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Corners of a route from (x0, y0) to (x1, y1) that is clear of the partitions.
+proc clear_route_corners {x0 y0 x1 y1} {
+    if {[run_is_clear $x0 $y0 $x1 $y0] && [run_is_clear $x1 $y0 $x1 $y1]} {
+        return [list [list $x1 $y0]]
+    }
+    if {[run_is_clear $x0 $y0 $x0 $y1] && [run_is_clear $x0 $y1 $x1 $y1]} {
+        return [list [list $x0 $y1]]
+    }
+    set south [expr {abs($y0 - $::south_y) + abs($y1 - $::south_y)}]
+    set north [expr {abs($y0 - $::north_y) + abs($y1 - $::north_y)}]
+    set channel_y [expr {$south <= $north ? $::south_y : $::north_y}]
+    return [list [list $x0 $channel_y] [list $x1 $channel_y]]
+}
+
+# Places of a net's driver pins, or of its loads.
+proc pin_places {net side} {
+    set places {}
+    foreach pin [$net getITerms] {
+        if {$side eq "driver" ? [$pin isOutputSignal] : [$pin isInputSignal]} {
+            lappend places [box_centre [$pin getBBox]]
+        }
+    }
+    foreach port [$net getBTerms] {
+        if {($side eq "driver") == ([$port getIoType] eq "INPUT")} {
+            lappend places [box_centre [$port getBBox]]
+        }
+    }
+    return $places
+}
+
+proc mean_place {places} {
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# The buffers of a chain go in order at even steps along the route through the given points. Then each corner takes
+# the nearest buffer that is not yet on a corner and lies beyond the last one that is.
+proc place_along_route {chain points} {
+    set corner_distances {}
+    set total 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set total [expr {$total + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend corner_distances $total
+    }
+    set corner_distances [lrange $corner_distances 0 end-1]
+    set count [llength $chain]
+    set distances {}
+    for {set index 1} {$index <= $count} {incr index} {
+        lappend distances [expr {$total * $index / ($count + 1)}]
+    }
+    set first 0
+    foreach corner $corner_distances {
+        set nearest ""
+        for {set index $first} {$index < $count} {incr index} {
+            if {$nearest eq "" || abs([lindex $distances $index] - $corner) < abs([lindex $distances $nearest] - $corner)} {
+                set nearest $index
+            }
+        }
+        if {$nearest eq ""} break
+        lset distances $nearest $corner
+        set first [expr {$nearest + 1}]
+    }
+
+    foreach buffer $chain distance $distances {
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            lassign $from x0 y0
+            lassign $to x1 y1
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$distance <= $length} break
+            set distance [expr {$distance - $length}]
+        }
+        set fraction [expr {$length > 0 ? $distance / $length : 0.0}]
+        set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+        set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+        set master [$buffer getMaster]
+        $buffer setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+    }
+}
+
+proc spread_repeaters_over_partitions {} {
+    set stranded [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [over_partition $inst]} {
+            dict set stranded [$inst getName] $inst
+        }
+    }
+    set chains 0
+    while {[dict size $stranded] > 0} {
+        # A chain starts at a buffer whose driver is not over a partition, or has been moved off it.
+        set head ""
+        dict for {name inst} $stranded {
+            set driver ""
+            foreach pin [[[$inst findITerm A] getNet] getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [[$pin getInst] getName]
+                }
+            }
+            if {![dict exists $stranded $driver]} {
+                set head $inst
+                break
+            }
+        }
+        set chain [list $head]
+        dict unset stranded [$head getName]
+        while {1} {
+            set loads {}
+            foreach pin [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+                if {[$pin isInputSignal]} {
+                    lappend loads [$pin getInst]
+                }
+            }
+            if {[llength $loads] != 1 || ![dict exists $stranded [[lindex $loads 0] getName]]} break
+            lappend chain [lindex $loads 0]
+            dict unset stranded [[lindex $loads 0] getName]
+        }
+
+        set start [mean_place [pin_places [[$head findITerm A] getNet] driver]]
+        set end [mean_place [pin_places [[[lindex $chain end] findITerm X] getNet] loads]]
+        set points [concat [list $start] [clear_route_corners {*}$start {*}$end] [list $end]]
+        place_along_route $chain $points
+        incr chains
+    }
+    return $chains
+}
+
+set round 0
+while {[set chains [spread_repeaters_over_partitions]] > 0} {
+    incr round
+    puts "route: $chains repeater chains over partitions spread along clear routes, round $round"
+    if {$round == 3} break
+    estimate_parasitics -placement
+    repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 600
+}
+
 # GATE AREA ON LONG ROUTES
 # A long channel route meets its receiving buffer's gate on Metal2 in the outer gap, where the router's diodes found no
 # room: 6 nets stayed over the antenna ratio (up to 315 against 200) at the inputs of 4x wire-length buffers (run
@@ -195,6 +384,23 @@ foreach inst [$block getInsts] {
 }
 puts "antenna: $widened wire-length buffers widened to 8x"
 detailed_placement
+
+# Nets that must still go round a partition, from a driver to a load with one between them.
+set detours 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set drivers [pin_places $net driver]
+    if {[llength $drivers] == 0} continue
+    set start [lindex $drivers 0]
+    foreach end [pin_places $net loads] {
+        if {[llength [clear_route_corners {*}$start {*}$end]] > 1} {
+            puts "route: [$net getName] goes round a partition"
+            incr detours
+            break
+        }
+    }
+}
+puts "route: $detours nets go round a partition"
 
 # TREES
 # The core tree reaches the top's registers and the partitions' clock pins, whose insertion delay their timing views give.

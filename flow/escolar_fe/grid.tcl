@@ -27,22 +27,86 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# SUPPLY TAPS
-# Each rail has three taps on each long edge, near 1/6, 1/2 and 5/6 of the length. A tap of the rail whose strap is not
-# outermost reaches the edge through a gap cut into the outer strap, at least 5 um from its ends.
-# Full straps of a net on a layer, which span the die from end to end.
-proc strap_boxes {net layer} {
-    set die [[ord::get_db_block] getDieArea]
+# MANUFACTURING GRID
+# pdngen offsets the TopMetal2 straps by a quarter pitch without rounding, which leaves them off the kit's 5 nm grid.
+set grid [$tech getManufacturingGrid]
+proc on_grid {value} {
+    return [expr {round(double($value) / $::grid) * $::grid}]
+}
+
+proc metal2_boxes {net} {
     set boxes {}
     foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$wire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-            if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
+            if {![$box isVia] && [$box getTechLayer] eq $::top_metal2} {
                 lappend boxes $box
             }
         }
     }
     return $boxes
+}
+
+foreach net {VDD VSS} {
+    foreach box [metal2_boxes $net] {
+        set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set gridded [lmap value $coordinates {on_grid $value}]
+        if {$gridded eq $coordinates} continue
+        set wire [$box getSWire]
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $wire $top_metal2 {*}$gridded $type
+    }
+}
+
+# SUPPLY TAPS
+# Each rail has three taps on each long edge, near 1/6, 1/2 and 5/6 of the length. A tap runs from the edge to its
+# rail's nearest strap over the partitions, because a strap that lies wholly in the channel has no partition pin below
+# it and would feed the partitions only through the top's TopMetal1. On its way the tap passes through gaps cut into the
+# other rail's straps, 5 um clear on each side, and the outer rail's tap stands beside the other's gap.
+set die [$block getDieArea]
+set half_tap [expr {[dbu $tap_width] / 2}]
+set clearance [dbu 5.0]
+set channel [dbu $channel_height]
+
+# Full straps of a net, which span the die from end to end.
+proc strap_boxes {net} {
+    set die [[ord::get_db_block] getDieArea]
+    set boxes {}
+    foreach box [metal2_boxes $net] {
+        if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
+            lappend boxes $box
+        }
+    }
+    return $boxes
+}
+
+proc over_partitions {box} {
+    return [expr {[$box yMax] > $::channel && [$box yMin] < [$::die yMax] - $::channel}]
+}
+
+proc edge_distance {box edge} {
+    return [expr {$edge eq "south" ? [$box yMin] - [$::die yMin] : [$::die yMax] - [$box yMax]}]
+}
+
+# Cuts x0..x1 out of a strap, with the TopVia2 cuts of its wire that fall in the gap.
+proc cut_gap {box x0 x1} {
+    set wire [$box getSWire]
+    set type [$box getWireShapeType]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+    odb::dbSBox_destroy $box
+    foreach via [$wire getWires] {
+        if {![$via isVia]} continue
+        if {[$via xMax] <= $x0 || [$via xMin] >= $x1 || [$via yMax] <= $by0 || [$via yMin] >= $by1} continue
+        set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
+        if {[$definition getTopLayer] ne $::top_metal2} continue
+        odb::dbSBox_destroy $via
+    }
+    if {$x0 > $bx0} {
+        odb::dbSBox_create $wire $::top_metal2 $bx0 $by0 $x0 $by1 $type
+    }
+    if {$x1 < $bx1} {
+        odb::dbSBox_create $wire $::top_metal2 $x1 $by0 $bx1 $by1 $type
+    }
 }
 
 proc supply_port {net} {
@@ -65,71 +129,61 @@ foreach net {VDD VSS} {
     }
 }
 
-set die [$block getDieArea]
-set half_tap [expr {[dbu $tap_width] / 2}]
-set clearance [dbu 5.0]
+set carried 0
 foreach edge {south north} {
     set outermost {}
-    foreach net {VDD VSS} {
-        foreach box [strap_boxes $net $top_metal2] {
-            set distance [expr {$edge eq "south" ? [$box yMin] - [$die yMin] : [$die yMax] - [$box yMax]}]
-            if {$outermost eq "" || $distance < [lindex $outermost 0]} {
-                set outermost [list $distance $net $box]
-            }
-        }
-    }
-    lassign $outermost distance outer_net outer_box
-
-    # Each net's strap nearest the edge is found before the outer strap is cut, since its pieces no longer span the die.
-    set nearest_strap {}
+    set target {}
     foreach net {VDD VSS} {
         set nearest ""
-        foreach box [strap_boxes $net $top_metal2] {
-            set distance [expr {$edge eq "south" ? [$box yMin] - [$die yMin] : [$die yMax] - [$box yMax]}]
-            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $box]
+        foreach box [strap_boxes $net] {
+            set distance [edge_distance $box $edge]
+            if {$outermost eq "" || $distance < [lindex $outermost 0]} {
+                set outermost [list $distance $net]
+            }
+            if {[over_partitions $box] && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+                set nearest [list $distance [$box yMin] [$box yMax]]
             }
         }
-        dict set nearest_strap $net [lindex $nearest 1]
+        if {$nearest eq ""} {
+            error "grid: $net has no strap over the partitions"
+        }
+        dict set target $net [lrange $nearest 1 2]
     }
+    set outer_net [lindex $outermost 1]
+
     foreach net {VDD VSS} {
-        set strap [dict get $nearest_strap $net]
+        set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
         set wire [lindex [[$block findNet $net] getSWires] 0]
         set pin [odb::dbBPin_create [supply_port $net]]
         $pin setPlacementStatus FIRM
+        lassign [dict get $target $net] strap_y0 strap_y1
+        if {$edge eq "south"} {
+            set y0 [$die yMin]
+            set y1 $strap_y1
+        } else {
+            set y0 $strap_y0
+            set y1 [$die yMax]
+        }
         foreach fraction {0.1666667 0.5 0.8333333} {
-            set x [expr {round([$die xMin] + $fraction * [$die dx])}]
-            # The outer net's tap stands beside the gap that the other net's tap passes through.
+            set x [on_grid [expr {[$die xMin] + $fraction * [$die dx]}]]
             if {$net eq $outer_net} {
                 incr x [expr {2 * $half_tap + 2 * $clearance}]
             }
-            if {$net ne $outer_net} {
-                set pieces [list [$outer_box xMin] [expr {$x - $half_tap - $clearance}] [expr {$x + $half_tap + $clearance}] [$outer_box xMax]]
-                set outer_wire [$outer_box getSWire]
-                set y0 [$outer_box yMin]
-                set y1 [$outer_box yMax]
-                odb::dbSBox_destroy $outer_box
-                foreach via [$outer_wire getWires] {
-                    if {![$via isVia] || [$via xMax] <= [lindex $pieces 1] || [$via xMin] >= [lindex $pieces 2]} continue
-                    set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
-                    if {[$definition getTopLayer] ne $top_metal2} continue
-                    if {[$via yMax] > $y0 && [$via yMin] < $y1} {
-                        odb::dbSBox_destroy $via
-                    }
+            set x0 [expr {$x - $half_tap}]
+            set x1 [expr {$x + $half_tap}]
+            foreach box [metal2_boxes $other] {
+                if {[$box xMax] <= $x0 - $clearance || [$box xMin] >= $x1 + $clearance} continue
+                if {[$box yMax] <= $y0 - $clearance || [$box yMin] >= $y1 + $clearance} continue
+                if {[$box getDX] <= 4 * [dbu $tap_width]} {
+                    error "grid: a $other shape at [$box xMin] [$box yMin] stands in the way of a $net tap"
                 }
-                odb::dbSBox_create $outer_wire $top_metal2 [lindex $pieces 0] $y0 [lindex $pieces 1] $y1 STRIPE
-                set outer_box [odb::dbSBox_create $outer_wire $top_metal2 [lindex $pieces 2] $y0 [lindex $pieces 3] $y1 STRIPE]
+                cut_gap $box [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]
             }
-            if {$edge eq "south"} {
-                set y0 [$die yMin]
-                set y1 [$strap yMax]
-            } else {
-                set y0 [$strap yMin]
-                set y1 [$die yMax]
-            }
-            odb::dbSBox_create $wire $top_metal2 [expr {$x - $half_tap}] $y0 [expr {$x + $half_tap}] $y1 STRIPE
+            odb::dbSBox_create $wire $top_metal2 $x0 $y0 $x1 $y1 STRIPE
             set pin_y0 [expr {$edge eq "south" ? $y0 : $y1 - [dbu $tap_depth]}]
-            odb::dbBox_create $pin $top_metal2 [expr {$x - $half_tap}] $pin_y0 [expr {$x + $half_tap}] [expr {$pin_y0 + [dbu $tap_depth]}]
+            odb::dbBox_create $pin $top_metal2 $x0 $pin_y0 $x1 [expr {$pin_y0 + [dbu $tap_depth]}]
+            incr carried
         }
     }
 }
+puts "supply taps: $carried taps, each to its rail's nearest strap over the partitions"

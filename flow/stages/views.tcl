@@ -18,8 +18,12 @@ read_sdc $flow_sdc
 set_parasitic_estimates
 
 # PARASITICS
-# A routed database is extracted in this session; before routing the views use placement estimates.
-if {$stage in {route fill final} || [string match eco* $stage]} {
+# A hand-off layout takes sign-off's extraction at this corner, a routed trial the flow's own, and a placed one estimates.
+if {$stage eq "final" || [string match eco* $stage]} {
+    set spef [glob $::env(VIEW_PARASITICS)/${corner}_*.spef]
+    file copy -force $spef $build/views/${design}_$corner.spef
+    read_spef $build/views/${design}_$corner.spef
+} elseif {$stage in {route fill}} {
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $build/views/${design}_$corner.spef
