@@ -47,7 +47,8 @@ def colour(values):
     return (COLOURS[lower] * (1 - fraction) + COLOURS[lower + 1] * fraction).astype(numpy.uint8)
 
 
-def write_png(path, image):
+# Text entries (keyword and Latin-1 value) go into tEXt chunks, for example the script that made the picture.
+def write_png(path, image, text=None):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
@@ -57,6 +58,8 @@ def write_png(path, image):
     with open(path, "wb") as png:
         png.write(b"\x89PNG\r\n\x1a\n")
         png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        for keyword, value in (text or {}).items():
+            png.write(chunk(b"tEXt", keyword.encode("latin-1") + b"\x00" + value.encode("latin-1")))
         png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         png.write(chunk(b"IEND", b""))
 
