@@ -176,7 +176,9 @@ module escolar_fe_tb;
   endfunction
 
   // ARITHMETIC REFERENCE
+  localparam int OFFSET_LIMIT = 28;           // largest |d(p,h)|
   int offset_table [PULSES][HYPOTHESES];
+  bit offsets_repeat [HYPOTHESES];            // offsets equal to those of h - 1
 
   function automatic int offset(int pulse, int hypothesis);
     return (pulse * (hypothesis - 64) + 8) >>> 4;
@@ -222,6 +224,7 @@ module escolar_fe_tb;
   function automatic void check_reference();
     logic [16:0] values [7];
     logic [16:0] expected [7];
+    int distinct;
     values[0] = log_power(0);
     values[1] = log_power(1);
     values[2] = log_power(2);
@@ -235,6 +238,11 @@ module escolar_fe_tb;
         fail($sformatf("bench log power case %0d gives %05h, expected %05h", i, values[i], expected[i]));
     if (offset(7, 0) != -28 || offset(7, 127) != 28 || offset(1, 55) != -1 || offset(1, 56) != 0)
       fail("bench offsets differ from the specification");
+    distinct = 0;
+    for (int h = 0; h < HYPOTHESES; h++)
+      distinct += int'(!offsets_repeat[h]);
+    if (distinct != 105)
+      fail($sformatf("bench finds %0d distinct offset sets, expected 105", distinct));
   endfunction
 
   // ENSEMBLE RECORDS
@@ -252,26 +260,36 @@ module escolar_fe_tb;
   int record_expected [RECORDS][BEAMS];
 
   function automatic void compute_reference(int slot, int beam);
+    int padded [PULSES][DEPTHS + 2 * OFFSET_LIMIT];
+    int base [PULSES];
     int sums [DEPTHS];
     longint unsigned best_energy [GATES];
     int best_hypothesis [GATES];
     longint unsigned energy;
-    int total;
-    int source;
     for (int g = 0; g < gate_count; g++) begin
       best_energy[g] = 0;
       best_hypothesis[g] = 0;
     end
-    for (int h = 0; h < hypothesis_count; h++) begin
-      for (int z = 0; z < depth_count; z++) begin
-        total = 0;
-        for (int p = 0; p < pulse_count; p++) begin
-          source = z + offset_table[p][h];
-          if (source >= 0 && source < DEPTHS)
-            total += int'(record_sample[slot][beam][p][source]);
-        end
-        sums[z] = total;
+
+    // samples outside 0 to 1023 read as zero
+    for (int p = 0; p < pulse_count; p++) begin
+      for (int i = 0; i < OFFSET_LIMIT; i++) begin
+        padded[p][i] = 0;
+        padded[p][DEPTHS + OFFSET_LIMIT + i] = 0;
       end
+      for (int z = 0; z < depth_count; z++)
+        padded[p][z + OFFSET_LIMIT] = int'(record_sample[slot][beam][p][z]);
+    end
+
+    // A hypothesis with the offsets of the one below it repeats its energies, so it never wins.
+    for (int h = 0; h < hypothesis_count; h++) begin
+      if (offsets_repeat[h])
+        continue;
+      for (int p = 0; p < pulse_count; p++)
+        base[p] = OFFSET_LIMIT + offset_table[p][h];
+      for (int z = 0; z < depth_count; z++)
+        sums[z] = padded[0][z + base[0]] + padded[1][z + base[1]] + padded[2][z + base[2]] + padded[3][z + base[3]] +
+                  padded[4][z + base[4]] + padded[5][z + base[5]] + padded[6][z + base[6]] + padded[7][z + base[7]];
       for (int g = 0; g < gate_count; g++) begin
         energy = 0;
         for (int z = g * gate_depth_count; z < (g + 1) * gate_depth_count; z++)
@@ -2318,6 +2336,12 @@ module escolar_fe_tb;
     for (int p = 0; p < PULSES; p++)
       for (int h = 0; h < HYPOTHESES; h++)
         offset_table[p][h] = offset(p, h);
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      offsets_repeat[h] = h > 0;
+      for (int p = 0; p < PULSES; p++)
+        if (h > 0 && offset_table[p][h] != offset_table[p][h - 1])
+          offsets_repeat[h] = 0;
+    end
     test_mbist_enable = test_name == "mbist";
     result_ready = 1'b0;
     case (test_name)
@@ -2354,16 +2378,42 @@ module escolar_fe_tb;
     join_none
 
     start_run();
+
+    // Each run is a process of its own, because Verilator compiles a process with the tasks that it
+    // calls inlined, and one process that held every run took most of the bench's build time.
     case (test_name)
-      "workload", "one_beam": run_full_load(test_name == "workload" ? "full_load" : "one_beam",
-                                            test_name == "workload" ? 4'hF : 4'h1);
-      "idle": run_idle();
-      "mbist": run_mbist();
-      "ring": run_ring();
-      "edges": run_edges();
-      "errors": run_errors();
-      "backpressure": run_backpressure();
-      "resets", "reset_phases": run_resets(test_name == "resets");
+      "workload", "one_beam":
+        fork
+          run_full_load(test_name == "workload" ? "full_load" : "one_beam", test_name == "workload" ? 4'hF : 4'h1);
+        join
+      "idle":
+        fork
+          run_idle();
+        join
+      "mbist":
+        fork
+          run_mbist();
+        join
+      "ring":
+        fork
+          run_ring();
+        join
+      "edges":
+        fork
+          run_edges();
+        join
+      "errors":
+        fork
+          run_errors();
+        join
+      "backpressure":
+        fork
+          run_backpressure();
+        join
+      "resets", "reset_phases":
+        fork
+          run_resets(test_name == "resets");
+        join
       default: fail({"unknown test ", test_name});
     endcase
     if (expected_pending() != 0)
