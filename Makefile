@@ -20,21 +20,14 @@ SOURCES_$(TOP) := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(TOP)
 # from the views of the partition's hand-off layout. For a trial top, PARTITION_VIEW_STAGE=cts gives views of the
 # partition's clock tree (a view of the placed partition would carry its untreed clock net as 4.8 ns of insertion
 # delay).
-ECO_ROUNDS_$(PARTITION) := 1 2 3 4 5
+ECO_ROUNDS_$(PARTITION) := 1
 ECO_ROUNDS_$(TOP) := 1
-ECO_THREADS_$(PARTITION)_1 := 4
-ECO_THREADS_$(PARTITION)_2 := 8
-ECO_THREADS_$(PARTITION)_3 := 8
-ECO_THREADS_$(PARTITION)_4 := 8
-ECO_THREADS_$(PARTITION)_5 := 8
+ECO_THREADS_$(PARTITION)_1 := 6
 ECO_THREADS_$(TOP)_1 := 8
 # Scripts that a round's ecoN.tcl sources, beyond the stage's own.
-ECO_INPUTS_$(PARTITION)_3 := flow/lib/sizing.tcl
-ECO_INPUTS_$(PARTITION)_4 := flow/lib/sizing.tcl flow/lib/ports.tcl
-ECO_INPUTS_$(PARTITION)_5 := flow/lib/sizing.tcl
 ECO_INPUTS_$(TOP)_1 := flow/lib/sizing.tcl
-# A round that only resizes cells legalizes and routes again only what it touched.
-ECO_STAGE_$(PARTITION)_5 := flow/stages/eco_sizing.tcl
+# A round that resizes or adds a few cells legalizes and routes again only what it touched.
+ECO_STAGE_$(PARTITION)_1 := flow/stages/eco_sizing.tcl
 eco_stage = $(or $(ECO_STAGE_$(1)_$(2)),flow/stages/eco.tcl)
 layout_stage = $(if $(ECO_ROUNDS_$(1)),eco$(lastword $(ECO_ROUNDS_$(1))),final)
 LAYOUT_STAGE_$(PARTITION) := $(call layout_stage,$(PARTITION))
@@ -78,7 +71,7 @@ $(call stamp,$(1),floorplan,flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl fl
 $(call stamp,$(1),scan,flow/stages/scan.tcl flow/lib/scan.tcl,floorplan)
 $(call stamp,$(1),grid,flow/stages/grid.tcl flow/$(1)/grid.tcl,scan)
 $(call stamp,$(1),global_place,flow/stages/global_place.tcl $(wildcard flow/$(1)/place.tcl),grid)
-$(call stamp,$(1),place,flow/stages/place.tcl,global_place)
+$(call stamp,$(1),place,flow/stages/place.tcl flow/lib/ports.tcl,global_place)
 $(call stamp,$(1),cts,flow/stages/cts.tcl flow/$(1)/clock.tcl flow/lib/clock.tcl $(CLOCK_INPUTS_$(1)),place)
 $(call stamp,$(1),route,flow/stages/route.tcl,cts)
 $(call stamp,$(1),fill,flow/stages/fill.tcl,route)
@@ -226,7 +219,8 @@ SIGNOFF_CORES ?= 8
 signoff: all handoff
 	status=0; \
 	signoff run signoff/$(PARTITION).toml -D stage=$(LAYOUT_STAGE_$(PARTITION)) -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/$(TOP).toml -D stage=$(LAYOUT_STAGE_$(TOP)) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(TOP).toml -D stage=$(LAYOUT_STAGE_$(TOP)) -D partition_stage=$(LAYOUT_STAGE_$(PARTITION)) \
+		-j $(SIGNOFF_CORES) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \

@@ -1,11 +1,11 @@
 include = "signoff/beam_partition.limits.toml"
 design = "designs/beam_partition.json"
 
-# The layout is the hand-off layout, the last ECO round (-D stage=final or eco1 reads an earlier one), and the build
+# The layout is the hand-off layout, the last ECO round (-D stage=final reads an earlier one), and the build
 # folder can be pointed at a saved copy of an earlier run (-D build=...).
 [vars]
 build = "build"
-stage = "eco5"
+stage = "eco1"
 
 [files]
 synth = "$build/beam_partition/synth/beam_partition.v"

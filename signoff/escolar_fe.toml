@@ -5,7 +5,7 @@ design = "design.json"
 # partition's hand-off layout.
 [vars]
 stage = "eco1"
-partition_stage = "eco5"
+partition_stage = "eco1"
 
 [files]
 synth = "build/escolar_fe/synth/escolar_fe.v"

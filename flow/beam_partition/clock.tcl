@@ -1,26 +1,14 @@
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The SRAM inputs need up to 1.2 ns of hold at the slow corner, so the SRAM clock pins are taken off the tree before it
-# is built and fed from a short branch at the root afterwards, about 0.8 ns ahead of the flops.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach name {A_CLK A_BIST_CLK} {
-        set pin [$inst findITerm $name]
-        lappend sram_clock_pins $pin
-        $pin disconnect
-    }
-}
+# TREE BUILDING
+# The tree is built here rather than by clock_tree_synthesis, whose binary H-tree put 12 to 15 stages after the root
+# gate and balanced them with 79 delay buffers (2.76 ns of insertion at the slow corner, run partition_13_eco5). Every
+# register gets the same stages: root buffer, distribution levels, its clock gate or a stand-in, a gate buffer and a
+# leaf buffer, each driving at most the kit's fanout limit. Groups are cut by location, so every buffer drives a compact
+# set of sinks.
+source flow/lib/clock.tcl
 
-# TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance -repair_clock_nets
-
-# SRAM BRANCH
-# Delay cells and a trunk buffer beside the root gate drive a leaf buffer at each SRAM's clock pins. Without the delay
-# cells the branch led the registers by 1.3 to 1.5 ns at the slow corner, where about 0.8 ns is wanted.
+# ROOT GATE
 set root_gate ""
 foreach pin [[[$block findBTerm clk] getNet] getITerms] {
     if {[[[$pin getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -28,28 +16,66 @@ foreach pin [[[$block findBTerm clk] getNet] getITerms] {
     }
 }
 set gated_clock [[$root_gate findITerm GCLK] getNet]
-set trunk_master [[ord::get_db] findMaster $sram_trunk_buffer]
-set leaf_master [[ord::get_db] findMaster $sram_leaf_buffer]
-set gate_box [$root_gate getBBox]
-set delay_master [[ord::get_db] findMaster $sram_clock_delay]
-set previous $gated_clock
-for {set index 0} {$index < $sram_clock_delay_cells} {incr index} {
-    set delay [odb::dbInst_create $block $delay_master sram_clock_delay_$index]
-    $delay setLocation [expr {[$gate_box xMin] - ($index + 1) * [$delay_master getWidth]}] [$gate_box yMin]
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect $previous
-    set previous [odb::dbNet_create $block sram_clock_delayed_$index]
-    $previous setSigType CLOCK
-    [$delay findITerm X] connect $previous
-}
-set trunk [odb::dbInst_create $block $trunk_master sram_clock_trunk]
-$trunk setLocation [expr {[$gate_box xMin] - [$trunk_master getWidth]}] [expr {[$gate_box yMin] - [$gate_box getDY]}]
-$trunk setPlacementStatus PLACED
-[$trunk findITerm A] connect $previous
-set trunk_net [odb::dbNet_create $block sram_branch_clock]
-$trunk_net setSigType CLOCK
-[$trunk findITerm X] connect $trunk_net
 
+# SRAM CLOCK PINS
+# The SRAM pins are fed from their own branch below, so they leave the tree's net first.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {A_CLK A_BIST_CLK} {
+        [$inst findITerm $name] disconnect
+    }
+}
+
+# ROOT BUFFER
+# The root gate is a 1x cell. It drove 0.10 pF of tree wire at 0.64 ns of slew, so a buffer beside it takes its loads.
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set gate_box [$root_gate getBBox]
+set root_buffer [buffer_clock_sinks $gated_clock $root_master clkbuf_root clknet_root \
+    [expr {[$gate_box xMin] - [$root_master getWidth]}] [$gate_box yMin] [clock_loads $gated_clock]]
+set root_net [[$root_buffer findITerm X] getNet]
+
+# GATED REGISTERS
+# A leaf buffer for every group of registers behind a gate, and a gate buffer beside the gate for every group of leaves.
+# At the leaves' centre, a gate buffer hung a long wire on the 1x gate where a group spans a bank's capture registers
+# (0.63 ns through the gate, against 0.18 ns beside it).
+set gates 0
+set ungated {}
+foreach sink [clock_loads $root_net] {
+    set inst [[lindex $sink 0] getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        lappend ungated $sink
+        continue
+    }
+    set gate_net [[$inst findITerm GCLK] getNet]
+    set leaves [drive_groups $gate_net [clock_loads $gate_net] $clock_leaf_buffer leaf $clock_fanout]
+    drive_groups $gate_net $leaves $clock_gate_buffer gate $clock_fanout $inst
+    incr gates
+}
+
+# UNGATED REGISTERS
+# The registers on the root gate's own net are scattered over the partition. Each group of them gets a leaf buffer and,
+# beside it, a gate buffer and a small buffer that stands in for a gate, so that their long wires fall in the
+# distribution levels as a gate's do. With one gate buffer over scattered leaves, two of them were clocked 0.35 ns apart.
+foreach leaf [drive_groups $root_net $ungated $clock_leaf_buffer leaf $clock_fanout] {
+    set gate_buffer [drive_groups $root_net [list $leaf] $clock_gate_buffer gate 1]
+    drive_groups $root_net $gate_buffer $clock_ungated_stage ungated 1
+}
+puts "clock: $gates gated groups and [llength $ungated] ungated registers"
+
+# DISTRIBUTION
+# The root buffer keeps one of its loads for the SRAM branch.
+set levels 0
+while {[llength [clock_loads $root_net]] > $clock_fanout - 1} {
+    drive_groups $root_net [clock_loads $root_net] $clock_distribution_buffer distribution $clock_fanout
+    incr levels
+}
+puts "clock: $levels distribution levels, $clock_buffers_made buffers"
+
+# SRAM BRANCH
+# A leaf buffer at each SRAM's clock pins, and a trunk buffer at their centre fed from the root buffer. The branch skips
+# the distribution, gate and leaf stages, so the SRAMs are clocked ahead of the registers, as their hold needs.
+set leaf_master [[ord::get_db] findMaster $sram_leaf_buffer]
+set sram_leaves {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm A_CLK]
@@ -60,16 +86,14 @@ foreach inst [$block getInsts] {
     set leaf [odb::dbInst_create $block $leaf_master "[$inst getName]_clock_leaf"]
     $leaf setLocation $pin_x $leaf_y
     $leaf setPlacementStatus PLACED
-    [$leaf findITerm A] connect $trunk_net
     set leaf_net [odb::dbNet_create $block "[$inst getName]_clock"]
     $leaf_net setSigType CLOCK
     [$leaf findITerm X] connect $leaf_net
     foreach name {A_CLK A_BIST_CLK} {
         [$inst findITerm $name] connect $leaf_net
     }
+    lappend sram_leaves [sink_at [$leaf findITerm A]]
 }
+drive_groups $root_net $sram_leaves $sram_trunk_buffer sram_trunk $clock_fanout
 
-# FANOUT
-source flow/lib/clock.tcl
-split_clock_fanout 8
 detailed_placement

@@ -49,24 +49,38 @@ set sram_strap_pitch 20.0
 
 # PLACEMENT
 set place_density 0.60
+set port_buffer sg13g2_buf_4
 set signal_estimate_layer Metal3
 set clock_estimate_layer Metal4
+# Wire capacitance in fF/um at nominal extraction, couplings and vias included, fitted by least squares to sign-off's
+# extraction of the routed partition (run partition_13_eco5). The technology LEF gives about 0.09 fF/um on each layer,
+# so estimates from it read 1.6 times below sign-off's slow corner in total and 2 times on nets over 0.2 pF.
+set wire_capacitance {Metal2 0.14 Metal3 0.16 Metal4 0.14 Metal5 0.18}
+set extraction_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # CLOCK TREE
-set clock_buffers {sg13g2_buf_8 sg13g2_buf_4}
 set clock_root_buffer sg13g2_buf_16
-set clock_cluster_size 8
-set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_distribution_buffer sg13g2_buf_16
+set clock_gate_buffer sg13g2_buf_16
+set clock_leaf_buffer sg13g2_buf_8
+# Stands in for a clock gate on the registers that no gate drives: 0.30 ns at the slow corner, against 0.23 ns for a
+# gate and 0.04 ns more in the gate buffer that drives several leaves.
+set clock_ungated_stage sg13g2_dlygate4sd1_1
+set clock_fanout 8
 set sram_trunk_buffer sg13g2_buf_16
 set sram_leaf_buffer sg13g2_buf_8
-set sram_clock_delay sg13g2_dlygate4sd3_1
-set sram_clock_delay_cells 1
+# After the tree, the SRAM inputs are held to 90% of their slew limit, and their hold is repaired against the macro's
+# hold time raised by a fifth (about 0.1 ns at the fast corner). Hold delay cells come in one drive only, and the
+# macro's hold time rises with a sharper input, so these pins missed at sign-off where the rest of the block passed.
+set cts_slew_margin 10
+set sram_hold_check_derate 1.2
 
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set hold_margin_ns 0.03
-# Hold margin of the round on the routed wires' own extraction, which reads a little kinder than sign-off's corners.
-set route_hold_margin_ns 0.08
+# Repair on global routes keeps this much in reserve for the longer wires of detailed routing.
+set route_slew_margin 20
+set route_cap_margin 20
+set route_setup_margin_ns 0.2
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

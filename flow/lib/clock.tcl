@@ -15,6 +15,24 @@ proc sinks_in_order {net} {
     return [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $sinks]
 }
 
+# A buffer at (x, y) on the input net takes the given sinks onto a new clock net. Returns the buffer.
+proc buffer_clock_sinks {input_net master name net_name x y sinks} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach sink $sinks {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $net
+    }
+    return $buffer
+}
+
 # The tree builder can leave a clock buffer with more sinks than the kit's fanout limit of 8. Such a buffer gets a copy
 # on the same input, which takes the far half of its sinks, until every clock buffer is within the limit.
 proc split_clock_fanout {limit} {
@@ -30,27 +48,84 @@ proc split_clock_fanout {limit} {
             if {$net eq "NULL" || [llength [$net getITerms]] - 1 <= $limit} continue
             set sinks [sinks_in_order $net]
             set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
-            set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split_$splits"]
             set x 0
             set y 0
             foreach sink $moved {
                 incr x [lindex $sink 1]
                 incr y [lindex $sink 2]
             }
-            $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-            $copy setPlacementStatus PLACED
-            [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-            set copy_net [odb::dbNet_create $block "[$net getName]_split_$splits"]
-            $copy_net setSigType CLOCK
-            [$copy findITerm X] connect $copy_net
-            foreach sink $moved {
-                set pin [lindex $sink 0]
-                $pin disconnect
-                $pin connect $copy_net
-            }
+            buffer_clock_sinks [[$buffer findITerm A] getNet] [$buffer getMaster] "[$buffer getName]_split_$splits" \
+                "[$net getName]_split_$splits" [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}] $moved
             incr splits
             set changed 1
         }
     }
     puts "clock: $splits buffers split to keep a fanout of $limit"
+}
+
+# OWN TREES
+# Sinks are pins with the centre of their cell.
+proc sink_at {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_loads {net} {
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend loads [sink_at $pin]
+        }
+    }
+    return $loads
+}
+
+# Sinks in groups of at most the limit, by halving along the longer side of their spread, each half taking a share of
+# the sinks in proportion to the groups it will hold.
+proc location_groups {sinks limit} {
+    set count [llength $sinks]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    if {$groups <= 1} {
+        return [list $sinks]
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $sinks]
+    set first_groups [expr {($groups + 1) / 2}]
+    set split [expr {int(round(double($count) * $first_groups / $groups))}]
+    return [concat [location_groups [lrange $sorted 0 [expr {$split - 1}]] $limit] \
+        [location_groups [lrange $sorted $split end] $limit]]
+}
+
+# Each group of sinks on the net gets a buffer (clkbuf_KIND_N) fed from the net, centred on the group or beside the
+# given cell. Returns the buffers' inputs as sinks.
+set clock_buffers_made 0
+proc drive_groups {net sinks master_name kind limit {beside ""}} {
+    set master [[ord::get_db] findMaster $master_name]
+    set inputs {}
+    foreach group [location_groups $sinks $limit] {
+        set x 0
+        set y 0
+        foreach sink $group {
+            incr x [lindex $sink 1]
+            incr y [lindex $sink 2]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        if {$beside ne ""} {
+            lassign [lrange [sink_at [lindex [$beside getITerms] 0]] 1 2] x y
+        }
+        set buffer [buffer_clock_sinks $net $master clkbuf_${kind}_$::clock_buffers_made \
+            clknet_${kind}_$::clock_buffers_made [expr {$x - [$master getWidth] / 2}] \
+            [expr {$y - [$master getHeight] / 2}] $group]
+        lappend inputs [sink_at [$buffer findITerm A]]
+        incr ::clock_buffers_made
+    }
+    return $inputs
 }

@@ -2,6 +2,13 @@ set block $::env(BLOCK)
 set stage_start [clock seconds]
 set build build/$block
 source flow/lib/kit.tcl
+
+# DEFAULT SETTINGS
+# Repair margins after the tree and on global routes, which a block's setup may widen.
+set cts_slew_margin 0
+set route_slew_margin 10
+set route_cap_margin 10
+set route_setup_margin_ns 0.0
 source flow/$block/setup.tcl
 
 set_thread_count $::env(NUM_CORES)
@@ -19,6 +26,7 @@ proc read_views {corners} {
     }
 
     define_corners {*}$corners
+    set ::loaded_corners $corners
     foreach corner $corners {
         read_liberty -corner $corner [cell_lib $corner]
         foreach macro $::sram_macros {
@@ -31,10 +39,29 @@ proc read_views {corners} {
 }
 
 # Wire estimates take one layer's resistance and capacitance from the technology LEF, until a routed database is
-# extracted.
+# extracted. A block that sets its own wire capacitance per layer keeps the LEF's resistance, and its capacitance is
+# scaled at each corner as sign-off scales the extracted capacitance. Global-route estimates use every such layer, and
+# placement estimates the block's estimate layers.
 proc set_parasitic_estimates {} {
-    set_wire_rc -signal -layer $::signal_estimate_layer
-    set_wire_rc -clock -layer $::clock_estimate_layer
+    if {![info exists ::wire_capacitance]} {
+        set_wire_rc -signal -layer $::signal_estimate_layer
+        set_wire_rc -clock -layer $::clock_estimate_layer
+        return
+    }
+    foreach corner $::loaded_corners {
+        set scale [dict get $::extraction_capacitance_scale $corner]
+        set wires {}
+        dict for {layer capacitance} $::wire_capacitance {
+            set resistance [lindex [est::dblayer_wire_rc [[ord::get_db_tech] findLayer $layer]] 0]
+            dict set wires $layer [list [expr {$resistance * 1e-9}] [expr {$capacitance * $scale * 1e-3}]]
+            set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * 1e-9}] \
+                -capacitance [expr {$capacitance * $scale * 1e-3}]
+        }
+        foreach {kind layer} [list -signal $::signal_estimate_layer -clock $::clock_estimate_layer] {
+            lassign [dict get $wires $layer] resistance capacitance
+            set_wire_rc -corner $corner $kind -resistance $resistance -capacitance $capacitance
+        }
+    }
 }
 
 proc open_stage {stage} {
@@ -146,6 +173,15 @@ proc check_supply_pins {} {
     if {$open > 0} {
         error "supply: $open supply pins unconnected"
     }
+}
+
+# Supplies of a legalized stage: every rail and strap in one piece and every supply pin on its net.
+proc check_supplies {} {
+    global_connect
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    check_supply_pins
 }
 
 # Standard-cell area with every flop counted at its scan twin's size, from which the partition's height follows.
@@ -325,4 +361,45 @@ proc unwire_changed_nets {before} {
         }
     }
     return [dict size $nets]
+}
+
+# ECO ROUNDS
+# Round N reads the database of the stage before it, final for the first round and ecoN-1 after that, and writes
+# build/BLOCK/ecoN/.
+proc eco_input {round} {
+    return [expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}]
+}
+
+# The round's input with the parasitics that sign-off extracted from it, one file per corner. Nets that a repair
+# changes have no estimate (EST-0027), because this tool version stops any repair on a mix of estimated and extracted
+# parasitics (EST-0104).
+proc open_eco_round {round} {
+    read_views $::flow_corners
+    read_db $::build/[eco_input $round]/$::design.odb
+    set ::clock_tree_built 1
+    read_sdc $::flow_sdc
+    set_parasitic_estimates
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    foreach corner $::flow_corners {
+        set spef [glob -nocomplain $::env(ECO_PARASITICS)/*$corner*.spef]
+        if {[llength $spef] != 1} {
+            error "eco: no sign-off parasitics for corner $corner"
+        }
+        read_spef -corner $corner [lindex $spef 0]
+    }
+}
+
+# Detailed routing of the round's open wires, antenna repair, fill, and the round's outputs.
+proc finish_eco_round {round} {
+    detailed_route -output_drc $::build/reports/eco$round.drc.rpt -droute_end_iter 64 -verbose 1
+    for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
+        repair_routed_antennas
+    }
+    filler_placement $::fill_cells
+    global_connect
+    check_antennas -report_file $::build/reports/eco$round.antenna.rpt
+    file mkdir $::build/eco$round
+    write_db $::build/eco$round/$::design.odb
+    write_def $::build/eco$round/$::design.def
+    write_verilog $::build/eco$round/$::design.v
 }

@@ -6,6 +6,20 @@ estimate_parasitics -placement
 # Buffers that timing-driven placement kept were sized for the cells' places before any block step moved them, so they
 # are removed and repair buffers the final placement afresh.
 remove_buffers
+
+# PORT BUFFERS
+# A block that names a port buffer gets one beside each port's pin, clock ports aside, before repair buffers the rest.
+if {[info exists port_buffer]} {
+    source flow/lib/ports.tcl
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    buffer_ports_at_pins $port_buffer $clock_ports
+}
+
 repair_design -slew_margin 20 -cap_margin 20
 
 # LEGALIZATION
@@ -20,11 +34,7 @@ detailed_placement
 check_placement -verbose
 
 # SUPPLY CHECK
-global_connect
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
-check_supply_pins
+check_supplies
 
 save_stage place
 estimate_parasitics -placement

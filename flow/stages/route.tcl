@@ -10,8 +10,8 @@ route_and_report_overflow route -allow_congestion -congestion_report_file $build
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin_ns -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 check_placement -verbose
