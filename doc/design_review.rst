@@ -185,3 +185,63 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
        keeps its real TopMetal1 shapes, since the default bloat had merged its straps into one
        obstruction. Runs top_05 to top_08 had 60 um channels, which broke the requirement.
      - the top's global route overflow, run top_10 and later
+   * - LR-2
+     - Flat timing of both levels' final netlists missed hold by 0.031 ns at the fast corner, from P1's
+       ``result_energy[15]`` register to the top's ``u_result_merge/input_word[123]_reg`` and at two
+       more outputs of P1, while the top's sign-off on the partition's views read +0.055 ns there
+       (run top_16_eco2). The views were timed on the flow's nominal extraction, and the partition's
+       timing model holds one delay per arc, its late one, so its early clock-to-output stands about
+       4% above the partition's own early paths.
+     - high
+     - The views are written from sign-off's extraction at each corner, one corner per session. The
+       top's constraints give the partition's model an early derate of 0.91 in place of 0.95, which
+       covers the ratio of 0.914 (fast) and 0.925 (slow) between the partition's early arrival and
+       the model's delay at every output. The top is rebuilt and repaired on these views.
+     - ``make check-flat-timing``, runs top_17 and top_18 (*Flat hold at the partition boundary*)
+   * - LR-3
+     - The flow needs five ECO rounds on the partition's routed database and two on the top's, one of
+       them only to carry the supply taps from the straps in the channel to the straps over the
+       partitions and to set them on the 5 nm grid.
+     - medium
+     - The top's grid stage lays each tap to its rail's nearest strap over the partitions, on the
+       grid, and the top keeps one ECO round. The partition's estimates take wire capacitance fitted
+       to sign-off's extraction, its place stage buffers the ports, its tree stage keeps slew and
+       hold margin at the SRAM inputs, and its global-route repair keeps guard bands, so it keeps one
+       hold round.
+     - the top: run top_18 with one round; the partition: trial run partition_14, whose sign-off
+       ran without DRC and LVS
+   * - LR-4
+     - ``make signoff`` has not run from a clean checkout, so no single run shows both levels and the
+       own checks passing together.
+     - medium
+     - One clean run of ``make signoff`` from an empty build folder, with its wall time per stage.
+     - open
+   * - LR-5
+     - Repair placed the top's wire-length buffers on the straight line across P1, where legalization
+       moved them to both sides of the partition: seven 2-pin nets ran about 3 mm round P1 for 1.6 mm
+       between their ends (run top_16).
+     - medium
+     - Global placement moves top cells that stand beside a partition into the top area, and the tree
+       stage spreads each chain of buffers that repair left over a partition along a route clear of
+       the partitions, with a buffer at each corner, and repairs again.
+     - the tree stage's count of nets that go round a partition (0 in run top_18), and the longest
+       top net against its Manhattan distance
+   * - LR-6
+     - The crossing list named two of the ring node's clock gates by their synthesized instance
+       names (``_855_``, ``_856_``), which a resynthesis can change, so the crossing check could lose
+       them silently.
+     - low
+     - The two gates of the ring node's writable copies are instantiated in the RTL through the
+       clock gate wrapper (``u_beam_enable_gate``, ``u_threshold_gate``), and the list names them.
+     - sign-off crossings, run top_18_eco1
+   * - LR-7
+     - The partition's clock insertion is 2.76 ns at the slow corner, so the top adds a chain of about
+       30 delay buffers ahead of its register tree, and every nanosecond of tree that the levels do
+       not share costs 5% OCV at the boundary.
+     - medium
+     - The insertion came from the root gate driving a long wire (0.92 ns before the tree proper), a
+       6-stage tree to the 132 gates, 4 to 5 stages below each gate and 79 balancing delay buffers.
+       The partition's tree is now a buffer at the root gate, two levels of fanout 8, the gate, a
+       buffer and one leaf buffer per 8 registers, 6 stages for every register.
+     - trial run partition_14: 1.48 ns of insertion at sign-off against 2.62 ns, skew 0.56 ns against
+       0.36 ns; the top on its views is not routed yet (*Partition ECO rounds folded into the stages*)

@@ -43,3 +43,8 @@ partition_13_eco5,beam_partition,eco,31092,642307,52.6,0.674,0.00,0.053,0,0,28,"
 top_16,escolar_fe,route,14636,342089,10.5,-0.227,-0.42,-0.005,0,0,39,"top_15's flow (port buffers from flow/lib/ports.tcl) on views of partition_13_eco5, 8 threads; slack columns from own extraction under the flow's mode-free constraints"
 top_16_eco1,escolar_fe,eco,14652,342230,10.5,0.289,0.00,0.055,0,0,30,"sizing round on sign-off parasitics of top_16: no cell upsized, 5 hold buffers, 7 antenna nets repaired in the full detailed route; slack columns are top_16_eco2's sign-off (same netlist)"
 top_16_eco2,escolar_fe,eco,14652,342230,10.5,0.289,0.00,0.055,0,0,2,"supply-only round: 16 TopMetal2 boxes gridded, 6 taps carried, 10 shapes cut; full sign-off --record: SIGNOFF PASS, 30 checks; slack columns from sign-off (worst setup-type slack, recovery at slow; hold at fast); flat timing hold -0.031 ns"
+top_17,escolar_fe,route,14887,348468,10.7,-0.541,-1.02,0.006,0,0,37,"rebuilt from synthesis on views of partition_13_eco5 from sign-off's extraction, early derate 0.91 on the partition's model, ring node copy gates from the RTL wrapper, taps laid by the grid stage; 8 threads; slack columns from own extraction under the flow's mode-free constraints; flat timing on its final database: boundary hold +0.080 ns, setup -0.508 ns inside the top; stopped in its ECO round"
+top_18,escolar_fe,route,14897,348842,10.7,-0.740,-1.88,0.008,0,0,43,"top_17's flow with top cells moved off the partitions' sides at global placement and repeater chains spread along clear routes at the tree stage (0 nets round a partition); 8 threads; slack columns from own extraction under the flow's mode-free constraints"
+top_18_eco1,escolar_fe,eco,14920,349150,10.7,1.072,0.00,0.057,0,0,34,"sizing round on sign-off parasitics of top_18 with the scan inputs held low (11 cells upsized, functional slack -0.596 to +0.694 ns) and 15 hold buffers; full sign-off --record at commit 416eef4: SIGNOFF FAIL on levels alone (the partition's run predated the ring node change), 29 checks pass; slack columns from sign-off (setup at slow, hold at fast); flat timing passes (hold +0.028 ns)"
+partition_14,beam_partition,route,30190,604402,49.5,0.590,0.00,-0.022,0,0,27,"trial of the folded flow at 6 threads: calibrated wire estimates, port buffers at placement, SRAM-input slew and hold margins at the tree stage, guard bands at global route, a shallower clock tree (1.48 ns at sign-off); slack columns from own extraction under the flow's mode-free constraints; not used by the top"
+partition_14_eco1,beam_partition,eco,30329,606672,49.7,0.688,0.00,0.063,0,,9,"hold round on sign-off parasitics of partition_14 (hold margin 0.06 ns), 277 nets routed again; sign-off without lock, coverage, mutants, DRC, LVS and record: every check that ran passed; 38.65 mW, IR 0.10%; slack columns from sign-off (setup at slow, hold at fast)"

@@ -1,0 +1,695 @@
+ESCOLAR-FE integration notes
+============================
+
+ESCOLAR-FE is the flow estimator of the receive-processing chip. It reaches chip integration as one
+hard block, ``escolar_fe``, on IHP SG13G2 at 100 MHz. The block holds four copies of the hardened
+partition ``beam_partition`` (``u_beam0`` to ``u_beam3``) and the top logic that they share. Its
+function, ports and registers are specified in *ESCOLAR-FE design plan* and *ESCOLAR-FE interface*,
+and this note gives what the chip needs to place, power, clock, time and test the block.
+
+.. image:: images/escolar_fe_routed.png
+   :alt: escolar_fe routed, four partitions in a row around the top logic
+
+``scripts/routed_picture.py`` draws this picture and the partition's from their hand-off GDS (``make
+routed-pictures``).
+
+The block is not signed off yet. The partition's hand-off layout passed a full sign-off run as
+partition_13_eco5. The top's hand-off layout, run top_18_eco1, passed 29 sign-off checks and failed
+only ``levels``, because the partition's recorded run predates an RTL change in the ring node, whose
+two copy gates are now instantiated through the clock gate wrapper. That run hashes the RTL files
+that both levels share, and ``levels`` finds ``rtl/ring_node.sv`` and ``rtl/escolar_fe.sv`` changed
+since. The partition's sign-off was then repeated on the same layout with SIGNOFF PASS and the same
+figures, and ``levels`` passes after it; a full top run after the partition's is still to come. Flat
+timing across both levels now passes, with hold +0.028 ns at the fast corner (+0.072 ns on paths out
+of the partitions) and setup +0.462 ns (``make check-flat-timing`` on top_18_eco1). Every figure
+below names the run that it comes from, and the tables will be updated from the next run of both
+levels. Figures that rest on the SRAM macros' Liberty views, which are abstract models with power at
+the typical corner only, are estimates and are marked "est.".
+
+
+Hand-off views
+--------------
+
+``make handoff`` collects both levels' views from their hand-off layouts, with a checksum of every
+file. The top's GDS already holds the partitions' layout, and the top's LEF and Liberty views model
+them inside, so the chip places and times the top's set alone. A flat netlist for gate simulation,
+LVS or ATPG also needs the partition's netlist, which the top's netlist instantiates four times.
+
+The partition's Liberty views are written from sign-off's extraction of its layout at each corner.
+They hold one delay per arc, the late one, so the top's constraints give the partition's model an
+early cell derate of 0.91 in place of 0.95, and a chip run that times the top's netlist on the
+partition's views must do the same (run record *Flat hold at the partition boundary*, section Fix).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the full layout, partitions and SRAM macros included
+   * - LEF
+     - abstract with the real shapes of every layer as obstructions, and the pins below
+   * - Liberty
+     - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - SPEF
+     - extracted parasitics at the same three corners
+   * - netlist
+     - the final Verilog netlist with scan
+   * - constraints
+     - the block's SDC and one wrapper for each mode (``func``, ``shift``, ``mbist``)
+
+The SRAM macros' fast view is characterized at -55 C, the cells' at -40 C.
+
+
+Outline and abutment
+--------------------
+
+The block is a 5:1 strip with its long edges east to west. The beamformer abuts the south edge, which
+carries the RF inputs and the clock, and the Doppler back end abuts the north edge, which carries the
+results. The register ring, the resets and the test interface use the west edge. The east edge has no
+pin. The derivation of the outline is in *ESCOLAR-FE design plan*, sections Top floorplan and Frozen
+outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size or place (um)
+     - run
+   * - die
+     - 8,041.1 x 1,608.22 (12.93 mm\ :sup:`2`)
+     - top_18_eco1
+   * - partition
+     - 1,589.28 x 1,508.22
+     - partition_13_eco5
+   * - ``u_beam0``, R0
+     - x 0 to 1,589.28
+     - top_18_eco1
+   * - ``u_beam1``, R0
+     - x 1,619.28 to 3,208.56
+     - top_18_eco1
+   * - top area
+     - x 3,208.56 to 4,832.54 (1,623.98 wide)
+     - top_18_eco1
+   * - ``u_beam2``, MY
+     - x 4,832.54 to 6,421.82
+     - top_18_eco1
+   * - ``u_beam3``, MY
+     - x 6,451.82 to 8,041.1
+     - top_18_eco1
+   * - partitions in y
+     - 50 to 1,558.22, with a 50 um channel to the north and to the south edge
+     - top_18_eco1
+
+The block routes signals on Metal1 to TopMetal1 and keeps TopMetal2 for its supply grid over the
+whole outline. The LEF carries those shapes as obstructions. We have not checked any chip route across
+the block, so the chip should route around it.
+
+
+Pins
+----
+
+All signal pins stand within 80 um of the middle of the top area's south and north edges, or at
+the two ends of the west edge. Bits are placed by the pin placer and not in index order, so the chip
+takes each bit's place from the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span along the edge (um)
+     - pitch (um)
+   * - ``clk``
+     - south
+     - Metal4, 0.4 x 1.0 um
+     - x 4,020.48
+     - single pin
+   * - ``rf_data[63:0]``, ``rf_valid``, ``rf_pulse_start``, ``rf_ensemble_start``
+     - south
+     - Metal2, 0.2 x 0.72 um
+     - x 3,941.28 to 4,099.68
+     - 2.4
+   * - ``result_data[31:0]``, ``result_valid``, ``result_ready``
+     - north
+     - Metal2, 0.2 x 0.72 um
+     - x 3,982.08 to 4,061.28
+     - 2.4
+   * - ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``, ``ring_out[7:0]``
+     - west, south channel
+     - Metal3, 0.72 x 0.2 um
+     - y 10.92 to 48.72
+     - 2.1
+   * - ``test_*``
+     - west, north channel
+     - Metal3, and Metal5 for ``test_scan_out[9:5]`` above Metal3 pins
+     - y 1,558.62 to 1,604.82
+     - 2.1
+   * - ``VDD``, ``VSS``
+     - south and north
+     - TopMetal2, 30 x 10 um
+     - see `Supply`_
+     - 
+
+Pin places are from the layout of top_18_eco1. The signal inputs present at most 0.0068 pF, ``clk``
+0.2123 pF and ``ring_clk`` 0.2445 pF at the slow corner (Liberty views of top_18_eco1). The
+constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output, so the chip
+should buffer its side of each port close to the pin.
+
+
+Supply
+------
+
+Taps
+~~~~
+
+Each rail has six taps, TopMetal2 pins of 30 x 10 um, three on the south edge (y 0 to 10) and three on
+the north edge (y 1,598.22 to 1,608.22), near 1/6, 1/2 and 5/6 of the length. The chip's grid
+connects to the block only at these pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tap x spans (um), on both long edges
+     - run
+   * - ``VDD``
+     - 1,325.185 to 1,355.185, 4,005.550 to 4,035.550, 6,685.915 to 6,715.915
+     - top_18_eco1
+   * - ``VSS``
+     - 1,365.185 to 1,395.185, 4,045.550 to 4,075.550, 6,725.915 to 6,755.915
+     - top_18_eco1
+
+Inside the outline each tap continues as a 30 um TopMetal2 line across its rail's first strap over
+the partitions, ``VDD``'s to 53.78 um from the south edge and 64.44 um from the north edge, ``VSS``'s
+to 83.78 and 94.44 um. The grid stage lays the taps and these lines together with the straps, so the
+top needs only one ECO round. The straps are 10 um wide at a pitch of 60 um per rail, ``VSS`` and
+``VDD`` in turn with 30 um from centre to centre, and run the whole length of the block to its west
+and east edges. The outermost straps are ``VSS`` at 13.78 um from the south edge and 24.44 um from
+the north edge.
+
+Spacing rule for the chip's grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run side
+by side for over 50 um. The block meets it on its own (no violation, closest wide pair 7.28 um,
+``make check-tm2-spacing`` on top_18_eco1), and the chip's grid must keep it against the block.
+
+- A chip line that feeds a ``VDD`` tap and one that feeds the ``VSS`` tap beside it must stay 5 um
+  apart wherever they run side by side for over 50 um. The taps themselves leave 10 um.
+- The chip draws no TopMetal2 over the outline beyond the tap pins, because the block's grid covers
+  it.
+- Apart from the feeds, a chip line keeps at least the kit's minimum TopMetal2 space (TM2.b, 2 um)
+  from the outline. The block's straps meet the west and east edges only with their 10 um ends, and
+  its wide lines nearest the long edges are the taps, which end on the edge, and the ``VSS`` straps
+  13.78 and 24.44 um inside it. Such a chip line therefore never runs beside a block line for over
+  50 um at less than 5 um.
+
+IR share
+~~~~~~~~
+
+The specification allows a static drop of 2% per rail at 1.25 times full-load power. The plan shares it
+as 1.0% for the top and 0.6% inside a partition at full load (*ESCOLAR-FE design plan*, section IR
+drop split), and sign-off holds each level to its share with ideal supplies at that level's pins. The
+block's figures therefore count from the taps. Whatever the chip's grid drops before the taps adds to
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - top, taps to partition pins, full load (est.)
+     - 9.651 mV, 0.804%
+     - 4.856 mV, 0.405%
+     - top_18_eco1
+   * - partition, pins to cells, full load (est.)
+     - 2.499 mV, 0.208%
+     - 0.849 mV, 0.071%
+     - partition_13_eco5
+   * - both levels, worst points added, 1.25 x full load (est.)
+     - 15.187 mV, 1.266%
+     - 7.131 mV, 0.594%
+     - top_18_eco1 with partition_13_eco5
+   * - worst point with both levels added along its path, 1.25 x full load (est.)
+     - 13.412 mV, 1.118%, in ``u_beam1``
+     - 6.611 mV, 0.551%, in ``u_beam2``
+     - top_18_eco1 with partition_13_eco5
+   * - the specification's limit at 1.25 x full load
+     - 24.0 mV, 2%
+     - 24.0 mV, 2%
+     -
+   * - largest current in one segment of the top's grid, full load (est.)
+     - 35.13 mA
+     - 28.01 mA
+     - top_18_eco1
+
+The worst points of the two levels need not lie on one path, so their sum bounds the drop from above.
+The top's analysis takes each partition as one load with one voltage, and the pictures below add that
+drop to the partition's own drop at every cell, which gives the path figure. The worst ``VDD`` point
+lies in ``u_beam1`` beside its pin edge, at its root clock gate, and the worst ``VSS`` point in
+``u_beam2`` among lane 0's registers, at the partition's own worst ``VSS`` point. The taps are marked
+black and the worst point red.
+``scripts/ir_pictures.py`` draws them from both levels' sign-off grid files (``make ir-pictures``).
+
+.. image:: images/ir_vdd.png
+   :alt: VDD drop at 1.25 times full load over the whole block
+
+.. image:: images/ir_vss.png
+   :alt: VSS drop at 1.25 times full load over the whole block
+
+At full load the block draws 184.65 mW (est., top_18_eco1), which is about 154 mA per rail at 1.2 V
+and about 192 mA at 1.25 times full load.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - where the chip's tree connects
+   * - ``clk``
+     - south edge, x 4,020.48, Metal4
+     - 10 ns, 50 ns in ``shift``
+     - from the south, into the pin on Metal4
+   * - ``ring_clk``
+     - west edge, y 10.92, Metal3
+     - 40 ns, 50 ns in ``shift``, asynchronous to ``clk``
+     - from the west, into the pin on Metal3
+
+The block's trees start at the pins. Both clocks must run in every mode, ``ring_clk`` in ``shift``
+too, because scan chain 10 is clocked by it.
+
+The port budgets count from the block's register at the mean clock arrival (the reference below), so
+the registers across each port must be clocked at that time. The chip's tree therefore reaches the
+block's clock pin earlier than those registers by the reference arrival, and any error in that
+balance comes out of the budgets in `Port timing`_. The Liberty views carry the arrival in their port
+arcs, so a chip timing run on them shows that error. Their clock-tree-path arcs do not (see `Known
+limitations`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns, from the level's clock pin)
+     - slow
+     - typical
+     - fast
+     - run
+   * - ``clk`` reference for the port budgets, midway between early and late arrival
+     - 4.849
+     - 3.047
+     - 2.075
+     - top_18_eco1
+   * - ``ring_clk`` reference for the port budgets
+     - 1.754
+     - 1.156
+     - 0.807
+     - top_18_eco1
+   * - ``clk`` at the top's 2,349 registers, latest arrival, min to max
+     - 4.941 to 5.314
+     -
+     - 2.135 to 2.264
+     - top_18_eco1
+   * - ``clk`` skew at the top's registers
+     - 0.374
+     -
+     - 0.129
+     - top_18_eco1
+   * - ``clk`` at the partition clock pins
+     - 1.970 to 2.439
+     -
+     - 0.820 to 1.115
+     - top_18_eco1
+   * - ``clk`` at each partition's registers, mean, offset from the top's mean
+     - -0.406 to +0.063
+     -
+     - -0.253 to +0.043
+     - top_18_eco1 with partition_13_eco5
+   * - ``ring_clk`` at its 238 registers, min to max
+     - 1.767 to 1.912
+     -
+     - 0.794 to 0.896
+     - top_18_eco1
+   * - partition alone, ``clk`` at its 4,987 registers, min to max
+     - 2.601 to 2.980
+     -
+     - 1.067 to 1.213
+     - partition_13_eco5
+   * - partition alone, skew
+     - 0.378
+     -
+     - 0.145
+     - partition_13_eco5
+   * - port registers from the mean, ``clk`` (103) and ``ring_clk`` (16)
+     - 0.122 and 0.078
+     - 0.082 (``clk``)
+     -
+     - top_18_eco1
+   * - largest clock slew at a register
+     -
+     - 0.127
+     -
+     - top_18_eco1
+
+The reference and port figures come from the sign-off run, the others from ``make
+check-clock-figures`` on the same layouts, which reads the latest arrival with 5% OCV. The
+partition's arrivals count from an ideal edge at its clock pin and add to the arrival at that pin in
+the top. Inside a partition the SRAM clock pins lead its registers by 0.40 to 0.52 ns (slow) and
+0.11 to 0.19 ns (fast), partition_13_eco5.
+
+
+Port timing
+-----------
+
+Every data port of the top meets a register beside its pin, except ``result_ready`` and the scan
+outputs, as the table shows. The budgets below are the block's share of each path, counted from the
+reference arrival of its clock, with 0 ns as the minimum delay. The slacks are the block's own margin
+beyond its budget in sign-off run top_18_eco1, setup at the slow corner and hold at the fast corner,
+in ``func`` unless the row names another mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (ns)
+     - registers behind the pins
+     - setup slack (ns)
+     - hold slack (ns)
+   * - ``rf_data``, ``rf_valid``, ``rf_pulse_start``, ``rf_ensemble_start``
+     - ``clk``
+     - input 4.0
+     - ``u_rf_capture/pin_*_reg``, and the capture gate's enable on ``rf_valid``
+     - 3.540
+     - 0.103
+   * - ``result_data``, ``result_valid``
+     - ``clk``
+     - output 4.5
+     - ``u_output_skid/result_data[*]_reg``, ``u_output_skid/result_valid_reg``
+     - 4.285
+     - 0.173
+   * - ``result_ready``
+     - ``clk``
+     - input 4.5
+     - none, it loads the skid buffer's ``result_valid_reg`` and ``spare_valid_reg`` and their clock
+       gates directly (*ESCOLAR-FE design review*, DR-04)
+     - 2.646
+     - 0.264
+   * - ``ring_in``
+     - ``ring_clk``
+     - input 18.0
+     - ``u_ring_node/in_byte[*]_reg``
+     - 19.078
+     - 0.603
+   * - ``ring_out``
+     - ``ring_clk``
+     - output 18.0
+     - ``u_ring_node/ring_out[*]_reg``, ``u_ring_node/frame_write_reg``
+     - 19.143
+     - 0.643
+   * - ``test_mbist_done``, ``test_mbist_fail``
+     - ``clk``
+     - output 5.0
+     - ``u_bist_controller/test_mbist_done_reg``, ``test_mbist_fail_reg``
+     - 2.297
+     - 0.773
+   * - ``test_scan_in``, in ``shift``
+     - ``clk``, ``ring_clk`` for bit 10
+     - input 5.0
+     - first flop of each chain
+     - 39.257
+     - 0.483
+   * - ``test_scan_out``, in ``shift``
+     - ``clk``, ``ring_clk`` for bit 10
+     - output 5.0
+     - last flop of each chain, through an AND with ``test_scan_enable`` at the pin
+     - 39.020
+     - 0.758
+   * - ``test_mbist_start``
+     - asynchronous
+     - 10.0 to the synchronizer
+     - ``u_bist_controller/u_start_synchronizer/metastable_reg``
+     - 7.758
+     -
+   * - ``test_mode``, ``test_scan_enable``, ``test_mbist_enable``
+     - static
+     - held constant in each mode
+     - none, they reach the test enables, the reset bypass and the BIST controller through buffers
+     -
+     -
+
+``shift`` keeps the functional budgets of the data ports at its 50 ns period. The timing between the
+top and the partitions is internal to the block and appears in *ESCOLAR-FE design plan*, section
+Partition boundary.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - domain
+     - release
+     - minimum length
+     - recovery slack at the synchronizer (ns)
+   * - ``rst_n``
+     - west, y 36.12
+     - core, both levels
+     - 2-flop synchronizer on ``clk``, on the second edge after the pin rises
+     - 640 ns (64 ``clk`` periods)
+     - 7.891 (slow, top_18_eco1)
+   * - ``ring_rst_n``
+     - west, y 19.32
+     - register ring
+     - 2-flop synchronizer on ``ring_clk``
+     - 640 ns (16 ``ring_clk`` periods)
+     - 7.854 (slow, top_18_eco1)
+
+- Both resets are active low, assert asynchronously and are bounded by 10 ns from the pin to their
+  synchronizer, with no hold relation to either clock.
+- The minimum length holds with both clocks running. The resets may overlap in any way and be
+  released in either order, and each alone clears only its own domain and the handshake flops on the
+  other side.
+- The partitions take the top's synchronized core reset, so the chip drives no partition reset.
+- With ``test_mode`` high both resets bypass their synchronizers and follow the pins, so the tester
+  controls reset directly during scan.
+
+What each reset clears, and which transfers are taken in the first cycles after it, is given in
+*ESCOLAR-FE interface*, section Resets.
+
+
+Test interface
+--------------
+
+The test controls arrive decoded from the chip's 1149.1 TAP. ``test_mode``, ``test_scan_enable``
+and ``test_mbist_enable`` are static within a mode and 0 in ``func``, and the TAP holds
+``test_scan_in`` low outside ``shift``. Every ``test_scan_out`` reads 0 outside ``shift``, since each
+is ANDed with ``test_scan_enable`` at its pin. The mode table is in *ESCOLAR-FE interface*, section
+Test controls.
+
+Scan chains
+~~~~~~~~~~~
+
+The flow replaces every flop by its scan twin and stitches 11 chains, which never mix clock domains.
+Lengths are from ``make check-scan`` on the final netlists of top_18_eco1 and partition_13_eco5, and
+agree with the flow's stitching.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - part
+     - length (flops)
+   * - 0, 2, 4, 6
+     - ``clk``
+     - first chain of ``u_beam0`` to ``u_beam3``
+     - 2,494 each
+   * - 1, 3, 5, 7
+     - ``clk``
+     - second chain of ``u_beam0`` to ``u_beam3``
+     - 2,493 each
+   * - 8
+     - ``clk``
+     - top, core domain
+     - 1,175
+   * - 9
+     - ``clk``
+     - top, core domain
+     - 1,174
+   * - 10
+     - ``ring_clk``
+     - top, ring domain
+     - 238
+
+The expected shift pattern is a flush. The check holds ``test_mode`` high, applies both resets for 20
+shift periods, waits 4 periods, raises ``test_scan_enable`` and shifts at 50 ns on both clocks. Chain
+n then returns at ``test_scan_out[n]`` the bit driven on ``test_scan_in[n]`` exactly its length in
+shift cycles earlier, not inverted. The check shifts 7,546 cycles of a pseudo-random pattern and
+compares every chain on at least twice its length. The shift starts with every partition's
+``seq_clock_enable`` low, and the enables stay low in 3,733 to 3,765 of the cycles, so the partitions'
+clocks run through their root gates' test enables. The check passes from two random initial states
+with no unknown bit (top_18_eco1 with partition_13_eco5).
+
+No capture pattern exists. No ATPG tool has run on the netlist, so there is no fault coverage figure,
+and a capture cycle (``test_mode`` high, ``test_scan_enable`` low) is timed in none of the three
+modes. The chip's ATPG run on the hand-off netlist will give both, with a capture mode added to the
+constraints.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- over the five SRAMs of every partition at once, at the functional clock, in
+``mbist`` mode. The tester sequence and the expected result are:
+
+- Hold ``test_mbist_enable`` high, with both clocks running and both resets released.
+- Raise ``test_mbist_start`` for at least 3 ``clk`` periods, and keep it low for at least 3 before
+  any later rising edge, because it passes a synchronizer.
+- Expect ``test_mbist_done`` and ``test_mbist_fail`` low within 4 ``clk`` periods of the rising edge.
+- Expect ``test_mbist_done`` high at edge 10,260 after the rising edge, with ``test_mbist_fail``
+  low. Both hold until the next start or a core reset.
+
+``make check-bist-netlist`` runs this on the final netlists of top_18_eco1 and partition_13_eco5 and
+sees done at edge 10,260 and fail 0 in every partition. RF input is ignored during the test. The
+ring stays in service.
+
+
+Power
+-----
+
+Power comes from testbench activity on the final netlists at the typical corner, with extracted
+parasitics and zero-delay simulation, over the windows of *ESCOLAR-FE design plan*, section Power.
+Each figure covers the top and all four partitions. All SRAM power is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - standard cells (mW)
+     - SRAMs (mW, est.)
+     - share of full load, cells
+     - run
+   * - full load
+     - 145.018
+     - 40.436
+     - 100%
+     - top_18_eco1 with partition_13_eco5
+   * - one beam
+     - 42.274
+     - 10.119
+     - 29.15% (limit 38%)
+     - top_18_eco1 with partition_13_eco5
+   * - idle, clocks running
+     - 7.294
+     - 0.013
+     - 5.03% (limit 15%)
+     - top_18_eco1 with partition_13_eco5
+
+At full load the clock network takes 52.436 mW of the standard-cell figure, and leakage is 0.055 mW
+in all. The table comes from ``make check-power``. The sign-off power check gives 184.65 mW at full
+load for the whole block (est., top_18_eco1, each partition with the 44.06 mW of its own run
+partition_13_eco5). Glitch power is counted in neither, because the activity comes from zero-delay
+simulation.
+
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - ``signoff run --record``, partition
+     - SIGNOFF PASS, 29 checks
+     - partition_13_eco5
+   * - ``signoff run --record``, top
+     - SIGNOFF FAIL, 29 checks pass and ``levels`` fails, DRC without density rules
+     - top_18_eco1
+   * - scan flush of all 11 chains on the final netlists
+     - pass
+     - top_18_eco1 with partition_13_eco5
+   * - four-state reset run (Icarus), both resets at 640 ns
+     - pass, no unknown control output
+     - RTL of top_18_eco1
+   * - memory BIST on the final netlists
+     - pass, done at edge 10,260
+     - top_18_eco1 with partition_13_eco5
+   * - power, SRAM selects, gated flops
+     - pass, 98.99% of 22,535 flops gated
+     - top_18_eco1 with partition_13_eco5
+   * - clock figures and utilization
+     - pass, partition at 52.6%
+     - top_18_eco1 with partition_13_eco5
+   * - TopMetal2 spacing (TM2.bR)
+     - pass
+     - top_18_eco1
+   * - IR of both levels at 1.25 x full load
+     - pass
+     - top_18_eco1 with partition_13_eco5
+   * - flat timing across both levels, every mode, slow and fast
+     - pass, hold +0.028 ns (fast), +0.072 ns on paths out of the partitions, setup +0.462 ns (slow)
+     - top_18_eco1 with partition_13_eco5
+   * - ``make handoff``
+     - views collected
+     - top_18_eco1 with partition_13_eco5
+
+Not run:
+
+- ``make signoff`` from a clean checkout to the end. The results above come from its steps run one
+  at a time on the same build.
+- DRC density rules, at either level.
+- ATPG, capture timing and fault coverage.
+- An IR analysis with the chip's grid, and any check of chip routes or grid against the block.
+- Any timing or power model of the SRAMs beyond the kit's abstract Liberty views.
+- Silicon. Nothing in this note has been measured.
+
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - limitation
+     - figure
+     - run
+     - what gives the final value
+   * - the top's sign-off fails ``levels``, because the partition's recorded run predates the RTL
+       change that instantiates the ring node's copy gates through the clock gate wrapper
+     - 29 checks pass, 1 fails
+     - top_18_eco1 with partition_13_eco5
+     - the partition's sign-off, repeated with SIGNOFF PASS, and then a full top run
+   * - the top's Liberty views give ``clk`` clock-tree-path arcs below the measured register arrival
+     - max 2.323 ns (rise) at slow against 4.941 to 5.314 ns measured, max 1.062 ns (rise) at fast
+       against 2.135 to 2.264 ns
+     - top_18_eco1
+     - not traced, and until then the chip balances against the reference arrival in `Clocks`_
+   * - the SRAM clock pins lead the partition's registers by less than the 0.8 ns of *ESCOLAR-FE
+       design plan*, section Clocking, while the SRAM hold passes at every corner
+     - 0.40 to 0.52 ns (slow)
+     - partition_13_eco5
+     - the next partition run, ``make check-clock-figures``
+   * - power and IR rest on the SRAMs' typical-only power model and on zero-delay activity
+     - SRAMs 40.436 mW of 185.454 mW at full load
+     - top_18_eco1 with partition_13_eco5
+     - a characterized SRAM model, which this project does not have
+   * - DRC ran without the density rules
+     - no density figure
+     - top_18_eco1
+     - the chip's fill and density check over the block
+   * - no capture mode, ATPG pattern or fault coverage
+     - no figure
+     -
+     - the chip's ATPG run on the hand-off netlist
