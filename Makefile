@@ -9,6 +9,14 @@ export TMPDIR := /tmp
 PARTITION := beam_partition
 TOP := escolar_fe
 BLOCKS := $(PARTITION) $(TOP)
+# Each level's stages run at a pinned thread count, since the placer's and router's results depend on it, and the
+# count is part of every stage's stamp. The partition's 6 leave room for the function checks beside its layout.
+THREADS_$(PARTITION) := 6
+THREADS_$(TOP) := 8
+# One line per stage run, with its start and end, for the run records' wall times.
+STAGE_TIMES := build/stage_times.log
+stage_time_sh = mkdir -p build && echo "$$(date -u +%FT%TZ) $(1) $(2)" >> $(STAGE_TIMES)
+stage_time = @$(call stage_time_sh,$(1),$(2))
 DESIGN_JSON_$(PARTITION) ?= designs/$(PARTITION).json
 DESIGN_JSON_$(TOP) ?= design.json
 SOURCES_$(PARTITION) := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(PARTITION)))
@@ -67,7 +75,7 @@ stamp = $(if $(shell $(PYTHON) scripts/stamp.py build/$(1)/$(2).stamp $(3) $(wil
 
 define stamp_block
 $(call stamp,$(1),synth,$(DESIGN_JSON_$(1)) $(SOURCES_$(1)) flow/stages/synth.tcl flow/lib/kit.tcl flow/lib/abc_delay.script flow/$(1)/setup.tcl)
-$(call stamp,$(1),floorplan,flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_LIBRARY),synth,$(FLOORPLAN_EXTRA_$(1)))
+$(call stamp,$(1),floorplan,flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_LIBRARY),synth,$(FLOORPLAN_EXTRA_$(1)) --setting threads=$(THREADS_$(1)))
 $(call stamp,$(1),scan,flow/stages/scan.tcl flow/lib/scan.tcl,floorplan)
 $(call stamp,$(1),grid,flow/stages/grid.tcl flow/$(1)/grid.tcl,scan)
 $(call stamp,$(1),global_place,flow/stages/global_place.tcl $(wildcard flow/$(1)/place.tcl),grid)
@@ -93,16 +101,20 @@ $(call stamp,$(TOP),views,flow/stages/views.tcl,$(LAYOUT_STAGE_$(TOP)),--setting
 # STAGE RUNS
 define run_openroad
 	@mkdir -p build/$*/logs
-	BLOCK=$* $(OPENROAD) -log build/$*/logs/$(1).log flow/stages/$(1).tcl > build/$*/logs/$(1).out 2>&1 \
-		|| { tail -n 30 build/$*/logs/$(1).out; exit 1; }
+	$(call stage_time,start,$*/$(1))
+	BLOCK=$* NUM_CORES=$(THREADS_$*) openroad -exit -no_init -threads $(THREADS_$*) -log build/$*/logs/$(1).log \
+		flow/stages/$(1).tcl > build/$*/logs/$(1).out 2>&1 || { tail -n 30 build/$*/logs/$(1).out; exit 1; }
+	$(call stage_time,end,$*/$(1))
 	@cat build/$*/reports/$(1).rpt 2>/dev/null || true
 endef
 
 # SYNTHESIS
 build/%/synth.done: build/%/synth.stamp
 	@mkdir -p build/$*/logs
+	$(call stage_time,start,$*/synth)
 	BLOCK=$* DESIGN_JSON=$(DESIGN_JSON_$*) yosys -c flow/stages/synth.tcl > build/$*/logs/synth.log 2>&1 \
 		|| { tail -n 30 build/$*/logs/synth.log; exit 1; }
+	$(call stage_time,end,$*/synth)
 	touch $@
 
 # FLOORPLAN
@@ -147,6 +159,7 @@ build/%/final.done: build/%/final.stamp build/%/fill.odb
 		$(foreach lef,$(KIT_LEFS) $(VIEW_LEFS_$*),--lef $(lef)) $(foreach gds,$(KIT_GDS) $(VIEW_GDS_$*),--gds $(gds))
 	$(if $(VIEW_GDS_$*),$(PYTHON_EXE) scripts/merge_gds.py --gds build/$*/final/$*.gds --def build/$*/final/$*.def \
 		$(foreach gds,$(VIEW_GDS_$*),--block $(gds)))
+	$(call stage_time,end,$*/final_gds)
 	touch $@
 
 # ECO ROUNDS
@@ -157,6 +170,7 @@ eco_input = $(if $(filter 1,$(1)),final,eco$(shell expr $(1) - 1))
 
 define eco_rule
 build/$(1)/eco$(2).done: build/$(1)/eco$(2).stamp build/$(1)/$(call eco_input,$(2)).done
+	$$(call stage_time,start,$(1)/eco$(2))
 	rm -rf build/$(1)/eco$(2)_extraction
 	signoff run signoff/$(1).toml --only parasitics -D stage=$(call eco_input,$(2)) --out build/$(1)/eco$(2)_extraction \
 		> build/$(1)/logs/eco$(2)_extraction.out 2>&1 || { tail -n 30 build/$(1)/logs/eco$(2)_extraction.out; exit 1; }
@@ -168,6 +182,7 @@ build/$(1)/eco$(2).done: build/$(1)/eco$(2).stamp build/$(1)/$(call eco_input,$(
 		$$(foreach lef,$$(KIT_LEFS) $$(VIEW_LEFS_$(1)),--lef $$(lef)) $$(foreach gds,$$(KIT_GDS) $$(VIEW_GDS_$(1)),--gds $$(gds))
 	$$(if $$(VIEW_GDS_$(1)),$$(PYTHON_EXE) scripts/merge_gds.py --gds build/$(1)/eco$(2)/$(1).gds \
 		--def build/$(1)/eco$(2)/$(1).def $$(foreach gds,$$(VIEW_GDS_$(1)),--block $$(gds)))
+	$$(call stage_time,end,$(1)/eco$(2))
 	touch $$@
 endef
 
@@ -180,16 +195,18 @@ $(foreach block,$(BLOCKS),$(foreach round,$(ECO_ROUNDS_$(block)),$(eval $(call e
 define views_rule
 build/$(1)/views.done: build/$(1)/views.stamp $(3)
 	@mkdir -p build/$(1)/views build/$(1)/logs
+	$$(call stage_time,start,$(1)/views)
 	rm -rf build/$(1)/views_extraction
 	$(if $(filter final eco%,$(2)),signoff run signoff/$(1).toml --only parasitics -D stage=$(2) \
 		--out build/$(1)/views_extraction > build/$(1)/logs/views_extraction.out 2>&1 \
 		|| { tail -n 30 build/$(1)/logs/views_extraction.out; exit 1; })
 	for corner in slow typ fast; do \
 		BLOCK=$(1) VIEW_STAGE=$(2) VIEW_CORNER=$$$$corner VIEW_PARASITICS=build/$(1)/views_extraction/parasitics \
-			$$(OPENROAD) \
+			NUM_CORES=$(THREADS_$(1)) openroad -exit -no_init -threads $(THREADS_$(1)) \
 			-log build/$(1)/logs/views_$$$$corner.log flow/stages/views.tcl > /dev/null 2>&1 \
 			|| { tail -n 30 build/$(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
+	$$(call stage_time,end,$(1)/views)
 	touch $$@
 endef
 
@@ -215,16 +232,44 @@ handoff: build/$(PARTITION)/views.done build/$(TOP)/views.done
 OWN_CHECKS := check-scan check-xreset check-bist-netlist check-power check-sram-select check-gating check-flat-timing \
 	check-clock-figures check-tm2-spacing check-ir-maps
 OWN_FAULTS := $(OWN_CHECKS:check-%=fault-%)
-SIGNOFF_CORES ?= 8
-signoff: all handoff
+# The partition's run starts once its layout and views are built, beside the top's build, and the top's waits for it.
+# The top has no extra bench, so its release bars add to its sign-off only that nothing may be open; the partition's
+# release leaves out its extra bench (README, Open items).
+SIGNOFF_CORES_$(PARTITION) ?= 6
+SIGNOFF_CORES_$(TOP) ?= 14
+SIGNOFF_FLAGS_$(PARTITION) ?=
+SIGNOFF_FLAGS_$(TOP) ?= --release
+SIGNOFF_STATUS := build/signoff_status
+.PHONY: signoff-runs
+signoff:
+	$(MAKE) --no-print-directory -j 2 signoff-runs
 	status=0; \
-	signoff run signoff/$(PARTITION).toml -D stage=$(LAYOUT_STAGE_$(PARTITION)) -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/$(TOP).toml -D stage=$(LAYOUT_STAGE_$(TOP)) -D partition_stage=$(LAYOUT_STAGE_$(PARTITION)) \
-		-j $(SIGNOFF_CORES) || status=1; \
+	for block in $(BLOCKS); do \
+		[ "$$(cat $(SIGNOFF_STATUS)/$$block)" = 0 ] || { echo "sign-off of $$block failed"; status=1; }; \
+	done; \
 	for check in $(OWN_CHECKS); do \
+		$(call stage_time_sh,start,$$check); \
 		$(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
+	$(call stage_time_sh,end,own_checks); \
 	exit $$status
+
+signoff-runs: $(SIGNOFF_STATUS)/$(PARTITION) $(SIGNOFF_STATUS)/$(TOP)
+
+# A run's exit status is kept, so that the other level's run and the own checks still run after a failure.
+$(SIGNOFF_STATUS)/$(PARTITION): partition
+$(SIGNOFF_STATUS)/$(TOP): top handoff $(SIGNOFF_STATUS)/$(PARTITION)
+$(SIGNOFF_STATUS)/$(TOP): SIGNOFF_DEFINES = -D partition_stage=$(LAYOUT_STAGE_$(PARTITION))
+$(SIGNOFF_STATUS)/%: FORCE
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(call stage_time,start,signoff/$*)
+	signoff run signoff/$*.toml -D stage=$(LAYOUT_STAGE_$*) $(SIGNOFF_DEFINES) -j $(SIGNOFF_CORES_$*) \
+		$(SIGNOFF_FLAGS_$*) > build/signoff_$*.out 2>&1; echo $$? > $@
+	$(call stage_time,end,signoff/$*)
+	tail -n 3 build/signoff_$*.out
+
+.PHONY: FORCE
+FORCE:
 
 # Each own check once more on a damaged copy of its input, where it must fail.
 own-faults:

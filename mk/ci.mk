@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Every landing runs these. Each signoff run has its own folder, since a run empties its folder first. The function
-# checks and the partition's layout run side by side: 6 cores for the first, NUM_CORES for the flow.
+# checks and the partition's layout run side by side: 6 cores for the first, the partition's pinned threads for the flow.
 CI_OUT := build/ci
 CI_SIGNOFF_CORES ?= 6
 
