@@ -6,8 +6,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 Each row gives a case that fails under the plan as first written, its severity, the fix that the
 specification holds, and the test or run that covers it. Rows DR-01 to DR-11 are the findings of
 that review. Rows RC-1 to RC-5 are the five cases of the second review of the plan, which also held
-and are built into the specification. Rows LR-1 and later come from layout runs that changed the plan, and each had
-the same review before the change. Test runs are those of the testbench ``escolar_fe_tb``
+and are built into the specification. Rows LR-1 and later come from layout runs that changed the plan. Test runs are those of the testbench ``escolar_fe_tb``
 (*ESCOLAR-FE design plan*, section Verification).
 
 The cell areas, hold slacks and power figures in the table are estimates from the plan and from the

@@ -579,8 +579,9 @@ Pins
      - at the west ends of the north and south channels, routed along the channels to the top area
 
 The partition has every signal pin on the edge that faces the top area (east for ``u_beam0`` and
-``u_beam1``, west for ``u_beam2`` and ``u_beam3`` after the MY placement), on Metal3 and Metal5 within
-the central band.
+``u_beam1``, west for ``u_beam2`` and ``u_beam3`` after the MY placement), within the central band.
+The pin placer may use Metal3 or Metal5 there, and the routed partitions have every signal pin on
+Metal3.
 
 Routing layers
 ~~~~~~~~~~~~~~
