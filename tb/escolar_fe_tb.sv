@@ -16,6 +16,7 @@ module escolar_fe_tb;
 
   // Pulses of the fast stimulus follow each other after this many idle cycles, so an ensemble
   // takes about 48,200 cycles to acquire, more than the sweeps of one ensemble at 3 to 5 lanes.
+  // Runs that don't depend on this send the pulses of an ensemble back to back.
   localparam int FAST_PULSE_GAP = 900;
   int pulse_gap = FAST_PULSE_GAP;
 
@@ -871,7 +872,7 @@ module escolar_fe_tb;
       drive_word(pulse == 0 && z == 0, z == 0, stimulus_word(pulse, z), WORD_SPACING);
   endtask
 
-  // Case words follow one every 5 cycles, and a pulse start waits a short gap. Random framing
+  // Case words follow one every 5 cycles, and a pulse start waits the pulse gap. Random framing
   // mixes flags and spacings, a quarter of the words too early.
   initial begin
     rf_command_t command;
@@ -904,7 +905,7 @@ module escolar_fe_tb;
           for (int i = int'(command.first); i < int'(command.last); i++) begin
             case_word = case_words[i];
             if (case_word[64] && i != int'(command.first))
-              drive_quiet(FAST_PULSE_GAP);
+              drive_quiet(pulse_gap);
             drive_word(case_word[65], case_word[64], case_word[63:0], WORD_SPACING);
           end
         default:
@@ -1721,6 +1722,7 @@ module escolar_fe_tb;
     generate_stimulus(4, 1);
     ready_mode = READY_RANDOM;
     ready_percent = 8;
+    pulse_gap = 0;
     fork
       send_fast_ensemble();
     join_none
@@ -1772,6 +1774,7 @@ module escolar_fe_tb;
   task automatic run_edges();
     int edge_slot;
     int clean_slot;
+    pulse_gap = 0;
     load_case("edges");
     send_case(0, case_word_count);
     edge_slot = last_completed_slot;
@@ -1781,7 +1784,7 @@ module escolar_fe_tb;
     else
       compare_case_results(edge_slot);
 
-    // the clean case is acquired while the edges case sweeps
+    // the clean case is acquired while the edges case sweeps, and starts when they end
     load_case("clean");
     send_case(0, case_word_count);
     clean_slot = last_completed_slot;
@@ -1831,6 +1834,8 @@ module escolar_fe_tb;
     generate_stimulus(2000, 0);
     send_fast_ensemble();
     first_slot = last_completed_slot;
+    if (record_mask[first_slot] != 4'hF)
+      fail("beam 3 not in the mask of the next ensemble");
     generate_stimulus(2000, 0);
     send_fast_ensemble();
     second_slot = last_completed_slot;
@@ -1861,9 +1866,9 @@ module escolar_fe_tb;
 
   task automatic run_errors();
     int first_slot;
-    int second_slot;
     int clean_start;
     int base [5];
+    pulse_gap = 0;
     write_register(ADDRESS_BEAM_ENABLE, 8'h07);
     settle();
 
@@ -1919,18 +1924,7 @@ module escolar_fe_tb;
     wait_results(first_slot, 2000);
     wait_cycles(300);
 
-    // the next ensemble includes beam 3
-    generate_stimulus(2000, 0);
-    send_fast_ensemble();
-    second_slot = last_completed_slot;
-    if (record_mask[second_slot] != 4'hF)
-      fail("beam 3 not in the mask of the next ensemble");
-    wait_results(second_slot, 60000);
-    settle();
-    check_registers();
-    check_status(8'h00);
-
-    // abort in the first cycle of a later sweep
+    // the next ensemble includes beam 3, and is aborted in the first cycle of a later sweep
     abort_at_sweep_start();
 
     // saturation of every error counter
@@ -1940,7 +1934,7 @@ module escolar_fe_tb;
     rf_words(260, 1'b1, 1'b0, 5);
     rf_words(262, 1'b0, 1'b0, 2);
     rf_quiet(10);
-    check_counters(4, 255, 255, 255, 255);
+    check_counters(3, 255, 255, 255, 255);
     settle();
     check_registers();
   endtask
@@ -2261,6 +2255,7 @@ module escolar_fe_tb;
 
     if (!traffic)
       return;
+    pulse_gap = 0;
 
     // core reset in mid-acquisition
     generate_stimulus(2000, 0);
