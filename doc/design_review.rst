@@ -80,8 +80,8 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
      - medium
      - A multi-byte register takes effect whole when its top byte is written. A multi-byte counter is
        latched when its low byte is read.
-     - ``ring``, changing the threshold during a readout: one switch point, every result obeys the old
-       or the new threshold
+     - ``resets``, changing the threshold during the readout of its last ensemble: one switch point,
+       every result obeys the old or the new threshold
    * - DR-07
      - The top area is 5H + 10c - 6,416 um wide. With the plan's own flop count the standard-cell area
        is estimated at about 435,000 um\ :sup:`2`, which gives H = 1,238 um at a partition width of

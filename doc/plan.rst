@@ -916,9 +916,10 @@ The self-checking testbench ``escolar_fe_tb`` has these runs:
      - BIST start, done and fail
    * - ``resets``
      - each reset alone and both, in mid-traffic and in every phase of a ring write crossing, at the
-       minimum length, and an access in the first cycle after each reset
+       minimum length, an access in the first cycle after each reset, and a threshold change during
+       the readout of the last ensemble
    * - ``ring``
-     - every register, read after write in the next frame, threshold change during readout, rejects
+     - every register, read after write in the next frame, rejects
    * - ``backpressure``
      - random ``result_ready`` with four beams and one beam, and ``result_ready`` held low across more
        than one ensemble period (aborts and drops)

@@ -1656,12 +1656,56 @@ module escolar_fe_tb;
     check_registers();
   endtask
 
+  // THRESHOLD CHANGE IN READOUT
+  // The resets run ends with this, on the ensemble after its last core reset, so that the ring run
+  // needs no ensemble of its own. The threshold rises low byte first.
+  task automatic threshold_change_in_readout();
+    int slot;
+    int started;
+    int received;
+    write_register(ADDRESS_BEAM_ENABLE, 8'h0F);
+    set_threshold(17'h0A000);
+    settle();
+    generate_stimulus(4, 1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 8;
+    started = ensembles_started;
+    received = results_received;
+    rf_post(RF_PULSES, 0, PULSES);
+    wait (ensembles_started > started);
+    settle();
+    check_status(8'h10);
+    rf_wait();
+    slot = last_completed_slot;
+    threshold_new = 17'h10000;
+    wait_received(received + 20, 60000);
+    check_status(8'h0F);
+    while (threshold_old_only < 4 && results_received < received + 150)
+      @(posedge clk);
+    write_register(ADDRESS_THRESHOLD_0, 8'h00);
+    write_register(ADDRESS_THRESHOLD_1, 8'h00);
+    write_register(ADDRESS_THRESHOLD_2, 8'h01);
+    wait_results(slot, 60000);
+    if (threshold_old_only == 0 || threshold_new_only == 0)
+      fail($sformatf("threshold change not seen in the readout: %0d results obey only the old, %0d only the new",
+                     threshold_old_only, threshold_new_only));
+    note($sformatf("threshold change: %0d results by the old only, %0d by the new only", threshold_old_only,
+                   threshold_new_only));
+    threshold_old = 17'h10000;
+    ready_mode = READY_HIGH;
+    settle();
+    check_registers();
+    check_register(ADDRESS_ENSEMBLE_COUNT_1);
+    check_register(ADDRESS_ENSEMBLE_COUNT_0);
+    check_register(ADDRESS_ENSEMBLE_COUNT_1);
+    check_status(8'h00);
+  endtask
+
   // RING
   task automatic run_ring();
     bit accepted;
     logic [7:0] value;
     longint unsigned index;
-    int first_slot;
     int rejects_before;
     ring_background = 1;
     ring_random_idle = 1;
@@ -1714,45 +1758,6 @@ module escolar_fe_tb;
     end
     check_register(ADDRESS_REJECT_COUNT);
     check_registers();
-
-    // threshold change during readout, low byte first
-    write_register(ADDRESS_BEAM_ENABLE, 8'h0F);
-    set_threshold(17'h0A000);
-    settle();
-    generate_stimulus(4, 1);
-    ready_mode = READY_RANDOM;
-    ready_percent = 8;
-    pulse_gap = 0;
-    fork
-      send_fast_ensemble();
-    join_none
-    wait (pulse_start_cycle != 0);
-    settle();
-    check_status(8'h10);
-    wait (last_completed_slot >= 0);
-    first_slot = last_completed_slot;
-    threshold_new = 17'h10000;
-    wait_received(20, 60000);
-    check_status(8'h0F);
-    while (threshold_old_only < 4 && results_received < 150)
-      @(posedge clk);
-    write_register(ADDRESS_THRESHOLD_0, 8'h00);
-    write_register(ADDRESS_THRESHOLD_1, 8'h00);
-    write_register(ADDRESS_THRESHOLD_2, 8'h01);
-    wait_results(first_slot, 60000);
-    if (threshold_old_only == 0 || threshold_new_only == 0)
-      fail($sformatf("threshold change not seen in the readout: %0d results obey only the old, %0d only the new",
-                     threshold_old_only, threshold_new_only));
-    note($sformatf("threshold change: %0d results by the old only, %0d by the new only", threshold_old_only,
-                   threshold_new_only));
-    threshold_old = 17'h10000;
-    ready_mode = READY_HIGH;
-    settle();
-    check_registers();
-    check_register(ADDRESS_ENSEMBLE_COUNT_1);
-    check_register(ADDRESS_ENSEMBLE_COUNT_0);
-    check_register(ADDRESS_ENSEMBLE_COUNT_1);
-    check_status(8'h00);
 
     // reject counter saturates, and a ring reset clears it with the staged bytes
     rejects_before = counter_reject;
@@ -2307,13 +2312,8 @@ module escolar_fe_tb;
     ready_mode = READY_HIGH;
     reset_checks();
 
-    // the next ensemble completes in full
-    generate_stimulus(2000, 0);
-    send_fast_ensemble();
-    wait_results(last_completed_slot, 60000);
-    settle();
-    check_registers();
-    check_status(8'h00);
+    // the next ensemble completes in full, with a threshold change during its readout
+    threshold_change_in_readout();
   endtask
 
   // TEST SELECTION
