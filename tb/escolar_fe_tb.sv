@@ -1822,13 +1822,14 @@ module escolar_fe_tb;
   // the RTL, because the specification gives the first sweep's start and the window waits between
   // sweeps only roughly. In beam 3 sweep ABORT_SWEEP is entered 18 cycles plus 6 cycles of window
   // waits after the last word, and the abort takes effect 5 cycles after its word is sampled. The
-  // waits depend on a partition's bank slot phase, so the abort meets the entry in beams 2 and 3 and
-  // comes a cycle before it in the others.
+  // waits depend on a partition's bank slot phase, which follows from the run's earlier traffic, and
+  // here the abort meets the entry in all four beams. Ensemble 0 is acquired while the error case
+  // sweeps, and its last pulse waits for the error case's results, so that it starts on completion.
   localparam int SWEEPS = 43;                 // ceil(128 / 3) at the partition's 3 lanes
   localparam int ABORT_SWEEP = 41;
   localparam int ABORT_LEAD = ABORT_SWEEP * DEPTHS + 18 + 6 - 5;
 
-  task automatic abort_at_sweep_start();
+  task automatic abort_at_sweep_start(int case_slot);
     int first_slot;
     int second_slot;
     longint unsigned target;
@@ -1837,7 +1838,9 @@ module escolar_fe_tb;
     sweep_cycles = SWEEPS * DEPTHS;
     pulse_gap = 0;
     generate_stimulus(2000, 0);
-    send_fast_ensemble();
+    send_pulses(0, PULSES - 1);
+    wait_results(case_slot, 60000);
+    send_pulses(PULSES - 1, PULSES);
     first_slot = last_completed_slot;
     if (record_mask[first_slot] != 4'hF)
       fail("beam 3 not in the mask of the next ensemble");
@@ -1854,6 +1857,14 @@ module escolar_fe_tb;
     if (last_valid_cycle != target)
       fail($sformatf("ensemble start sampled at cycle %0d instead of %0d", last_valid_cycle, target));
     rf_words(1, 1'b0, 1'b1, 5);
+
+    // ready falls with the last results in the merge FIFOs and RF stopped
+    wait_received(results_received + BEAMS * GATES - 16, 60000);
+    ready_mode = READY_LOW;
+    wait_cycles(3000);
+    ready_mode = READY_HIGH;
+    wait_results(second_slot, 2000);
+    wait_cycles(300);
 
     deadline = cycle + 60000;
     while (expected_pending() != 0 && cycle < deadline)
@@ -1921,16 +1932,8 @@ module escolar_fe_tb;
     settle();
     check_registers();
 
-    // ready falls with the last results in the merge FIFOs and RF stopped
-    wait_received(results_received + 3 * GATES - 12, 60000);
-    ready_mode = READY_LOW;
-    wait_cycles(3000);
-    ready_mode = READY_HIGH;
-    wait_results(first_slot, 2000);
-    wait_cycles(300);
-
     // the next ensemble includes beam 3, and is aborted in the first cycle of a later sweep
-    abort_at_sweep_start();
+    abort_at_sweep_start(first_slot);
 
     // saturation of every error counter
     for (int i = 0; i < 260; i++)
