@@ -1779,7 +1779,6 @@ module escolar_fe_tb;
   task automatic run_edges();
     int edge_slot;
     int clean_slot;
-    pulse_gap = 0;
     load_case("edges");
     send_case(0, case_word_count);
     edge_slot = last_completed_slot;
@@ -1789,7 +1788,7 @@ module escolar_fe_tb;
     else
       compare_case_results(edge_slot);
 
-    // the clean case is acquired while the edges case sweeps, and starts when they end
+    // the clean case is acquired while the edges case sweeps
     load_case("clean");
     send_case(0, case_word_count);
     clean_slot = last_completed_slot;
