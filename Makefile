@@ -233,15 +233,12 @@ OWN_CHECKS := check-scan check-xreset check-bist-netlist check-power check-sram-
 	check-clock-figures check-tm2-spacing check-ir-maps
 OWN_FAULTS := $(OWN_CHECKS:check-%=fault-%)
 # The partition's run starts once its layout and views are built, beside the top's build, and the top's waits for it.
-# The top has no extra bench, so its release bars add to its sign-off only that nothing may be open; the partition's
-# release leaves out its extra bench (README, Open items).
+# After a change that moves a level's main figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv, which is
+# then committed, since sign-off's record check holds every later run to them. SIGNOFF_FLAGS=--release runs the
+# release bars, which compare with that record.
 SIGNOFF_CORES_$(PARTITION) ?= 6
 SIGNOFF_CORES_$(TOP) ?= 14
-# After a change that moves a level's main figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv, which is
-# then committed, since sign-off's record check holds every later run to them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_FLAGS_$(PARTITION) ?=
-SIGNOFF_FLAGS_$(TOP) ?= --release
 SIGNOFF_STATUS := build/signoff_status
 .PHONY: signoff-runs
 signoff:
@@ -267,7 +264,7 @@ $(SIGNOFF_STATUS)/%: FORCE
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(call stage_time,start,signoff/$*)
 	signoff run signoff/$*.toml -D stage=$(LAYOUT_STAGE_$*) $(SIGNOFF_DEFINES) -j $(SIGNOFF_CORES_$*) \
-		$(SIGNOFF_FLAGS_$*) $(SIGNOFF_FLAGS) > build/signoff_$*.out 2>&1; echo $$? > $@
+		$(SIGNOFF_FLAGS) > build/signoff_$*.out 2>&1; echo $$? > $@
 	$(call stage_time,end,signoff/$*)
 	tail -n 3 build/signoff_$*.out
 
