@@ -13,18 +13,25 @@ and this note gives what the chip needs to place, power, clock, time and test th
 ``scripts/routed_picture.py`` draws this picture and the partition's from their hand-off GDS (``make
 routed-pictures``).
 
-The block is not signed off yet. The partition's hand-off layout passed a full sign-off run as
-partition_13_eco5. The top's hand-off layout, run top_18_eco1, passed 29 sign-off checks and failed
-only ``levels``, because the partition's recorded run predates an RTL change in the ring node, whose
-two copy gates are now instantiated through the clock gate wrapper. That run hashes the RTL files
-that both levels share, and ``levels`` finds ``rtl/ring_node.sv`` and ``rtl/escolar_fe.sv`` changed
-since. The partition's sign-off was then repeated on the same layout with SIGNOFF PASS and the same
-figures, and ``levels`` passes after it; a full top run after the partition's is still to come. Flat
-timing across both levels now passes, with hold +0.028 ns at the fast corner (+0.072 ns on paths out
-of the partitions) and setup +0.462 ns (``make check-flat-timing`` on top_18_eco1). Every figure
-below names the run that it comes from, and the tables will be updated from the next run of both
-levels. Figures that rest on the SRAM macros' Liberty views, which are abstract models with power at
-the typical corner only, are estimates and are marked "est.".
+The block is not signed off yet. Both levels come from one clean build, and the partition's hand-off
+layout, run partition_15_eco1 (the same DEF and netlist as trial run partition_14_eco1), passed a
+full sign-off run with SIGNOFF PASS (29 checks). The top's
+hand-off layout, run top_19_eco1, did not pass its sign-off run. Its ``lvs`` check ended in an error, because it found
+nothing to show that the partition's layout is clean, and its power check counted no power for the
+four partitions, so its power and IR figures cover the top's own cells alone. Both checks read the
+partition's sign-off report, and the partition's recorded run was in progress while they ran, with
+its report written only after them. A top run after the partition's is still to come.
+
+The project's own checks pass on these layouts, except the IR maps of both levels, which started
+before the top's report was written and did not run. Flat timing across both levels passes, with hold
++0.024 ns at the fast corner (+0.071 ns on paths out of the partitions) and setup +0.435 ns
+(``make check-flat-timing`` on top_19_eco1). Release 1.0 is not declared. The partition's release
+bar needs 26 of 30 drawn mutants caught by the top's testbench alone, and it catches 23 (its sign-off,
+which also counts the partition's own testbench, catches 26), and no release run of the top gave a result.
+
+Every figure below names the run that it comes from. Figures that rest on the SRAM macros' Liberty
+views, which are abstract models with power at the typical corner only, are estimates and are marked
+"est.".
 
 
 Hand-off views
@@ -39,6 +46,9 @@ The partition's Liberty views are written from sign-off's extraction of its layo
 They hold one delay per arc, the late one, so the top's constraints give the partition's model an
 early cell derate of 0.91 in place of 0.95, and a chip run that times the top's netlist on the
 partition's views must do the same (run record *Flat hold at the partition boundary*, section Fix).
+On partition_15_eco1 this derate falls short at the fast corner by 0.015 ns. The worst hold path out
+of the partitions (``u_beam1``'s ``result_velocity[5]`` into the result merge) reads +0.086 ns in the
+top's sign-off on the partition's views and +0.071 ns in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -78,28 +88,28 @@ outline.
      - run
    * - die
      - 8,041.1 x 1,608.22 (12.93 mm\ :sup:`2`)
-     - top_18_eco1
+     - top_19_eco1
    * - partition
      - 1,589.28 x 1,508.22
-     - partition_13_eco5
+     - partition_15_eco1
    * - ``u_beam0``, R0
      - x 0 to 1,589.28
-     - top_18_eco1
+     - top_19_eco1
    * - ``u_beam1``, R0
      - x 1,619.28 to 3,208.56
-     - top_18_eco1
+     - top_19_eco1
    * - top area
      - x 3,208.56 to 4,832.54 (1,623.98 wide)
-     - top_18_eco1
+     - top_19_eco1
    * - ``u_beam2``, MY
      - x 4,832.54 to 6,421.82
-     - top_18_eco1
+     - top_19_eco1
    * - ``u_beam3``, MY
      - x 6,451.82 to 8,041.1
-     - top_18_eco1
+     - top_19_eco1
    * - partitions in y
      - 50 to 1,558.22, with a 50 um channel to the north and to the south edge
-     - top_18_eco1
+     - top_19_eco1
 
 The block routes signals on Metal1 to TopMetal1 and keeps TopMetal2 for its supply grid over the
 whole outline. The LEF carries those shapes as obstructions. We have not checked any chip route across
@@ -152,8 +162,9 @@ takes each bit's place from the LEF.
      - see `Supply`_
      - 
 
-Pin places are from the layout of top_18_eco1. The signal inputs present at most 0.0068 pF, ``clk``
-0.2123 pF and ``ring_clk`` 0.2445 pF at the slow corner (Liberty views of top_18_eco1). The
+Pin places are from the layout of top_19_eco1. The signal inputs present at most 0.0069 pF, ``clk``
+0.2108 pF and ``ring_clk`` 0.2518 pF at the slow corner (Liberty views of top_19_eco1). The outputs
+show at most 0.0027 pF there, except ``ring_out[5]`` with 0.1337 pF (see `Known limitations`_). The
 constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output, so the chip
 should buffer its side of each port close to the pin.
 
@@ -176,10 +187,10 @@ connects to the block only at these pins.
      - run
    * - ``VDD``
      - 1,325.185 to 1,355.185, 4,005.550 to 4,035.550, 6,685.915 to 6,715.915
-     - top_18_eco1
+     - top_19_eco1
    * - ``VSS``
      - 1,365.185 to 1,395.185, 4,045.550 to 4,075.550, 6,725.915 to 6,755.915
-     - top_18_eco1
+     - top_19_eco1
 
 Inside the outline each tap continues as a 30 um TopMetal2 line across its rail's first strap over
 the partitions, ``VDD``'s to 53.78 um from the south edge and 64.44 um from the north edge, ``VSS``'s
@@ -187,23 +198,25 @@ to 83.78 and 94.44 um. The grid stage lays the taps and these lines together wit
 top needs only one ECO round. The straps are 10 um wide at a pitch of 60 um per rail, ``VSS`` and
 ``VDD`` in turn with 30 um from centre to centre, and run the whole length of the block to its west
 and east edges. The outermost straps are ``VSS`` at 13.78 um from the south edge and 24.44 um from
-the north edge.
+the north edge. Two ``VDD`` lines 5 um wide also run in the channels, centred 34.0 um from the south
+edge and 14.22 um from the north edge, from the west edge to x 1,602 um and from x 6,398 um to
+8,002 um, with gaps at the ``VSS`` taps.
 
 Spacing rule for the chip's grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run side
 by side for over 50 um. The block meets it on its own (no violation, closest wide pair 7.28 um,
-``make check-tm2-spacing`` on top_18_eco1), and the chip's grid must keep it against the block.
+``make check-tm2-spacing`` on top_19_eco1), and the chip's grid must keep it against the block.
 
 - A chip line that feeds a ``VDD`` tap and one that feeds the ``VSS`` tap beside it must stay 5 um
   apart wherever they run side by side for over 50 um. The taps themselves leave 10 um.
 - The chip draws no TopMetal2 over the outline beyond the tap pins, because the block's grid covers
   it.
 - Apart from the feeds, a chip line keeps at least the kit's minimum TopMetal2 space (TM2.b, 2 um)
-  from the outline. The block's straps meet the west and east edges only with their 10 um ends, and
-  its wide lines nearest the long edges are the taps, which end on the edge, and the ``VSS`` straps
-  13.78 and 24.44 um inside it. Such a chip line therefore never runs beside a block line for over
+  from the outline. The block's straps meet the west and east edges, and its 5 um lines the west
+  edge, only with their ends. Its wide lines nearest the long edges are the taps, which end on the
+  edge, and the ``VSS`` straps 13.78 and 24.44 um inside it. Such a chip line therefore never runs beside a block line for over
   50 um at less than 5 um.
 
 IR share
@@ -222,47 +235,30 @@ them.
      - ``VDD``
      - ``VSS``
      - run
-   * - top, taps to partition pins, full load (est.)
-     - 9.651 mV, 0.804%
-     - 4.856 mV, 0.405%
-     - top_18_eco1
    * - partition, pins to cells, full load (est.)
-     - 2.499 mV, 0.208%
-     - 0.849 mV, 0.071%
-     - partition_13_eco5
-   * - both levels, worst points added, 1.25 x full load (est.)
-     - 15.187 mV, 1.266%
-     - 7.131 mV, 0.594%
-     - top_18_eco1 with partition_13_eco5
-   * - worst point with both levels added along its path, 1.25 x full load (est.)
-     - 13.412 mV, 1.118%, in ``u_beam1``
-     - 6.611 mV, 0.551%, in ``u_beam2``
-     - top_18_eco1 with partition_13_eco5
-   * - the specification's limit at 1.25 x full load
+     - 1.183 mV, 0.099%
+     - 0.753 mV, 0.063%
+     - partition_15_eco1
+   * - partition, pins to cells, 1.25 x full load (est.)
+     - 1.479 mV, 0.123%
+     - 0.941 mV, 0.078%
+     - partition_15_eco1
+   * - the specification's limit at 1.25 x full load, both levels
      - 24.0 mV, 2%
      - 24.0 mV, 2%
      -
-   * - largest current in one segment of the top's grid, full load (est.)
-     - 35.13 mA
-     - 28.01 mA
-     - top_18_eco1
 
-The worst points of the two levels need not lie on one path, so their sum bounds the drop from above.
-The top's analysis takes each partition as one load with one voltage, and the pictures below add that
-drop to the partition's own drop at every cell, which gives the path figure. The worst ``VDD`` point
-lies in ``u_beam1`` beside its pin edge, at its root clock gate, and the worst ``VSS`` point in
-``u_beam2`` among lane 0's registers, at the partition's own worst ``VSS`` point. The taps are marked
-black and the worst point red.
-``scripts/ir_pictures.py`` draws them from both levels' sign-off grid files (``make ir-pictures``).
+The partition's worst ``VDD`` point lies at a port buffer on its pin edge, and its worst ``VSS``
+point at a buffer of the SRAM clock trunk in the middle of the band.
 
-.. image:: images/ir_vdd.png
-   :alt: VDD drop at 1.25 times full load over the whole block
+The top's sign-off run on top_19_eco1 gives no usable drop. It took each partition as a load of
+0 mW, because no partition power was available to it (see the opening of this note), so its figures
+(2.16 mV, 0.18% on ``VDD``, and 1.25 mA in its largest segment) leave out the four partitions'
+current. For the same reason neither the two levels' sum nor the drop along each path, which the IR
+maps give (``make check-ir-maps``), exists for these layouts, and no pictures of the drop are given.
 
-.. image:: images/ir_vss.png
-   :alt: VSS drop at 1.25 times full load over the whole block
-
-At full load the block draws 184.65 mW (est., top_18_eco1), which is about 154 mA per rail at 1.2 V
-and about 192 mA at 1.25 times full load.
+At full load the block draws 162.18 mW (est., ``make check-power`` on top_19_eco1 with
+partition_15_eco1), which is about 135 mA per rail at 1.2 V and about 169 mA at 1.25 times full load.
 
 
 Clocks
@@ -303,75 +299,68 @@ limitations`_).
      - fast
      - run
    * - ``clk`` reference for the port budgets, midway between early and late arrival
-     - 4.849
-     - 3.047
-     - 2.075
-     - top_18_eco1
+     - 3.820
+     - 2.392
+     - 1.614
+     - top_19_eco1
    * - ``ring_clk`` reference for the port budgets
-     - 1.754
-     - 1.156
-     - 0.807
-     - top_18_eco1
+     - 1.771
+     - 1.164
+     - 0.813
+     - top_19_eco1
    * - ``clk`` at the top's 2,349 registers, latest arrival, min to max
-     - 4.941 to 5.314
+     - 3.881 to 4.218
      -
-     - 2.135 to 2.264
-     - top_18_eco1
+     - 1.648 to 1.786
+     - top_19_eco1
    * - ``clk`` skew at the top's registers
-     - 0.374
+     - 0.338
      -
-     - 0.129
-     - top_18_eco1
+     - 0.138
+     - top_19_eco1
    * - ``clk`` at the partition clock pins
-     - 1.970 to 2.439
+     - 2.014 to 2.432
      -
-     - 0.820 to 1.115
-     - top_18_eco1
+     - 0.834 to 1.131
+     - top_19_eco1
    * - ``clk`` at each partition's registers, mean, offset from the top's mean
-     - -0.406 to +0.063
+     - -0.474 to -0.056
      -
-     - -0.253 to +0.043
-     - top_18_eco1 with partition_13_eco5
+     - -0.164 to +0.133
+     - top_19_eco1 with partition_15_eco1
    * - ``ring_clk`` at its 238 registers, min to max
-     - 1.767 to 1.912
+     - 1.792 to 1.924
      -
-     - 0.794 to 0.896
-     - top_18_eco1
+     - 0.808 to 0.895
+     - top_19_eco1
    * - partition alone, ``clk`` at its 4,987 registers, min to max
-     - 2.601 to 2.980
+     - 1.306 to 1.905
      -
-     - 1.067 to 1.213
-     - partition_13_eco5
+     - 0.572 to 0.930
+     - partition_15_eco1
    * - partition alone, skew
-     - 0.378
+     - 0.598
      -
-     - 0.145
-     - partition_13_eco5
-   * - port registers from the mean, ``clk`` (103) and ``ring_clk`` (16)
-     - 0.122 and 0.078
-     - 0.082 (``clk``)
-     -
-     - top_18_eco1
-   * - largest clock slew at a register
-     -
-     - 0.127
-     -
-     - top_18_eco1
+     - 0.358
+     - partition_15_eco1
 
-The reference and port figures come from the sign-off run, the others from ``make
+The reference figures come from the sign-off run, the others from ``make
 check-clock-figures`` on the same layouts, which reads the latest arrival with 5% OCV. The
 partition's arrivals count from an ideal edge at its clock pin and add to the arrival at that pin in
-the top. Inside a partition the SRAM clock pins lead its registers by 0.40 to 0.52 ns (slow) and
-0.11 to 0.19 ns (fast), partition_13_eco5.
+the top. The partition's own sign-off gives a mean insertion of 1.480 ns at slow, 0.975 ns at
+typical and 0.677 ns at fast. Inside a partition the SRAM clock pins lead its registers by 0.43 to
+0.59 ns (slow) and 0.15 to 0.28 ns (fast), partition_15_eco1.
 
 
 Port timing
 -----------
 
-Every data port of the top meets a register beside its pin, except ``result_ready`` and the scan
-outputs, as the table shows. The budgets below are the block's share of each path, counted from the
+Every data port of the top meets a register of the top logic, except ``result_ready`` and the scan
+outputs, as the table shows. These registers stand in the top area, so the ports on the west edge
+reach them through 3.2 to 3.5 mm of repeated route in the channels, and the RF inputs through about
+0.5 mm. The budgets below are the block's share of each path, counted from the
 reference arrival of its clock, with 0 ns as the minimum delay. The slacks are the block's own margin
-beyond its budget in sign-off run top_18_eco1, setup at the slow corner and hold at the fast corner,
+beyond its budget in sign-off run top_19_eco1, setup at the slow corner and hold at the fast corner,
 in ``func`` unless the row names another mode.
 
 .. list-table::
@@ -387,56 +376,56 @@ in ``func`` unless the row names another mode.
      - ``clk``
      - input 4.0
      - ``u_rf_capture/pin_*_reg``, and the capture gate's enable on ``rf_valid``
-     - 3.540
-     - 0.103
+     - 3.413
+     - 0.233
    * - ``result_data``, ``result_valid``
      - ``clk``
      - output 4.5
      - ``u_output_skid/result_data[*]_reg``, ``u_output_skid/result_valid_reg``
-     - 4.285
-     - 0.173
+     - 4.447
+     - 0.143
    * - ``result_ready``
      - ``clk``
      - input 4.5
      - none, it loads the skid buffer's ``result_valid_reg`` and ``spare_valid_reg`` and their clock
        gates directly (*ESCOLAR-FE design review*, DR-04)
-     - 2.646
-     - 0.264
+     - 3.356
+     - 0.079
    * - ``ring_in``
      - ``ring_clk``
      - input 18.0
      - ``u_ring_node/in_byte[*]_reg``
-     - 19.078
-     - 0.603
+     - 19.071
+     - 0.601
    * - ``ring_out``
      - ``ring_clk``
      - output 18.0
      - ``u_ring_node/ring_out[*]_reg``, ``u_ring_node/frame_write_reg``
-     - 19.143
-     - 0.643
+     - 19.200
+     - 0.740
    * - ``test_mbist_done``, ``test_mbist_fail``
      - ``clk``
      - output 5.0
      - ``u_bist_controller/test_mbist_done_reg``, ``test_mbist_fail_reg``
-     - 2.297
-     - 0.773
+     - 2.224
+     - 0.775
    * - ``test_scan_in``, in ``shift``
      - ``clk``, ``ring_clk`` for bit 10
      - input 5.0
      - first flop of each chain
-     - 39.257
-     - 0.483
+     - 39.646
+     - 0.560
    * - ``test_scan_out``, in ``shift``
      - ``clk``, ``ring_clk`` for bit 10
      - output 5.0
      - last flop of each chain, through an AND with ``test_scan_enable`` at the pin
-     - 39.020
-     - 0.758
+     - 39.548
+     - 0.814
    * - ``test_mbist_start``
      - asynchronous
      - 10.0 to the synchronizer
      - ``u_bist_controller/u_start_synchronizer/metastable_reg``
-     - 7.758
+     - 7.730
      -
    * - ``test_mode``, ``test_scan_enable``, ``test_mbist_enable``
      - static
@@ -467,13 +456,13 @@ Resets
      - core, both levels
      - 2-flop synchronizer on ``clk``, on the second edge after the pin rises
      - 640 ns (64 ``clk`` periods)
-     - 7.891 (slow, top_18_eco1)
+     - 7.947 (slow, top_19_eco1)
    * - ``ring_rst_n``
      - west, y 19.32
      - register ring
      - 2-flop synchronizer on ``ring_clk``
      - 640 ns (16 ``ring_clk`` periods)
-     - 7.854 (slow, top_18_eco1)
+     - 7.967 (slow, top_19_eco1)
 
 - Both resets are active low, assert asynchronously and are bounded by 10 ns from the pin to their
   synchronizer, with no hold relation to either clock.
@@ -501,7 +490,7 @@ Scan chains
 ~~~~~~~~~~~
 
 The flow replaces every flop by its scan twin and stitches 11 chains, which never mix clock domains.
-Lengths are from ``make check-scan`` on the final netlists of top_18_eco1 and partition_13_eco5, and
+Lengths are from ``make check-scan`` on the final netlists of top_19_eco1 and partition_15_eco1, and
 agree with the flow's stitching.
 
 .. list-table::
@@ -537,9 +526,9 @@ shift periods, waits 4 periods, raises ``test_scan_enable`` and shifts at 50 ns 
 n then returns at ``test_scan_out[n]`` the bit driven on ``test_scan_in[n]`` exactly its length in
 shift cycles earlier, not inverted. The check shifts 7,546 cycles of a pseudo-random pattern and
 compares every chain on at least twice its length. The shift starts with every partition's
-``seq_clock_enable`` low, and the enables stay low in 3,733 to 3,765 of the cycles, so the partitions'
+``seq_clock_enable`` low, and the enables stay low in 3,755 to 3,771 of the cycles, so the partitions'
 clocks run through their root gates' test enables. The check passes from two random initial states
-with no unknown bit (top_18_eco1 with partition_13_eco5).
+with no unknown bit (top_19_eco1 with partition_15_eco1).
 
 No capture pattern exists. No ATPG tool has run on the netlist, so there is no fault coverage figure,
 and a capture cycle (``test_mode`` high, ``test_scan_enable`` low) is timed in none of the three
@@ -559,7 +548,7 @@ The BIST runs March C- over the five SRAMs of every partition at once, at the fu
 - Expect ``test_mbist_done`` high at edge 10,260 after the rising edge, with ``test_mbist_fail``
   low. Both hold until the next start or a core reset.
 
-``make check-bist-netlist`` runs this on the final netlists of top_18_eco1 and partition_13_eco5 and
+``make check-bist-netlist`` runs this on the final netlists of top_19_eco1 and partition_15_eco1 and
 sees done at edge 10,260 and fail 0 in every partition. RF input is ignored during the test. The
 ring stays in service.
 
@@ -580,26 +569,27 @@ Each figure covers the top and all four partitions. All SRAM power is an estimat
      - share of full load, cells
      - run
    * - full load
-     - 145.018
+     - 121.746
      - 40.436
      - 100%
-     - top_18_eco1 with partition_13_eco5
+     - top_19_eco1 with partition_15_eco1
    * - one beam
-     - 42.274
+     - 35.377
      - 10.119
-     - 29.15% (limit 38%)
-     - top_18_eco1 with partition_13_eco5
+     - 29.06% (limit 38%)
+     - top_19_eco1 with partition_15_eco1
    * - idle, clocks running
-     - 7.294
+     - 5.811
      - 0.013
-     - 5.03% (limit 15%)
-     - top_18_eco1 with partition_13_eco5
+     - 4.77% (limit 15%)
+     - top_19_eco1 with partition_15_eco1
 
-At full load the clock network takes 52.436 mW of the standard-cell figure, and leakage is 0.055 mW
-in all. The table comes from ``make check-power``. The sign-off power check gives 184.65 mW at full
-load for the whole block (est., top_18_eco1, each partition with the 44.06 mW of its own run
-partition_13_eco5). Glitch power is counted in neither, because the activity comes from zero-delay
-simulation.
+At full load the clock network takes 29.613 mW of the standard-cell figure, and leakage is 0.050 mW
+in all. Each partition takes 28.6 to 28.8 mW of cells at full load and the top logic 7.077 mW. The
+table comes from ``make check-power``. The partition's own sign-off run gives 38.65 mW for one
+partition at full load (est., partition_15_eco1). The top's sign-off run counted no power for the
+partitions, so it gives no figure for the whole block. Glitch power is counted in neither, because
+the activity comes from zero-delay simulation.
 
 
 What was run
@@ -613,42 +603,46 @@ What was run
      - run
    * - ``signoff run --record``, partition
      - SIGNOFF PASS, 29 checks
-     - partition_13_eco5
+     - partition_15_eco1
    * - ``signoff run --record``, top
-     - SIGNOFF FAIL, 29 checks pass and ``levels`` fails, DRC without density rules
-     - top_18_eco1
+     - not SIGNOFF PASS: ``lvs`` ends in an error (10 of 11 items), and power and IR count no
+       partition power
+     - top_19_eco1
    * - scan flush of all 11 chains on the final netlists
      - pass
-     - top_18_eco1 with partition_13_eco5
+     - top_19_eco1 with partition_15_eco1
    * - four-state reset run (Icarus), both resets at 640 ns
      - pass, no unknown control output
-     - RTL of top_18_eco1
+     - RTL of top_19_eco1
    * - memory BIST on the final netlists
      - pass, done at edge 10,260
-     - top_18_eco1 with partition_13_eco5
+     - top_19_eco1 with partition_15_eco1
    * - power, SRAM selects, gated flops
      - pass, 98.99% of 22,535 flops gated
-     - top_18_eco1 with partition_13_eco5
+     - top_19_eco1 with partition_15_eco1
    * - clock figures and utilization
-     - pass, partition at 52.6%
-     - top_18_eco1 with partition_13_eco5
+     - pass, partition at 49.7% (52% in *ESCOLAR-FE design plan*, section Frozen outline)
+     - top_19_eco1 with partition_15_eco1
    * - TopMetal2 spacing (TM2.bR)
      - pass
-     - top_18_eco1
-   * - IR of both levels at 1.25 x full load
-     - pass
-     - top_18_eco1 with partition_13_eco5
+     - top_19_eco1
+   * - IR maps of both levels at 1.25 x full load
+     - fail, did not run, because the top's sign-off report did not exist yet
+     - top_19_eco1 with partition_15_eco1
    * - flat timing across both levels, every mode, slow and fast
-     - pass, hold +0.028 ns (fast), +0.072 ns on paths out of the partitions, setup +0.462 ns (slow)
-     - top_18_eco1 with partition_13_eco5
+     - pass, hold +0.024 ns (fast), +0.071 ns on paths out of the partitions, setup +0.435 ns (slow)
+     - top_19_eco1 with partition_15_eco1
    * - ``make handoff``
      - views collected
-     - top_18_eco1 with partition_13_eco5
+     - top_19_eco1 with partition_15_eco1
 
 Not run:
 
-- ``make signoff`` from a clean checkout to the end. The results above come from its steps run one
-  at a time on the same build.
+- ``make signoff`` from a clean checkout to the end. A clean build made both layouts, but the last
+  steps of the top's ECO stage (GDS streaming and merge) were run by hand after make was stopped, and
+  the sign-off runs and the project's checks ran one at a time on that build.
+- A top sign-off run after the partition's recorded run had ended.
+- A release run (``signoff run --release``) at either level.
 - DRC density rules, at either level.
 - ATPG, capture timing and fault coverage.
 - An IR analysis with the chip's grid, and any check of chip routes or grid against the block.
@@ -666,28 +660,42 @@ Known limitations
      - figure
      - run
      - what gives the final value
-   * - the top's sign-off fails ``levels``, because the partition's recorded run predates the RTL
-       change that instantiates the ring node's copy gates through the clock gate wrapper
-     - 29 checks pass, 1 fails
-     - top_18_eco1 with partition_13_eco5
-     - the partition's sign-off, repeated with SIGNOFF PASS, and then a full top run
-   * - the top's Liberty views give ``clk`` clock-tree-path arcs below the measured register arrival
-     - max 2.323 ns (rise) at slow against 4.941 to 5.314 ns measured, max 1.062 ns (rise) at fast
-       against 2.135 to 2.264 ns
-     - top_18_eco1
+   * - the top's sign-off ran while the partition's recorded run was rewriting its report, so its
+       ``lvs`` found no sign-off of the partition's layout and its power and IR counted no power
+       for the partitions
+     - ``lvs`` error, partitions at 0 mW
+     - top_19_eco1 with partition_15_eco1
+     - a full top run after the partition's, then ``make check-ir-maps``
+   * - the top's Liberty views give ``clk`` clock-tree-path arcs that follow the partition clock
+       pins, not the top's registers
+     - max 2.316 ns (rise) at slow, the latest arrival at the partition pins (2.432 ns) without the
+       5% late derate, against 3.881 to 4.218 ns at the top's registers, and 4.057 ns (fall); max
+       1.077 ns (rise) at fast against 1.648 to 1.786 ns
+     - top_19_eco1
      - not traced, and until then the chip balances against the reference arrival in `Clocks`_
+   * - the early derate of 0.91 on the partition's timing model reads hold above flat timing at the
+       fast corner, on ``u_beam1``'s ``result_velocity[5]`` into the result merge
+     - +0.086 ns in the top's sign-off against +0.071 ns flat
+     - top_19_eco1 with partition_15_eco1
+     - a derate derived again from flat timing on this partition
+   * - ``ring_out[5]`` presents a large output capacitance in the top's Liberty views, because its
+       port buffer stands 450 um from the pin and the route couples to two ``ring_in`` nets
+     - 0.1337 pF at slow (0.1051 pF at fast), against at most 0.0027 pF on every other output
+     - top_19_eco1
+     - not traced; the top's sign-off, which times this load, leaves 19.200 ns of setup slack on
+       ``ring_out``
    * - the SRAM clock pins lead the partition's registers by less than the 0.8 ns of *ESCOLAR-FE
        design plan*, section Clocking, while the SRAM hold passes at every corner
-     - 0.40 to 0.52 ns (slow)
-     - partition_13_eco5
+     - 0.43 to 0.59 ns (slow)
+     - partition_15_eco1
      - the next partition run, ``make check-clock-figures``
    * - power and IR rest on the SRAMs' typical-only power model and on zero-delay activity
-     - SRAMs 40.436 mW of 185.454 mW at full load
-     - top_18_eco1 with partition_13_eco5
+     - SRAMs 40.436 mW of 162.182 mW at full load
+     - top_19_eco1 with partition_15_eco1
      - a characterized SRAM model, which this project does not have
    * - DRC ran without the density rules
      - no density figure
-     - top_18_eco1
+     - partition_15_eco1, top_19_eco1
      - the chip's fill and density check over the block
    * - no capture mode, ATPG pattern or fault coverage
      - no figure
