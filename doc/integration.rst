@@ -14,20 +14,22 @@ and this note gives what the chip needs to place, power, clock, time and test th
 routed-pictures``).
 
 The block is not signed off yet. Both levels come from one clean build, and the partition's hand-off
-layout, run partition_15_eco1 (the same DEF and netlist as trial run partition_14_eco1), passed a
-full sign-off run with SIGNOFF PASS (29 checks). The top's
-hand-off layout, run top_19_eco1, did not pass its sign-off run. Its ``lvs`` check ended in an error, because it found
-nothing to show that the partition's layout is clean, and its power check counted no power for the
+layout, run partition_15_eco1 (the same DEF and netlist as trial run partition_14_eco1), passed a full
+sign-off run with SIGNOFF PASS (29 checks). The top's hand-off layout, run top_19_eco1, has no sign-off
+verdict. Its first run was stopped before the end, because its ``lvs`` check ended in an error, having
+found nothing to show that the partition's layout is clean, and its power check counted no power for the
 four partitions, so its power and IR figures cover the top's own cells alone. Both checks read the
-partition's sign-off report, and the partition's recorded run was in progress while they ran, with
-its report written only after them. A top run after the partition's is still to come.
+partition's sign-off report, and the partition's recorded run was in progress while they ran, with its
+report written only after them. A second top run, started after the partition's had ended, has no result
+yet. The top's timing figures below come from the first run, and the second run's timing stage gives the
+same figures.
 
-The project's own checks pass on these layouts, except the IR maps of both levels, which started
-before the top's report was written and did not run. Flat timing across both levels passes, with hold
-+0.024 ns at the fast corner (+0.071 ns on paths out of the partitions) and setup +0.435 ns
-(``make check-flat-timing`` on top_19_eco1). Release 1.0 is not declared. The partition's release
-bar needs 26 of 30 drawn mutants caught by the top's testbench alone, and it catches 23 (its sign-off,
-which also counts the partition's own testbench, catches 26), and no release run of the top gave a result.
+The project's own checks pass on these layouts, except the IR maps of both levels, which started before
+the top's report was written and did not run. Flat timing across both levels passes, with hold +0.024 ns
+at the fast corner (+0.071 ns on paths out of the partitions) and setup +0.435 ns (``make
+check-flat-timing`` on top_19_eco1). Release 1.0 is not declared. The partition's release bar needs 26
+of 30 drawn mutants caught by the top's testbench alone, and it catches 23 (its sign-off, which also
+counts the partition's own testbench, catches 26), and no release run of the top gave a result.
 
 Every figure below names the run that it comes from. Figures that rest on the SRAM macros' Liberty
 views, which are abstract models with power at the typical corner only, are estimates and are marked
@@ -213,11 +215,11 @@ by side for over 50 um. The block meets it on its own (no violation, closest wid
   apart wherever they run side by side for over 50 um. The taps themselves leave 10 um.
 - The chip draws no TopMetal2 over the outline beyond the tap pins, because the block's grid covers
   it.
-- Apart from the feeds, a chip line keeps at least the kit's minimum TopMetal2 space (TM2.b, 2 um)
-  from the outline. The block's straps meet the west and east edges, and its 5 um lines the west
-  edge, only with their ends. Its wide lines nearest the long edges are the taps, which end on the
-  edge, and the ``VSS`` straps 13.78 and 24.44 um inside it. Such a chip line therefore never runs beside a block line for over
-  50 um at less than 5 um.
+- Apart from the feeds, a chip line keeps at least the kit's minimum TopMetal2 space (TM2.b, 2 um) from
+  the outline. The block's straps meet the west and east edges, and its 5 um lines the west edge, only
+  with their ends. Its wide lines nearest the long edges are the taps, which end on the edge, and the
+  ``VSS`` straps 13.78 and 24.44 um inside it. Such a chip line therefore never runs beside a block line
+  for over 50 um at less than 5 um.
 
 IR share
 ~~~~~~~~
@@ -605,8 +607,8 @@ What was run
      - SIGNOFF PASS, 29 checks
      - partition_15_eco1
    * - ``signoff run --record``, top
-     - not SIGNOFF PASS: ``lvs`` ends in an error (10 of 11 items), and power and IR count no
-       partition power
+     - stopped before its verdict: ``lvs`` ended in an error (10 of 11 items), and power and IR
+       counted no partition power; a second run has no result yet
      - top_19_eco1
    * - scan flush of all 11 chains on the final netlists
      - pass
@@ -641,7 +643,8 @@ Not run:
 - ``make signoff`` from a clean checkout to the end. A clean build made both layouts, but the last
   steps of the top's ECO stage (GDS streaming and merge) were run by hand after make was stopped, and
   the sign-off runs and the project's checks ran one at a time on that build.
-- A top sign-off run after the partition's recorded run had ended.
+- A complete top sign-off run. The second one, after the partition's recorded run, has no result
+  yet.
 - A release run (``signoff run --release``) at either level.
 - DRC density rules, at either level.
 - ATPG, capture timing and fault coverage.
@@ -660,12 +663,12 @@ Known limitations
      - figure
      - run
      - what gives the final value
-   * - the top's sign-off ran while the partition's recorded run was rewriting its report, so its
-       ``lvs`` found no sign-off of the partition's layout and its power and IR counted no power
-       for the partitions
+   * - the top has no sign-off verdict. Its first run read the partition's report while the
+       partition's recorded run was rewriting it, so its ``lvs`` found no sign-off of the partition's
+       layout and its power and IR counted no power for the partitions
      - ``lvs`` error, partitions at 0 mW
      - top_19_eco1 with partition_15_eco1
-     - a full top run after the partition's, then ``make check-ir-maps``
+     - the second top run, then ``make check-ir-maps``
    * - the top's Liberty views give ``clk`` clock-tree-path arcs that follow the partition clock
        pins, not the top's registers
      - max 2.316 ns (rise) at slow, the latest arrival at the partition pins (2.432 ns) without the
