@@ -17,12 +17,11 @@ The block is not signed off yet. Both levels come from one clean build, and the 
 layout, run partition_15_eco1 (the same DEF and netlist as trial run partition_14_eco1), passed a full
 sign-off run with SIGNOFF PASS (29 checks). The top's hand-off layout, run top_19_eco1, has no sign-off
 verdict. Its first run was stopped before the end, because its ``lvs`` check ended in an error, having
-found nothing to show that the partition's layout is clean, and its power check counted no power for the
-four partitions, so its power and IR figures cover the top's own cells alone. Both checks read the
-partition's sign-off report, and the partition's recorded run was in progress while they ran, with its
-report written only after them. A second top run, started after the partition's had ended, has no result
-yet. The top's timing figures below come from the first run, and the second run's timing stage gives the
-same figures.
+found nothing to show that the partition's layout is clean, and its IR analysis shows no current from
+the four partitions. Both checks read the partition's sign-off report, and the partition's recorded run
+was in progress while they ran, with its report written only after them. A second top run, started after
+the partition's had ended, has no result yet. The top's timing figures below come from the first run,
+and the second run's timing stage gives the same figures.
 
 The project's own checks pass on these layouts, except the IR maps of both levels, which started before
 the top's report was written and did not run. Flat timing across both levels passes, with hold +0.024 ns
@@ -253,11 +252,11 @@ them.
 The partition's worst ``VDD`` point lies at a port buffer on its pin edge, and its worst ``VSS``
 point at a buffer of the SRAM clock trunk in the middle of the band.
 
-The top's sign-off run on top_19_eco1 gives no usable drop. It took each partition as a load of
-0 mW, because no partition power was available to it (see the opening of this note), so its figures
-(2.16 mV, 0.18% on ``VDD``, and 1.25 mA in its largest segment) leave out the four partitions'
-current. For the same reason neither the two levels' sum nor the drop along each path, which the IR
-maps give (``make check-ir-maps``), exists for these layouts, and no pictures of the drop are given.
+The top's sign-off run on top_19_eco1 gives no usable drop. Its analysis shows no current from the
+partitions, whose sign-off report was not there when it ran (see the opening of this note), so its
+figures (2.16 mV, 0.18% on ``VDD``, and 1.25 mA in its largest segment) leave out the four partitions'
+current. For the same reason neither the two levels' sum nor the drop along each path, which the IR maps
+give (``make check-ir-maps``), exists for these layouts, and no pictures of the drop are given.
 
 At full load the block draws 162.18 mW (est., ``make check-power`` on top_19_eco1 with
 partition_15_eco1), which is about 135 mA per rail at 1.2 V and about 169 mA at 1.25 times full load.
@@ -586,12 +585,12 @@ Each figure covers the top and all four partitions. All SRAM power is an estimat
      - 4.77% (limit 15%)
      - top_19_eco1 with partition_15_eco1
 
-At full load the clock network takes 29.613 mW of the standard-cell figure, and leakage is 0.050 mW
-in all. Each partition takes 28.6 to 28.8 mW of cells at full load and the top logic 7.077 mW. The
-table comes from ``make check-power``. The partition's own sign-off run gives 38.65 mW for one
-partition at full load (est., partition_15_eco1). The top's sign-off run counted no power for the
-partitions, so it gives no figure for the whole block. Glitch power is counted in neither, because
-the activity comes from zero-delay simulation.
+At full load the clock network takes 29.613 mW of the standard-cell figure, and leakage is 0.050 mW in
+all. Each partition takes 28.6 to 28.8 mW of cells at full load and the top logic 7.077 mW. The table
+comes from ``make check-power``. The partition's own sign-off run gives 38.65 mW for one partition at
+full load (est., partition_15_eco1). The top's first sign-off run was stopped before it wrote its
+figures, so it gives no power for the whole block. Glitch power is counted in neither, because the
+activity comes from zero-delay simulation.
 
 
 What was run
@@ -607,8 +606,8 @@ What was run
      - SIGNOFF PASS, 29 checks
      - partition_15_eco1
    * - ``signoff run --record``, top
-     - stopped before its verdict: ``lvs`` ended in an error (10 of 11 items), and power and IR
-       counted no partition power; a second run has no result yet
+     - stopped before its verdict: ``lvs`` ended in an error (10 of 11 items), and IR showed no
+       partition current; a second run has no result yet
      - top_19_eco1
    * - scan flush of all 11 chains on the final netlists
      - pass
@@ -663,32 +662,32 @@ Known limitations
      - figure
      - run
      - what gives the final value
-   * - the top has no sign-off verdict. Its first run read the partition's report while the
-       partition's recorded run was rewriting it, so its ``lvs`` found no sign-off of the partition's
-       layout and its power and IR counted no power for the partitions
-     - ``lvs`` error, partitions at 0 mW
+   * - the top has no sign-off verdict. Its first run read the partition's report while the partition's
+       recorded run was rewriting it, so its ``lvs`` found no sign-off of the partition's layout and its
+       IR analysis shows no partition current
+     - ``lvs`` error, 1.25 mA in the largest segment of the top's grid
      - top_19_eco1 with partition_15_eco1
      - the second top run, then ``make check-ir-maps``
-   * - the top's Liberty views give ``clk`` clock-tree-path arcs that follow the partition clock
-       pins, not the top's registers
-     - max 2.316 ns (rise) at slow, the latest arrival at the partition pins (2.432 ns) without the
-       5% late derate, against 3.881 to 4.218 ns at the top's registers, and 4.057 ns (fall); max
-       1.077 ns (rise) at fast against 1.648 to 1.786 ns
+   * - the top's Liberty views give ``clk`` clock-tree-path arcs that follow the partition clock pins,
+       not the top's registers
+     - max 2.316 ns (rise) at slow, the latest arrival at the partition pins (2.432 ns) without the 5%
+       late derate, against 3.881 to 4.218 ns at the top's registers, and 4.057 ns (fall); max 1.077 ns
+       (rise) at fast against 1.648 to 1.786 ns
      - top_19_eco1
      - not traced, and until then the chip balances against the reference arrival in `Clocks`_
-   * - the early derate of 0.91 on the partition's timing model reads hold above flat timing at the
-       fast corner, on ``u_beam1``'s ``result_velocity[5]`` into the result merge
+   * - the early derate of 0.91 on the partition's timing model reads hold above flat timing at the fast
+       corner, on ``u_beam1``'s ``result_velocity[5]`` into the result merge
      - +0.086 ns in the top's sign-off against +0.071 ns flat
      - top_19_eco1 with partition_15_eco1
      - a derate derived again from flat timing on this partition
-   * - ``ring_out[5]`` presents a large output capacitance in the top's Liberty views, because its
-       port buffer stands 450 um from the pin and the route couples to two ``ring_in`` nets
+   * - ``ring_out[5]`` presents a large output capacitance in the top's Liberty views, because its port
+       buffer stands 450 um from the pin and the route couples to two ``ring_in`` nets
      - 0.1337 pF at slow (0.1051 pF at fast), against at most 0.0027 pF on every other output
      - top_19_eco1
      - not traced; the top's sign-off, which times this load, leaves 19.200 ns of setup slack on
        ``ring_out``
-   * - the SRAM clock pins lead the partition's registers by less than the 0.8 ns of *ESCOLAR-FE
-       design plan*, section Clocking, while the SRAM hold passes at every corner
+   * - the SRAM clock pins lead the partition's registers by less than the 0.8 ns of *ESCOLAR-FE design
+       plan*, section Clocking, while the SRAM hold passes at every corner
      - 0.43 to 0.59 ns (slow)
      - partition_15_eco1
      - the next partition run, ``make check-clock-figures``
