@@ -196,7 +196,9 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
        top's constraints give the partition's model an early derate of 0.91 in place of 0.95, which
        covers the ratio of 0.914 (fast) and 0.925 (slow) between the partition's early arrival and
        the model's delay at every output. The top is rebuilt and repaired on these views.
-     - ``make check-flat-timing``, runs top_17 and top_18 (*Flat hold at the partition boundary*)
+     - ``make check-flat-timing``, runs top_17 and top_18 (*Flat hold at the partition boundary*), and
+       top_19_eco1 with partition_15_eco1 from the clean build: hold +0.024 ns at the fast corner,
+       +0.071 ns out of the partitions (*Clean build and sign-off of both levels*)
    * - LR-3
      - The flow needs five ECO rounds on the partition's routed database and two on the top's, one of
        them only to carry the supply taps from the straps in the channel to the straps over the
@@ -207,14 +209,16 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
        to sign-off's extraction, its place stage buffers the ports, its tree stage keeps slew and
        hold margin at the SRAM inputs, and its global-route repair keeps guard bands, so it keeps one
        hold round.
-     - the top: run top_18 with one round; the partition: trial run partition_14, whose sign-off
-       ran without DRC and LVS
+     - one round at each level in the clean build, partition_15_eco1 and top_19_eco1, each taken
+       to its sign-off run (*Clean build and sign-off of both levels*)
    * - LR-4
      - ``make signoff`` has not run from a clean checkout, so no single run shows both levels and the
        own checks passing together.
      - medium
-     - One clean run of ``make signoff`` from an empty build folder, with its wall time per stage.
-     - open
+     - One clean run of ``make signoff`` from an empty build folder, with its wall time per stage,
+       and each level's sign-off repeated with ``--record`` on the same layouts, since the recorded
+       figures were the earlier layouts'.
+     - the clean build from commit ``584145e`` (*Clean build and sign-off of both levels*)
    * - LR-5
      - Repair placed the top's wire-length buffers on the straight line across P1, where legalization
        moved them to both sides of the partition: seven 2-pin nets ran about 3 mm round P1 for 1.6 mm
@@ -223,8 +227,8 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
      - Global placement moves top cells that stand beside a partition into the top area, and the tree
        stage spreads each chain of buffers that repair left over a partition along a route clear of
        the partitions, with a buffer at each corner, and repairs again.
-     - the tree stage's count of nets that go round a partition (0 in run top_18), and the longest
-       top net against its Manhattan distance
+     - the tree stage's count of nets that go round a partition (0 in runs top_18 and top_19), and
+       the longest top net against its half-perimeter (1,218 um for 1,210 um in top_19_eco1)
    * - LR-6
      - The crossing list named two of the ring node's clock gates by their synthesized instance
        names (``_855_``, ``_856_``), which a resynthesis can change, so the crossing check could lose
@@ -232,7 +236,7 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
      - low
      - The two gates of the ring node's writable copies are instantiated in the RTL through the
        clock gate wrapper (``u_beam_enable_gate``, ``u_threshold_gate``), and the list names them.
-     - sign-off crossings, run top_18_eco1
+     - sign-off crossings, runs top_18_eco1 and top_19_eco1
    * - LR-7
      - The partition's clock insertion is 2.76 ns at the slow corner, so the top adds a chain of about
        30 delay buffers ahead of its register tree, and every nanosecond of tree that the levels do
@@ -242,5 +246,7 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
        6-stage tree to the 132 gates, 4 to 5 stages below each gate and 79 balancing delay buffers.
        The partition's tree is now a buffer at the root gate, two levels of fanout 8, the gate, a
        buffer and one leaf buffer per 8 registers, 6 stages for every register.
-     - trial run partition_14: 1.48 ns of insertion at sign-off against 2.62 ns, skew 0.56 ns against
-       0.36 ns; the top on its views is not routed yet (*Partition ECO rounds folded into the stages*)
+     - trial run partition_14 and the clean build's partition_15, byte-identical: 1.48 ns of
+       insertion at sign-off against 2.62 ns, skew 0.56 ns against 0.36 ns; the top's clk insertion
+       4.05 ns against 5.13 ns in top_19 (*Partition ECO rounds folded into the stages*, *Clean build
+       and sign-off of both levels*)

@@ -48,3 +48,6 @@ top_18,escolar_fe,route,14897,348842,10.7,-0.740,-1.88,0.008,0,0,43,"top_17's fl
 top_18_eco1,escolar_fe,eco,14920,349150,10.7,1.072,0.00,0.057,0,0,34,"sizing round on sign-off parasitics of top_18 with the scan inputs held low (11 cells upsized, functional slack -0.596 to +0.694 ns) and 15 hold buffers; full sign-off --record at commit 416eef4: SIGNOFF FAIL on levels alone (the partition's run predated the ring node change), 29 checks pass; slack columns from sign-off (setup at slow, hold at fast); flat timing passes (hold +0.028 ns)"
 partition_14,beam_partition,route,30190,604402,49.5,0.590,0.00,-0.022,0,0,27,"trial of the folded flow at 6 threads: calibrated wire estimates, port buffers at placement, SRAM-input slew and hold margins at the tree stage, guard bands at global route, a shallower clock tree (1.48 ns at sign-off); slack columns from own extraction under the flow's mode-free constraints; not used by the top"
 partition_14_eco1,beam_partition,eco,30329,606672,49.7,0.688,0.00,0.063,0,,9,"hold round on sign-off parasitics of partition_14 (hold margin 0.06 ns), 277 nets routed again; sign-off without lock, coverage, mutants, DRC, LVS and record: every check that ran passed; 38.65 mW, IR 0.10%; slack columns from sign-off (setup at slow, hold at fast)"
+partition_15,beam_partition,route,30190,604402,49.5,0.590,0.00,-0.022,0,0,26,"clean build from commit 584145e at 6 threads, byte-identical to partition_14; slack columns from own extraction under the flow's mode-free constraints"
+top_19,escolar_fe,route,14367,338469,10.4,-0.251,-0.25,0.011,0,0,35,clean build from commit 584145e at 8 threads on partition_15_eco1's views; 0 nets round a partition; slack columns from own extraction under the flow's mode-free constraints (the scan inputs at the core period)
+partition_15_eco1,beam_partition,eco,30329,606672,49.7,0.688,0.00,0.063,0,0,9,"hold round on sign-off parasitics of partition_15, byte-identical to partition_14_eco1; full sign-off in the clean make signoff at commit 584145e: 29 checks pass, record fails on the figures of partition_13_eco5; repeated with --record: SIGNOFF PASS, 29 checks; slack columns from sign-off (setup at slow, hold at fast)"
