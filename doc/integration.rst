@@ -13,18 +13,13 @@ and this note gives what the chip needs to place, power, clock, time and test th
 ``scripts/routed_picture.py`` draws this picture and the partition's from their hand-off GDS (``make
 routed-pictures``).
 
-The block is not signed off yet. Both levels come from one clean build, and the partition's hand-off
-layout, run partition_15_eco1 (the same DEF and netlist as trial run partition_14_eco1), passed a full
-sign-off run with SIGNOFF PASS (29 checks). The top's hand-off layout, run top_19_eco1, has no sign-off
-verdict. Its first run was stopped before the end, because its ``lvs`` check ended in an error, having
-found nothing to show that the partition's layout is clean, and its IR analysis shows no current from
-the four partitions. Both checks read the partition's sign-off report, and the partition's recorded run
-was in progress while they ran, with its report written only after them. A second top run, started after
-the partition's had ended, has no result yet. The top's timing figures below come from the first run,
-and the second run's timing stage gives the same figures.
+The block is signed off. Both levels come from one clean build. The partition's hand-off layout, run
+partition_15_eco1 (the same DEF and netlist as trial run partition_14_eco1), and the top's, run
+top_19_eco1, each passed a full sign-off run with SIGNOFF PASS (29 and 30 checks). The top's first
+sign-off run read the partition's report while the partition's recorded run was still writing it, so
+its ``lvs`` ended in an error; it was stopped, and the second run, after the partition's, passed.
 
-The project's own checks pass on these layouts, except the IR maps of both levels, which started before
-the top's report was written and did not run. Flat timing across both levels passes, with hold +0.024 ns
+The project's own checks pass on these layouts. Flat timing across both levels passes, with hold +0.024 ns
 at the fast corner (+0.071 ns on paths out of the partitions) and setup +0.435 ns (``make
 check-flat-timing`` on top_19_eco1). Release 1.0 is not declared. The partition's release bar needs 26
 of 30 drawn mutants caught by the top's testbench alone, and it catches 23 (its sign-off, which also
@@ -252,11 +247,41 @@ them.
 The partition's worst ``VDD`` point lies at a port buffer on its pin edge, and its worst ``VSS``
 point at a buffer of the SRAM clock trunk in the middle of the band.
 
-The top's sign-off run on top_19_eco1 gives no usable drop. Its analysis shows no current from the
-partitions, whose sign-off report was not there when it ran (see the opening of this note), so its
-figures (2.16 mV, 0.18% on ``VDD``, and 1.25 mA in its largest segment) leave out the four partitions'
-current. For the same reason neither the two levels' sum nor the drop along each path, which the IR maps
-give (``make check-ir-maps``), exists for these layouts, and no pictures of the drop are given.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - top, taps to partition pins, full load (est.)
+     - 8.500 mV, 0.708%
+     - 4.291 mV, 0.358%
+     - top_19_eco1
+   * - both levels, worst points added, 1.25 x full load (est.)
+     - 12.104 mV, 1.009%
+     - 6.305 mV, 0.525%
+     - top_19_eco1 with partition_15_eco1
+   * - worst point with both levels added along its path, 1.25 x full load (est.)
+     - 0.873%
+     - 0.483%, in ``u_beam2``
+     - top_19_eco1 with partition_15_eco1
+   * - largest current in one segment of the top's grid, full load (est.)
+     - 30.75 mA
+     - 24.53 mA
+     - top_19_eco1
+
+The worst points of the two levels need not lie on one path, so their sum bounds the drop from above.
+The top's analysis takes each partition as one load with one voltage, and the pictures below add that
+drop to the partition's own drop at every cell, which gives the path figure. The taps are marked black
+and the worst point red. ``scripts/ir_pictures.py`` draws them from both levels' sign-off grid files
+(``make ir-pictures``).
+
+.. image:: images/ir_vdd.png
+   :alt: VDD drop at 1.25 times full load over the whole block
+
+.. image:: images/ir_vss.png
+   :alt: VSS drop at 1.25 times full load over the whole block
 
 At full load the block draws 162.18 mW (est., ``make check-power`` on top_19_eco1 with
 partition_15_eco1), which is about 135 mA per rail at 1.2 V and about 169 mA at 1.25 times full load.
@@ -606,8 +631,8 @@ What was run
      - SIGNOFF PASS, 29 checks
      - partition_15_eco1
    * - ``signoff run --record``, top
-     - stopped before its verdict: ``lvs`` ended in an error (10 of 11 items), and IR showed no
-       partition current; a second run has no result yet
+     - SIGNOFF PASS, 30 checks (second run; the first stopped on ``lvs``, which read the partition's
+       report while it was being written)
      - top_19_eco1
    * - scan flush of all 11 chains on the final netlists
      - pass
@@ -628,7 +653,7 @@ What was run
      - pass
      - top_19_eco1
    * - IR maps of both levels at 1.25 x full load
-     - fail, did not run, because the top's sign-off report did not exist yet
+     - pass, 1.01% (``VDD``) and 0.53% (``VSS``) with both levels' worst points added
      - top_19_eco1 with partition_15_eco1
    * - flat timing across both levels, every mode, slow and fast
      - pass, hold +0.024 ns (fast), +0.071 ns on paths out of the partitions, setup +0.435 ns (slow)
@@ -639,11 +664,9 @@ What was run
 
 Not run:
 
-- ``make signoff`` from a clean checkout to the end. A clean build made both layouts, but the last
-  steps of the top's ECO stage (GDS streaming and merge) were run by hand after make was stopped, and
-  the sign-off runs and the project's checks ran one at a time on that build.
-- A complete top sign-off run. The second one, after the partition's recorded run, has no result
-  yet.
+- ``make signoff`` without a break. A clean build made both layouts, but the last steps of the top's ECO
+  stage (GDS streaming and merge) were run by hand after make was stopped, and each level's sign-off
+  ran again with ``--record`` on that build, because the recorded figures were the earlier layouts'.
 - A release run (``signoff run --release``) at either level.
 - DRC density rules, at either level.
 - ATPG, capture timing and fault coverage.
@@ -662,12 +685,6 @@ Known limitations
      - figure
      - run
      - what gives the final value
-   * - the top has no sign-off verdict. Its first run read the partition's report while the partition's
-       recorded run was rewriting it, so its ``lvs`` found no sign-off of the partition's layout and its
-       IR analysis shows no partition current
-     - ``lvs`` error, 1.25 mA in the largest segment of the top's grid
-     - top_19_eco1 with partition_15_eco1
-     - the second top run, then ``make check-ir-maps``
    * - the top's Liberty views give ``clk`` clock-tree-path arcs that follow the partition clock pins,
        not the top's registers
      - max 2.316 ns (rise) at slow, the latest arrival at the partition pins (2.432 ns) without the 5%

@@ -65,14 +65,13 @@ Times are from ``build/stage_times.log`` of the run.
      - 2.4 min
    * - sign-off
      - 45.4 min at ``-j 6`` beside the top's build; 56.2 min with ``--record`` beside the top's sign-off
-     - running at this commit, ``-j 14`` with ``--record`` (second run; the first ran 110 minutes at ``-j 9`` before it was
-       stopped)
+     - 72 min at ``-j 14`` with ``--record`` (second run; the first ran 110 minutes at ``-j 9`` before it was stopped)
    * - own checks
      - \
      - 41 min in all, most of it beside the top's sign-off
 
 Both levels were built in 1 h 56 min (16:12 to 18:08). With the partition's sign-off beside the top's build, the
-top's sign-off and the own checks, a clean ``make signoff`` will take about 5 hours on this machine; the top's second sign-off run was still going at this commit.
+top's sign-off and the own checks, a clean ``make signoff`` takes about 3 h 40 min on this machine when each step follows the one it needs.
 
 Results
 -------
@@ -85,25 +84,25 @@ Results
      - top_19_eco1
    * - sign-off
      - SIGNOFF PASS, 29 checks
-     - second run in progress: every check finished so far passes
+     - SIGNOFF PASS, 30 checks
    * - setup (slow), hold (fast)
      - +0.688 ns, +0.063 ns
      - +1.143 ns, +0.064 ns
    * - cells, cell area
      - 30,329, 606,672 um\ :sup:`2`
-     - pending, 338,681 um\ :sup:`2`
+     - 14,384, 338,681 um\ :sup:`2`
    * - clock insertion, skew (slow, sign-off)
      - 1.48 ns, 0.56 ns
-     - pending
+     - 3.82 ns, 0.32 ns
    * - power in the full-load window
      - 38.65 mW
-     - pending
+     - 161.59 mW with the four partitions (est.)
    * - static IR drop
      - 0.10%
      - 0.71% (VDD), 0.36% (VSS)
    * - DRC, LVS, antenna
      - clean (DRC without density)
-     - antenna clean; DRC and LVS running
+     - clean (DRC without density)
    * - coverage, lines and branches
      - 98.9%, 98.5% (by the top's bench)
      - 99.3%, 98.8%
@@ -135,7 +134,7 @@ Own checks, all passing:
    * - TopMetal2 spacing
      - no violation, closest wide pair 7.28 um
    * - IR maps at 1.25 times full load
-     - pending the top's report
+     - partition plus top 1.01% (VDD) and 0.53% (VSS), 0.87% and 0.48% along the worst path
 
 Findings before and after
 -------------------------
@@ -198,7 +197,7 @@ Each class against the previous hand-off layouts, which needed five ECO rounds (
      - clean
      - clean
      - clean
-     - antenna clean; DRC and LVS running
+     - clean
    * - IR drop, worst rail
      - 0.21%
      - 0.10%

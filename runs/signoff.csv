@@ -25,16 +25,16 @@ escolar_fe,bench_idle_end_ns,267005
 escolar_fe,bench_idle_start_ns,17005
 escolar_fe,bench_one_beam_end_ns,741975
 escolar_fe,bench_one_beam_start_ns,491975
-escolar_fe,cell_area_um2,349150
+escolar_fe,cell_area_um2,338681
 escolar_fe,core_area_um2,1.2857e+07
 escolar_fe,die_area_um2,1.29319e+07
-escolar_fe,excepted_endpoints,5774
+escolar_fe,excepted_endpoints,5764
 escolar_fe,exceptions,21
-escolar_fe,hold_slack_ns,0.056695
+escolar_fe,hold_slack_ns,0.063741
 escolar_fe,max_delays_ns,10
 escolar_fe,period_ns,10
-escolar_fe,power_mw,184.647
-escolar_fe,setup_slack_ns,1.07226
+escolar_fe,power_mw,161.592
+escolar_fe,setup_slack_ns,1.1429
 escolar_fe,synth_cells,8756
-escolar_fe,timed_endpoints,23301
-escolar_fe,wire_length_um,1.89538e+06
+escolar_fe,timed_endpoints,23299
+escolar_fe,wire_length_um,1.86596e+06

@@ -10,20 +10,17 @@ four copies of the hardened partition `beam_partition` (five SRAMs each) and the
 ![escolar_fe routed: four partitions in a row around the top logic, under the TopMetal2 supply straps](doc/images/escolar_fe_routed.png)
 
 The routed partition is in `doc/images/beam_partition_routed.png`, and the static drop of both levels
-at 1.25 times full load in `doc/images/ir_vdd.png` and `doc/images/ir_vss.png` (still of the
-previous hand-off layouts, top_18_eco1 with partition_13_eco5, until the top's run ends).
+at 1.25 times full load in `doc/images/ir_vdd.png` and `doc/images/ir_vss.png` (top_19_eco1 with
+partition_15_eco1).
 `scripts/routed_picture.py` draws the layouts from the hand-off GDS (`make routed-pictures`), and
 `scripts/ir_pictures.py` the drops from both levels' sign-off runs (`make ir-pictures`). What chip
 integration needs is in *ESCOLAR-FE integration notes*.
 
-The design is **not signed off yet**. Both levels were built from a fresh clone in one clean
-`make signoff` (partition_15_eco1 and top_19_eco1). The partition's sign-off gives SIGNOFF PASS
-(29 checks), and every own check that has run on the pair passes, flat timing across both levels
-among them. The top's sign-off with `--record` is running again: its first run reached LVS while
-the partition's run was still writing its verdict and stopped on that, and in the second every check
-that has finished passes, timing, electrical, power and IR among them. DRC and LVS of the
-second run, `check-ir-maps` and the IR pictures follow it. Release 1.0 is not reached (Open, below).
-`signoff/pending` is empty.
+The design is **signed off**: one clean `make signoff` built both levels from a fresh clone
+(partition_15_eco1 and top_19_eco1), `signoff run` gives SIGNOFF PASS at both (29 checks at the
+partition, 30 at the top, each run with `--record`), and every own check passes, flat timing across
+both levels among them. Release 1.0 is not reached, because the partition's mutant draw by the
+top's bench alone is short of the release bar (Open, below). `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -45,17 +42,17 @@ figures are the ones given here.
 | coverage | 90% of lines and branches | 99.3% lines, 98.8% branches (top); 98.9% and 98.5% at the partition, by the top's bench | sign-off coverage |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | top sign-off |
 | mutants, partition draw | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 with the partition bench; **23 of 30 by the top's bench alone**, which is what a release counts | partition sign-off |
-| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 30,329 placed (partition); 8,756 synthesized (top); the top's placed count comes at the end of its run | sign-off size and placement |
+| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 30,329 placed (partition); 8,756 synthesized, 14,384 placed (top) | sign-off size and placement |
 | die area | partition at most 2,400,000 um<sup>2</sup>, top at most 12,940,000 um<sup>2</sup> (locked) | 2,396,984 and 12,931,858 um<sup>2</sup> | sign-off goals |
 | die | 5:1, outer channels at most 30 um | 8,041.1 x 1,608.2 um, 30 um channels | *ESCOLAR-FE design plan*, Frozen outline |
 | partition setup, recovery, hold | no negative slack | setup +0.688 ns (slow), hold +0.063 ns (fast), recovery met | partition sign-off |
 | partition slew, capacitance, fanout, port buffers | Liberty limits, a buffer at each port | pass | partition sign-off |
 | partition DRC, LVS, antenna, routing, crossings, equivalence, IR, grid, clocks | clean | pass (DRC without density); IR 0.10% | partition sign-off |
 | partition power, full-load window | | 38.65 mW with SRAMs (est.) | partition sign-off |
-| top setup, recovery and hold in func, shift and mbist | no negative slack | setup +1.143 ns, recovery +3.514 ns (slow); hold +0.064 ns (fast); from the second run's timing, whose verdict is pending | top sign-off |
-| top antenna, slew, capacitance, fanout, port buffers | clean | pass (second run) | top sign-off |
-| top structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions, levels | clean | pass in the second run, `levels` pending at its end | top sign-off |
-| top routing, DRC, LVS, IR, power | clean | routing pass; IR 0.71% (VDD) and 0.36% (VSS) against 1%; DRC and LVS pending in the second run | top sign-off |
+| top setup, recovery and hold in func, shift and mbist | no negative slack | setup +1.143 ns, recovery +3.514 ns (slow); hold +0.064 ns (fast) | top sign-off |
+| top antenna, slew, capacitance, fanout, port buffers | clean | pass | top sign-off |
+| top structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions, levels | clean | pass | top sign-off |
+| top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.71% (VDD) and 0.36% (VSS) against 1%; 161.6 mW at full load with the partitions (est.) | top sign-off |
 | idle power, standard cells | at most 15% of full load | 5.81 mW against 121.75 mW, 4.77% | `make check-power` |
 | one-beam power, standard cells | at most 38% of full load | 35.38 mW, 29.06% | `make check-power` |
 | SRAM power beside them | | 40.44 mW at full load, 10.12 mW with one beam, 0.01 mW idle (est.) | `make check-power` |
@@ -65,7 +62,7 @@ figures are the ones given here.
 | no unknown control output after reset (Icarus) | pass | pass | `make check-xreset` |
 | memory BIST on the final netlist | pass | pass on all 20 SRAMs, done at cycle 10,260 | `make check-bist-netlist` |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation, closest wide pair 7.28 um | `make check-tm2-spacing` |
-| static IR drop at 1.25 x full load | 2% per rail | pending: the check reads the top's sign-off report, which the second run writes at its end | `make check-ir-maps` |
+| static IR drop at 1.25 x full load | 2% per rail | partition plus top 1.01% (VDD), 0.53% (VSS); 0.87% and 0.48% along the worst path | `make check-ir-maps` |
 | flat timing over both levels | no negative slack | hold +0.024 ns (fast, every mode), +0.071 ns on paths out of the partitions; setup +0.435 ns (func, slow); recovery and removal met | `make check-flat-timing` |
 | clock per level (slow) | | partition: insertion 1.56 ns mean, skew 0.60 ns, SRAM clock pins 0.43 to 0.59 ns ahead of the registers; top: clk insertion 4.05 ns, skew 0.34 ns, ring_clk 1.87 ns and 0.13 ns; utilization 49.7% and 10.4% | `make check-clock-figures` |
 
@@ -74,8 +71,8 @@ figures are the ones given here.
 Closed: specification and interface notes (`doc/`), reference model, RTL of both levels (frozen),
 the testbench with coverage and the partition bench, the refill proof, constraints by mode, the
 frozen outline with 30 um outer channels, the flow of both levels to GDS with one ECO round each
-and the views, the clean build of both levels with the partition's sign-off and the own checks
-that read no top sign-off report, the integration notes (*ESCOLAR-FE integration notes*), CI.
+and the views, the clean `make signoff` with SIGNOFF PASS at both levels and every own check, the
+integration notes (*ESCOLAR-FE integration notes*), the power and IR pictures, CI.
 
 Since the last hand-off layouts (partition_13_eco5, top_18_eco1):
 
@@ -94,9 +91,6 @@ Since the last hand-off layouts (partition_13_eco5, top_18_eco1):
   idle and one_beam runs and their power windows are unchanged.
 
 Open:
-- The top's sign-off on top_19_eco1 with `--record`, whose second run was going at this commit,
-  then `make check-ir-maps` and the IR pictures on it, and the README, run record and integration
-  notes from its figures.
 - Release 1.0. A release run counts only the design's own bench, and the partition's draw is then
   23 of 30 against 26. None of the seven survivors can be seen at the top's ports: four change
   nothing at the partition's own ports either, and three show there only under stimulus that the
@@ -106,11 +100,13 @@ Open:
 - Density in DRC was not checked in any run.
 
 Known weaknesses:
-- Flat hold has 0.024 ns of margin at the fast corner, inside the top; the top's own sign-off
-  reads +0.064 ns.
-- The partition's timing model carries one delay per arc, its late one; the top's early derate of
-  0.91 on it covers the ratio that flat timing showed (0.914 at the fast corner) with 0.005 ns to
-  spare on a 1.25 ns arc, and costs the top's tree stage hold buffers.
+- Flat hold has 0.024 ns of margin at the fast corner, inside the top at a scan data input of
+  `u_result_merge`, where the top's own sign-off reads +0.064 ns. On the worst path out of a
+  partition the top's sign-off reads +0.086 ns and flat timing +0.071 ns, so the early derate of
+  0.91 on the partition's model no longer covers it fully at the fast corner.
+- The partition's timing model carries one delay per arc, its late one. The early derate of 0.91
+  was derived on partition_13_eco5 (worst ratio 0.914 at the fast corner) and was not derived
+  again for partition_15_eco1.
 - The ECO rounds that add cells see the nets they change without wires (EST-0027), because this
   OpenROAD stops a repair on a mix of estimated and extracted parasitics (EST-0104).
   `repair_timing`'s own size-up move crashed on a routed database here, so setup sizing is the
@@ -155,8 +151,8 @@ every chain, the four-state reset run, memory BIST on the final netlist, the pow
 SRAM select toggles, the share of gated flops, flat timing across both levels, utilization, skew and
 insertion delay per level, TopMetal2 spacing and the full-load IR maps. On the build machine (15
 cores) the clean run took 1 h 56 min to build both levels, 45 minutes for the partition's sign-off beside the
-top's build and about 30 minutes of own checks; the top's sign-off ran 110 minutes at `-j 9` without
-finishing the first time (see Status); the stage times are in its run record. After a change that moves a level's main figures (cells, area, power, wire length,
+top's build, 72 minutes for the top's sign-off at `-j 14` and about 30 minutes of own checks, about
+3 h 40 min in all when each step follows the one it needs; the stage times are in its run record. After a change that moves a level's main figures (cells, area, power, wire length,
 slack), `make signoff SIGNOFF_FLAGS=--record` writes them to `runs/signoff.csv`, which must then be
 committed, since sign-off's `record` check holds every later run to them; `SIGNOFF_FLAGS=--release`
 runs the release bars against that record. `make own-faults` shows each own check failing on a
