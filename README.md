@@ -17,7 +17,8 @@ partition_15_eco1).
 integration needs is in *ESCOLAR-FE integration notes*.
 
 The design is **signed off**: one clean `make signoff` built both levels from a fresh clone
-(partition_15_eco1 and top_19_eco1), `signoff run` gives SIGNOFF PASS at both (29 checks at the
+(partition_15_eco1 and top_19_eco1; its break by hand in the top's ECO round and the repeated
+sign-off runs are in the run record), `signoff run` gives SIGNOFF PASS at both (29 checks at the
 partition, 30 at the top, each run with `--record`), and every own check passes, flat timing across
 both levels among them. Release 1.0 is not reached, because the partition's mutant draw by the
 top's bench alone is short of the release bar (Open, below). `signoff/pending` is empty.
