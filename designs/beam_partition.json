@@ -27,7 +27,7 @@
     "sync": false
   },
   "bench": {
-    "top": "escolar_fe_tb",
+    "top": "beam_partition_suite_tb",
     "files": [
       "rtl/reset_synchronizer.sv",
       "rtl/bit_synchronizer.sv",
@@ -41,7 +41,9 @@
       "rtl/ring_node.sv",
       "rtl/log_power_engine.sv",
       "rtl/escolar_fe.sv",
-      "tb/escolar_fe_tb.sv"
+      "tb/escolar_fe_tb.sv",
+      "tb/beam_partition_tb.sv",
+      "tb/beam_partition_suite_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -58,9 +60,10 @@
       "+test=reset_phases +seed=2",
       "+test=backpressure",
       "+test=errors",
-      "+test=edges"
+      "+test=edges",
+      "+test=partition_resets"
     ],
-    "instance": "dut.u_beam0"
+    "instance": "top.dut.u_beam0"
   },
   "spec": "doc/plan.rst",
   "model": "model/escolar_model.py",

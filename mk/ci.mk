@@ -18,7 +18,7 @@ check-designs:
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/$(TOP)_function
-	signoff run signoff/$(PARTITION).toml --only lock,design -j 2 --out $(CI_OUT)/$(PARTITION)_function
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench -j 2 --out $(CI_OUT)/$(PARTITION)_function
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow

@@ -7,13 +7,21 @@ import sys
 
 PARTITION = "beam_partition"
 
+# The partition's design bench is a suite of the top's bench, which tests the partitions where they stand, and the
+# partition's own bench, whose runs are named partition_*.
+SUITE = "beam_partition_suite_tb"
+PARTITION_BENCH_FILES = ["tb/beam_partition_tb.sv", "tb/beam_partition_suite_tb.sv"]
+PARTITION_RUNS = ["+test=partition_resets"]
+
 
 def partition_design(top):
     files = top["files"]
     cut = files.index(f"rtl/{PARTITION}.sv") + 1
     bench = dict(top["bench"])
-    bench["files"] = files[cut:] + top["bench"]["files"]
-    bench["instance"] = "dut.u_beam0"
+    bench["top"] = SUITE
+    bench["files"] = files[cut:] + top["bench"]["files"] + PARTITION_BENCH_FILES
+    bench["plusargs"] = top["bench"]["plusargs"] + PARTITION_RUNS
+    bench["instance"] = "top.dut.u_beam0"
     return {
         "top": PARTITION,
         "files": files[:cut],

@@ -26,13 +26,15 @@ name = "seq_clock_enable"
 input_ns = [0.0, 6.0]
 against = "pin"
 
-# Partition bench: a start held at the last edge of a reset, the banks across a reset, aborts at each depth of a gate
-# with no peak memory write after them, and an abort followed by a start. The top never drives the partition's ports
-# in these ways, so the top's bench can't show them.
+# The design bench (designs/beam_partition.json) is a suite: the top's bench with the partitions where they stand, and
+# the partition's own bench in the run partition_resets (a start held at the last edge of a reset, the banks across a
+# reset, aborts at each depth of a gate, and an abort followed by a start), which the top's ports can't apply.
+# The extra bench repeats that run with a check bound to the peak memory macro: no write from an abort to the next
+# start. It looks inside the partition, which a design bench may not, so it counts at sign-off and not at a release.
 [[extra_bench]]
 top = "beam_partition_tb"
-files = ["tb/beam_partition_tb.sv"]
-plusargs = ["+test=resets"]
+files = ["tb/beam_partition_tb.sv", "tb/peak_write_check.sv"]
+plusargs = ["+test=partition_resets"]
 
 # Scan: the flow swaps every flop for its scan twin, rebuilds each inferred clock gate as the gate with a test enable on
 # test_scan_enable, and stitches two chains from test_scan_in to test_scan_out, which the RTL ties low.

@@ -1,6 +1,16 @@
 `timescale 1ns/1ps
 
-module beam_partition_tb;
+// PEAK MEMORY CHECK STATE
+// Read and written by the peak memory check of the partition's extra bench (in its own file), which is bound to the
+// macro module.
+package beam_partition_tb_pkg;
+  bit peak_writes_barred = 0;
+  int peak_write_failures = 0;
+endpackage
+
+// In a suite (IN_SUITE = 1), this bench runs only the tests named partition_* and otherwise stays idle with no clock,
+// so that the suite's other bench runs alone.
+module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
 
   // SIZES
   localparam int PULSES = 8;
@@ -77,6 +87,7 @@ module beam_partition_tb;
   );
 
   // RUN CONTROL
+  event suite_wake;                           // never triggered: a bench that is idle in a suite's run waits on it
   string test_name;
   real period_ns;
   int failures = 0;
@@ -90,6 +101,7 @@ module beam_partition_tb;
     if (finished)
       return;
     finished = 1;
+    failures += beam_partition_tb_pkg::peak_write_failures;
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -181,9 +193,8 @@ module beam_partition_tb;
   endfunction
 
   // PEAK MEMORY WRITES
-  // Set and cleared a nanosecond after an edge, like every input, so that the check at the macro
-  // clock never races with it.
-  bit peak_writes_barred = 0;
+  // beam_partition_tb_pkg::peak_writes_barred is set and cleared a nanosecond after an edge, like every input, so that
+  // the check at the macro clock never races with it.
 
   // DRIVE
   // Inputs change a nanosecond after the edge, because Verilator runs a non-blocking assignment
@@ -227,7 +238,7 @@ module beam_partition_tb;
     next_cycle();
     seq_start = 1'b1;
     seq_buffer = buffer;
-    peak_writes_barred = 1'b0;
+    beam_partition_tb_pkg::peak_writes_barred = 1'b0;
     next_cycle();
     seq_start = 1'b0;
     seq_buffer = 1'b0;
@@ -246,7 +257,7 @@ module beam_partition_tb;
     next_cycle();
     if (seq_busy !== 1'b0 || seq_sweeping !== 1'b0)
       fail($sformatf("busy %b and sweeping %b two edges after an abort", seq_busy, seq_sweeping));
-    peak_writes_barred = seq_busy === 1'b0;
+    beam_partition_tb_pkg::peak_writes_barred = seq_busy === 1'b0;
   endtask
 
   // RESULT MONITOR
@@ -373,7 +384,7 @@ module beam_partition_tb;
   // TEST SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name))
-      test_name = "resets";
+      test_name = "partition_resets";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 10.0;
     rst_n = 1'b0;
@@ -392,6 +403,8 @@ module beam_partition_tb;
     test_scan_enable = 1'b0;
     test_mbist_enable = 1'b0;
     test_scan_in = 2'b00;
+    if (IN_SUITE && test_name.substr(0, 9) != "partition_")
+      @(suite_wake);
     if (offset(7, 0) != -28 || offset(7, 127) != 28 || offset(1, 55) != -1 || offset(1, 56) != 0)
       fail("bench offsets differ from the specification");
 
@@ -408,33 +421,10 @@ module beam_partition_tb;
     join_none
 
     case (test_name)
-      "resets": run_resets();
+      "partition_resets": run_resets();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
   end
 
 endmodule
-
-// PEAK MEMORY CHECK
-// Bound to the macro module, which keeps its name and pins in every netlist, so that the same check
-// runs on RTL and gates without a path into the partition.
-module peak_write_check (
-  input logic       A_CLK,
-  input logic       A_MEN,
-  input logic       A_WEN,
-  input logic [5:0] A_ADDR
-);
-
-  always @(posedge A_CLK)
-    if (beam_partition_tb.peak_writes_barred && A_MEN === 1'b1 && A_WEN === 1'b1)
-      beam_partition_tb.fail($sformatf("peak memory write to word %0d after an abort, before the next start", A_ADDR));
-
-endmodule
-
-bind RM_IHPSG13_1P_64x64_c2_bm_bist peak_write_check u_peak_write_check (
-  .A_CLK  (A_CLK),
-  .A_MEN  (A_MEN),
-  .A_WEN  (A_WEN),
-  .A_ADDR (A_ADDR)
-);

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module escolar_fe_tb;
+// In a suite (IN_SUITE = 1), this bench leaves the tests named partition_* to the partition's own bench and stays idle
+// in them, with no clock.
+module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
 
   // SIZES
   localparam int BEAMS = 4;
@@ -99,6 +101,7 @@ module escolar_fe_tb;
   );
 
   // RUN CONTROL
+  event suite_wake;                           // never triggered: a bench that is idle in a suite's run waits on it
   string test_name;
   int seed;
   real period_ns;
@@ -2323,6 +2326,8 @@ module escolar_fe_tb;
     logic [63:0] mixed;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (IN_SUITE && test_name.substr(0, 9) == "partition_")
+      @(suite_wake);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
