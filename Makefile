@@ -66,7 +66,8 @@ pictures: doc/images/$(PARTITION)_placed.png doc/images/$(TOP)_placed.png
 # STAMPS
 # Each stage has a stamp that holds the hash of its inputs, its predecessor's stamp among them. Stamps are rewritten
 # here, while make reads this file, and only when that content changes, so a fresh checkout over an old build/ starts
-# nothing and a changed input restarts the chain from its stage.
+# nothing and a changed input restarts the chain from its stage. Synthesis doesn't read a design description's bench,
+# so its stamp hashes the description without it.
 FLOW_LIBRARY := flow/lib/common.tcl flow/lib/kit.tcl
 # Scripts that a block's clock.tcl sources, beyond the stage's own.
 CLOCK_INPUTS_$(TOP) := flow/lib/ports.tcl
@@ -74,7 +75,7 @@ stamp = $(if $(shell $(PYTHON) scripts/stamp.py build/$(1)/$(2).stamp $(3) $(wil
 	$(error the $(2) stamp of $(1) could not be written))
 
 define stamp_block
-$(call stamp,$(1),synth,$(DESIGN_JSON_$(1)) $(SOURCES_$(1)) flow/stages/synth.tcl flow/lib/kit.tcl flow/lib/abc_delay.script flow/$(1)/setup.tcl)
+$(call stamp,$(1),synth,$(DESIGN_JSON_$(1)) $(SOURCES_$(1)) flow/stages/synth.tcl flow/lib/kit.tcl flow/lib/abc_delay.script flow/$(1)/setup.tcl,,--json-without bench)
 $(call stamp,$(1),floorplan,flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_LIBRARY),synth,$(FLOORPLAN_EXTRA_$(1)) --setting threads=$(THREADS_$(1)))
 $(call stamp,$(1),scan,flow/stages/scan.tcl flow/lib/scan.tcl,floorplan)
 $(call stamp,$(1),grid,flow/stages/grid.tcl flow/$(1)/grid.tcl,scan)

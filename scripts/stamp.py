@@ -2,6 +2,7 @@
 
 import argparse
 import hashlib
+import json
 import pathlib
 import sys
 
@@ -11,6 +12,8 @@ def main():
     parser.add_argument("stamp")
     parser.add_argument("inputs", nargs="*")
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE that the stage depends on")
+    parser.add_argument("--json-without", action="append", default=[],
+                        help="a key of the JSON inputs that the stage doesn't read, left out of their hash")
     arguments = parser.parse_args()
 
     lines = []
@@ -20,7 +23,14 @@ def main():
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"stamp: input {name} is missing")
-        digest = hashlib.sha256(path.read_bytes()).hexdigest()
+        content = path.read_bytes()
+        if arguments.json_without and path.suffix == ".json":
+            document = json.loads(content)
+            for key in arguments.json_without:
+                document.pop(key, None)
+            content = json.dumps(document, sort_keys=True).encode()
+            name = f"{name} without {', '.join(sorted(arguments.json_without))}"
+        digest = hashlib.sha256(content).hexdigest()
         lines.append(f"{digest}  {name}")
     text = "\n".join(lines) + "\n"
 
