@@ -235,8 +235,7 @@ OWN_CHECKS := check-scan check-xreset check-bist-netlist check-power check-sram-
 OWN_FAULTS := $(OWN_CHECKS:check-%=fault-%)
 # The partition's run starts once its layout and views are built, beside the top's build, and the top's waits for it.
 # After a change that moves a level's main figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv, which is
-# then committed, since sign-off's record check holds every later run to them. SIGNOFF_FLAGS=--release runs the
-# release bars, which compare with that record.
+# then committed, since sign-off's record check holds every later run to them. The release bars run in make release.
 SIGNOFF_CORES_$(PARTITION) ?= 6
 SIGNOFF_CORES_$(TOP) ?= 14
 SIGNOFF_FLAGS ?=
@@ -271,6 +270,34 @@ $(SIGNOFF_STATUS)/%: FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# RELEASE
+# The release bars at both levels on the hand-off layouts, after make signoff, side by side, each run in a folder of its
+# own under build/release. The top's levels, lvs and power read the partition's sign-off run under build/signoff, which
+# a release run there would empty first. The bars compare with the figures in runs/signoff.csv.
+RELEASE_OUT := build/release
+RELEASE_CORES_$(PARTITION) ?= 6
+RELEASE_CORES_$(TOP) ?= 9
+.PHONY: release release-runs
+release:
+	@test -f build/signoff/$(PARTITION)/report.json || { echo "make release needs the partition's sign-off run: make signoff"; exit 1; }
+	$(MAKE) --no-print-directory -j 2 release-runs
+	status=0; \
+	for block in $(BLOCKS); do \
+		[ "$$(cat $(RELEASE_OUT)/$$block.status)" = 0 ] || { echo "release run of $$block failed"; status=1; }; \
+	done; \
+	exit $$status
+
+release-runs: $(RELEASE_OUT)/$(PARTITION).status $(RELEASE_OUT)/$(TOP).status
+
+$(RELEASE_OUT)/$(TOP).status: SIGNOFF_DEFINES = -D partition_stage=$(LAYOUT_STAGE_$(PARTITION))
+$(RELEASE_OUT)/%.status: FORCE
+	@mkdir -p $(RELEASE_OUT)
+	$(call stage_time,start,release/$*)
+	signoff run signoff/$*.toml -D stage=$(LAYOUT_STAGE_$*) $(SIGNOFF_DEFINES) -j $(RELEASE_CORES_$*) --release \
+		--out $(RELEASE_OUT)/$* > $(RELEASE_OUT)/$*.out 2>&1; echo $$? > $@
+	$(call stage_time,end,release/$*)
+	tail -n 3 $(RELEASE_OUT)/$*.out
 
 # Each own check once more on a damaged copy of its input, where it must fail.
 own-faults:

@@ -8,8 +8,9 @@ package beam_partition_tb_pkg;
   int peak_write_failures = 0;
 endpackage
 
-// In a suite (IN_SUITE = 1), this bench runs only the tests named partition_* and otherwise stays idle with no clock,
-// so that the suite's other bench runs alone.
+// In a suite (IN_SUITE = 1), this bench runs only the tests named partition_*. In the others it holds its partition in
+// reset with the partition clock stopped at the root gate, and runs clk at the period, since every copy of the partition
+// in a run is to see its clock; it then checks nothing and never ends the run.
 module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
 
   // SIZES
@@ -87,7 +88,6 @@ module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
   );
 
   // RUN CONTROL
-  event suite_wake;                           // never triggered: a bench that is idle in a suite's run waits on it
   string test_name;
   real period_ns;
   int failures = 0;
@@ -403,8 +403,11 @@ module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
     test_scan_enable = 1'b0;
     test_mbist_enable = 1'b0;
     test_scan_in = 2'b00;
-    if (IN_SUITE && test_name.substr(0, 9) != "partition_")
-      @(suite_wake);
+    if (IN_SUITE && test_name.substr(0, 9) != "partition_") begin
+      seq_clock_enable = 1'b0;
+      clk = 1'b0;
+      forever #(period_ns / 2.0) clk = ~clk;
+    end
     if (offset(7, 0) != -28 || offset(7, 127) != 28 || offset(1, 55) != -1 || offset(1, 56) != 0)
       fail("bench offsets differ from the specification");
 
