@@ -929,11 +929,21 @@ The self-checking testbench ``escolar_fe_tb`` has these runs:
      - the ``edges`` case
 
 The partition bench ``beam_partition_tb`` drives one partition's ports in ways that the top never
-does. Its run ``resets`` writes an ensemble, aborts it in the third sweep and starts it again at once,
-then resets the partition in the fifth sweep with ``seq_start`` high at the reset's last edge and
-``seq_memory_enable`` high before the release, and sweeps the same buffer again. It checks all 64
-results against the plan's arithmetic each time. Sign-off counts it for the partition's mutants and
-coverage, but not at a release.
+does. Its run ``partition_resets`` writes an ensemble, aborts it in the second sweep at each of the
+16 depths of a gate, each abort followed by a start, aborts it in the third sweep and starts it again
+at once, then resets the partition in the fifth sweep with ``seq_start`` high at the reset's last
+edge and ``seq_memory_enable`` high before the release, and sweeps the same buffer again. It checks
+all 64 results against the plan's arithmetic each time.
+
+The partition's design bench is the suite ``beam_partition_suite_tb``, which holds both benches:
+the top's runs test the four partitions where they stand, and ``partition_resets`` runs the
+partition bench. In each run the other bench is idle: the top's bench runs no clock, and the
+partition bench holds its partition in reset with the root clock gate off while ``clk`` runs at the
+period, so that every copy of the partition sees its clock. A check that no peak memory write
+follows an abort before the next start reads the macro's pins inside the partition, which a design
+bench may not; it is bound to the peak memory macro (``tb/peak_write_check.sv``) in the partition's
+extra bench, which repeats ``partition_resets``. Sign-off counts the extra bench for the partition's
+mutants and coverage, a release does not.
 
 ``make proof`` runs the SBY proof of the bank read latency and the window fill described under
 `Bank schedule`_, k-induction on smtbmc with yices and the cover task on smtbmc with z3.

@@ -219,7 +219,8 @@ What was not run
 
 - A release run (``--release``) at either level. The partition's draw by the top's bench alone is 23 of 30 against
   the bar of 26 (*Partition mutant draw at a release*), so the partition's release would fail, and a release run must
-  follow a recorded run, so the top's would take another 90 minutes.
+  follow a recorded run, so the top's would take another 90 minutes. Both release runs were made later on these
+  layouts (run record *Release runs of both levels*).
 - The top's bench was shortened after this run (commits ``21e41a5`` to ``29eff8d``). Bench, coverage, mutants and
   gate simulation were run again on the new bench against these layouts at both levels: the partition's draw 26 of 30 and 18 of 20 (23 of 30 by the top's bench alone), coverage
   98.9% and 98.5%; the top's 26 of 30 and 16 of 20, coverage 99.3% and 98.8%, 19.1 s of bench simulation on a

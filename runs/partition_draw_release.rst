@@ -1,10 +1,11 @@
 Partition mutant draw at a release
 ==================================
 
-A release run of the partition counts only its design bench, which is the top's testbench with the partition tested
-as ``dut.u_beam0`` to ``dut.u_beam3``. The partition bench (``+test=resets``) is an extra bench and does not count
-there. We read the seven mutants of the all-modules draw that the top's bench leaves, to find checks that the top's
-bench could add.
+A release run of the partition counts only its design bench. At commit ``584145e`` that was the top's testbench
+with the partition tested as ``dut.u_beam0`` to ``dut.u_beam3``, and the partition bench (then its run ``resets``)
+was an extra bench, which does not count there. The seven mutants of the all-modules draw that the top's
+bench leaves were read, to find checks that the top's bench could add. The design bench has since become a suite of both benches
+(run record *Release runs of both levels*).
 
 Draw by the design bench alone
 ------------------------------
@@ -89,8 +90,10 @@ pins through a ``bind``.
 Outcome
 -------
 
-No check of the top's bench can catch these seven, so the bench was left unchanged, and the partition's release run
-misses the all-modules bar by the design bench alone (23 of 30 against 26). Its sign-off, which counts the partition
-bench, passes (26 of 30, 18 of 20). Closing the release needs a partition bench that is the partition's design bench,
-with its own workload run for power and its own coverage and draw; the top's bench would then no longer count at the
-partition. That bench was not written.
+No check of the top's bench can catch these seven, so the top's bench was left unchanged, and at commit ``584145e`` the
+partition's release draw by the design bench alone was 23 of 30 against 26. Its sign-off, which counts the partition
+bench, passed (26 of 30, 18 of 20).
+
+The partition's design bench is now the suite of the top's bench and the partition bench. A design bench may not look
+inside the design, so the bound check of the peak memory's pins stays in the extra bench, and the suite catches #1
+and #7 but not #25. Its release draw is 25 of 30 (run record *Release runs of both levels*).

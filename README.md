@@ -16,44 +16,51 @@ partition_15_eco1).
 `scripts/ir_pictures.py` the drops from both levels' sign-off runs (`make ir-pictures`). What chip
 integration needs is in *ESCOLAR-FE integration notes*.
 
-The design is **signed off**: one clean `make signoff` built both levels from a fresh clone
-(partition_15_eco1 and top_19_eco1; its break by hand in the top's ECO round and the repeated
-sign-off runs are in the run record), `signoff run` gives SIGNOFF PASS at both (29 checks at the
-partition, 30 at the top, each run with `--record`), and every own check passes, flat timing across
-both levels among them. Release 1.0 is not reached, because the partition's mutant draw by the
-top's bench alone is short of the release bar (Open, below). `signoff/pending` is empty.
+The design is **signed off**, and **release 1.0 is declared at commit `f73b78c` with one listed
+miss**. One clean `make signoff` built both levels from a fresh clone (partition_15_eco1 and
+top_19_eco1; its break by hand in the top's ECO round and the repeated sign-off runs are in the run
+record *Clean build and sign-off of both levels*). At commit `f73b78c`, on those layouts:
+
+- the top's release run (`signoff run signoff/escolar_fe.toml --release`) gives **SIGNOFF PASS**,
+  31 checks;
+- the partition's sign-off run gives SIGNOFF PASS, 30 checks, and its release run gives
+  **SIGNOFF FAIL on one bar**: its design bench catches 25 of 30 drawn mutants (83.3%) where a
+  release wants 85%. Every other check of that run passes at the release bars. The five survivors
+  change no port of the partition (Open, below);
+- every own check passes, flat timing across both levels among them.
+
+`signoff/pending` is empty. The release runs are in the run record *Release runs of both levels*.
 
 ## Targets and results
 
-Every figure comes from one clean build: `make signoff` from a fresh clone of commit `584145e`
-into an empty build folder, which built partition_15_eco1 and top_19_eco1 (run record *Clean build
-and sign-off of both levels*). Sign-off figures are from `signoff run --record` at both levels on
-those layouts at that commit, and are in `runs/signoff.csv`; own-check figures are from `make
-check-*` on the same build, reading each level's extraction and drop maps from those runs. The
-top's bench was shortened after that run (commits `21e41a5` to `29eff8d`); bench, coverage, mutants
-and gate simulation were run again on it at both levels against the same layouts, and those
-figures are the ones given here.
+Sign-off figures are from the release runs at commit `f73b78c` (`build/release/beam_partition`
+and `build/release/escolar_fe`) on the layouts of the clean build from commit `584145e` (run record
+*Clean build and sign-off of both levels*); no layout, view or netlist changed between the two
+commits. They match the figures recorded in `runs/signoff.csv`, which both release runs' `record`
+checks compared and passed. Own-check figures are from `make check-*` at commit `f73b78c` on the same build,
+reading each level's extraction and drop maps from the partition's sign-off run at that commit and
+the top's recorded sign-off run.
 
 | target | limit | result | source |
 |---|---|---|---|
-| bench on RTL | pass | 10 of 10 runs, and the partition bench's run | sign-off bench, both levels |
-| bench on synthesized and final netlists | pass | pass at both levels | sign-off gatesim, both levels |
-| ensemble cycles | at most 46,000 | 45,035 | bench run `workload` |
-| bench time | 40 s for all runs | 19.1 s of simulation on a loaded machine (16.9 s in another run) | sign-off bench, top |
-| coverage | 90% of lines and branches | 99.3% lines, 98.8% branches (top); 98.9% and 98.5% at the partition, by the top's bench | sign-off coverage |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | top sign-off |
-| mutants, partition draw | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 with the partition bench; **23 of 30 by the top's bench alone**, which is what a release counts | partition sign-off |
-| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 30,329 placed (partition); 8,756 synthesized, 14,384 placed (top) | sign-off size and placement |
-| die area | partition at most 2,400,000 um<sup>2</sup>, top at most 12,940,000 um<sup>2</sup> (locked) | 2,396,984 and 12,931,858 um<sup>2</sup> | sign-off goals |
+| bench on RTL | pass | top: 10 of 10 runs; partition: 11 of 11 runs of its suite (the top's runs and `partition_resets`) | release runs, both levels |
+| bench on synthesized and final netlists | pass | pass at both levels | release runs, gatesim |
+| ensemble cycles | at most 46,000 | 45,035 | bench run `workload`, release runs |
+| bench time | 40 s for all runs | top 30.3 s, partition suite 28.5 s, on a loaded machine | release runs, bench |
+| coverage | 90% of lines and branches | 99.3% lines, 98.8% branches (top); 98.9% and 98.5% (partition), each by its design bench | release runs, coverage |
+| mutants, top draw | 85% of 30, 70% of 20 in control at a release | 26 of 30 (86.7%), 16 of 20 (80%) | top release run |
+| mutants, partition draw | 85% of 30, 70% of 20 in control at a release | **25 of 30 (83.3%): missed by one mutant**, 18 of 20 (90%); sign-off, with the extra bench: 26 of 30, 17 of 20 | partition release run; partition sign-off run |
+| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 30,329 placed (partition); 8,756 synthesized, 14,384 placed (top) | release runs, size and placement |
+| die area | partition at most 2,400,000 um<sup>2</sup>, top at most 12,940,000 um<sup>2</sup> (locked) | 2,396,984 and 12,931,858 um<sup>2</sup> | release runs, goals |
 | die | 5:1, outer channels at most 30 um | 8,041.1 x 1,608.2 um, 30 um channels | *ESCOLAR-FE design plan*, Frozen outline |
-| partition setup, recovery, hold | no negative slack | setup +0.688 ns (slow), hold +0.063 ns (fast), recovery met | partition sign-off |
-| partition slew, capacitance, fanout, port buffers | Liberty limits, a buffer at each port | pass | partition sign-off |
-| partition DRC, LVS, antenna, routing, crossings, equivalence, IR, grid, clocks | clean | pass (DRC without density); IR 0.10% | partition sign-off |
-| partition power, full-load window | | 38.65 mW with SRAMs (est.) | partition sign-off |
-| top setup, recovery and hold in func, shift and mbist | no negative slack | setup +1.143 ns, recovery +3.514 ns (slow); hold +0.064 ns (fast) | top sign-off |
-| top antenna, slew, capacitance, fanout, port buffers | clean | pass | top sign-off |
-| top structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions, levels | clean | pass | top sign-off |
-| top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.71% (VDD) and 0.36% (VSS) against 1%; 161.6 mW at full load with the partitions (est.) | top sign-off |
+| partition setup, recovery, hold | no negative slack | setup +0.688 ns (slow), recovery +0.726 ns (slow), hold +0.063 ns (fast) | partition release run |
+| partition slew, capacitance, fanout, port buffers | Liberty limits, a buffer at each port | pass | partition release run |
+| partition DRC, LVS, antenna, routing, crossings, equivalence, IR, grid, clocks | clean | pass (DRC without density); IR 0.10% (VDD), 0.06% (VSS) against 0.6% | partition release run |
+| partition power, full-load window | | 38.65 mW with SRAMs (est.) | partition release run |
+| top setup, recovery and hold in func, shift and mbist | no negative slack | setup +1.143 ns, recovery +3.514 ns (slow); hold +0.064 ns (fast) | top release run |
+| top antenna, slew, capacitance, fanout, port buffers | clean | pass | top release run |
+| top structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions, levels | clean | pass | top release run |
+| top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.71% (VDD) and 0.36% (VSS) against 1%; 161.6 mW at full load with the partitions (est.) | top release run |
 | idle power, standard cells | at most 15% of full load | 5.81 mW against 121.75 mW, 4.77% | `make check-power` |
 | one-beam power, standard cells | at most 38% of full load | 35.38 mW, 29.06% | `make check-power` |
 | SRAM power beside them | | 40.44 mW at full load, 10.12 mW with one beam, 0.01 mW idle (est.) | `make check-power` |
@@ -70,34 +77,36 @@ figures are the ones given here.
 ## Status
 
 Closed: specification and interface notes (`doc/`), reference model, RTL of both levels (frozen),
-the testbench with coverage and the partition bench, the refill proof, constraints by mode, the
-frozen outline with 30 um outer channels, the flow of both levels to GDS with one ECO round each
-and the views, the clean `make signoff` with SIGNOFF PASS at both levels and every own check, the
-integration notes (*ESCOLAR-FE integration notes*), the power and IR pictures, CI.
+the testbench with coverage, the partition's suite bench, the refill proof, constraints by mode,
+the frozen outline with 30 um outer channels, the flow of both levels to GDS with one ECO round
+each and the views, the clean `make signoff` with SIGNOFF PASS at both levels and every own check,
+the top's release run, the integration notes (*ESCOLAR-FE integration notes*), the power and IR
+pictures, CI.
 
-Since the last hand-off layouts (partition_13_eco5, top_18_eco1):
+Since the hand-off of the clean build (commit `a66088e`):
 
-- The partition's flow folds the fixes of its five ECO rounds into its stages (wire capacitance
-  fitted to sign-off's extraction, port buffers at placement, SRAM-input slew and hold margins at
-  the tree stage, guard bands at global route) and keeps one hold round; its clock tree is
-  shallower (1.48 ns of insertion at sign-off against 2.62 ns, skew 0.56 ns against 0.36 ns).
-  Run record *Partition ECO rounds folded into the stages*.
-- Each level's stages run at a pinned thread count (partition 6, top 8), which joins their stamps;
-  the clean build repeated the trial partition_14 byte for byte.
-- `make signoff` runs the partition's sign-off beside the top's build, and writes each stage's
-  start and end to `build/stage_times.log`.
-- The top's bench reaches the same checks in 1,300,570 simulated cycles instead of 1,549,762.
-  The errors run acquires the abort's first ensemble while the error case sweeps, and the ring
-  run's threshold change during a readout is made on the resets run's last ensemble. The workload,
-  idle and one_beam runs and their power windows are unchanged.
+- The partition's design bench is the suite `beam_partition_suite_tb`: the top's ten runs with the
+  partitions where they stand, and the partition bench's run `partition_resets`, which drives the
+  partition's ports in ways that the top's ports can't (*ESCOLAR-FE design plan*, Testbench). A
+  release counts it. The partition bench's check of the peak memory's pins, which looks inside the
+  partition, stays in the extra bench, which counts at sign-off only. CI now runs the partition's
+  bench as well.
+- Synthesis's build stamp leaves the design description's bench out, so a bench change no longer
+  restarts both layouts. The new stamps were written once over the clean build's databases, with
+  `make -t`, since no input of any stage changed.
+- `make release` runs the release bars at both levels, each into `build/release/`.
+- The partition's sign-off run, both release runs and every own check were run at commit
+  `f73b78c` (run record *Release runs of both levels*).
 
 Open:
-- Release 1.0. A release run counts only the design's own bench, and the partition's draw is then
-  23 of 30 against 26. None of the seven survivors can be seen at the top's ports: four change
-  nothing at the partition's own ports either, and three show there only under stimulus that the
-  top never applies (run record *Partition mutant draw at a release*). Closing it needs a
-  partition bench that is the partition's design bench, with its own workload and coverage. No
-  `--release` run was made at either level.
+- The partition's release bar for mutants over all modules: 25 of 30 (83.3%) against 85%, short
+  by one. The five survivors change no port of the partition: two are proved to change none, one
+  is argued from the RTL, one changes a window's ready flag only in cycles where the schedule does
+  not use it (simulated at every start phase), and one writes a peak memory word after an abort
+  that the next start overwrites before any readout, which only the memory's pins show, where a
+  design bench may not look (run records *Partition mutant draw at a release* and *Release runs of
+  both levels*). No run or probe found a way to show one of the two unproved ones at a port, and
+  the design and the draw are not changed to remove a mutant.
 - Density in DRC was not checked in any run.
 
 Known weaknesses:
@@ -115,9 +124,10 @@ Known weaknesses:
 - The flow's mode-free constraints time the scan inputs at the core period. The top's route stage
   read -0.251 ns on them, and its ECO round sizes with the scan inputs held low, as the functional
   and BIST modes hold them; sign-off times them only in the shift mode.
-- Four mutants of the partition's draw survive even with the partition bench, none of which
-  changes what reaches a port; one more mutant's proof of no effect is close to the prover's time
-  limit, so the partition's control draw can move by one between runs.
+- Four mutants of the partition's draw survive even with the extra bench, and five by the design
+  bench alone, none of which changes what reaches a port; one more mutant's proof of no effect is
+  close to the prover's time limit, so the partition's control draw moved by one between the
+  sign-off and release runs of one commit (17 and 18 of 20).
 - The partition's clock tree has 0.56 ns of skew at sign-off (0.36 ns before it was made
   shallower), and the SRAM clock pins lead the partition's registers by 0.43 to 0.59 ns at the
   slow corner, not the plan's 0.8 ns (DR-09); the SRAM pins' hold passes at sign-off at every
@@ -143,8 +153,9 @@ The test command, run by CI on every landing:
     make ci
 
 It runs the model's selftest and case check, the refill proof, `signoff run --only
-lock,design,bench,coverage,mutants` on the top, the partition through global placement with its
-constraint and floorplan checks, and `signoff run --early` on both levels.
+lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the partition, the
+partition through global placement with its constraint and floorplan checks, and `signoff run
+--early` on both levels.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs `signoff run` on the partition
 beside the top's build and then on the top, and then the project's own checks: the scan flush of
@@ -155,11 +166,13 @@ cores) the clean run took 1 h 56 min to build both levels, 45 minutes for the pa
 top's build, 72 minutes for the top's sign-off at `-j 14` and about 30 minutes of own checks, about
 3 h 40 min in all when each step follows the one it needs; the stage times are in its run record. After a change that moves a level's main figures (cells, area, power, wire length,
 slack), `make signoff SIGNOFF_FLAGS=--record` writes them to `runs/signoff.csv`, which must then be
-committed, since sign-off's `record` check holds every later run to them; `SIGNOFF_FLAGS=--release`
-runs the release bars against that record. `make own-faults` shows each own check failing on a
+committed, since sign-off's `record` check holds every later run to them. `make release`, after
+`make signoff`, runs `signoff run --release` at both levels side by side into `build/release/`
+(the top's run reads the partition's sign-off run); at commit `f73b78c` the partition's release run
+took 46 minutes at `-j 6` and the top's 35 minutes at `-j 14`, one after the other. `make own-faults` shows each own check failing on a
 damaged input. `make handoff` collects each level's GDS, LEF, Liberty and SPEF at three corners,
 netlist and constraints in `build/handoff/`, with a checksum of every file; none of them is
-committed, and it ran on the clean build above.
+committed, and it ran on the clean build above and again at commit `f73b78c`.
 
 Other targets: `make partition` (through its ECO rounds, each of which takes its parasitics from
 `signoff run --only parasitics` on the layout before it, and its views, which take sign-off's
