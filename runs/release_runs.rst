@@ -144,6 +144,12 @@ run at ``-j 14`` after them: 35 minutes. The own checks beside the top's release
 runs both release runs side by side (partition at ``-j 6``, top at ``-j 9``) once ``make signoff`` has written the
 partition's sign-off run.
 
+``make release RELEASE_OUT=build/release_check`` at commit ``a2dae6c`` (documents only since ``f73b78c``) then ran
+both release runs again side by side, into a folder of their own: the same verdicts and draws (partition 25 of 30 and
+18 of 20, SIGNOFF FAIL on ``mutants`` alone, 47 minutes; top 26 of 30 and 16 of 20, SIGNOFF PASS with 31 checks, 41
+minutes at ``-j 9``), and the target ended with "release run of beam_partition failed". The figures in the README are
+those of the runs at ``f73b78c``.
+
 Outcome
 -------
 

@@ -169,7 +169,8 @@ slack), `make signoff SIGNOFF_FLAGS=--record` writes them to `runs/signoff.csv`,
 committed, since sign-off's `record` check holds every later run to them. `make release`, after
 `make signoff`, runs `signoff run --release` at both levels side by side into `build/release/`
 (the top's run reads the partition's sign-off run); at commit `f73b78c` the partition's release run
-took 46 minutes at `-j 6` and the top's 35 minutes at `-j 14`, one after the other. `make own-faults` shows each own check failing on a
+took 46 minutes at `-j 6` and the top's 35 minutes at `-j 14`, one after the other, and `make
+release` itself, run once more at commit `a2dae6c`, took 47 minutes with the same verdicts. `make own-faults` shows each own check failing on a
 damaged input. `make handoff` collects each level's GDS, LEF, Liberty and SPEF at three corners,
 netlist and constraints in `build/handoff/`, with a checksum of every file; none of them is
 committed, and it ran on the clean build above and again at commit `f73b78c`.
