@@ -94,10 +94,11 @@ endef
 FLOORPLAN_EXTRA_$(TOP) = $(wildcard build/$(PARTITION)/views.stamp)
 $(eval $(call stamp_block,$(PARTITION)))
 $(eval $(call stamp_eco_rounds,$(PARTITION)))
-$(call stamp,$(PARTITION),views,flow/stages/views.tcl,$(PARTITION_VIEW_STAGE),--setting stage=$(PARTITION_VIEW_STAGE))
+VIEW_SCRIPTS := flow/stages/views.tcl scripts/timing_view.py scripts/liberty_cells.py
+$(call stamp,$(PARTITION),views,$(VIEW_SCRIPTS),$(PARTITION_VIEW_STAGE),--setting stage=$(PARTITION_VIEW_STAGE))
 $(eval $(call stamp_block,$(TOP)))
 $(eval $(call stamp_eco_rounds,$(TOP)))
-$(call stamp,$(TOP),views,flow/stages/views.tcl,$(LAYOUT_STAGE_$(TOP)),--setting stage=$(LAYOUT_STAGE_$(TOP)))
+$(call stamp,$(TOP),views,$(VIEW_SCRIPTS),$(LAYOUT_STAGE_$(TOP)),--setting stage=$(LAYOUT_STAGE_$(TOP)))
 
 # STAGE RUNS
 define run_openroad
@@ -191,6 +192,7 @@ $(foreach block,$(BLOCKS),$(foreach round,$(ECO_ROUNDS_$(block)),$(eval $(call e
 
 # TIMING AND PHYSICAL VIEWS
 # One openroad session per corner, because a session with several corners writes the slow clock-to-output into every view.
+# The three corners run side by side, two threads each; timing analysis doesn't depend on the thread count.
 # A routed layout is timed on sign-off's extraction at each corner, so that the top sees the delays that sign-off and
 # flat timing see.
 define views_rule
@@ -201,12 +203,14 @@ build/$(1)/views.done: build/$(1)/views.stamp $(3)
 	$(if $(filter final eco%,$(2)),signoff run signoff/$(1).toml --only parasitics -D stage=$(2) \
 		--out build/$(1)/views_extraction > build/$(1)/logs/views_extraction.out 2>&1 \
 		|| { tail -n 30 build/$(1)/logs/views_extraction.out; exit 1; })
-	for corner in slow typ fast; do \
-		BLOCK=$(1) VIEW_STAGE=$(2) VIEW_CORNER=$$$$corner VIEW_PARASITICS=build/$(1)/views_extraction/parasitics \
-			NUM_CORES=$(THREADS_$(1)) openroad -exit -no_init -threads $(THREADS_$(1)) \
-			-log build/$(1)/logs/views_$$$$corner.log flow/stages/views.tcl > /dev/null 2>&1 \
-			|| { tail -n 30 build/$(1)/logs/views_$$$$corner.log; exit 1; }; \
-	done
+	pids=""; for corner in slow typ fast; do \
+		BLOCK=$(1) VIEW_STAGE=$(2) VIEW_CORNER=$$$$corner VIEW_PARASITICS=build/$(1)/views_extraction/parasitics PYTHON=$(PYTHON) \
+			NUM_CORES=2 openroad -exit -no_init -threads 2 \
+			-log build/$(1)/logs/views_$$$$corner.log flow/stages/views.tcl > build/$(1)/logs/views_$$$$corner.out 2>&1 & \
+		pids="$$$$pids $$$$!"; \
+	done; \
+	status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	[ $$$$status = 0 ] || { tail -n 30 build/$(1)/logs/views_*.out; exit 1; }
 	$$(call stage_time,end,$(1)/views)
 	touch $$@
 endef

@@ -18,16 +18,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PARTITION TIMING MODEL
-# The partition's timing model holds one delay per arc, its late one, so its early clock-to-output stands about 4% above
-# the partition's own early paths. The model's early derate is lowered to cover that, from flat timing's ratio of 0.914
-# at the fast corner and 0.925 at the slow one on every output. The flat netlist has no such cell, so flat timing skips this.
-set partition_models [get_lib_cells -quiet */beam_partition]
-if {[llength $partition_models]} {
-    set_timing_derate -early 0.91 -cell_delay $partition_models
-}
+# The partition's timing view carries its arcs without derates, as a cell's Liberty does, so the derates above apply
+# to it as to any cell. Its checks already hold the partition's own variation (ESCOLAR-FE integration notes, Timing
+# views).
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without drivers, because write_timing_model would count the driving cell into every arc.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
