@@ -95,13 +95,23 @@ check-clock-figures:
 	timeout $(TIMING_TIMEOUT) $(CLOCK_FIGURES) --constraints $(TIMING_CONSTRAINTS) --out $(CHECKS_OUT)/clock-figures \
 		|| { $(call timing_unfinished,$(CHECKS_OUT)/clock-figures); exit 1; }
 
-# A copy of the constraints limits the slew on the clock paths, which these figures do not measure.
+# A copy of the constraints limits the slew on the clock paths, which these figures do not measure. A copy of the
+# partition's constraints then raises the hold uncertainty above the SRAM inputs' hold slack at the slow corner.
+FAULT_SRAM_HOLD_UNCERTAINTY_NS ?= 1.0
 fault-clock-figures:
 	rm -rf $(TIMING_DEV)/fault-clock-figures
-	mkdir -p $(TIMING_DEV)/fault-clock-figures
+	mkdir -p $(TIMING_DEV)/fault-clock-figures/hold
 	cp -r $(TIMING_CONSTRAINTS) $(TIMING_DEV)/fault-clock-figures/constraints
 	echo "set_max_transition 0.5 -clock_path [all_clocks]" >> $(TIMING_DEV)/fault-clock-figures/constraints/$(TOP).sdc
 	! timeout $(TIMING_TIMEOUT) $(CLOCK_FIGURES) --constraints $(TIMING_DEV)/fault-clock-figures/constraints \
 		--out $(TIMING_DEV)/fault-clock-figures/check
 	grep "^result FAIL set_max_transition -clock_path in .*/$(TOP).sdc:[0-9]*" $(TIMING_DEV)/fault-clock-figures/check/summary.txt
 	@echo "fault-clock-figures: the check fails on the clock-path slew limit, as it must"
+	cp $(PARTITION_CLOCK_SDC) $(TIMING_DEV)/fault-clock-figures/hold/$(PARTITION).func.sdc
+	echo "set_clock_uncertainty -hold $(FAULT_SRAM_HOLD_UNCERTAINTY_NS) [get_clocks clk]" \
+		>> $(TIMING_DEV)/fault-clock-figures/hold/$(PARTITION).func.sdc
+	! timeout $(TIMING_TIMEOUT) $(CLOCK_FIGURES) --partition-sdc $(TIMING_DEV)/fault-clock-figures/hold/$(PARTITION).func.sdc \
+		--corners slow --constraints $(TIMING_CONSTRAINTS) --out $(TIMING_DEV)/fault-clock-figures/hold/check
+	grep "^result FAIL .*SRAM input hold slack -[0-9.]* ns at .* in $(PARTITION) at slow" \
+		$(TIMING_DEV)/fault-clock-figures/hold/check/summary.txt
+	@echo "fault-clock-figures: the check fails on negative SRAM input hold slack, as it must"

@@ -9,6 +9,7 @@ from timing_sessions import (braced, conclude, empty_folder, finished_figures, p
                              session_file)
 
 CLOCK_PATH_SLEW = re.compile(r"^\s*set_max_transition\b.*\s-clock_path\b")
+SRAM_SLACKS = (("read_setup", "read setup"), ("input_setup", "input setup"), ("input_hold", "input hold"))
 
 
 def arguments():
@@ -158,6 +159,19 @@ def main():
                 if key in ("cell_area_um2", "free_core_area_um2", "utilization_pct", "complete") or key.endswith("_pin_ns"):
                     continue
                 summary.append(f"figure {level}_{corner}_{key} {value}")
+
+    # SRAM PATHS
+    # The SRAM clock pins lead the partition's registers, which their input hold needs. The lead is enough while the
+    # read paths and the SRAM inputs keep positive setup and hold slack at every corner.
+    for corner in options.corners:
+        figures = measured[(options.partition, corner)]
+        for key, label in SRAM_SLACKS:
+            slack = figures.get(f"sram_{key}_slack_ns", "none")
+            if slack == "none":
+                failures.append(f"no SRAM {label} path in {options.partition} at {corner}")
+            elif float(slack) < 0:
+                failures.append(f"SRAM {label} slack {slack} ns at {figures[f'sram_{key}_pin']} in {options.partition}"
+                                f" at {corner}")
 
     # PARTITIONS SEEN FROM THE TOP
     # A partition's registers follow its clock pin by the partition's own mean insertion, measured at the same corner.

@@ -106,5 +106,67 @@ foreach clock [all_clocks] {
 }
 close $arrivals
 
+# SRAM PATHS
+# Read paths start at an SRAM clock pin and leave by A_DOUT toward the capture registers. The inputs are the SRAM pins
+# that the Liberty gives a setup or hold check, and a pin that the mode holds constant has no path. Slacks come from
+# the path search, because a pin's slack property ignores exceptions through it.
+proc worst_path {name path_ends} {
+    set worst ""
+    foreach path_end $path_ends {
+        if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+            set worst $path_end
+        }
+    }
+    figure sram_${name}_paths [llength $path_ends]
+    figure sram_${name}_slack_ns [expr {$worst eq "" ? "none" : [format %.4f [expr {[$worst slack] * 1e9}]]}]
+    figure sram_${name}_pin [expr {$worst eq "" ? "none" : [get_full_name [$worst pin]]}]
+    return $worst
+}
+
+set srams [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13*" *]
+if {[llength $srams]} {
+    set outputs {}
+    set inputs {}
+    foreach sram $srams {
+        set checked {}
+        foreach arcs [[$sram liberty_cell] timing_arc_sets] {
+            if {[$arcs role] in {setup hold}} {
+                lappend checked [[$arcs to] name]
+            }
+        }
+        foreach pin [get_pins -of_objects $sram] {
+            set port [get_property $pin lib_pin_name]
+            if {$port in $checked} {
+                lappend inputs $pin
+            } elseif {[string match A_DOUT* $port]} {
+                lappend outputs $pin
+            }
+        }
+    }
+    figure srams [llength $srams]
+    figure sram_read_pins [llength $outputs]
+    figure sram_input_pins [llength $inputs]
+
+    # One path per endpoint. The worst read path's A_DOUT pin is named beside its capture register.
+    set clock_pins [get_pins -of_objects $srams -filter "is_clock"]
+    set reads [find_timing_paths -from $clock_pins -through $outputs -path_delay max -endpoint_path_count 1 \
+        -group_path_count [expr {4 * [llength $outputs]}]]
+    set worst [worst_path read_setup $reads]
+    set source none
+    if {$worst ne ""} {
+        foreach pin [[$worst path] pins] {
+            if {$pin in $outputs} {
+                set source [get_full_name $pin]
+            }
+        }
+    }
+    figure sram_read_setup_source $source
+
+    foreach {name delay} {input_setup max input_hold min} {
+        worst_path $name [find_timing_paths -to $inputs -path_delay $delay -endpoint_path_count 1 \
+            -group_path_count [llength $inputs]]
+    }
+}
+
 figure complete 1
 close $figure_file
