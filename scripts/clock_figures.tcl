@@ -108,8 +108,8 @@ close $arrivals
 
 # SRAM PATHS
 # Read paths start at an SRAM clock pin and leave by A_DOUT toward the capture registers. The inputs are the SRAM pins
-# that the Liberty gives a setup or hold check, and a pin that the mode holds constant has no path. Slacks come from
-# the path search, because a pin's slack property ignores exceptions through it.
+# that the Liberty gives a setup or hold check. A tied input, or one that the mode holds constant, has no path. Slacks
+# come from the path search, because a pin's slack property still counts paths that a false path through it removes.
 proc worst_path {name path_ends} {
     set worst ""
     foreach path_end $path_ends {
