@@ -1,5 +1,6 @@
 # PHYSICAL CHECKS
-# TopMetal2 wide-line spacing on the final GDS of each level, and the full-load IR maps of the levels' sign-off runs.
+# TopMetal2 wide-line spacing on the final GDS of each level, the full-load IR maps of the levels' sign-off runs, and
+# the distance from each port's pin to its buffer on each level's hand-off database.
 PYTHON_EXE ?= python3
 PARTITION ?= beam_partition
 TOP ?= escolar_fe
@@ -7,7 +8,7 @@ CHECKS_OUT ?= build/checks
 PHYSICAL_DEV ?= build/physical_dev
 PHYSICAL_TIMEOUT ?= 600
 
-.PHONY: check-tm2-spacing fault-tm2-spacing check-ir-maps fault-ir-maps
+.PHONY: check-tm2-spacing fault-tm2-spacing check-ir-maps fault-ir-maps check-port-buffers fault-port-buffers
 
 # A check that dies before it writes its verdict leaves a failing summary.
 physical_unfinished = tail -n 1 $(1)/summary.txt 2>/dev/null | grep -q "^result FAIL" \
@@ -67,3 +68,36 @@ fault-ir-maps:
 		$(patsubst %,--run %,$(filter-out $(PARTITION)=%,$(IR_RUNS))) $(IR_SETTINGS) --out $(PHYSICAL_DEV)/fault-ir-maps/check
 	grep "^result FAIL VDD drop of all levels .* over $(IR_LIMIT_PCT)%; VSS drop of all levels" $(PHYSICAL_DEV)/fault-ir-maps/check/summary.txt
 	@echo "fault-ir-maps: the check fails on the scaled partition run, as it must"
+
+# PORT BUFFERS
+# Every signal port's buffer, or the hold delay cell in front of it, stands beside the port's pin at both levels.
+TOP_ODB ?= $(TOP_LAYOUT)/$(TOP).odb
+PARTITION_ODB ?= $(PARTITION_LAYOUT)/$(PARTITION).odb
+PORT_BUFFER_LIMIT_UM_$(TOP) ?= 20
+PORT_BUFFER_LIMIT_UM_$(PARTITION) ?= 80
+PORT_BUFFER_LEVELS ?= $(PARTITION)=$(PARTITION_ODB) $(TOP)=$(TOP_ODB)
+OPENROAD_BANNER := ^OpenROAD\|^Features\|^This program\|^Components
+PORT_BUFFERS = openroad -python -exit -no_init scripts/port_buffers.py \
+	$(foreach level,$(PARTITION) $(TOP),--limit $(level)=$(PORT_BUFFER_LIMIT_UM_$(level)))
+
+check-port-buffers:
+	rm -rf $(CHECKS_OUT)/port-buffers
+	timeout $(PHYSICAL_TIMEOUT) $(PORT_BUFFERS) $(PORT_BUFFER_LEVELS:%=--level %) --out $(CHECKS_OUT)/port-buffers 2>&1 \
+		| grep -v "$(OPENROAD_BANNER)"; \
+	[ $${PIPESTATUS[0]} = 0 ] || { $(call physical_unfinished,$(CHECKS_OUT)/port-buffers); exit 1; }
+
+# One port buffer of a copy of the top database is moved 300 um from its pin.
+FAULT_PORT_BUFFER_PORT ?= result_valid
+FAULT_PORT_BUFFER_UM ?= 300
+fault-port-buffers:
+	rm -rf $(PHYSICAL_DEV)/fault-port-buffers
+	mkdir -p $(PHYSICAL_DEV)/fault-port-buffers
+	openroad -python -exit -no_init scripts/move_port_buffer.py --odb $(TOP_ODB) --port $(FAULT_PORT_BUFFER_PORT) \
+		--distance-um $(FAULT_PORT_BUFFER_UM) --out $(PHYSICAL_DEV)/fault-port-buffers/$(TOP).odb \
+		> $(PHYSICAL_DEV)/fault-port-buffers/move.log 2>&1 || { cat $(PHYSICAL_DEV)/fault-port-buffers/move.log; exit 1; }
+	grep "^move port buffer:" $(PHYSICAL_DEV)/fault-port-buffers/move.log
+	! timeout $(PHYSICAL_TIMEOUT) $(PORT_BUFFERS) --level $(TOP)=$(PHYSICAL_DEV)/fault-port-buffers/$(TOP).odb \
+		--out $(PHYSICAL_DEV)/fault-port-buffers/check > $(PHYSICAL_DEV)/fault-port-buffers/check.log 2>&1
+	grep "^result FAIL.* $(FAULT_PORT_BUFFER_PORT) is [0-9.]* um from its buffer .* in $(TOP), over" \
+		$(PHYSICAL_DEV)/fault-port-buffers/check/summary.txt
+	@echo "fault-port-buffers: the check fails on the moved port buffer, as it must"
