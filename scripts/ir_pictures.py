@@ -1,4 +1,5 @@
-"""Draw each rail's static drop at the requirement's load over the whole die, top and partition drops added."""
+"""Draw each rail's static drop at the requirement's load over the whole die, top and partition drops added, on the
+scale of the levels' worst points summed."""
 
 import argparse
 import os
@@ -162,12 +163,18 @@ def main():
         print(f"ir-pictures: {rail} worst {worst_mv:.3f} mV ({worst_pct:.3f}%) in {places[worst]} at "
               f"({points[worst, 0]:.1f}, {points[worst, 1]:.1f}) um, {len(values)} pins")
 
+        # The figure held to the limit is the sum of each level's worst point, as in check-ir-maps, which bounds
+        # every point of the map from above. The scale runs to it.
+        bound_mv = (drop(voltage[:, 2]).max() + drop(block_voltage[:, 2]).max()) * arguments.load_factor * 1000
+        bound_pct = bound_mv / 10 / arguments.supply_v
+        print(f"ir-pictures: {rail} levels' worst points summed {bound_mv:.3f} mV ({bound_pct:.3f}%)")
+
         # MAP
         span_x = die[2] - die[0]
         span_y = die[3] - die[1]
         scale = arguments.width / span_x
         size = (arguments.width, max(20, int(round(span_y * scale))))
-        grid = raster(die, scale, size, points, values / worst_mv, spread=3)
+        grid = raster(die, scale, size, points, values / bound_mv, spread=3)
         width, height = size
         top_band, right_band, margin = 54, 150, 10
         image = numpy.full((height + top_band + margin, width + right_band + 2 * margin, 3), 255, dtype=numpy.uint8)
@@ -200,24 +207,27 @@ def main():
                 if 0 <= y < height and 0 <= x < width:
                     map_area[y, x] = (255, 0, 0)
 
-        draw_text(image, f"{rail} DROP AT {arguments.load_factor:g} x FULL LOAD, TOP AND PARTITIONS ADDED", margin, 6)
-        draw_text(image, f"WORST {worst_mv:.2f} mV ({worst_pct:.3f}%) IN {places[worst]}, LIMIT "
-                         f"{arguments.limit_pct:g}%. TAPS BLACK, WORST RED", margin, 28)
+        draw_text(image, f"{rail} AT {arguments.load_factor:g} x FULL LOAD, LEVELS' WORST POINTS SUMMED "
+                         f"{bound_mv:.2f} mV ({bound_pct:.3f}%), LIMIT {arguments.limit_pct:g}%".replace("'", ""), margin, 6)
+        draw_text(image, f"MAP OF BOTH LEVELS ADDED: WORST {worst_mv:.2f} mV ({worst_pct:.3f}%) IN {places[worst]}, "
+                         f"RED. TAPS BLACK", margin, 28)
         bar_left = margin + width + 12
         ramp = colour(numpy.linspace(1.0, 0.0, height))
         image[top_band:top_band + height, bar_left:bar_left + 14] = ramp[:, None, :]
-        draw_text(image, f"{worst_mv:.2f} mV", bar_left + 20, top_band)
-        draw_text(image, f"{worst_pct:.3f}%", bar_left + 20, top_band + 18)
+        draw_text(image, f"{bound_mv:.2f} mV", bar_left + 20, top_band)
+        draw_text(image, f"{bound_pct:.3f}%", bar_left + 20, top_band + 18)
         draw_text(image, "0 mV", bar_left + 20, top_band + height - 14)
 
         sources = ", ".join(os.path.join(run, "ir", f"{rail}.voltage.csv") for run in runs.values())
         path = os.path.join(arguments.out, f"ir_{rail.lower()}.png")
         write_png(path, image, {
-            "Title": f"{rail} static drop at {arguments.load_factor:g} times full-load power, top and partitions added",
+            "Title": f"{rail} static drop at {arguments.load_factor:g} times full-load power, levels' worst points "
+                     f"summed {bound_mv:.3f} mV ({bound_pct:.3f}%)",
             "Software": "scripts/ir_pictures.py",
             "Source": sources,
-            "Description": f"worst {worst_mv:.3f} mV ({worst_pct:.3f}% of {arguments.supply_v:g} V) in "
-                           f"{places[worst]}, limit {arguments.limit_pct:g}%",
+            "Description": f"map of both levels added, worst {worst_mv:.3f} mV ({worst_pct:.3f}% of "
+                           f"{arguments.supply_v:g} V) in {places[worst]}; levels' worst points summed "
+                           f"{bound_mv:.3f} mV ({bound_pct:.3f}%), limit {arguments.limit_pct:g}%",
         })
         size = os.path.getsize(path)
         print(f"ir-pictures: wrote {path}, {size} bytes")
