@@ -69,52 +69,8 @@ puts $channel [string range $annotation [string first "partially" $annotation] e
 close $channel
 
 # CONSTRAINTS
-# Analysis settings come first, because the mode file already asks for arrivals and any later change times the design
-# again. The port budgets count from the mean clock arrival at the top's own registers, as at the top's sign-off, where each
-# partition is a macro. The register search of the arrival helper is narrowed to the top instance's cells while the
-# mode file is read.
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-set ::clock_tree_built 1
-rename ::sta::all_registers ::sta::flat_all_registers
-proc ::sta::all_registers {args} {
-    set top [sta::top_instance]
-    set found {}
-    set pins [expr {[lsearch -regexp $args {^-(clock|data|output)_pins$}] >= 0}]
-    foreach object [::sta::flat_all_registers {*}$args] {
-        set instance [expr {$pins ? [$object instance] : $object}]
-        if {[$instance parent] eq $top} {
-            lappend found $object
-        }
-    }
-    return $found
-}
-
-cd $flat(root)
-set sdc_status [catch {source $flat(sdc)} sdc_message]
-rename ::sta::all_registers {}
-rename ::sta::flat_all_registers ::sta::all_registers
-if {$sdc_status} {
-    error "$flat(sdc): $sdc_message"
-}
-cd $flat(out)
-
-foreach clock [all_clocks] {
-    if {![$clock is_virtual] && ![$clock is_propagated]} {
-        set_propagated_clock $clock
-    }
-}
-
-set channel [open $flat(out)/reference.txt w]
-foreach key [array names ::clock_arrival::chosen] {
-    lassign [split $key ,] clock pin
-    puts $channel "$clock $pin"
-    if {[[$::clock_arrival::chosen($key) instance] parent] ne [sta::top_instance]} {
-        error "the port budgets of $clock count from $pin, which is not a register of the top"
-    }
-}
-close $channel
+source [file join [file dirname [info script]] view_timing_boundary.tcl]
+read_mode_constraints $flat(sdc) $flat(root) $flat(out) [concat $flat(partition) $flat(memories)]
 
 # SLACK BY CHECK
 # The worst path of each path group gives the worst slack of each check, and the failing paths give the failing
@@ -204,6 +160,25 @@ foreach {direction pins} [list into_partitions $inputs out_of_partitions $output
 }
 close $boundary
 
+# BOUNDARY PINS
+# An input's paths reach every load of its net inside the partition, and an output's every load outside it, and no
+# other path reaches these loads.
+proc boundary_leaves {pin instance direction} {
+    set leaves {}
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_hierarchical] || ![$other is_load]} continue
+        set inside [string match "$instance/*" [get_full_name $other]]
+        if {$inside == ($direction eq "input")} {
+            lappend leaves $other
+        }
+    }
+    $pins finish
+    return $leaves
+}
+write_boundary_pins $flat(out)/pins.txt $flat(instances) $flat(partition_clocks) boundary_leaves
+
 # CLOCK ARRIVAL BY LEVEL
 # Mean latest rising arrival of the core clock at the top's registers and at each partition's, SRAMs left out.
 proc latest_arrival {pin} {
@@ -243,6 +218,57 @@ foreach name $flat(instances) {
     set mean [expr {[tcl::mathop::+ {*}$arrivals($name)] / [llength $arrivals($name)]}]
     figure ${name}_register_offset_ns [format %.4f [expr {$mean - $top_mean}]]
 }
+
+# CLOCK INSERTION
+# Earliest and latest rising arrival of the core clock at every flop and latch of both levels, SRAMs left out, from
+# the arrival at the clock port, where the port's driving cell has already acted. The slew at the port is kept for the
+# views' tables.
+proc rising_arrival {pin clock side} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> name] || $name ne $clock} continue
+        set arrival [$path arrival]
+        if {$found eq "" || ($side eq "min" ? $arrival < $found : $arrival > $found)} {
+            set found $arrival
+        }
+    }
+    $paths finish
+    return $found
+}
+
+set clock [sta::find_clock $flat(core_clock)]
+set port [lindex [$clock sources] 0]
+set registers {}
+foreach side {min max} {
+    set origin [rising_arrival $port $flat(core_clock) $side]
+    if {$origin eq ""} {
+        error "no $side arrival of $flat(core_clock) at its port"
+    }
+    set extreme ""
+    foreach pin [sta::all_registers -clock_pins -clock $clock] {
+        if {[get_name [[$pin instance] cell]] in $flat(memories)} continue
+        set arrival [rising_arrival $pin $flat(core_clock) $side]
+        if {$arrival eq ""} continue
+        if {$side eq "min"} {
+            dict incr registers [get_name [[$pin instance] cell]]
+        }
+        if {$extreme eq "" || ($side eq "min" ? $arrival < $extreme : $arrival > $extreme)} {
+            set extreme $arrival
+            set extreme_pin [get_full_name $pin]
+        }
+    }
+    figure clock_insertion_${side}_ns [format %.4f [expr {($extreme - $origin) * 1e9}]]
+    figure clock_insertion_${side}_pin $extreme_pin
+    figure clock_port_slew_${side}_ns [format %.4f [expr {[[lindex [$port vertices] 0] slew rise $side] * 1e9}]]
+}
+figure clock_insertion_registers [tcl::mathop::+ {*}[dict values $registers]]
+set channel [open $flat(out)/clock_registers.txt w]
+dict for {cell found} $registers {
+    puts $channel "$cell $found"
+}
+close $channel
 
 figure complete 1
 close $figures
