@@ -400,7 +400,7 @@ def main():
                         + unmatched_paths[0])
         (out / "unmatched.txt").write_text("\n".join(unmatched_paths) + "\n")
     for (corner, check, direction), found in optimistic.items():
-        difference, pin, mode = max(found)
+        difference, pin, mode = max(found, key=lambda item: item[0])
         failures.append(f"views more optimistic than flat timing on {direction} {check} at {corner}: {len(found)} pins "
                         f"and modes over {options.view_tolerance} ns, worst {difference:+.4f} ns on {pin} in {mode}")
 

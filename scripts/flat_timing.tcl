@@ -238,14 +238,32 @@ proc rising_arrival {pin clock side} {
     return $found
 }
 
+# sta puts the driving cell's delay on the edges out of the port, so the port's vertex holds the bare clock edge. The
+# port's arrival is taken at its nearest load instead, which leaves out the shortest wire delay of the port's net.
+proc port_arrival {port clock side} {
+    set found ""
+    set pins [$port connected_pin_iterator]
+    while {[$pins has_next]} {
+        set load [$pins next]
+        if {[$load is_hierarchical] || ![$load is_load]} continue
+        set arrival [rising_arrival $load $clock $side]
+        if {$arrival ne "" && ($found eq "" || $arrival < $found)} {
+            set found $arrival
+        }
+    }
+    $pins finish
+    if {$found eq ""} {
+        error "no $side arrival of $clock at the loads of its port"
+    }
+    return $found
+}
+
 set clock [sta::find_clock $flat(core_clock)]
 set port [lindex [$clock sources] 0]
 set registers {}
 foreach side {min max} {
-    set origin [rising_arrival $port $flat(core_clock) $side]
-    if {$origin eq ""} {
-        error "no $side arrival of $flat(core_clock) at its port"
-    }
+    set origin [port_arrival $port $flat(core_clock) $side]
+    figure clock_port_arrival_${side}_ns [format %.4f [expr {$origin * 1e9}]]
     set extreme ""
     foreach pin [sta::all_registers -clock_pins -clock $clock] {
         if {[get_name [[$pin instance] cell]] in $flat(memories)} continue
