@@ -18,9 +18,20 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PARTITION TIMING MODEL
-# The partition's timing view carries its arcs without derates, as a cell's Liberty does, so the derates above apply
-# to it as to any cell. Its checks already hold the partition's own variation (ESCOLAR-FE integration notes, Timing
-# views).
+# The partition's timing view gives each arc one delay, its late one without derates, since a timer keeps one arc of a
+# kind between two pins. Its early delay is at least 0.9511 of it at fast, 0.9573 at typical and 0.9644 at slow
+# (partition_15_eco1, the share that each view states), so the model's early derate is the cells' 0.95 times that
+# share, less 0.005 as a guard band. Its late derate has 0.01 of guard band over the cells' 1.05. Both bands cover
+# the views' interpolation, which flat timing checks pin by pin (ESCOLAR-FE integration notes, Timing views).
+set partition_early_derates {slow 0.911 typical 0.904 fast 0.898}
+foreach model [get_lib_cells -quiet */beam_partition] {
+    if {![regexp {_(slow|typ|fast)/} [get_full_name $model] -> corner]} {
+        error "no corner in the name of [get_full_name $model]"
+    }
+    set corner [string map {typ typical} $corner]
+    set_timing_derate -early [dict get $partition_early_derates $corner] -cell_delay $model
+    set_timing_derate -late 1.06 -cell_delay $model
+}
 
 # PORT DRIVERS AND LOADS
 # The timing views are written without drivers, because write_timing_model would count the driving cell into every arc.

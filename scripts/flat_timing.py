@@ -337,6 +337,7 @@ def main():
     compared = {}
     optimistic = {}
     unmatched_paths = []
+    views_only = []
     for name, (mode, corner, view_folder) in views.items():
         view_name = f"{name}_views"
         status, seconds = results[view_name]
@@ -366,10 +367,14 @@ def main():
                 difference = None
                 if flat_slack is None and view_slack is None:
                     verdict = "constant"
-                elif flat_slack is None or view_slack is None:
-                    verdict = "flat_only" if view_slack is None else "views_only"
-                    unmatched_paths.append(f"{check} of {pin} in {mode} at {corner} only in the "
-                                           f"{'flat' if view_slack is None else 'views'} session")
+                elif view_slack is None:
+                    verdict = "flat_only"
+                    unmatched_paths.append(f"{check} of {pin} in {mode} at {corner} only in the flat session")
+                elif flat_slack is None:
+                    # The views are written without a mode, so they keep arcs that a mode's case analysis cuts
+                    # inside the partition (mbist_start in func and shift). Such a path is only pessimism.
+                    verdict = "views_only"
+                    views_only.append(f"{check} of {pin} in {mode} at {corner}")
                 else:
                     difference = view_slack - flat_slack
                     verdict = "optimistic" if difference > options.view_tolerance else "ok"
@@ -395,8 +400,10 @@ def main():
                 summary.append(f"figure {corner}_{check}_views_minus_flat_ns {difference:+.4f}")
                 summary.append(f"figure {corner}_{check}_views_minus_flat_pin {pin}")
                 summary.append(f"figure {corner}_{check}_views_minus_flat_mode {mode}")
+    summary.append(f"figure views_only_pin_checks {len(views_only)}")
+    (out / "views_only.txt").write_text("".join(line + "\n" for line in views_only))
     if unmatched_paths:
-        failures.append(f"{len(unmatched_paths)} pin checks with a path in one session alone, first "
+        failures.append(f"{len(unmatched_paths)} pin checks with a path in the flat session alone, first "
                         + unmatched_paths[0])
         (out / "unmatched.txt").write_text("\n".join(unmatched_paths) + "\n")
     for (corner, check, direction), found in optimistic.items():

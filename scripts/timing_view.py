@@ -12,6 +12,10 @@ from liberty_cells import parse
 MODEL_TOLERANCE_NS = 0.005
 LIGHT_LOAD_MARGIN_NS = 0.02
 
+# Every check of the view is widened by this guard band. Against flat timing the merged checks read up to 0.011 ns
+# short at the partition's inputs (partition_15_eco1), from the interpolation between the grid's slews.
+CHECK_GUARD_NS = 0.02
+
 CHECKS = {"setup_rising", "hold_rising", "recovery_rising", "removal_rising"}
 
 
@@ -186,6 +190,14 @@ def main():
             return periods[related_pin] - required[column]
         return required[column]
 
+    # An asynchronous input's recovery counts from the edge at the clock pin without the partition's insertion, which
+    # the next level may leave out of an absolute bound on it (the top's reset bypass in shift).
+    def check_value(key, table, clock, data):
+        value = constraint("derated", key, table, clock, data)
+        if key[2] in ("setup_rising", "recovery_rising") and ("ideal", key[0], clock_slews[0], data) in readings["input"]:
+            value = max(value, constraint("ideal", key, table, clock_slews[0], data))
+        return value + CHECK_GUARD_NS
+
     def check_rows(key, table):
         rows = []
         for clock in clock_slews:
@@ -196,7 +208,7 @@ def main():
                 if abs(model - nominal) > MODEL_TOLERANCE_NS:
                     failures.append(f"{key[0]} {key[2]} {table} at clock slew {clock} and data slew {data}: model "
                                     f"{model:.4f} ns, analysis without derates {nominal:.4f} ns")
-                values.append(constraint("derated", key, table, clock, data))
+                values.append(check_value(key, table, clock, data))
             rows.append(values)
         return rows
 
@@ -226,6 +238,8 @@ def main():
         if len(cells) != 1:
             raise SystemExit("timing view: a hardened block's clock pin needs exactly one block view")
         block_cell[pin.split("/")[0]] = next(iter(cells))
+
+    ratios = []
 
     def arc_lines(pin, related_pin, sense, kind):
         key = (pin, related_pin, kind)
@@ -276,8 +290,10 @@ def main():
                     rows[side].append(values[side])
             for side in rows:
                 tables[side][name] = table_text(name, template, index, rows[side])
-        return (timing_text(related_pin, sense, kind, [tables["late"][name] for name in names])
-                + timing_text(related_pin, sense, kind, [tables["early"][name] for name in names]))
+            if delay:
+                for late_row, early_row in zip(rows["late"], rows["early"]):
+                    ratios.extend(early / late for early, late in zip(early_row, late_row) if late > 0)
+        return timing_text(related_pin, sense, kind, [tables["late"][name] for name in names])
 
     # Rewrite every timing group of the base model
     lines = base_text.splitlines()
@@ -334,6 +350,12 @@ def main():
         written.append(line)
         position += 1
 
+    # The view holds each arc's late delay. Its early delay is at least this share of it, which a level that times
+    # the view derates it by, on top of its own early derate.
+    early_ratio = min(ratios) if ratios else 1.0
+    written = [re.sub(r'^  comment\s*: ".*";$', f'  comment : "early delay at least {early_ratio:.4f} of each arc\'s '
+                      f'delay";', line) for line in written]
+    (grid / f"{options.corner}_early_ratio.txt").write_text(f"{early_ratio:.4f}\n")
     (grid / f"{options.corner}_differences.txt").write_text("".join(line + "\n" for line in failures))
     if failures:
         print("\n".join(failures[:20]), file=sys.stderr)
@@ -343,7 +365,7 @@ def main():
     for key in base:
         counts[key[2]] = counts.get(key[2], 0) + 1
     print(f"timing view {options.out}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
-          + ", each output arc with its early twin")
+          + f", early delay at least {early_ratio:.4f} of the late")
 
 
 if __name__ == "__main__":

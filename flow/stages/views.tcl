@@ -73,7 +73,9 @@ foreach clock_slew $view_clock_slews {
 # that derates the model as any cell gets its arcs right and its checks short of the partition's own variation. Three
 # things are therefore read here from the analysis, at every slew of the grid: each output's early and late delay
 # (without derates, at every load of the model's tables), each input's required times with the derates, and the
-# earliest and latest register clock arrival with them. The view takes its figures from these readings, and the late
+# earliest and latest register clock arrival with them. A level that times the view can give it one delay per arc
+# only (OpenSTA keeps the first of two arcs of one kind between two pins), so the early delays give the share of the
+# late one that the view's arcs may shrink to, which the view states. The view takes its figures from these readings, and the late
 # delays and the required times without derates must give the model's own, which the merge checks.
 set model [open $grid/${corner}_clock_[lindex $view_clock_slews 0]_data_[lindex $view_data_slews 0].lib]
 set model_text [read $model]
@@ -172,14 +174,40 @@ foreach clock [all_clocks] {
     puts $readings "clock [get_full_name [lindex [get_property $clock sources] 0]] [get_property $clock period]"
 }
 
+# Asynchronous inputs, whose paths end at recovery checks alone
+set asynchronous_ports {}
+foreach port $data_ports {
+    set roles [lmap end [find_timing_paths -from $port -group_path_count 1000 -endpoint_path_count 1] {$end check_role}]
+    if {[llength $roles] && [llength [lsearch -all -not -regexp $roles {recovery}]] == 0} {
+        lappend asynchronous_ports $port
+    }
+}
+puts "views: asynchronous inputs [lmap port $asynchronous_ports {get_full_name $port}]"
+
 # Checks count from the clock edge itself; the using level adds its own uncertainty.
 set_clock_uncertainty 0.0 [all_clocks]
-foreach analysis {derated nominal} {
-    if {$analysis eq "nominal"} {
-        foreach side {-early -late} {
-            set_timing_derate $side 1.0 -cell_delay
-            set_timing_derate $side 1.0 -net_delay
+foreach analysis {derated ideal nominal} {
+    # An asynchronous input's required time is read once more with ideal clocks, without the insertion.
+    if {$analysis eq "ideal"} {
+        set propagated [lsearch -all -inline -not [lmap clock [all_clocks] {expr {[$clock is_propagated] ? $clock : ""}}] {}]
+        foreach clock $propagated {
+            unset_propagated_clock $clock
         }
+        set_input_transition [lindex $view_clock_slews 0] $clock_ports
+        foreach data_slew $view_data_slews {
+            set_input_transition $data_slew $data_ports
+            update_search
+            foreach port $asynchronous_ports {
+                puts $readings "input ideal [lindex $view_clock_slews 0] $data_slew [get_full_name $port] [required_times [sta::find_pin [get_full_name $port]]]"
+            }
+        }
+        foreach clock $propagated {
+            set_propagated_clock $clock
+        }
+        continue
+    }
+    if {$analysis eq "nominal"} {
+        unset_timing_derate
     }
     foreach clock_slew $view_clock_slews {
         set_input_transition $clock_slew $clock_ports
