@@ -24,13 +24,13 @@ set_timing_derate -late 1.05 -net_delay
 # share, less 0.005 as a guard band. Its late derate has 0.01 of guard band over the cells' 1.05. Both bands cover
 # the views' interpolation, which flat timing checks pin by pin (ESCOLAR-FE integration notes, Timing views).
 set partition_early_derates {slow 0.911 typical 0.904 fast 0.898}
-foreach model [get_lib_cells -quiet */beam_partition] {
-    if {![regexp {_(slow|typ|fast)/} [get_full_name $model] -> corner]} {
-        error "no corner in the name of [get_full_name $model]"
+foreach partition_model [get_lib_cells -quiet */beam_partition] {
+    if {![regexp {_(slow|typ|fast)/} [get_full_name $partition_model] -> partition_corner]} {
+        error "no corner in the name of [get_full_name $partition_model]"
     }
-    set corner [string map {typ typical} $corner]
-    set_timing_derate -early [dict get $partition_early_derates $corner] -cell_delay $model
-    set_timing_derate -late 1.06 -cell_delay $model
+    set partition_corner [string map {typ typical} $partition_corner]
+    set_timing_derate -early [dict get $partition_early_derates $partition_corner] -cell_delay $partition_model
+    set_timing_derate -late 1.06 -cell_delay $partition_model
 }
 
 # PORT DRIVERS AND LOADS
