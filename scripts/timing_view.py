@@ -27,6 +27,8 @@ def arguments():
     parser.add_argument("--clock-slews", nargs="+", required=True)
     parser.add_argument("--data-slews", nargs="+", required=True)
     parser.add_argument("--block-view", action="append", default=[])
+    parser.add_argument("--model-checks", nargs="*", default=[],
+                        help="inputs whose checks are taken from the model, not from the analysis")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -204,6 +206,9 @@ def main():
             values = []
             for data in data_slews:
                 model = models[(clock, data)][key][table][0]
+                if key[0] in options.model_checks:
+                    values.append(model + CHECK_GUARD_NS)
+                    continue
                 nominal = constraint("nominal", key, table, clock, data)
                 if abs(model - nominal) > MODEL_TOLERANCE_NS:
                     failures.append(f"{key[0]} {key[2]} {table} at clock slew {clock} and data slew {data}: model "
@@ -275,7 +280,8 @@ def main():
                         values["early"].append(reading[offset])
                         values["late"].append(reading[offset + 2])
                     elif delay:
-                        values["early"].append(combinational[(related_pin, pin, "min", edge, slew, load)])
+                        # An arc that no early path takes (a crossing between clocks) gives no early share.
+                        values["early"].append(combinational.get((related_pin, pin, "min", edge, slew, load)))
                         values["late"].append(combinational[(related_pin, pin, "max", edge, slew, load)])
                     else:
                         reading = outputs[(pin, clock_slews[0], load)]
@@ -288,11 +294,11 @@ def main():
                                         f"late analysis {values['late'][-1]:.4f} ns")
                 for side in rows:
                     rows[side].append(values[side])
-            for side in rows:
-                tables[side][name] = table_text(name, template, index, rows[side])
+            tables["late"][name] = table_text(name, template, index, rows["late"])
             if delay:
                 for late_row, early_row in zip(rows["late"], rows["early"]):
-                    ratios.extend(early / late for early, late in zip(early_row, late_row) if late > 0)
+                    ratios.extend(early / late for early, late in zip(early_row, late_row)
+                                  if early is not None and late > 0)
         return timing_text(related_pin, sense, kind, [tables["late"][name] for name in names])
 
     # Rewrite every timing group of the base model

@@ -126,13 +126,17 @@ proc update_search {} {
     sta::worst_slack_cmd min
 }
 
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
 proc required_times {pin} {
     set values {}
     foreach side {max min} {
         foreach edge {rise fall} {
             set arrival [get_property $pin arrival_${side}_$edge]
             set slack [get_property $pin slack_${side}_$edge]
-            if {![string is double -strict $slack]} {
+            if {![finite $arrival] || ![finite $slack]} {
                 lappend values none
             } elseif {$side eq "max"} {
                 lappend values [expr {$arrival + $slack}]
@@ -144,24 +148,32 @@ proc required_times {pin} {
     return $values
 }
 
-# Outputs that an input reaches through logic alone
+# Outputs that an input reaches through logic alone, with those inputs and the registers that reach them too
 set reached {}
-foreach end [find_timing_paths -from $data_ports -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
-    lappend reached [get_full_name [$end pin]]
+foreach end [find_timing_paths -from $data_ports -to $outputs -group_path_count 100000 -endpoint_path_count 100] {
+    set port [get_full_name [$end pin]]
+    dict lappend reached $port [get_property [lindex [get_property $end points] 0] pin]
 }
-set reached [lsort -unique $reached]
-set register_clock_pins [sta::all_registers -clock_pins]
+foreach port [dict keys $reached] {
+    dict set reached $port [lsort -unique [dict get $reached $port]]
+    set launches {}
+    foreach end [find_timing_paths -from [sta::all_registers -clock_pins] -to [get_ports $port] -group_path_count 100 \
+        -endpoint_path_count 100] {
+        lappend launches [get_property [lindex [get_property $end points] 0] pin]
+    }
+    set launching($port) [lsort -unique $launches]
+}
 
 # An output that an input also reaches takes its clock-to-output from the register paths alone.
 proc output_timing {port} {
     set pin [sta::find_pin $port]
-    if {$port ni $::reached} {
+    if {![dict exists $::reached $port]} {
         return [pin_timing $pin]
     }
     set values {}
     foreach side {min max} {
         foreach edge {rise fall} {
-            set end [lindex [find_timing_paths -path_delay $side -from $::register_clock_pins -${edge}_to [get_ports $port] \
+            set end [lindex [find_timing_paths -path_delay $side -from $::launching($port) -${edge}_to [get_ports $port] \
                 -group_path_count 1 -endpoint_path_count 1] 0]
             lappend values [get_property [lindex [get_property $end points] end] arrival]
         }
@@ -261,11 +273,12 @@ foreach data_slew $view_data_slews {
     set_input_transition $data_slew $data_ports
     foreach load $loads {
         set_load $load $outputs
-        foreach port $reached {
+        foreach port [dict keys $reached] {
             foreach path_delay {min max} {
                 foreach edge {rise fall} {
-                    foreach end [find_timing_paths -path_delay $path_delay -${edge}_to [get_ports $port] -from $data_ports \
-                        -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+                    foreach end [find_timing_paths -path_delay $path_delay -${edge}_to [get_ports $port] \
+                        -from [dict get $reached $port] -group_path_count 1000 -endpoint_path_count 1000 \
+                        -unique_paths_to_endpoint] {
                         set points [get_property $end points]
                         set start [get_property [lindex $points 0] pin]
                         set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
@@ -279,7 +292,11 @@ foreach data_slew $view_data_slews {
 close $readings
 
 # TIMING VIEW
+if {![info exists view_model_checks]} {
+    set view_model_checks {}
+}
 exec [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}] scripts/timing_view.py --grid $grid --corner $corner --design $design \
+    --model-checks {*}$view_model_checks \
     --clock-slews {*}$view_clock_slews --data-slews {*}$view_data_slews \
     {*}[concat {*}[lmap {name view} $::block_views {list --block-view ${view}_$corner.lib}]] \
     --out $build/views/${design}_$corner.lib
