@@ -236,7 +236,7 @@ handoff: build/$(PARTITION)/views.done build/$(TOP)/views.done
 # the end if any step failed.
 OWN_CHECKS := check-scan check-xreset check-bist-netlist check-power check-sram-select check-gating check-flat-timing \
 	check-clock-figures check-tm2-spacing check-ir-maps check-port-buffers
-OWN_FAULTS := $(OWN_CHECKS:check-%=fault-%)
+OWN_FAULTS := $(OWN_CHECKS:check-%=fault-%) fault-flat-views fault-clock-views
 # The partition's run starts once its layout and views are built, beside the top's build, and the top's waits for it.
 # After a change that moves a level's main figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv, which is
 # then committed, since sign-off's record check holds every later run to them. The release bars run in make release.

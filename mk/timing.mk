@@ -96,7 +96,7 @@ fault-flat-timing:
 	grep "^result FAIL.* [0-9]* unannotated nets at slow" $(TIMING_DEV)/fault-flat-timing/check/summary.txt
 	@echo "fault-flat-timing: the check fails on the partition without parasitics, as it must"
 
-# A copy of the partition's fast view has every clock-to-output delay raised by 10%, early arcs too, so that hold on
+# A copy of the partition's fast view has every clock-to-output delay raised by 10%, so that hold on
 # the partition's outputs reads better on the views than flat.
 fault-flat-views:
 	rm -rf $(TIMING_DEV)/fault-flat-views

@@ -6,6 +6,7 @@ import shutil
 import sys
 import time
 
+from liberty_cells import Group, parse
 from timing_sessions import (braced, conclude, empty_folder, finished_figures, pairs, resolved, run_sessions,
                              session_file)
 
@@ -49,64 +50,8 @@ def arguments():
 
 # LIBERTY
 # Only the clock-tree arcs of the top's view are read here; the partition's views are read by sta alone.
-LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}():;,]|[^\s{}():;,"]+')
-
-
-class Group:
-    def __init__(self, kind, names):
-        self.kind = kind
-        self.names = names
-        self.attributes = {}
-        self.groups = []
-
-    def children(self, kind, name=None):
-        return [group for group in self.groups if group.kind == kind and (name is None or name in group.names)]
-
-
-def unquoted(token):
-    return token[1:-1] if token.startswith('"') else token
-
-
-def liberty_library(path):
-    text = pathlib.Path(path).read_text(errors="replace")
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
-    tokens = LIBERTY_TOKEN.findall(text)
-    root = Group("root", [])
-    stack = [root]
-    position = 0
-    while position < len(tokens):
-        token = tokens[position]
-        if token == "}":
-            stack.pop()
-            position += 1
-            continue
-        if token == ";":
-            position += 1
-            continue
-        name = token
-        following = tokens[position + 1] if position + 1 < len(tokens) else ";"
-        if following == ":":
-            # A simple attribute holds one word, and its semicolon may be left out.
-            stack[-1].attributes[name] = unquoted(tokens[position + 2])
-            position += 3
-        elif following == "(":
-            end = tokens.index(")", position)
-            names = [unquoted(value) for value in tokens[position + 2:end] if value != ","]
-            if end + 1 < len(tokens) and tokens[end + 1] == "{":
-                group = Group(name, names)
-                stack[-1].groups.append(group)
-                stack.append(group)
-                position = end + 2
-            else:
-                stack[-1].attributes[name] = names
-                position = end + 1
-        else:
-            raise ValueError(f"{path}: cannot read the Liberty near '{' '.join(tokens[position:position + 5])}'")
-    libraries = root.children("library")
-    if len(libraries) != 1:
-        raise ValueError(f"{path}: {len(libraries)} library groups")
-    return libraries[0]
-
+def named(groups, name):
+    return [group for group in groups if name in group.arguments]
 
 def numbers(values):
     return [float(number) for value in values for number in value.split(",") if number.strip()]
@@ -122,12 +67,12 @@ def time_scale(library):
 
 def clock_tree_delay(path, cell, pin, timing_type, slew_ns):
     """The rising delay in ns of the pin's clock-tree arc, looked up at the input slew where it is a table."""
-    library = liberty_library(path)
+    library = parse(path)
     scale = time_scale(library)
-    cells = library.children("cell", cell)
+    cells = named(library.children("cell"), cell)
     if len(cells) != 1:
         raise ValueError(f"{path}: no cell {cell}")
-    pins = cells[0].children("pin", pin)
+    pins = named(cells[0].children("pin"), pin)
     if len(pins) != 1:
         raise ValueError(f"{path}: no pin {pin} in {cell}")
     arcs = [group for group in pins[0].children("timing") if group.attributes.get("timing_type") == timing_type]
@@ -138,9 +83,9 @@ def clock_tree_delay(path, cell, pin, timing_type, slew_ns):
         raise ValueError(f"{path}: the {timing_type} arc on {cell}/{pin} has no cell_rise")
     table = tables[0]
     values = numbers(table.attributes.get("values", []))
-    if table.names == ["scalar"] or len(values) == 1:
+    if table.arguments == ["scalar"] or len(values) == 1:
         return values[0] * scale
-    templates = library.children("lu_table_template", table.names[0])
+    templates = named(library.children("lu_table_template"), table.arguments[0])
     template = templates[0] if templates else Group("lu_table_template", [])
     arc = f"{path}: the {timing_type} arc on {cell}/{pin}"
     if "index_2" in table.attributes or "variable_2" in template.attributes:
