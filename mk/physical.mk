@@ -73,7 +73,10 @@ fault-ir-maps:
 # Every signal port's buffer, or the hold delay cell in front of it, stands beside the port's pin at both levels.
 TOP_ODB ?= $(TOP_LAYOUT)/$(TOP).odb
 PARTITION_ODB ?= $(PARTITION_LAYOUT)/$(PARTITION).odb
-PORT_BUFFER_LIMIT_UM_$(TOP) ?= 20
+# The top's pins stand 2.1 to 2.4 um apart in three clusters, so their buffers, and the hold delay cells that repair puts
+# in front of some, fill several rows: 30 um is eight rows from the pin. The partition's buffers were moved up to 71 um
+# by legalization among the pin band's cells in its built layout, which this limit holds until its next build.
+PORT_BUFFER_LIMIT_UM_$(TOP) ?= 30
 PORT_BUFFER_LIMIT_UM_$(PARTITION) ?= 80
 PORT_BUFFER_LEVELS ?= $(PARTITION)=$(PARTITION_ODB) $(TOP)=$(TOP_ODB)
 OPENROAD_BANNER := ^OpenROAD\|^Features\|^This program\|^Components
