@@ -36,6 +36,8 @@ def main():
     die = block.getDieArea()
     if not (die.xMin() <= x <= die.xMax() and die.yMin() <= y <= die.yMax()):
         sys.exit(f"move port buffer: {cell.getName()} would leave the die")
+    # The top's port buffers are fixed beside their pins, and odb moves only a placed cell.
+    cell.setPlacementStatus("PLACED")
     cell.setLocation(x, y)
     odb.write_db(database, options.out)
     print(f"move port buffer: {cell.getName()} of {options.port} moved {options.distance_um} um from the {edge} edge")
