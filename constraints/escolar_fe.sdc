@@ -24,12 +24,13 @@ set_timing_derate -late 1.05 -net_delay
 # share, less 0.005 as a guard band. Its late derate has 0.01 of guard band over the cells' 1.05. Both bands cover
 # the views' interpolation, which flat timing checks pin by pin (ESCOLAR-FE integration notes, Timing views).
 set partition_early_derates {slow 0.911 typical 0.904 fast 0.898}
+# A model whose library names no corner (sign-off's stand-in before the partition is built) takes the smallest.
 foreach partition_model [get_lib_cells -quiet */beam_partition] {
-    if {![regexp {_(slow|typ|fast)/} [get_full_name $partition_model] -> partition_corner]} {
-        error "no corner in the name of [get_full_name $partition_model]"
+    set partition_early_derate [tcl::mathfunc::min {*}[dict values $partition_early_derates]]
+    if {[regexp {_(slow|typ|fast)/} [get_full_name $partition_model] -> partition_corner]} {
+        set partition_early_derate [dict get $partition_early_derates [string map {typ typical} $partition_corner]]
     }
-    set partition_corner [string map {typ typical} $partition_corner]
-    set_timing_derate -early [dict get $partition_early_derates $partition_corner] -cell_delay $partition_model
+    set_timing_derate -early $partition_early_derate -cell_delay $partition_model
     set_timing_derate -late 1.06 -cell_delay $partition_model
 }
 
