@@ -6,7 +6,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 Each row gives a case that fails under the plan as first written, its severity, the fix that the
 specification holds, and the test or run that covers it. Rows DR-01 to DR-11 are the findings of
 that review. Rows RC-1 to RC-5 are the five cases of the second review of the plan, which also held
-and are built into the specification. Rows LR-1 and later come from layout runs that changed the plan. Test runs are those of the testbench ``escolar_fe_tb``
+and are built into the specification. Rows LR-1 and later come from layout runs that changed the plan. Rows
+HV-1 to HV-5 come from a review of the hand-off views of release 1.0. Test runs are those of the testbench ``escolar_fe_tb``
 (*ESCOLAR-FE design plan*, section Verification).
 
 The cell areas, hold slacks and power figures in the table are estimates from the plan and from the
@@ -250,3 +251,53 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
        insertion at sign-off against 2.62 ns, skew 0.56 ns against 0.36 ns; the top's clk insertion
        4.05 ns against 5.13 ns in top_19 (*Partition ECO rounds folded into the stages*, *Clean build
        and sign-off of both levels*)
+   * - HV-1
+     - The partition's timing view held one delay per arc, its late one, and the top gave it an early
+       derate of 0.91 that fell 0.015 ns short at fast (``u_beam1`` ``result_velocity[5]`` into the
+       result merge read +0.086 ns on the views and +0.071 ns flat). The view also ignored the slew at
+       its pins (0.84 ns at ``u_beam3``'s clock pin added 0.23 ns at slow), and its checks carried no
+       variation, so a chip timing the top on it could pass a real hold miss.
+     - high
+     - Each view is merged from ``write_timing_model`` at four clock and four data slews into tables
+       indexed by them. Its checks come from the level's own derated required times with 0.02 ns of
+       guard band. OpenSTA reads one arc of a kind between two pins, so each view states the share of
+       the late delay that its early delay keeps, and the top derates the partition's model early by
+       0.95 times that share less 0.005 at each corner, and late by 1.06.
+     - ``make check-flat-timing``: every partition pin's setup and hold slack on the views against flat
+       timing, in every mode at slow, typical and fast, with the worst difference per corner
+       (*Hand-off timing views and port buffers*); ``make fault-flat-views``
+   * - HV-2
+     - The top's Liberty views gave ``clk`` clock-tree-path arcs that ended at the partition clock pins
+       (2.316 ns at slow), where the registers see 3.881 to 4.218 ns, so a chip tree balanced on them
+       lands every port budget about 1.7 ns off.
+     - high
+     - The clock pin's arcs give the earliest and latest register arrival with the 5% OCV, from an ideal
+       edge at the pin and indexed by its slew, and the top's add each partition's own arcs to the
+       arrival at its clock pin. The integration notes' reference arrival lies between them.
+     - ``make check-flat-timing``: the top view's arcs against flat timing's earliest and latest
+       register arrival at every corner, within 0.01 ns; ``make fault-clock-views``
+   * - HV-3
+     - ``ring_out[5]``'s port buffer stood 450 um from its pin in top_19_eco1, so the top's view gave
+       that output 0.134 pF at slow against at most 0.0027 pF on every other output.
+     - medium
+     - The top's tree stage puts each port buffer in the free slot nearest its pin, in the rows beside
+       the partitions, and fixes it there before any legalization.
+     - ``make check-port-buffers``: the largest pin-to-buffer distance per level and edge, at most
+       20 um at the top and 80 um in the partition; ``make fault-port-buffers``
+   * - HV-4
+     - The SRAM clock pins lead the partition's registers by 0.43 to 0.59 ns at slow, not the 0.8 ns
+       that the plan asked for.
+     - low
+     - The plan takes the lead that the layout has, with the read paths' setup slack and the SRAM
+       inputs' setup and hold slack at each corner, which all pass (*ESCOLAR-FE design plan*,
+       Clocking).
+     - ``make check-clock-figures``: lead, read-path setup and SRAM input setup and hold at slow and
+       fast, failing on a negative slack or on no path; ``make fault-clock-figures``
+   * - HV-5
+     - The IR picture's heading named 10.62 mV (0.885%) in the top as the worst, where the figure held
+       to the limit, and the README's, is the levels' worst points summed, 1.009%.
+     - low
+     - The picture's heading and scale give the summed figure, and its second line the map's own
+       worst point.
+     - ``make ir-pictures`` on the sign-off runs of top_21_eco1 and partition_15_eco1 (VDD 1.017%
+       summed, 0.894% on the map)

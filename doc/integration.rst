@@ -13,19 +13,21 @@ and this note gives what the chip needs to place, power, clock, time and test th
 ``scripts/routed_picture.py`` draws this picture and the partition's from their hand-off GDS (``make
 routed-pictures``).
 
-The block is signed off, and this note goes with release 1.0 (commit ``f73b78c``), which has one
-listed miss. Both levels come from one clean build. The partition's hand-off layout, run
-partition_15_eco1 (the same DEF and netlist as trial run partition_14_eco1), and the top's, run
-top_19_eco1, each passed a full sign-off run with SIGNOFF PASS. At commit ``f73b78c``, on the same
-layouts, the top's release run (``signoff run --release``) passed every release bar (SIGNOFF PASS,
-31 checks), and the partition's sign-off run passed 30 checks. The partition's release run passed
-every release bar but one: its design bench catches 25 of 30 drawn mutants, where a release wants
-85% (26). None of the five survivors changes a port of the partition; the project's run record
-*Release runs of both levels* gives each.
+Release 1.0 (commit ``f73b78c``) is signed off with one listed miss. This note goes with the
+hand-off of release 1.1, which is not declared yet, because its one clean ``make signoff`` from a
+fresh clone has not run. Release 1.1 keeps the partition's layout, run partition_15_eco1, and builds
+the top again on the partition's new timing views, run top_21_eco1. Its views read no more
+optimistic than flat timing on any partition pin, carry the register insertion that a chip balances
+against, and every port buffer of the top sits beside its pin. At commit ``634c08c`` the top's
+sign-off run gave SIGNOFF PASS, 30 checks, and the partition's release run passed every release bar but one:
+its design bench catches 25 of 30 drawn mutants, where a release wants 85% (26). None of the five
+survivors changes a port of the partition; the project's run record *Release runs of both levels*
+gives each.
 
-The project's own checks pass on these layouts at that commit. Flat timing across both levels
-passes, with hold +0.024 ns at the fast corner (+0.071 ns on paths out of the partitions) and setup
-+0.435 ns (``make check-flat-timing`` on top_19_eco1).
+The project's own checks pass on these layouts. Flat timing across both levels passes, with hold
++0.022 ns at the fast corner (+0.031 ns on paths out of the partitions) and setup +0.435 ns, and
+the partition's views read no pin's slack above the flat one (``make check-flat-timing`` on
+top_21_eco1).
 
 Every figure below names the run that it comes from. Figures that rest on the SRAM macros' Liberty
 views, which are abstract models with power at the typical corner only, are estimates and are marked
@@ -39,14 +41,6 @@ Hand-off views
 file. The top's GDS already holds the partitions' layout, and the top's LEF and Liberty views model
 them inside, so the chip places and times the top's set alone. A flat netlist for gate simulation,
 LVS or ATPG also needs the partition's netlist, which the top's netlist instantiates four times.
-
-The partition's Liberty views are written from sign-off's extraction of its layout at each corner.
-They hold one delay per arc, the late one, so the top's constraints give the partition's model an
-early cell derate of 0.91 in place of 0.95, and a chip run that times the top's netlist on the
-partition's views must do the same (run record *Flat hold at the partition boundary*, section Fix).
-On partition_15_eco1 this derate falls short at the fast corner by 0.015 ns. The worst hold path out
-of the partitions (``u_beam1``'s ``result_velocity[5]`` into the result merge) reads +0.086 ns in the
-top's sign-off on the partition's views and +0.071 ns in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +62,57 @@ top's sign-off on the partition's views and +0.071 ns in flat timing.
 
 The SRAM macros' fast view is characterized at -55 C, the cells' at -40 C.
 
+Timing views
+~~~~~~~~~~~~
+
+Each level's Liberty views are written from sign-off's extraction of its hand-off layout, one session
+a corner. ``write_timing_model`` is run at four clock slews (0.02, 0.3, 0.6 and 1.2 ns) and four data
+slews (0.02, 0.3, 0.7 and 1.4 ns), and ``scripts/timing_view.py`` merges the models into one view a
+corner whose tables are indexed by those slews, because a single model ignores the slew that the next
+level delivers (0.84 ns at ``u_beam3``'s clock pin at slow added 0.23 ns to its clock-to-output and
+hold constraints). A chip reads the views as follows.
+
+- Each output has one arc from its clock (and one from each input that reaches it through logic
+  alone), indexed by the clock's or the input's slew and by the output load. It holds the late delay
+  without derates, as a cell's Liberty does. OpenSTA keeps only the first of two arcs of one kind
+  between two pins, so the views carry no second, early arc.
+- The early delay of every arc is at least a share of its late delay that each view states in its
+  ``comment`` attribute. The chip derates the block's arcs early by its own early derate times that
+  share, less a guard band, and late by its own late derate plus a guard band. The top does the same
+  for the partition's model, with the figures below.
+- Setup and hold constraints are indexed by the clock slew and the data slew, hold the level's own
+  5% OCV and carry 0.02 ns of guard band. They must not be derated again. The recovery of ``rst_n``
+  also counts from the edge at the clock pin without the partition's insertion, because the top
+  bounds its reset bypass in ``shift`` by an absolute delay that ignores clock latency.
+- The clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the earliest and
+  latest clock arrival at the level's registers, with the 5% OCV, from an ideal edge at the pin and
+  indexed by its slew. The top's include the partitions' registers. SRAM clock pins are not counted.
+- Slews beyond the indices are extrapolated by the timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, partition_15_eco1
+     - slow
+     - typical
+     - fast
+   * - early share stated by the partition's view
+     - 0.9644
+     - 0.9573
+     - 0.9511
+   * - early derate of the partition's model in the top's constraints (0.95 x share - 0.005)
+     - 0.911
+     - 0.904
+     - 0.898
+   * - late derate of the partition's model (1.05 + 0.01)
+     - 1.06
+     - 1.06
+     - 1.06
+
+``make check-flat-timing`` times the top on the partition's views beside its flat timing, in every
+mode and at every corner, and fails where any partition pin reads a setup or hold slack on the views
+above the flat one. The worst difference per corner is in `What was run`_.
+
 
 Outline and abutment
 --------------------
@@ -86,28 +131,28 @@ outline.
      - run
    * - die
      - 8,041.1 x 1,608.22 (12.93 mm\ :sup:`2`)
-     - top_19_eco1
+     - top_21_eco1
    * - partition
      - 1,589.28 x 1,508.22
      - partition_15_eco1
    * - ``u_beam0``, R0
      - x 0 to 1,589.28
-     - top_19_eco1
+     - top_21_eco1
    * - ``u_beam1``, R0
      - x 1,619.28 to 3,208.56
-     - top_19_eco1
+     - top_21_eco1
    * - top area
      - x 3,208.56 to 4,832.54 (1,623.98 wide)
-     - top_19_eco1
+     - top_21_eco1
    * - ``u_beam2``, MY
      - x 4,832.54 to 6,421.82
-     - top_19_eco1
+     - top_21_eco1
    * - ``u_beam3``, MY
      - x 6,451.82 to 8,041.1
-     - top_19_eco1
+     - top_21_eco1
    * - partitions in y
      - 50 to 1,558.22, with a 50 um channel to the north and to the south edge
-     - top_19_eco1
+     - top_21_eco1
 
 The block routes signals on Metal1 to TopMetal1 and keeps TopMetal2 for its supply grid over the
 whole outline. The LEF carries those shapes as obstructions. We have not checked any chip route across
@@ -160,11 +205,12 @@ takes each bit's place from the LEF.
      - see `Supply`_
      - 
 
-Pin places are from the layout of top_19_eco1. The signal inputs present at most 0.0069 pF, ``clk``
-0.2108 pF and ``ring_clk`` 0.2518 pF at the slow corner (Liberty views of top_19_eco1). The outputs
-show at most 0.0027 pF there, except ``ring_out[5]`` with 0.1337 pF (see `Known limitations`_). The
-constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output, so the chip
-should buffer its side of each port close to the pin.
+Pin places are from the layout of top_21_eco1. The signal inputs present at most 0.0073 pF, ``clk``
+0.2094 pF and ``ring_clk`` 0.2303 pF at the slow corner (Liberty views of top_21_eco1), and the
+outputs at most 0.0027 pF. Every signal pin meets its port buffer, or the hold delay cell in front of
+it, within 23.1 um (``make check-port-buffers``). The constraints assume an ``sg13g2_buf_4`` driving
+every input and 20 fF on every output, so the chip should buffer its side of each port close to the
+pin.
 
 
 Supply
@@ -185,10 +231,10 @@ connects to the block only at these pins.
      - run
    * - ``VDD``
      - 1,325.185 to 1,355.185, 4,005.550 to 4,035.550, 6,685.915 to 6,715.915
-     - top_19_eco1
+     - top_21_eco1
    * - ``VSS``
      - 1,365.185 to 1,395.185, 4,045.550 to 4,075.550, 6,725.915 to 6,755.915
-     - top_19_eco1
+     - top_21_eco1
 
 Inside the outline each tap continues as a 30 um TopMetal2 line across its rail's first strap over
 the partitions, ``VDD``'s to 53.78 um from the south edge and 64.44 um from the north edge, ``VSS``'s
@@ -205,7 +251,7 @@ Spacing rule for the chip's grid
 
 The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run side
 by side for over 50 um. The block meets it on its own (no violation, closest wide pair 7.28 um,
-``make check-tm2-spacing`` on top_19_eco1), and the chip's grid must keep it against the block.
+``make check-tm2-spacing`` on top_21_eco1), and the chip's grid must keep it against the block.
 
 - A chip line that feeds a ``VDD`` tap and one that feeds the ``VSS`` tap beside it must stay 5 um
   apart wherever they run side by side for over 50 um. The taps themselves leave 10 um.
@@ -257,26 +303,31 @@ point at a buffer of the SRAM clock trunk in the middle of the band.
      - ``VSS``
      - run
    * - top, taps to partition pins, full load (est.)
-     - 8.500 mV, 0.708%
-     - 4.291 mV, 0.358%
-     - top_19_eco1
+     - 8.578 mV, 0.715%
+     - 4.318 mV, 0.360%
+     - top_21_eco1
    * - both levels, worst points added, 1.25 x full load (est.)
-     - 12.104 mV, 1.009%
-     - 6.305 mV, 0.525%
-     - top_19_eco1 with partition_15_eco1
-   * - worst point with both levels added along its path, 1.25 x full load (est.)
-     - 0.873%
+     - 12.201 mV, 1.017%
+     - 6.339 mV, 0.528%
+     - top_21_eco1 with partition_15_eco1
+   * - worst point with both levels added along a path into a partition, 1.25 x full load (est.)
+     - 0.874%
      - 0.483%, in ``u_beam2``
-     - top_19_eco1 with partition_15_eco1
+     - top_21_eco1 with partition_15_eco1
+   * - worst point of the map with both levels added, 1.25 x full load (est.)
+     - 10.722 mV, 0.894%, in the top area
+     - 5.800 mV, 0.483%, in ``u_beam2``
+     - top_21_eco1 with partition_15_eco1
    * - largest current in one segment of the top's grid, full load (est.)
-     - 30.75 mA
-     - 24.53 mA
-     - top_19_eco1
+     - 30.78 mA
+     - 24.54 mA
+     - top_21_eco1
 
 The worst points of the two levels need not lie on one path, so their sum bounds the drop from above.
 The top's analysis takes each partition as one load with one voltage, and the pictures below add that
-drop to the partition's own drop at every cell, which gives the path figure. The taps are marked black
-and the worst point red. ``scripts/ir_pictures.py`` draws them from both levels' sign-off grid files
+drop to the partition's own drop at every cell, which gives the path figure. Their heading and scale
+give the sum of the levels' worst points, the figure held to the limit, and their second line the
+map's own worst point. The taps are marked black and the worst point red. ``scripts/ir_pictures.py`` draws them from both levels' sign-off grid files
 (``make ir-pictures``).
 
 .. image:: images/ir_vdd.png
@@ -285,7 +336,7 @@ and the worst point red. ``scripts/ir_pictures.py`` draws them from both levels'
 .. image:: images/ir_vss.png
    :alt: VSS drop at 1.25 times full load over the whole block
 
-At full load the block draws 162.18 mW (est., ``make check-power`` on top_19_eco1 with
+At full load the block draws 162.31 mW (est., ``make check-power`` on top_21_eco1 with
 partition_15_eco1), which is about 135 mA per rail at 1.2 V and about 169 mA at 1.25 times full load.
 
 
@@ -315,8 +366,9 @@ The port budgets count from the block's register at the mean clock arrival (the 
 the registers across each port must be clocked at that time. The chip's tree therefore reaches the
 block's clock pin earlier than those registers by the reference arrival, and any error in that
 balance comes out of the budgets in `Port timing`_. The Liberty views carry the arrival in their port
-arcs, so a chip timing run on them shows that error. Their clock-tree-path arcs do not (see `Known
-limitations`_).
+arcs, so a chip timing run on them shows that error. Their clock-tree-path arcs on ``clk`` give the
+earliest and latest arrival at every register of the block, the partitions' included, with the 5%
+OCV, from an ideal edge at the pin and indexed by its slew; the reference lies between them.
 
 .. list-table::
    :header-rows: 1
@@ -327,40 +379,51 @@ limitations`_).
      - fast
      - run
    * - ``clk`` reference for the port budgets, midway between early and late arrival
-     - 3.820
-     - 2.392
-     - 1.614
-     - top_19_eco1
+     - 3.912
+     - 2.453
+     - 1.660
+     - top_21_eco1
    * - ``ring_clk`` reference for the port budgets
-     - 1.771
-     - 1.164
-     - 0.813
-     - top_19_eco1
+     - 1.735
+     - 1.148
+     - 0.805
+     - top_21_eco1
+   * - ``clk`` clock-tree-path arcs of the top's views, min to max, at the slew of an ``sg13g2_buf_4``
+       at the pin
+     - 2.706 to 4.524
+     - 1.709 to 3.053
+     - 1.149 to 2.178
+     - top_21_eco1
+   * - ``clk`` at every register of both levels, flat timing, earliest to latest
+     - 2.700 to 4.516
+     - 1.709 to 3.053
+     - 1.153 to 2.183
+     - top_21_eco1 with partition_15_eco1
    * - ``clk`` at the top's 2,349 registers, latest arrival, min to max
-     - 3.881 to 4.218
+     - 3.919 to 4.310
      -
-     - 1.648 to 1.786
-     - top_19_eco1
+     - 1.675 to 1.831
+     - top_21_eco1
    * - ``clk`` skew at the top's registers
-     - 0.338
+     - 0.391
      -
-     - 0.138
-     - top_19_eco1
+     - 0.156
+     - top_21_eco1
    * - ``clk`` at the partition clock pins
-     - 2.014 to 2.432
+     - 1.950 to 2.581
      -
-     - 0.834 to 1.131
-     - top_19_eco1
+     - 0.811 to 1.214
+     - top_21_eco1
    * - ``clk`` at each partition's registers, mean, offset from the top's mean
-     - -0.474 to -0.056
+     - -0.641 to -0.010
      -
-     - -0.164 to +0.133
-     - top_19_eco1 with partition_15_eco1
+     - -0.237 to +0.166
+     - top_21_eco1 with partition_15_eco1
    * - ``ring_clk`` at its 238 registers, min to max
-     - 1.792 to 1.924
+     - 1.752 to 1.893
      -
-     - 0.808 to 0.895
-     - top_19_eco1
+     - 0.797 to 0.885
+     - top_21_eco1
    * - partition alone, ``clk`` at its 4,987 registers, min to max
      - 1.306 to 1.905
      -
@@ -372,12 +435,15 @@ limitations`_).
      - 0.358
      - partition_15_eco1
 
-The reference figures come from the sign-off run, the others from ``make
-check-clock-figures`` on the same layouts, which reads the latest arrival with 5% OCV. The
+The reference figures are the constraints' own mean arrival in the views session of ``make
+check-flat-timing`` (3.922 ns at slow in the sign-off run), the arcs and flat figures come from the same
+check, which compares the two within 0.01 ns, and the others from ``make check-clock-figures`` on the
+same layouts, which reads the latest arrival with 5% OCV. The
 partition's arrivals count from an ideal edge at its clock pin and add to the arrival at that pin in
-the top. The partition's own sign-off gives a mean insertion of 1.480 ns at slow, 0.975 ns at
-typical and 0.677 ns at fast. Inside a partition the SRAM clock pins lead its registers by 0.43 to
-0.59 ns (slow) and 0.15 to 0.28 ns (fast), partition_15_eco1.
+the top. Inside a partition the SRAM clock pins lead its registers by 0.43 to 0.59 ns (slow) and
+0.15 to 0.28 ns (fast), partition_15_eco1. The trunks to the outer partitions deliver 0.94 ns (slow)
+and 0.65 ns (fast) of slew to ``u_beam3``'s clock pin and 0.42 and 0.30 ns to ``u_beam0``'s, against
+0.07 ns at the inner partitions, and the views time those slews (top_21_eco1).
 
 
 Port timing
@@ -388,7 +454,7 @@ outputs, as the table shows. These registers stand in the top area, so the ports
 reach them through 3.2 to 3.5 mm of repeated route in the channels, and the RF inputs through about
 0.5 mm. The budgets below are the block's share of each path, counted from the
 reference arrival of its clock, with 0 ns as the minimum delay. The slacks are the block's own margin
-beyond its budget in sign-off run top_19_eco1, setup at the slow corner and hold at the fast corner,
+beyond its budget in sign-off run top_19_eco1 of release 1.0, not read again on top_21_eco1, setup at the slow corner and hold at the fast corner,
 in ``func`` unless the row names another mode.
 
 .. list-table::
@@ -484,13 +550,13 @@ Resets
      - core, both levels
      - 2-flop synchronizer on ``clk``, on the second edge after the pin rises
      - 640 ns (64 ``clk`` periods)
-     - 7.947 (slow, top_19_eco1)
+     - 7.947 (slow, top_19_eco1 of release 1.0)
    * - ``ring_rst_n``
      - west, y 19.32
      - register ring
      - 2-flop synchronizer on ``ring_clk``
      - 640 ns (16 ``ring_clk`` periods)
-     - 7.967 (slow, top_19_eco1)
+     - 7.967 (slow, top_19_eco1 of release 1.0)
 
 - Both resets are active low, assert asynchronously and are bounded by 10 ns from the pin to their
   synchronizer, with no hold relation to either clock.
@@ -518,7 +584,7 @@ Scan chains
 ~~~~~~~~~~~
 
 The flow replaces every flop by its scan twin and stitches 11 chains, which never mix clock domains.
-Lengths are from ``make check-scan`` on the final netlists of top_19_eco1 and partition_15_eco1, and
+Lengths are from ``make check-scan`` on the final netlists of top_21_eco1 and partition_15_eco1, and
 agree with the flow's stitching.
 
 .. list-table::
@@ -554,9 +620,9 @@ shift periods, waits 4 periods, raises ``test_scan_enable`` and shifts at 50 ns 
 n then returns at ``test_scan_out[n]`` the bit driven on ``test_scan_in[n]`` exactly its length in
 shift cycles earlier, not inverted. The check shifts 7,546 cycles of a pseudo-random pattern and
 compares every chain on at least twice its length. The shift starts with every partition's
-``seq_clock_enable`` low, and the enables stay low in 3,755 to 3,771 of the cycles, so the partitions'
+``seq_clock_enable`` low, and the enables stay low in 3,740 to 3,765 of the cycles, so the partitions'
 clocks run through their root gates' test enables. The check passes from two random initial states
-with no unknown bit (top_19_eco1 with partition_15_eco1).
+with no unknown bit (top_21_eco1 with partition_15_eco1).
 
 No capture pattern exists. No ATPG tool has run on the netlist, so there is no fault coverage figure,
 and a capture cycle (``test_mode`` high, ``test_scan_enable`` low) is timed in none of the three
@@ -576,7 +642,7 @@ The BIST runs March C- over the five SRAMs of every partition at once, at the fu
 - Expect ``test_mbist_done`` high at edge 10,260 after the rising edge, with ``test_mbist_fail``
   low. Both hold until the next start or a core reset.
 
-``make check-bist-netlist`` runs this on the final netlists of top_19_eco1 and partition_15_eco1 and
+``make check-bist-netlist`` runs this on the final netlists of top_21_eco1 and partition_15_eco1 and
 sees done at edge 10,260 and fail 0 in every partition. RF input is ignored during the test. The
 ring stays in service.
 
@@ -597,23 +663,23 @@ Each figure covers the top and all four partitions. All SRAM power is an estimat
      - share of full load, cells
      - run
    * - full load
-     - 121.746
+     - 121.872
      - 40.436
      - 100%
-     - top_19_eco1 with partition_15_eco1
+     - top_21_eco1 with partition_15_eco1
    * - one beam
-     - 35.377
+     - 35.502
      - 10.119
-     - 29.06% (limit 38%)
-     - top_19_eco1 with partition_15_eco1
+     - 29.13% (limit 38%)
+     - top_21_eco1 with partition_15_eco1
    * - idle, clocks running
-     - 5.811
+     - 5.937
      - 0.013
-     - 4.77% (limit 15%)
-     - top_19_eco1 with partition_15_eco1
+     - 4.87% (limit 15%)
+     - top_21_eco1 with partition_15_eco1
 
-At full load the clock network takes 29.613 mW of the standard-cell figure, and leakage is 0.050 mW in
-all. Each partition takes 28.6 to 28.8 mW of cells at full load and the top logic 7.077 mW. The table
+At full load the clock network takes 29.737 mW of the standard-cell figure, and leakage is 0.050 mW in
+all. Each partition takes 28.6 to 28.8 mW of cells at full load and the top logic 7.202 mW. The table
 comes from ``make check-power``. The partition's own sign-off run gives 38.65 mW for one partition at
 full load (est., partition_15_eco1). The top's first sign-off run was stopped before it wrote its
 figures, so it gives no power for the whole block. Glitch power is counted in neither, because the
@@ -632,54 +698,64 @@ What was run
    * - ``signoff run --record``, partition
      - SIGNOFF PASS, 29 checks
      - partition_15_eco1
-   * - ``signoff run --record``, top
-     - SIGNOFF PASS, 30 checks (second run; the first stopped on ``lvs``, which read the partition's
-       report while it was being written)
-     - top_19_eco1
-   * - ``signoff run --release``, top, commit ``f73b78c``
-     - SIGNOFF PASS, 31 checks
-     - top_19_eco1
    * - ``signoff run``, partition, commit ``f73b78c`` (design bench: the suite of the top's bench and
        the partition bench)
      - SIGNOFF PASS, 30 checks
      - partition_15_eco1
-   * - ``signoff run --release``, partition, commit ``f73b78c``
-     - SIGNOFF FAIL on ``mutants`` alone: 25 of 30 by the design bench (83.3%, at least 85%); 29 checks
-       pass
+   * - ``signoff run --release``, partition, commit ``4c4d7fc``
+     - SIGNOFF FAIL on ``mutants`` alone: 25 of 30 by the design bench (83.3%, at least 85%), 17 of 20
+       in control; 29 checks pass
      - partition_15_eco1
+   * - ``signoff run --record``, top, commit ``634c08c``
+     - SIGNOFF PASS, 30 checks
+     - top_21_eco1
+   * - ``signoff run --release``, top, release 1.0 at commit ``f73b78c``
+     - SIGNOFF PASS, 31 checks; not run again on top_21_eco1
+     - top_19_eco1
    * - scan flush of all 11 chains on the final netlists
      - pass
-     - top_19_eco1 with partition_15_eco1
+     - top_21_eco1 with partition_15_eco1
    * - four-state reset run (Icarus), both resets at 640 ns
      - pass, no unknown control output
-     - RTL of top_19_eco1
+     - RTL of top_21_eco1
    * - memory BIST on the final netlists
      - pass, done at edge 10,260
-     - top_19_eco1 with partition_15_eco1
+     - top_21_eco1 with partition_15_eco1
    * - power, SRAM selects, gated flops
      - pass, 98.99% of 22,535 flops gated
-     - top_19_eco1 with partition_15_eco1
-   * - clock figures and utilization
+     - top_21_eco1 with partition_15_eco1
+   * - clock figures and utilization, SRAM read and input slacks
      - pass, partition at 49.7% (52% in *ESCOLAR-FE design plan*, section Frozen outline)
-     - top_19_eco1 with partition_15_eco1
+     - top_21_eco1 with partition_15_eco1
    * - TopMetal2 spacing (TM2.bR)
-     - pass
-     - top_19_eco1
+     - pass, closest wide pair 7.28 um
+     - top_21_eco1
+   * - port buffers beside their pins
+     - pass, at most 23.1 um at the top and 71.2 um in the partition
+     - top_21_eco1, partition_15_eco1
    * - IR maps of both levels at 1.25 x full load
-     - pass, 1.01% (``VDD``) and 0.53% (``VSS``) with both levels' worst points added
-     - top_19_eco1 with partition_15_eco1
-   * - flat timing across both levels, every mode, slow and fast
-     - pass, hold +0.024 ns (fast), +0.071 ns on paths out of the partitions, setup +0.435 ns (slow)
-     - top_19_eco1 with partition_15_eco1
+     - pass, 1.02% (``VDD``) and 0.53% (``VSS``) with both levels' worst points added
+     - top_21_eco1 with partition_15_eco1
+   * - flat timing across both levels, every mode, slow, typical and fast, with the views compared pin
+       by pin
+     - pass, hold +0.022 ns (fast), +0.031 ns on paths out of the partitions, setup +0.435 ns (slow);
+       views minus flat at most -0.013 / -0.003 ns (slow), -0.009 / -0.004 ns (typical), -0.006 /
+       -0.002 ns (fast), setup / hold; the top view's clock-tree arcs within 0.008 ns of flat
+     - top_21_eco1 with partition_15_eco1
+   * - the new and changed own checks on a damaged input (``make fault-flat-views``,
+       ``fault-clock-views``, ``fault-port-buffers``, ``fault-clock-figures``)
+     - each check fails as it must
+     - top_21_eco1 with partition_15_eco1
    * - ``make handoff``
      - views collected
-     - top_19_eco1 with partition_15_eco1
+     - top_21_eco1 with partition_15_eco1
 
 Not run:
 
-- ``make signoff`` without a break. A clean build made both layouts, but the last steps of the top's ECO
-  stage (GDS streaming and merge) were run by hand after make was stopped, and each level's sign-off
-  ran again with ``--record`` on that build, because the recorded figures were the earlier layouts'.
+- ``make signoff`` without a break from a fresh clone for release 1.1. Release 1.0's clean build made
+  both layouts, but the last steps of the top's ECO stage were run by hand after make was stopped
+  (run record *Clean build and sign-off of both levels*).
+- The top's release run on top_21_eco1.
 - DRC density rules, at either level.
 - ATPG, capture timing and fault coverage.
 - An IR analysis with the chip's grid, and any check of chip routes or grid against the block.
@@ -697,36 +773,30 @@ Known limitations
      - figure
      - run
      - what gives the final value
-   * - the top's Liberty views give ``clk`` clock-tree-path arcs that follow the partition clock pins,
-       not the top's registers
-     - max 2.316 ns (rise) at slow, the latest arrival at the partition pins (2.432 ns) without the 5%
-       late derate, against 3.881 to 4.218 ns at the top's registers, and 4.057 ns (fall); max 1.077 ns
-       (rise) at fast against 1.648 to 1.786 ns
-     - top_19_eco1
-     - not traced, and until then the chip balances against the reference arrival in `Clocks`_
-   * - the early derate of 0.91 on the partition's timing model reads hold above flat timing at the fast
-       corner, on ``u_beam1``'s ``result_velocity[5]`` into the result merge
-     - +0.086 ns in the top's sign-off against +0.071 ns flat
-     - top_19_eco1 with partition_15_eco1
-     - a derate derived again from flat timing on this partition
-   * - ``ring_out[5]`` presents a large output capacitance in the top's Liberty views, because its port
-       buffer stands 450 um from the pin and the route couples to two ``ring_in`` nets
-     - 0.1337 pF at slow (0.1051 pF at fast), against at most 0.0027 pF on every other output
-     - top_19_eco1
-     - not traced; the top's sign-off, which times this load, leaves 19.200 ns of setup slack on
-       ``ring_out``
-   * - the SRAM clock pins lead the partition's registers by less than the 0.8 ns of *ESCOLAR-FE design
-       plan*, section Clocking, while the SRAM hold passes at every corner
-     - 0.43 to 0.59 ns (slow)
+   * - the partition's timing views give each arc one delay, its late one; their early behaviour is an
+       early derate of the partition's model per corner in the top's constraints
+     - 0.911 (slow), 0.904 (typical), 0.898 (fast), from the early share that each view states, less
+       0.005; views no more optimistic than flat timing on any partition pin, by -0.002 ns at worst
+     - top_21_eco1 with partition_15_eco1
+     - derived again with each partition layout; ``make check-flat-timing`` fails where they no
+       longer cover it
+   * - the partition's port buffers stand up to 71.2 um from their pins
+     - 71.2 um (``result_energy[0]``), against at most 23.1 um at the top
      - partition_15_eco1
-     - the next partition run, ``make check-clock-figures``
+     - the partition's next build, which fixes them beside their pins
+   * - the SRAM clock pins lead the partition's registers by less than the 0.8 ns first planned, and
+       the plan now takes the built lead
+     - 0.43 to 0.59 ns (slow); SRAM input hold +0.044 ns at fast in the own check, +0.063 ns at
+       sign-off
+     - partition_15_eco1
+     - ``make check-clock-figures``
    * - power and IR rest on the SRAMs' typical-only power model and on zero-delay activity
-     - SRAMs 40.436 mW of 162.182 mW at full load
-     - top_19_eco1 with partition_15_eco1
+     - SRAMs 40.436 mW of 162.308 mW at full load
+     - top_21_eco1 with partition_15_eco1
      - a characterized SRAM model, which this project does not have
    * - DRC ran without the density rules
      - no density figure
-     - partition_15_eco1, top_19_eco1
+     - partition_15_eco1, top_21_eco1
      - the chip's fill and density check over the block
    * - no capture mode, ATPG pattern or fault coverage
      - no figure

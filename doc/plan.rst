@@ -705,8 +705,35 @@ balanced against the insertion delay that the partitions' timing views report, s
 and the top flops see the same edge.
 
 Inside a partition the root gate sits at the clock pin. The five SRAM clock pins are taken from the
-tree about 0.8 ns (slow corner) ahead of every flop of the partition, capture registers included, and
-are balanced among themselves. The early tap serves the SRAM hold (DR-09) and lengthens the read path.
+tree ahead of every flop of the partition, capture registers included, and are balanced among
+themselves. The early tap serves the SRAM hold (DR-09) and lengthens the read path. The first plan
+asked for a lead of about 0.8 ns at the slow corner. The built tree leads the registers' mean arrival
+by 0.43 to 0.59 ns at slow and 0.16 to 0.28 ns at fast (partition_15_eco1), and that lead suffices,
+as the figures below show. The 0.8 ns is therefore not a target any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, partition_15_eco1, ``func``
+     - slow
+     - fast
+   * - SRAM clock pins ahead of the registers' mean arrival
+     - 0.43 to 0.59 ns
+     - 0.16 to 0.28 ns
+   * - setup slack of the SRAM read paths (``A_DOUT`` to the capture registers)
+     - +1.963 ns
+     - +6.830 ns
+   * - setup slack at the SRAM inputs
+     - +6.014 ns
+     - +8.353 ns
+   * - hold slack at the SRAM inputs
+     - +0.327 ns
+     - +0.044 ns (+0.063 ns in the partition's sign-off)
+
+The figures come from ``make check-clock-figures``, whose session reads the fast hold on the same pin
+(``g_bank[1]`` ``A_ADDR[1]``) 0.019 ns lower than sign-off does; the difference was not traced. The
+shorter lead leaves the read path 2 ns of setup at slow, and the hold that it no longer covers is
+held by delay cells on the SRAM inputs, which the partition's utilization of 49.7% includes.
 
 ``ring_clk`` enters on the west edge and reaches only the ring node, which sits near the west edge of
 the top area.
@@ -722,27 +749,29 @@ SRAM read path
 ~~~~~~~~~~~~~~
 
 The slow-corner clock-to-output of the 1024x64 is 7.3 ns into a light load (7.6 ns at the largest
-load of its table). The SRAM clock is 0.8 ns early, so read data appears 6.5 ns after the capture
-register's own clock edge. The capture register has 10 ns less 0.3 ns uncertainty, about 0.15 ns
-setup and about 0.15 ns of OCV on the clock paths, which leaves about 2.9 ns, or 2.6 ns at the largest
-table load. Any logic between ``A_DOUT`` and the capture register would spend this margin, and it
-would move onto the wide bus at the macro edge, so none is allowed.
+load of its table). With the SRAM clock 0.8 ns early, read data would appear 6.5 ns after the
+capture register's own clock edge. The capture register has 10 ns less 0.3 ns uncertainty, about
+0.15 ns setup and about 0.15 ns of OCV on the clock paths, which leaves about 2.9 ns, or 2.6 ns at the
+largest table load, and the built lead of about 0.5 ns leaves 2.0 ns after extraction (see Clocking).
+Any logic between ``A_DOUT`` and the capture register would spend this margin, and it would move onto
+the wide bus at the macro edge, so none is allowed.
 
 SRAM hold and input setup
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``A_DIN`` and ``A_BM`` need up to 1.2 ns of hold at the slow corner and 0.5 ns at the fast corner.
 With the SRAM clock balanced to the flops, a flop with about 0.4 ns clock-to-output misses this by
-about 0.8 ns, on 1,372 pins per partition. Taking the SRAM clock 0.8 ns early leaves the hold within
-about 0.1 ns of met at the slow corner. At the fast corner the tree is about twice as fast, the early
-tap shrinks to about 0.4 ns, and the 0.5 ns hold is met by the same margin. Remaining hold is fixed by
-delay cells, which count in the area budget and are kept out of the capped strips where possible.
+about 0.8 ns, on 1,372 pins per partition. Taking the SRAM clock early reduces that shortfall by the
+lead, and the rest is fixed by delay cells, which count in the area budget and are kept out of the
+capped strips where possible. The built lead of 0.43 to 0.59 ns (slow) leaves more of it to the delay
+cells than 0.8 ns would have, and the hold then passes at every corner (see Clocking).
 
 The address pins need up to 1.38 ns of hold (0.64 ns fast) at the slowest input slew of their table,
 so their drivers are kept strong and close to the macro.
 
-The early clock costs the SRAM inputs 0.8 ns of setup. Their setup is at most 0.85 ns, so a
-registered input still has 10 - 0.8 - 0.85 - 0.3 = 8.05 ns from its flop to the macro.
+The early clock costs the SRAM inputs its lead in setup. Their setup is at most 0.85 ns, so even with
+a lead of 0.8 ns a registered input would have 10 - 0.8 - 0.85 - 0.3 = 8.05 ns from its flop to the
+macro.
 
 Partition boundary
 ~~~~~~~~~~~~~~~~~~

@@ -10,59 +10,65 @@ four copies of the hardened partition `beam_partition` (five SRAMs each) and the
 ![escolar_fe routed: four partitions in a row around the top logic, under the TopMetal2 supply straps](doc/images/escolar_fe_routed.png)
 
 The routed partition is in `doc/images/beam_partition_routed.png`, and the static drop of both levels
-at 1.25 times full load in `doc/images/ir_vdd.png` and `doc/images/ir_vss.png` (top_19_eco1 with
+at 1.25 times full load in `doc/images/ir_vdd.png` and `doc/images/ir_vss.png` (top_21_eco1 with
 partition_15_eco1).
 `scripts/routed_picture.py` draws the layouts from the hand-off GDS (`make routed-pictures`), and
 `scripts/ir_pictures.py` the drops from both levels' sign-off runs (`make ir-pictures`). What chip
 integration needs is in *ESCOLAR-FE integration notes*.
 
 The design is **signed off**, and **release 1.0 is declared at commit `f73b78c` with one listed
-miss**. One clean `make signoff` built both levels from a fresh clone (partition_15_eco1 and
-top_19_eco1; its break by hand in the top's ECO round and the repeated sign-off runs are in the run
-record *Clean build and sign-off of both levels*). At commit `f73b78c`, on those layouts:
+miss**. Release 1.1, which fixes the hand-off views and the top's port buffers on the same
+partition layout, is **not declared yet**: its layouts, views and sign-off runs exist (below), and
+the one clean `make signoff` from a fresh clone that it needs has not run.
 
-- the top's release run (`signoff run signoff/escolar_fe.toml --release`) gives **SIGNOFF PASS**,
-  31 checks;
-- the partition's sign-off run gives SIGNOFF PASS, 30 checks, and its release run gives
-  **SIGNOFF FAIL on one bar**: its design bench catches 25 of 30 drawn mutants (83.3%) where a
-  release wants 85%. Every other check of that run passes at the release bars. The five survivors
-  change no port of the partition (Open, below);
-- every own check passes, flat timing across both levels among them.
+Since release 1.0, on partition_15_eco1 (unchanged) and top_21_eco1 (built again from its floorplan
+on the new views), at commit `634c08c` for the top's runs and every own check and `4c4d7fc` for the
+partition's release run (no input of those runs changed in between):
 
-`signoff/pending` is empty. The release runs are in the run record *Release runs of both levels*.
+- the top's sign-off run with `--record` gives **SIGNOFF PASS**, 30 checks; its release run was
+  not made on top_21_eco1 (release 1.0's passed on top_19_eco1);
+- the partition's release run gives **SIGNOFF FAIL on one bar**, as at release 1.0: its design
+  bench catches 25 of 30 drawn mutants (83.3%) where a release wants 85%, and every other check
+  passes. The five survivors change no port of the partition (Open, below);
+- every own check passes, among them flat timing across both levels, which now also holds every
+  partition pin's slack on the views to flat timing's.
+
+`signoff/pending` is empty. The runs are in the run records *Hand-off timing views and port
+buffers* and *Release runs of both levels*.
 
 ## Targets and results
 
-Sign-off figures are from the release runs at commit `f73b78c` (`build/release/beam_partition`
-and `build/release/escolar_fe`) on the layouts of the clean build from commit `584145e` (run record
-*Clean build and sign-off of both levels*); no layout, view or netlist changed between the two
-commits. They match the figures recorded in `runs/signoff.csv`, which both release runs' `record`
-checks compared and passed. Own-check figures are from `make check-*` at commit `f73b78c` on the same build,
-reading each level's extraction and drop maps from the partition's sign-off run at that commit and
-the top's recorded sign-off run.
+The partition's sign-off figures are from its release run at commit `4c4d7fc`
+(`build/release/beam_partition`) on partition_15_eco1, the layout of the clean build from commit
+`584145e` (run record *Clean build and sign-off of both levels*), and match release 1.0's. The top's
+are from its sign-off run with `--record` at commit `634c08c` on top_21_eco1 (`build/signoff/escolar_fe`),
+whose figures `runs/signoff.csv` now holds. Own-check figures are from `make check-*` at commit `634c08c`
+on the same layouts, reading each level's extraction and drop maps from those runs (the partition's
+from its sign-off run at commit `f73b78c`). Commit `a23aa29` changed the top's constraints for the
+early run's stand-in model only, and no figure below depends on it.
 
 | target | limit | result | source |
 |---|---|---|---|
-| bench on RTL | pass | top: 10 of 10 runs; partition: 11 of 11 runs of its suite (the top's runs and `partition_resets`) | release runs, both levels |
-| bench on synthesized and final netlists | pass | pass at both levels | release runs, gatesim |
-| ensemble cycles | at most 46,000 | 45,035 | bench run `workload`, release runs |
-| bench time | 40 s for all runs | top 30.3 s, partition suite 28.5 s, on a loaded machine | release runs, bench |
-| coverage | 90% of lines and branches | 99.3% lines, 98.8% branches (top); 98.9% and 98.5% (partition), each by its design bench | release runs, coverage |
-| mutants, top draw | 85% of 30, 70% of 20 in control at a release | 26 of 30 (86.7%), 16 of 20 (80%) | top release run |
-| mutants, partition draw | 85% of 30, 70% of 20 in control at a release | **25 of 30 (83.3%): missed by one mutant**, 18 of 20 (90%); sign-off, with the extra bench: 26 of 30, 17 of 20 | partition release run; partition sign-off run |
-| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 30,329 placed (partition); 8,756 synthesized, 14,384 placed (top) | release runs, size and placement |
-| die area | partition at most 2,400,000 um<sup>2</sup>, top at most 12,940,000 um<sup>2</sup> (locked) | 2,396,984 and 12,931,858 um<sup>2</sup> | release runs, goals |
+| bench on RTL | pass | top: 10 of 10 runs; partition: 11 of 11 runs of its suite (the top's runs and `partition_resets`) | partition release run, top sign-off run |
+| bench on synthesized and final netlists | pass | pass at both levels | partition release run, top sign-off run, gatesim |
+| ensemble cycles | at most 46,000 | 45,035 | bench run `workload`, partition release run and top sign-off run |
+| bench time | 40 s for all runs | top 30.3 s, partition suite 28.5 s, on a loaded machine | release 1.0's release runs, bench (bench and RTL unchanged since) |
+| coverage | 90% of lines and branches | 99.3% lines, 98.8% branches (top); 98.9% and 98.5% (partition), each by its design bench | partition release run and top sign-off run, coverage |
+| mutants, top draw | 85% of 30, 70% of 20 in control at a release | 26 of 30 (86.7%), 16 of 20 (80%) | top sign-off run |
+| mutants, partition draw | 85% of 30, 70% of 20 in control at a release | **25 of 30 (83.3%): missed by one mutant**, 17 of 20 (85%); sign-off, with the extra bench: 26 of 30, 17 of 20 | partition release run; partition sign-off run |
+| cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 30,329 placed (partition); 8,756 synthesized, 14,246 placed (top) | partition release run, top sign-off run, size and placement |
+| die area | partition at most 2,400,000 um<sup>2</sup>, top at most 12,940,000 um<sup>2</sup> (locked) | 2,396,984 and 12,931,858 um<sup>2</sup> | partition release run, top sign-off run, goals |
 | die | 5:1, outer channels at most 30 um | 8,041.1 x 1,608.2 um, 30 um channels | *ESCOLAR-FE design plan*, Frozen outline |
 | partition setup, recovery, hold | no negative slack | setup +0.688 ns (slow), recovery +0.726 ns (slow), hold +0.063 ns (fast) | partition release run |
 | partition slew, capacitance, fanout, port buffers | Liberty limits, a buffer at each port | pass | partition release run |
 | partition DRC, LVS, antenna, routing, crossings, equivalence, IR, grid, clocks | clean | pass (DRC without density); IR 0.10% (VDD), 0.06% (VSS) against 0.6% | partition release run |
 | partition power, full-load window | | 38.65 mW with SRAMs (est.) | partition release run |
-| top setup, recovery and hold in func, shift and mbist | no negative slack | setup +1.143 ns, recovery +3.514 ns (slow); hold +0.064 ns (fast) | top release run |
-| top antenna, slew, capacitance, fanout, port buffers | clean | pass | top release run |
-| top structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions, levels | clean | pass | top release run |
-| top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.71% (VDD) and 0.36% (VSS) against 1%; 161.6 mW at full load with the partitions (est.) | top release run |
-| idle power, standard cells | at most 15% of full load | 5.81 mW against 121.75 mW, 4.77% | `make check-power` |
-| one-beam power, standard cells | at most 38% of full load | 35.38 mW, 29.06% | `make check-power` |
+| top setup, recovery and hold in func, shift and mbist | no negative slack | setup +0.737 ns (func, slow), recovery +3.497 ns (shift, slow); hold +0.037 ns (fast) | top sign-off run |
+| top antenna, slew, capacitance, fanout, port buffers | clean | pass | top sign-off run |
+| top structure, equivalence, crossings, placement, grid, parasitics, clocks, sdc, constrained, exceptions, levels | clean | pass | top sign-off run |
+| top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.71% (VDD) and 0.36% (VSS) against 1%; 161.7 mW at full load with the partitions (est.) | top sign-off run |
+| idle power, standard cells | at most 15% of full load | 5.94 mW against 121.87 mW, 4.87% | `make check-power` |
+| one-beam power, standard cells | at most 38% of full load | 35.50 mW, 29.13% | `make check-power` |
 | SRAM power beside them | | 40.44 mW at full load, 10.12 mW with one beam, 0.01 mW idle (est.) | `make check-power` |
 | SRAM select toggles, idle or disabled beam | none | 0 and 0 | `make check-sram-select` |
 | flops behind clock gates | at least 90% | 98.99% of 22,535 | `make check-gating` |
@@ -70,9 +76,12 @@ the top's recorded sign-off run.
 | no unknown control output after reset (Icarus) | pass | pass | `make check-xreset` |
 | memory BIST on the final netlist | pass | pass on all 20 SRAMs, done at cycle 10,260 | `make check-bist-netlist` |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation, closest wide pair 7.28 um | `make check-tm2-spacing` |
-| static IR drop at 1.25 x full load | 2% per rail | partition plus top 1.01% (VDD), 0.53% (VSS); 0.87% and 0.48% along the worst path | `make check-ir-maps` |
-| flat timing over both levels | no negative slack | hold +0.024 ns (fast, every mode), +0.071 ns on paths out of the partitions; setup +0.435 ns (func, slow); recovery and removal met | `make check-flat-timing` |
-| clock per level (slow) | | partition: insertion 1.56 ns mean, skew 0.60 ns, SRAM clock pins 0.43 to 0.59 ns ahead of the registers; top: clk insertion 4.05 ns, skew 0.34 ns, ring_clk 1.87 ns and 0.13 ns; utilization 49.7% and 10.4% | `make check-clock-figures` |
+| static IR drop at 1.25 x full load | 2% per rail | levels' worst points summed 1.02% (VDD), 0.53% (VSS); on the map of both levels added 0.89% (VDD, in the top area) and 0.48% (VSS, in `u_beam2`) | `make check-ir-maps` |
+| flat timing over both levels | no negative slack | hold +0.022 ns (fast, every mode), +0.031 ns on paths out of the partitions; setup +0.435 ns (func, slow); recovery and removal met | `make check-flat-timing` |
+| partition views against flat timing | no pin more optimistic | worst view minus flat on any partition pin, setup / hold: -0.013 / -0.003 ns (slow), -0.009 / -0.004 ns (typical), -0.006 / -0.002 ns (fast), every mode | `make check-flat-timing` |
+| top view's clock-tree arcs against flat timing | within 0.01 ns | clk 2.706 to 4.524 ns against 2.700 to 4.516 ns (slow), 1.149 to 2.178 ns against 1.153 to 2.183 ns (fast), the partitions' registers included | `make check-flat-timing` |
+| port buffer beside each signal pin | 30 um at the top, 80 um in the partition | top 17.2 um (north), 23.1 um (south, a hold delay cell), 21.1 um (west, `ring_out[5]` at 10.6 um); partition 71.2 um (east) | `make check-port-buffers` |
+| clock per level (slow) | | partition: insertion 1.56 ns mean, skew 0.60 ns, SRAM clock pins 0.43 to 0.59 ns ahead of the registers (read paths +1.963 ns, SRAM input hold +0.327 ns; +0.044 ns at fast); top: clk insertion 4.15 ns, skew 0.39 ns, ring_clk 1.84 ns and 0.14 ns; utilization 49.7% and 10.3% | `make check-clock-figures` |
 
 ## Status
 
@@ -98,7 +107,29 @@ Since the hand-off of the clean build (commit `a66088e`):
 - The partition's sign-off run, both release runs and every own check were run at commit
   `f73b78c` (run record *Release runs of both levels*).
 
+Since release 1.0 (run record *Hand-off timing views and port buffers*):
+
+- Each level's Liberty views are merged from `write_timing_model` at four clock and four data
+  slews into tables indexed by them, with checks that hold the level's own variation and 0.02 ns
+  of guard band, and clock-tree-path arcs that give the earliest and latest register arrival, the
+  partitions' registers included at the top. The top derates the partition's model by the early
+  share that its view states, and its inputs get no driving cell in the views' session.
+- The top's port buffers are fixed in the free slot nearest their pins before any legalization
+  (`ring_out[5]` from 461.3 to 10.6 um, and its output capacitance from 0.1337 to 0.0010 pF).
+- The top was built again from its floorplan on the new views (top_21_eco1), and its sign-off run
+  with `--record` wrote its new figures to `runs/signoff.csv`.
+- New own checks and figures: flat timing compares every partition pin's slack on the views with
+  flat timing at slow, typical and fast, and the top view's clock-tree arcs with flat timing's
+  register arrivals; `make check-port-buffers` measures every pin's distance to its buffer; the
+  clock figures give the SRAM read paths' and inputs' slacks. Each was seen to fail on a damaged
+  input (`make fault-flat-views`, `fault-clock-views`, `fault-port-buffers`,
+  `fault-clock-figures`, run one by one on top_21_eco1's views and layout).
+- The plan takes the built SRAM clock lead, and the IR pictures give the figure held to the limit.
+
 Open:
+- Release 1.1 is not declared. Its one clean `make signoff` from a fresh clone into an empty build
+  folder has not run; the layouts of this release were built in the working build folder, the
+  partition's unchanged and the top's from its floorplan on, at the pinned thread counts.
 - The partition's release bar for mutants over all modules: 25 of 30 (83.3%) against 85%, short
   by one. The five survivors change no port of the partition: two are proved to change none, one
   is argued from the RTL, one changes a window's ready flag only in cycles where the schedule does
@@ -110,13 +141,22 @@ Open:
 - Density in DRC was not checked in any run.
 
 Known weaknesses:
-- Flat hold has 0.024 ns of margin at the fast corner, inside the top at a scan data input of
-  `u_result_merge`, where the top's own sign-off reads +0.064 ns. On the worst path out of a
-  partition the top's sign-off reads +0.086 ns and flat timing +0.071 ns, so the early derate of
-  0.91 on the partition's model no longer covers it fully at the fast corner.
-- The partition's timing model carries one delay per arc, its late one. The early derate of 0.91
-  was derived on partition_13_eco5 (worst ratio 0.914 at the fast corner) and was not derived
-  again for partition_15_eco1.
+- Flat hold has 0.022 ns of margin at the fast corner, inside the top, and 0.031 ns on paths out of
+  the partitions, where the top's flow now repairs hold on the views, which read no more optimistic
+  than flat timing and up to 0.006 ns below it (run record *Hand-off timing views and port
+  buffers*).
+- The partition's timing view gives each arc its late delay only, since OpenSTA reads one arc of a
+  kind between two pins. Its early behaviour reaches the top as an early derate of the partition's
+  model per corner (0.911 slow, 0.904 typical, 0.898 fast), derived from the early share that each
+  view states for partition_15_eco1, with 0.005 of guard band. A new partition layout needs those
+  figures derived again; flat timing fails where they no longer cover it.
+- The top's clock trunks deliver 0.94 ns of slew (slow) to `u_beam3`'s clock pin and 0.42 ns
+  to `u_beam0`'s, against 0.06 ns at the inner partitions. The views now time that slew, which
+  costs those partitions' outputs about 0.2 ns of clock-to-output at slow.
+- The views' recovery check on `rst_n` counts without the partition's clock insertion, for the
+  top's absolute bound on its reset bypass in `shift`, so in `func` it reads about 1.1 ns
+  pessimistic at slow. The top's view keeps `write_timing_model`'s checks for its resets,
+  `test_mbist_start` and the static test controls.
 - The ECO rounds that add cells see the nets they change without wires (EST-0027), because this
   OpenROAD stops a repair on a mix of estimated and extracted parasitics (EST-0104).
   `repair_timing`'s own size-up move crashed on a routed database here, so setup sizing is the
@@ -129,12 +169,11 @@ Known weaknesses:
   close to the prover's time limit, so the partition's control draw moved by one between the
   sign-off and release runs of one commit (17 and 18 of 20).
 - The partition's clock tree has 0.56 ns of skew at sign-off (0.36 ns before it was made
-  shallower), and the SRAM clock pins lead the partition's registers by 0.43 to 0.59 ns at the
-  slow corner, not the plan's 0.8 ns (DR-09); the SRAM pins' hold passes at sign-off at every
-  corner.
-- The top's Liberty view carries the clock-tree path to the partitions' clock pins, not to the
-  partitions' registers, so a chip tree balanced on it would be off by the partition's insertion
-  (*ESCOLAR-FE integration notes*).
+  shallower), and its SRAM clock pins lead the registers by 0.43 to 0.59 ns at slow, less than the
+  0.8 ns first planned. The plan now takes that lead (*ESCOLAR-FE design plan*, Clocking). The SRAM
+  inputs' hold has +0.044 ns at fast in the own check's session and +0.063 ns at sign-off.
+- The partition's port buffers stand up to 71.2 um from their pins, where legalization moved them
+  among the pin band's cells; its next build fixes them beside the pins, as the top's now are.
 - The refill proof covers one bank and its two windows, with the other six windows as a free input.
 - The own power figures come from zero-delay simulation, so glitch power is not counted.
 - The partition bench repeats the top bench's reference arithmetic (gate energies and the peak
@@ -161,7 +200,7 @@ partition through global placement with its constraint and floorplan checks, and
 beside the top's build and then on the top, and then the project's own checks: the scan flush of
 every chain, the four-state reset run, memory BIST on the final netlist, the power figures with the
 SRAM select toggles, the share of gated flops, flat timing across both levels, utilization, skew and
-insertion delay per level, TopMetal2 spacing and the full-load IR maps. On the build machine (15
+insertion delay per level, TopMetal2 spacing, the full-load IR maps and the port buffers' distances to their pins. On the build machine (15
 cores) the clean run took 1 h 56 min to build both levels, 45 minutes for the partition's sign-off beside the
 top's build, 72 minutes for the top's sign-off at `-j 14` and about 30 minutes of own checks, about
 3 h 40 min in all when each step follows the one it needs; the stage times are in its run record. After a change that moves a level's main figures (cells, area, power, wire length,
