@@ -16,8 +16,8 @@ partition_15_eco1).
 `scripts/ir_pictures.py` the drops from both levels' sign-off runs (`make ir-pictures`). What chip
 integration needs is in *ESCOLAR-FE integration notes*.
 
-The design is **signed off**, and **release 1.0 is declared at commit `f73b78c` with one listed
-miss**. Release 1.1, which fixes the hand-off views and the top's port buffers on the same
+Release 1.0 (top_19_eco1 with partition_15_eco1) is **signed off** and **declared at commit
+`f73b78c` with one listed miss**. Release 1.1, which fixes the hand-off views and the top's port buffers on the same
 partition layout, is **not declared yet**: its layouts, views and sign-off runs exist (below), and
 the one clean `make signoff` from a fresh clone that it needs has not run.
 
