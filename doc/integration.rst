@@ -454,7 +454,7 @@ outputs, as the table shows. These registers stand in the top area, so the ports
 reach them through 3.2 to 3.5 mm of repeated route in the channels, and the RF inputs through about
 0.5 mm. The budgets below are the block's share of each path, counted from the
 reference arrival of its clock, with 0 ns as the minimum delay. The slacks are the block's own margin
-beyond its budget in sign-off run top_19_eco1 of release 1.0, not read again on top_21_eco1, setup at the slow corner and hold at the fast corner,
+beyond its budget in sign-off run top_21_eco1, setup at the slow corner and hold at the fast corner,
 in ``func`` unless the row names another mode.
 
 .. list-table::
@@ -470,56 +470,56 @@ in ``func`` unless the row names another mode.
      - ``clk``
      - input 4.0
      - ``u_rf_capture/pin_*_reg``, and the capture gate's enable on ``rf_valid``
-     - 3.413
-     - 0.233
+     - 3.494
+     - 0.184
    * - ``result_data``, ``result_valid``
      - ``clk``
      - output 4.5
      - ``u_output_skid/result_data[*]_reg``, ``u_output_skid/result_valid_reg``
-     - 4.447
-     - 0.143
+     - 4.305
+     - 0.188
    * - ``result_ready``
      - ``clk``
      - input 4.5
      - none, it loads the skid buffer's ``result_valid_reg`` and ``spare_valid_reg`` and their clock
        gates directly (*ESCOLAR-FE design review*, DR-04)
-     - 3.356
-     - 0.079
+     - 2.586
+     - 0.320
    * - ``ring_in``
      - ``ring_clk``
      - input 18.0
      - ``u_ring_node/in_byte[*]_reg``
-     - 19.071
-     - 0.601
+     - 19.008
+     - 0.610
    * - ``ring_out``
      - ``ring_clk``
      - output 18.0
      - ``u_ring_node/ring_out[*]_reg``, ``u_ring_node/frame_write_reg``
-     - 19.200
-     - 0.740
+     - 18.852
+     - 0.692
    * - ``test_mbist_done``, ``test_mbist_fail``
      - ``clk``
      - output 5.0
      - ``u_bist_controller/test_mbist_done_reg``, ``test_mbist_fail_reg``
-     - 2.224
-     - 0.775
+     - 2.439
+     - 0.764
    * - ``test_scan_in``, in ``shift``
      - ``clk``, ``ring_clk`` for bit 10
      - input 5.0
      - first flop of each chain
-     - 39.646
-     - 0.560
+     - 39.732
+     - 0.541
    * - ``test_scan_out``, in ``shift``
      - ``clk``, ``ring_clk`` for bit 10
      - output 5.0
      - last flop of each chain, through an AND with ``test_scan_enable`` at the pin
-     - 39.548
-     - 0.814
+     - 39.269
+     - 0.811
    * - ``test_mbist_start``
      - asynchronous
      - 10.0 to the synchronizer
      - ``u_bist_controller/u_start_synchronizer/metastable_reg``
-     - 7.730
+     - 7.800
      -
    * - ``test_mode``, ``test_scan_enable``, ``test_mbist_enable``
      - static
@@ -550,13 +550,13 @@ Resets
      - core, both levels
      - 2-flop synchronizer on ``clk``, on the second edge after the pin rises
      - 640 ns (64 ``clk`` periods)
-     - 7.947 (slow, top_19_eco1 of release 1.0)
+     - 8.086 (slow, top_21_eco1)
    * - ``ring_rst_n``
      - west, y 19.32
      - register ring
      - 2-flop synchronizer on ``ring_clk``
      - 640 ns (16 ``ring_clk`` periods)
-     - 7.967 (slow, top_19_eco1 of release 1.0)
+     - 8.228 (slow, top_21_eco1)
 
 - Both resets are active low, assert asynchronously and are bounded by 10 ns from the pin to their
   synchronizer, with no hold relation to either clock.

@@ -219,5 +219,3 @@ Not done
 
 - No clean ``make signoff`` from a fresh clone ran for this release, so release 1.1 is not declared.
 - The top's release run on top_21_eco1.
-- The port timing table of *ESCOLAR-FE integration notes* and the synchronizers' recovery slacks there are still
-  those of top_19_eco1.
