@@ -276,12 +276,14 @@ $(SIGNOFF_STATUS)/%: FORCE
 FORCE:
 
 # RELEASE
-# The release bars at both levels on the hand-off layouts, after make signoff, side by side, each run in a folder of its
-# own under build/release. The top's levels, lvs and power read the partition's sign-off run under build/signoff, which
-# a release run there would empty first. The bars compare with the figures in runs/signoff.csv.
+# The release bars at both levels on the hand-off layouts, after make signoff, each run in a folder of its own under
+# build/release, which a release run under build/signoff would empty first. The top's run starts once the partition's
+# has ended, since its levels, drc and lvs read the partition's release run beside it (at release 1.0, started beside
+# a partition release run that had not ended, they read the partition's sign-off run instead). The bars compare with
+# the figures in runs/signoff.csv.
 RELEASE_OUT := build/release
 RELEASE_CORES_$(PARTITION) ?= 6
-RELEASE_CORES_$(TOP) ?= 9
+RELEASE_CORES_$(TOP) ?= 14
 .PHONY: release release-runs
 release:
 	@test -f build/signoff/$(PARTITION)/report.json || { echo "make release needs the partition's sign-off run: make signoff"; exit 1; }
@@ -295,6 +297,7 @@ release:
 release-runs: $(RELEASE_OUT)/$(PARTITION).status $(RELEASE_OUT)/$(TOP).status
 
 $(RELEASE_OUT)/$(TOP).status: SIGNOFF_DEFINES = -D partition_stage=$(LAYOUT_STAGE_$(PARTITION))
+$(RELEASE_OUT)/$(TOP).status: $(RELEASE_OUT)/$(PARTITION).status
 $(RELEASE_OUT)/%.status: FORCE
 	@mkdir -p $(RELEASE_OUT)
 	$(call stage_time,start,release/$*)
