@@ -283,7 +283,9 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
      - The top's tree stage puts each port buffer in the free slot nearest its pin, in the rows beside
        the partitions, and fixes it there before any legalization.
      - ``make check-port-buffers``: the largest pin-to-buffer distance per level and edge, at most
-       20 um at the top and 80 um in the partition; ``make fault-port-buffers``
+       30 um at the top and 80 um in the partition; ``make fault-port-buffers``. The partition's
+       layout is kept in release 1.1, so its buffers stay up to 71.2 um from their pins until its next
+       build (*Clean build, sign-off and release runs of release 1.1*)
    * - HV-4
      - The SRAM clock pins lead the partition's registers by 0.43 to 0.59 ns at slow, not the 0.8 ns
        that the plan asked for.

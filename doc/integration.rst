@@ -13,16 +13,17 @@ and this note gives what the chip needs to place, power, clock, time and test th
 ``scripts/routed_picture.py`` draws this picture and the partition's from their hand-off GDS (``make
 routed-pictures``).
 
-Release 1.0 (commit ``f73b78c``) is signed off with one listed miss. This note goes with the
-hand-off of release 1.1, which is not declared yet, because its one clean ``make signoff`` from a
-fresh clone has not run. Release 1.1 keeps the partition's layout, run partition_15_eco1, and builds
-the top again on the partition's new timing views, run top_21_eco1. Its views read no more
-optimistic than flat timing on any partition pin, carry the register insertion that a chip balances
-against, and every port buffer of the top sits beside its pin. At commit ``634c08c`` the top's
-sign-off run gave SIGNOFF PASS, 30 checks, and the partition's release run passed every release bar but one:
-its design bench catches 25 of 30 drawn mutants, where a release wants 85% (26). None of the five
-survivors changes a port of the partition; the project's run record *Release runs of both levels*
-gives each.
+This note goes with the hand-off of release 1.1, declared at commit ``9e6481b`` with one listed miss.
+Release 1.1 keeps the partition's layout, run partition_15_eco1, and builds the top again on the
+partition's new timing views, run top_21_eco1. Its views read no more optimistic than flat timing on
+any partition pin, carry the register insertion that a chip balances against, and every port buffer
+of the top sits beside its pin. One ``make signoff`` from a fresh clone of that commit into an empty
+build folder rebuilt both layouts byte for byte (those that every figure below comes from) and gave
+SIGNOFF PASS at both levels (partition 30 checks, top 31). The partition's release run passed every release bar but one: its design bench
+catches 25 of 30 drawn mutants, where a release wants 85% (26). None of the five survivors changes a
+port of the partition; the project's run record *Release runs of both levels* gives each. The top's
+release run fails ``levels`` alone, which reads the partition's release verdict, and passes every
+other check. Release 1.0 (commit ``f73b78c``) was declared with the same miss.
 
 The project's own checks pass on these layouts. Flat timing across both levels passes, with hold
 +0.022 ns at the fast corner (+0.031 ns on paths out of the partitions) and setup +0.435 ns, and
@@ -695,23 +696,22 @@ What was run
    * - check
      - result
      - run
-   * - ``signoff run --record``, partition
-     - SIGNOFF PASS, 29 checks
+   * - ``make signoff`` from a fresh clone of commit ``9e6481b`` into an empty build folder, without a
+       break: both levels built, their sign-off runs, ``make handoff`` and every own check
+     - SIGNOFF PASS at both levels (partition 30 checks, top 31); every own check passes; layouts,
+       netlists and views byte-identical to those of the runs below
+     - partition_15_eco1, top_21_eco1
+   * - ``signoff run --release``, partition, commit ``9e6481b`` (clean build; also at ``4c4d7fc``)
+     - SIGNOFF FAIL on ``mutants`` alone: 25 of 30 by the design bench (83.3%, at least 85%), 18 of 20
+       in control (17 of 20 at ``4c4d7fc``); 29 checks pass
      - partition_15_eco1
-   * - ``signoff run``, partition, commit ``f73b78c`` (design bench: the suite of the top's bench and
-       the partition bench)
-     - SIGNOFF PASS, 30 checks
-     - partition_15_eco1
-   * - ``signoff run --release``, partition, commit ``4c4d7fc``
-     - SIGNOFF FAIL on ``mutants`` alone: 25 of 30 by the design bench (83.3%, at least 85%), 17 of 20
-       in control; 29 checks pass
-     - partition_15_eco1
-   * - ``signoff run --record``, top, commit ``634c08c``
-     - SIGNOFF PASS, 30 checks
+   * - ``signoff run --release``, top, commit ``9e6481b`` (clean build and working build)
+     - SIGNOFF FAIL on ``levels`` alone, which reads the partition's release run; 30 checks pass,
+       mutants 26 of 30 and 16 of 20
      - top_21_eco1
-   * - ``signoff run --release``, top, release 1.0 at commit ``f73b78c``
-     - SIGNOFF PASS, 31 checks; not run again on top_21_eco1
-     - top_19_eco1
+   * - ``signoff run --record``, top, commit ``634c08c``
+     - SIGNOFF PASS, 30 checks (``record`` not applicable in a recording run)
+     - top_21_eco1
    * - scan flush of all 11 chains on the final netlists
      - pass
      - top_21_eco1 with partition_15_eco1
@@ -750,12 +750,12 @@ What was run
      - views collected
      - top_21_eco1 with partition_15_eco1
 
+The own checks' rows give the figures of the clean ``make signoff`` at commit ``9e6481b``, which
+equal those of the same checks at commit ``634c08c`` on the working build. The damaged-input runs
+were made at commit ``634c08c`` on the working build.
+
 Not run:
 
-- ``make signoff`` without a break from a fresh clone for release 1.1. Release 1.0's clean build made
-  both layouts, but the last steps of the top's ECO stage were run by hand after make was stopped
-  (run record *Clean build and sign-off of both levels*).
-- The top's release run on top_21_eco1.
 - DRC density rules, at either level.
 - ATPG, capture timing and fault coverage.
 - An IR analysis with the chip's grid, and any check of chip routes or grid against the block.
@@ -781,7 +781,8 @@ Known limitations
      - derived again with each partition layout; ``make check-flat-timing`` fails where they no
        longer cover it
    * - the partition's port buffers stand up to 71.2 um from their pins
-     - 71.2 um (``result_energy[0]``), against at most 23.1 um at the top
+     - 71.2 um (``result_energy[0]``), median 32.5 um over 105 ports, against at most 23.1 um at the
+       top
      - partition_15_eco1
      - the partition's next build, which fixes them beside their pins
    * - the SRAM clock pins lead the partition's registers by less than the 0.8 ns first planned, and
@@ -805,6 +806,14 @@ Known limitations
    * - the partition's release bar for mutants over all modules is missed by one: five drawn mutants
        change no port of the partition (one only writes a peak memory word that the next start
        overwrites)
-     - 25 of 30 (83.3%) by the design bench, against 85%
-     - partition_15_eco1, release run at commit ``f73b78c``
+     - 25 of 30 (83.3%) by the design bench, against 85%; the top's release run fails ``levels`` on
+       it
+     - partition_15_eco1, release runs at commits ``f73b78c``, ``4c4d7fc`` and ``9e6481b``
      - a test that shows one of the two survivors not proved inert at a port; none was found
+   * - a stricter copy of the kit's antenna deck, which gives no credit to a diode that only a higher
+       metal joins, finds two nets inside the partition over the ratio of 200, in the cell that its
+       four copies share; sign-off's antenna check passes both levels
+     - 205.3 (an SRAM input in ``g_bank[0]``) and 201.3 (a scan flop in ``g_lane[2]``), against 200;
+       none at the top
+     - partition_15_eco1 and top_21_eco1, a probe run once by hand
+     - the partition's next build, with diodes on those two nets

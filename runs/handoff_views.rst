@@ -134,7 +134,8 @@ views 5), and its sign-off run with ``--record`` at commit ``634c08c`` gave SIGN
 The top's setup and hold slack fell because its views now time the slew at the outer partitions' clock pins (0.94 ns at
 ``u_beam3``'s at slow) and their early behaviour, which the release 1.0 views left out. The flat hold out of the
 partitions fell from +0.071 to +0.031 ns because the flow now repairs hold on views that read no more optimistic than
-flat timing, with its margin of 0.03 ns. The top's release run was not made on top_21_eco1.
+flat timing, with its margin of 0.03 ns. The top's release run on top_21_eco1 was made later, at commit ``9e6481b``
+(run record *Clean build, sign-off and release runs of release 1.1*).
 
 A constraint edit after the sign-off run (commit ``a23aa29``, the stand-in model of the early run) changed the top's
 stamps, and a later ``make handoff`` rebuilt the top's stages from the floorplan to the tree before it was stopped in
@@ -217,5 +218,6 @@ the top's now are.
 Not done
 --------
 
-- No clean ``make signoff`` from a fresh clone ran for this release, so release 1.1 is not declared.
-- The top's release run on top_21_eco1.
+- No clean ``make signoff`` from a fresh clone ran while this record was written, nor the top's release run on
+  top_21_eco1. Both ran afterwards, at commit ``9e6481b`` (run record *Clean build, sign-off and release runs of
+  release 1.1*).

@@ -50,8 +50,8 @@ partition_14,beam_partition,route,30190,604402,49.5,0.590,0.00,-0.022,0,0,27,"tr
 partition_14_eco1,beam_partition,eco,30329,606672,49.7,0.688,0.00,0.063,0,,9,"hold round on sign-off parasitics of partition_14 (hold margin 0.06 ns), 277 nets routed again; sign-off without lock, coverage, mutants, DRC, LVS and record: every check that ran passed; 38.65 mW, IR 0.10%; slack columns from sign-off (setup at slow, hold at fast)"
 partition_15,beam_partition,route,30190,604402,49.5,0.590,0.00,-0.022,0,0,26,"clean build from commit 584145e at 6 threads, byte-identical to partition_14; slack columns from own extraction under the flow's mode-free constraints"
 top_19,escolar_fe,route,14367,338469,10.4,-0.251,-0.25,0.011,0,0,35,clean build from commit 584145e at 8 threads on partition_15_eco1's views; 0 nets round a partition; slack columns from own extraction under the flow's mode-free constraints (the scan inputs at the core period)
-partition_15_eco1,beam_partition,eco,30329,606672,49.7,0.688,0.00,0.063,0,0,9,"hold round on sign-off parasitics of partition_15, byte-identical to partition_14_eco1; full sign-off in the clean make signoff at commit 584145e: 29 checks pass, record fails on the figures of partition_13_eco5; repeated with --record: SIGNOFF PASS, 29 checks; slack columns from sign-off (setup at slow, hold at fast); at commit f73b78c with the suite as design bench: sign-off SIGNOFF PASS, 30 checks; release run SIGNOFF FAIL on mutants alone (25 of 30 by the design bench, 85% wanted)"
+partition_15_eco1,beam_partition,eco,30329,606672,49.7,0.688,0.00,0.063,0,0,9,"hold round on sign-off parasitics of partition_15, byte-identical to partition_14_eco1; full sign-off in the clean make signoff at commit 584145e: 29 checks pass, record fails on the figures of partition_13_eco5; repeated with --record: SIGNOFF PASS, 29 checks; slack columns from sign-off (setup at slow, hold at fast); at commit f73b78c with the suite as design bench: sign-off SIGNOFF PASS, 30 checks; release run SIGNOFF FAIL on mutants alone (25 of 30 by the design bench, 85% wanted); built again byte for byte by the clean make signoff of release 1.1 at commit 9e6481b (sign-off 54 min at -j 6: SIGNOFF PASS, 30 checks; release run: SIGNOFF FAIL on mutants alone, 25 of 30)"
 top_19_eco1,escolar_fe,eco,14384,338681,10.4,1.143,0.00,0.064,0,0,30,"sizing round on sign-off parasitics of top_19 with the scan inputs held low (0 cells upsized, functional slack +0.813 ns) and 11 hold buffers; the round was finished by hand after make was stopped; full sign-off --record at commit 584145e (second run, 72 min at -j 14): SIGNOFF PASS, 30 checks; slack columns from sign-off (setup at slow, hold at fast); flat timing passes (hold +0.024 ns); release run at commit f73b78c (35 min at -j 14): SIGNOFF PASS, 31 checks"
 top_20,escolar_fe,route,14291,335644,10.3,-0.263,-0.83,0.020,0,0,29,"trial on the partition's slew-grid views with an early twin arc, which no timer read, and the model derated 0.95 and 1.05 (commit c6688e9); its eco1 gave flat hold -0.005 ns at fast out of the partitions; superseded by top_21; slack columns from own extraction under the flow's mode-free constraints"
 top_21,escolar_fe,route,14200,334786,10.2,-0.256,-0.46,-0.015,0,0,30,"from the floorplan at 8 threads on partition_15_eco1's merged views, with the model derated per corner from its early share, and port buffers fixed beside their pins; slack columns from own extraction under the flow's mode-free constraints (the scan inputs at the core period)"
-top_21_eco1,escolar_fe,eco,14246,335475,10.3,0.737,0.00,0.037,0,0,33,"sizing round on sign-off parasitics of top_21 with the scan inputs held low and 32 hold buffers; sign-off --record at commit 634c08c (87 min at -j 12): SIGNOFF PASS, 30 checks; slack columns from sign-off (setup at slow, hold at fast); flat timing passes (hold +0.022 ns, +0.031 ns out of the partitions), views no more optimistic than flat on any partition pin; port buffers at most 23.1 um from their pins"
+top_21_eco1,escolar_fe,eco,14246,335475,10.3,0.737,0.00,0.037,0,0,33,"sizing round on sign-off parasitics of top_21 with the scan inputs held low and 32 hold buffers; sign-off --record at commit 634c08c (87 min at -j 12): SIGNOFF PASS, 30 checks; slack columns from sign-off (setup at slow, hold at fast); flat timing passes (hold +0.022 ns, +0.031 ns out of the partitions), views no more optimistic than flat on any partition pin; port buffers at most 23.1 um from their pins; built again byte for byte by the clean make signoff of release 1.1 at commit 9e6481b (sign-off 88 min at -j 14: SIGNOFF PASS, 31 checks; release run: SIGNOFF FAIL on levels alone, which reads the partition's release run)"

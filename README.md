@@ -16,36 +16,34 @@ partition_15_eco1).
 `scripts/ir_pictures.py` the drops from both levels' sign-off runs (`make ir-pictures`). What chip
 integration needs is in *ESCOLAR-FE integration notes*.
 
-Release 1.0 (top_19_eco1 with partition_15_eco1) is **signed off** and **declared at commit
-`f73b78c` with one listed miss**. Release 1.1, which fixes the hand-off views and the top's port buffers on the same
-partition layout, is **not declared yet**: its layouts, views and sign-off runs exist (below), and
-the one clean `make signoff` from a fresh clone that it needs has not run.
+Release 1.1 (top_21_eco1 with partition_15_eco1) is **signed off** and **declared at commit
+`9e6481b` with one listed miss**. It fixes release 1.0's hand-off timing views and the top's port
+buffers on the same partition layout, and builds the top again from its floorplan on the new views.
+Its runs, at that commit (run record *Clean build, sign-off and release runs of release 1.1*):
 
-Since release 1.0, on partition_15_eco1 (unchanged) and top_21_eco1 (built again from its floorplan
-on the new views), at commit `634c08c` for the top's runs and every own check and `4c4d7fc` for the
-partition's release run (no input of those runs changed in between):
-
-- the top's sign-off run with `--record` gives **SIGNOFF PASS**, 30 checks; its release run was
-  not made on top_21_eco1 (release 1.0's passed on top_19_eco1);
+- one `make signoff` from a fresh clone into an empty build folder, without a break, rebuilt both
+  layouts byte for byte and gave **SIGNOFF PASS at both levels** (partition 30 checks, top 31) with
+  **every own check passing**, among them flat timing across both levels, which also holds every
+  partition pin's slack on the views to flat timing's;
 - the partition's release run gives **SIGNOFF FAIL on one bar**, as at release 1.0: its design
   bench catches 25 of 30 drawn mutants (83.3%) where a release wants 85%, and every other check
   passes. The five survivors change no port of the partition (Open, below);
-- every own check passes, among them flat timing across both levels, which now also holds every
-  partition pin's slack on the views to flat timing's.
+- the top's release run gives **SIGNOFF FAIL on `levels` alone**, which reads the partition's
+  release verdict; every other check of the top passes at the release bars, its mutant draw
+  among them.
 
-`signoff/pending` is empty. The runs are in the run records *Hand-off timing views and port
-buffers* and *Release runs of both levels*.
+Release 1.0 (top_19_eco1 with partition_15_eco1) was declared at commit `f73b78c` with the same
+miss. `signoff/pending` is empty. What changed since release 1.0 is listed under Status, below,
+and in the run record *Hand-off timing views and port buffers*.
 
 ## Targets and results
 
-The partition's sign-off figures are from its release run at commit `4c4d7fc`
-(`build/release/beam_partition`) on partition_15_eco1, the layout of the clean build from commit
-`584145e` (run record *Clean build and sign-off of both levels*), and match release 1.0's. The top's
-are from its sign-off run with `--record` at commit `634c08c` on top_21_eco1 (`build/signoff/escolar_fe`),
-whose figures `runs/signoff.csv` now holds. Own-check figures are from `make check-*` at commit `634c08c`
-on the same layouts, reading each level's extraction and drop maps from those runs (the partition's
-from its sign-off run at commit `f73b78c`). Commit `a23aa29` changed the top's constraints for the
-early run's stand-in model only, and no figure below depends on it.
+Every figure below is from the clean `make signoff` at commit `9e6481b` (build folder of that run)
+and the release runs beside it, on partition_15_eco1 and top_21_eco1: sign-off figures from each
+level's sign-off and release runs, own-check figures from `make check-*` in that `make signoff`,
+which read each level's extraction and drop maps from those sign-off runs. They equal the figures
+of the runs at commits `634c08c` and `4c4d7fc` on the working build's copies of the same layouts
+(run record *Hand-off timing views and port buffers*), and `runs/signoff.csv` holds top_21_eco1's.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -54,8 +52,8 @@ early run's stand-in model only, and no figure below depends on it.
 | ensemble cycles | at most 46,000 | 45,035 | bench run `workload`, partition release run and top sign-off run |
 | bench time | 40 s for all runs | top 30.3 s, partition suite 28.5 s, on a loaded machine | release 1.0's release runs, bench (bench and RTL unchanged since) |
 | coverage | 90% of lines and branches | 99.3% lines, 98.8% branches (top); 98.9% and 98.5% (partition), each by its design bench | partition release run and top sign-off run, coverage |
-| mutants, top draw | 85% of 30, 70% of 20 in control at a release | 26 of 30 (86.7%), 16 of 20 (80%) | top sign-off run |
-| mutants, partition draw | 85% of 30, 70% of 20 in control at a release | **25 of 30 (83.3%): missed by one mutant**, 17 of 20 (85%); sign-off, with the extra bench: 26 of 30, 17 of 20 | partition release run; partition sign-off run |
+| mutants, top draw | 85% of 30, 70% of 20 in control at a release | 26 of 30 (86.7%), 16 of 20 (80%) | top sign-off and release runs |
+| mutants, partition draw | 85% of 30, 70% of 20 in control at a release | **25 of 30 (83.3%): missed by one mutant**, 18 of 20 (90%); sign-off, with the extra bench: 26 of 30, 17 of 20 | partition release run; partition sign-off run |
 | cells | partition at most 36,000 and top at most 20,000 (locked) | 23,543 synthesized, 30,329 placed (partition); 8,756 synthesized, 14,246 placed (top) | partition release run, top sign-off run, size and placement |
 | die area | partition at most 2,400,000 um<sup>2</sup>, top at most 12,940,000 um<sup>2</sup> (locked) | 2,396,984 and 12,931,858 um<sup>2</sup> | partition release run, top sign-off run, goals |
 | die | 5:1, outer channels at most 30 um | 8,041.1 x 1,608.2 um, 30 um channels | *ESCOLAR-FE design plan*, Frozen outline |
@@ -88,9 +86,10 @@ early run's stand-in model only, and no figure below depends on it.
 Closed: specification and interface notes (`doc/`), reference model, RTL of both levels (frozen),
 the testbench with coverage, the partition's suite bench, the refill proof, constraints by mode,
 the frozen outline with 30 um outer channels, the flow of both levels to GDS with one ECO round
-each and the views, the clean `make signoff` with SIGNOFF PASS at both levels and every own check,
-the top's release run, the integration notes (*ESCOLAR-FE integration notes*), the power and IR
-pictures, CI.
+each and the views, release 1.1's hand-off timing views and port buffers, the clean `make signoff`
+of release 1.1 with SIGNOFF PASS at both levels and every own check, both levels' release runs
+(each with its listed miss, below), the integration notes (*ESCOLAR-FE integration notes*), the
+power and IR pictures, CI.
 
 Since the hand-off of the clean build (commit `a66088e`):
 
@@ -125,11 +124,15 @@ Since release 1.0 (run record *Hand-off timing views and port buffers*):
   input (`make fault-flat-views`, `fault-clock-views`, `fault-port-buffers`,
   `fault-clock-figures`, run one by one on top_21_eco1's views and layout).
 - The plan takes the built SRAM clock lead, and the IR pictures give the figure held to the limit.
+- The clean `make signoff` from a fresh clone of commit `9e6481b` ran without a break in 3 h 59 min
+  and repeated both layouts byte for byte; both release runs were made beside it (run record
+  *Clean build, sign-off and release runs of release 1.1*).
+- `make release` now starts the top's release run once the partition's has ended, since the top's
+  `levels`, `drc` and `lvs` read the partition's release run beside it.
 
 Open:
-- Release 1.1 is not declared. Its one clean `make signoff` from a fresh clone into an empty build
-  folder has not run; the layouts of this release were built in the working build folder, the
-  partition's unchanged and the top's from its floorplan on, at the pinned thread counts.
+- The top's release run fails `levels` alone, because the partition's release run fails its
+  mutant bar (next item); every other check of the top passes at the release bars.
 - The partition's release bar for mutants over all modules: 25 of 30 (83.3%) against 85%, short
   by one. The five survivors change no port of the partition: two are proved to change none, one
   is argued from the RTL, one changes a window's ready flag only in cycles where the schedule does
@@ -166,14 +169,23 @@ Known weaknesses:
   and BIST modes hold them; sign-off times them only in the shift mode.
 - Four mutants of the partition's draw survive even with the extra bench, and five by the design
   bench alone, none of which changes what reaches a port; one more mutant's proof of no effect is
-  close to the prover's time limit, so the partition's control draw moved by one between the
-  sign-off and release runs of one commit (17 and 18 of 20).
+  close to the prover's time limit, so the partition's control draw moves by one between runs on
+  one layout (18 of 20 in release 1.0's release run, 17 of 20 at commit `4c4d7fc` and 18 of 20 at
+  `9e6481b` in release 1.1's).
 - The partition's clock tree has 0.56 ns of skew at sign-off (0.36 ns before it was made
   shallower), and its SRAM clock pins lead the registers by 0.43 to 0.59 ns at slow, less than the
   0.8 ns first planned. The plan now takes that lead (*ESCOLAR-FE design plan*, Clocking). The SRAM
   inputs' hold has +0.044 ns at fast in the own check's session and +0.063 ns at sign-off.
-- The partition's port buffers stand up to 71.2 um from their pins, where legalization moved them
-  among the pin band's cells; its next build fixes them beside the pins, as the top's now are.
+- The partition's port buffers stand up to 71.2 um from their pins (median 32.5 um over its 105
+  signal ports, and 57 of them beyond the top's 30 um), where legalization moved them among the
+  pin band's cells. Release 1.1 keeps the partition's layout, so they stay there; its next build
+  fixes them beside the pins before legalization, as the top's now are. The wire from each pin to
+  its buffer is in the partition's extraction, so its sign-off, its views and flat timing time it.
+- A stricter copy of the kit's antenna deck, which gives no credit to a diode that only a higher
+  metal joins, finds two nets inside the partition over the ratio of 200 (205.3 into an SRAM input
+  of `g_bank[0]`, 201.3 into a scan flop of `g_lane[2]`), in the partition's cell that all four
+  copies share, and none at the top. Sign-off's antenna check passes both levels. It was run once, by hand, as a probe
+  (run record *Clean build, sign-off and release runs of release 1.1*), and is no own check.
 - The refill proof covers one bank and its two windows, with the other six windows as a free input.
 - The own power figures come from zero-delay simulation, so glitch power is not counted.
 - The partition bench repeats the top bench's reference arithmetic (gate energies and the peak
@@ -200,19 +212,20 @@ partition through global placement with its constraint and floorplan checks, and
 beside the top's build and then on the top, and then the project's own checks: the scan flush of
 every chain, the four-state reset run, memory BIST on the final netlist, the power figures with the
 SRAM select toggles, the share of gated flops, flat timing across both levels, utilization, skew and
-insertion delay per level, TopMetal2 spacing, the full-load IR maps and the port buffers' distances to their pins. On the build machine (15
-cores) the clean run took 1 h 56 min to build both levels, 45 minutes for the partition's sign-off beside the
-top's build, 72 minutes for the top's sign-off at `-j 14` and about 30 minutes of own checks, about
-3 h 40 min in all when each step follows the one it needs; the stage times are in its run record. After a change that moves a level's main figures (cells, area, power, wire length,
+insertion delay per level, TopMetal2 spacing, the full-load IR maps and the port buffers' distances
+to their pins. On the build machine (15 cores), release 1.1's clean run took 2 h 0 min to build both
+levels, 54 minutes for the partition's sign-off beside the top's build, 88 minutes for the top's
+sign-off at `-j 14` and 31 minutes of own checks, 3 h 59 min in all; the stage times are in its
+run record. After a change that moves a level's main figures (cells, area, power, wire length,
 slack), `make signoff SIGNOFF_FLAGS=--record` writes them to `runs/signoff.csv`, which must then be
 committed, since sign-off's `record` check holds every later run to them. `make release`, after
-`make signoff`, runs `signoff run --release` at both levels side by side into `build/release/`
-(the top's run reads the partition's sign-off run); at commit `f73b78c` the partition's release run
-took 46 minutes at `-j 6` and the top's 35 minutes at `-j 14`, one after the other, and `make
-release` itself, run once more at commit `a2dae6c`, took 47 minutes with the same verdicts. `make own-faults` shows each own check failing on a
+`make signoff`, runs `signoff run --release` on the partition and then on the top, each into
+`build/release/` (the top's `levels`, `drc` and `lvs` read the partition's release run); at commit
+`9e6481b` the partition's release run took 39 minutes at `-j 6` and the top's 44 minutes at `-j 6`
+beside other runs. `make own-faults` shows each own check failing on a
 damaged input. `make handoff` collects each level's GDS, LEF, Liberty and SPEF at three corners,
 netlist and constraints in `build/handoff/`, with a checksum of every file; none of them is
-committed, and it ran on the clean build above and again at commit `f73b78c`.
+committed, and `make signoff` runs it ahead of the top's sign-off (release 1.1's clean run did).
 
 Other targets: `make partition` (through its ECO rounds, each of which takes its parasitics from
 `signoff run --only parasitics` on the layout before it, and its views, which take sign-off's
