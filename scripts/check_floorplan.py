@@ -22,9 +22,10 @@ LEGALIZED_STAGES = {"place", "cts", "route", "fill", "final"}
 # The plan's figures for each level; --expect NAME=VALUE replaces one of them.
 PLAN = {
     "beam_partition": {
-        "bank_columns_um": 2 * 784.48 + 20.0,
-        "width_formula_um": 1589.0,
-        "macro_area_um2": 1169000.0,
+        "column_gap_um": 20.0,
+        "spare_share": 0.01,
+        "top_density": 0.5,
+        "aspect": 5.0,
         "utilization": 0.52,
         "planned_utilization_tolerance": 0.01,
         "placed_utilization_max": 0.65,
@@ -107,17 +108,50 @@ def overlap(a, b):
     return width * height if width > 0 and height > 0 else 0
 
 
-def check_outline(check, plan, settings, core):
-    width = check.um(core.dx())
-    height = check.um(core.dy())
+def planned_outline(plan, settings, macro_area):
+    """Partition height and width by the plan's derivation, rounded up to rows and sites."""
     site = float(settings["site_width"])
     row = float(settings["row_height"])
-    expected_width = math.ceil(plan["bank_columns_um"] / site) * site
-    check.expect(abs(width - expected_width) < 0.01, f"outline: core width {width:.2f} um, plan {expected_width:.2f} um")
-    area = float(settings["routed_cell_area"])
+    channel = float(settings["channel_height"])
+    gap = float(settings["partition_gap"])
+    top_area = float(settings["top_cell_area"])
+    cells = float(settings["routed_cell_area"]) * (1.0 + plan["spare_share"])
+    partition = macro_area + cells / plan["utilization"]
+
+    def surplus(height):
+        die_height = height + 2 * channel
+        top_width = plan["aspect"] * die_height - 4 * partition / height - 2 * gap
+        return top_width * die_height - top_area / plan["top_density"]
+
+    low, high = 1000.0, 2000.0
+    for _ in range(40):
+        middle = (low + high) / 2
+        if surplus(middle) < 0:
+            low = middle
+        else:
+            high = middle
+    height = math.ceil(high / row) * row
+    return math.ceil(partition / height / site) * site, height
+
+
+def check_outline(check, plan, settings, block, core):
+    width = check.um(core.dx())
+    height = check.um(core.dy())
     utilization = float(settings["utilization_target"])
     check.expect(abs(utilization - plan["utilization"]) < 1e-6, f"settings: utilization target {utilization}, plan {plan['utilization']}")
-    expected_height = math.ceil((plan["macro_area_um2"] + area / plan["utilization"]) / plan["width_formula_um"] / row) * row
+    share = float(settings.get("spare_cell_share", "0"))
+    check.expect(abs(share - plan["spare_share"]) < 1e-6, f"settings: spare cell share {share}, plan {plan['spare_share']}")
+    halo = float(settings["bank_halo"])
+    peak_halo = float(settings["peak_halo"])
+    macro_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        margin = halo if master.getName() == BANK else peak_halo
+        macro_area += check.um(master.getWidth()) * (check.um(master.getHeight()) + margin)
+    expected_width, expected_height = planned_outline(plan, settings, macro_area)
+    check.expect(abs(width - expected_width) < 0.01, f"outline: core width {width:.2f} um, plan W {expected_width:.2f} um")
     check.expect(abs(height - expected_height) < 0.01, f"outline: core height {height:.2f} um, plan H {expected_height:.2f} um")
 
 
@@ -135,8 +169,6 @@ def check_macros(check, plan, block, core):
         check.expect(box.xMin() % grid == 0 and box.yMin() % grid == 0, f"macros: {name} is off the manufacturing grid")
         inside = box.xMin() >= core.xMin() and box.yMin() >= core.yMin() and box.xMax() <= core.xMax() and box.yMax() <= core.yMax()
         check.expect(inside, f"macros: {name} lies outside the core")
-        flush_x = box.xMin() == core.xMin() or box.xMax() == core.xMax()
-        check.expect(flush_x, f"macros: {name} is not flush with the west or east core edge")
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
             check.expect(overlap(rect(first.getBBox()), rect(second.getBBox())) == 0, f"macros: {first.getName()} overlaps {second.getName()}")
@@ -148,9 +180,15 @@ def check_macros(check, plan, block, core):
         check.expect(north or south, f"macros: {bank.getName()} is not flush with the north or south core edge")
         wanted = plan["north_bank_orientation"] if north else plan["south_bank_orientation"]
         check.expect(bank.getOrient() == wanted, f"macros: {bank.getName()} is {bank.getOrient()}, plan {wanted}")
-    columns = {rect(bank.getBBox()).xMin() == core.xMin() for bank in banks}
+    # The far column stands flush with the west edge and the pin-side column one gap east of it, with the pocket beyond.
+    far = [bank for bank in banks if rect(bank.getBBox()).xMin() == core.xMin()]
+    near = [bank for bank in banks if bank not in far]
+    gap = round(plan["column_gap_um"] * check.dbu)
+    far_edge = max((rect(bank.getBBox()).xMax() for bank in far), default=core.xMin())
+    check.expect(len(far) == 2 and all(rect(bank.getBBox()).xMin() == far_edge + gap for bank in near),
+                 f"macros: banks are not in two columns {plan['column_gap_um']} um apart from the west edge")
     rows = {rect(bank.getBBox()).yMax() == core.yMax() for bank in banks}
-    check.expect(columns == {True, False} and rows == {True, False}, "macros: banks are not in a 2 x 2 arrangement")
+    check.expect(rows == {True, False}, "macros: banks are not in a 2 x 2 arrangement")
 
     band_bottom = max((rect(b.getBBox()).yMax() for b in banks if rect(b.getBBox()).yMin() == core.yMin()), default=core.yMin())
     band_top = min((rect(b.getBBox()).yMin() for b in banks if rect(b.getBBox()).yMax() == core.yMax()), default=core.yMax())
@@ -243,7 +281,13 @@ def check_pins(check, plan, block, band_bottom, band_top):
                 check.expect(layer in layers, f"pins: {name} is on {layer}, plan {plan['pin_layers']}")
                 on_edge = shape.xMax() == die.xMax() if plan["pin_edge"] == "east" else shape.xMin() == die.xMin()
                 check.expect(on_edge, f"pins: {name} is not on the {plan['pin_edge']} edge")
-                check.expect(shape.yMin() >= band_bottom + halo and shape.yMax() <= band_top - halo, f"pins: {name} lies outside the band")
+                if name.startswith("rf_"):
+                    low, high, part = die.yMin(), band_bottom, "beside the south pocket"
+                elif name.startswith(("result_", "seq_busy", "seq_sweeping")):
+                    low, high, part = band_top, die.yMax(), "beside the north pocket"
+                else:
+                    low, high, part = band_bottom + halo, band_top - halo, "in the band"
+                check.expect(shape.yMin() >= low and shape.yMax() <= high, f"pins: {name} does not lie {part}")
 
 
 def driver_of(net):
@@ -395,7 +439,7 @@ def check_utilization(check, plan, settings, block, stage):
                 free -= box_area(blockage)
                 break
     free_um2 = free / check.dbu ** 2
-    planned = float(settings["routed_cell_area"]) / free_um2
+    planned = float(settings["routed_cell_area"]) * (1.0 + float(settings.get("spare_cell_share", "0"))) / free_um2
     tolerance = plan["planned_utilization_tolerance"]
     check.expect(abs(planned - plan["utilization"]) <= tolerance, f"utilization: planned {planned:.1%}, plan {plan['utilization']:.0%}")
     cells = 0
@@ -527,7 +571,7 @@ def main():
 
     core = block.getCoreArea()
     if options.block == "beam_partition":
-        check_outline(check, plan, settings, core)
+        check_outline(check, plan, settings, block, core)
         banks, peaks, band_bottom, band_top = check_macros(check, plan, block, core)
         check_keepouts(check, plan, settings, block, banks, options.stage)
         check_pins(check, plan, block, band_bottom, band_top)

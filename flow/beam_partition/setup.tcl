@@ -11,18 +11,22 @@ set clock_period_ps 10000
 set clock_gate_min_flops 4
 
 # FLOORPLAN
-# Standard-cell area of the routed partition before fill (run partition_11: buffers, delay cells, clock tree and antenna
-# diodes included), from which the frozen outline is derived.
-set routed_cell_area 637907.0
+# Standard-cell area of release 1.1's routed partition (partition_15_eco1: buffers, delay cells, clock tree and antenna
+# diodes included, fill excluded), to which the spare cells add their share. The outline is derived from it.
+set routed_cell_area 606672.0
+set spare_cell_share 0.01
 set utilization_target 0.52
-# Width holds two bank columns and their 20 um gap, rounded up to whole sites so that the core is the die.
-# Height is the specification's H, rounded up to whole rows.
+# The top's cells (top_21_eco1 with its spares) fill about half of the top area between the channels, whose height and
+# gaps are the top floorplan's.
+set top_cell_area 338830.0
+set top_cell_density 0.5
+set channel_height 50.0
+set partition_gap 30.0
 set site_width 0.48
 set row_height 3.78
-set die_width [expr {ceil((2 * 784.48 + 20.0) / $site_width) * $site_width}]
-set die_height [expr {ceil((1169000.0 + $routed_cell_area / $utilization_target) / 1589.0 / $row_height) * $row_height}]
 set bank_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
 set peak_macro RM_IHPSG13_1P_64x64_c2_bm_bist
+set column_gap 20.0
 set bank_halo 20.0
 set peak_halo 10.0
 set capped_strip_depth 40.0
@@ -83,4 +87,7 @@ set route_slew_margin 20
 set route_cap_margin 20
 set route_setup_margin_ns 0.2
 set antenna_diode sg13g2_antennanp
+# The kit's deck credits a diode that only a higher metal joins. A stricter reading without that credit found two nets of
+# partition_15_eco1 at ratios of 205.3 and 201.3 against 200, so the repair keeps twice the flow's margin.
+set antenna_ratio_margin 40
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -9,6 +9,7 @@ set cts_slew_margin 0
 set route_slew_margin 10
 set route_cap_margin 10
 set route_setup_margin_ns 0.0
+set antenna_ratio_margin 20
 source flow/$block/setup.tcl
 
 set_thread_count $::env(NUM_CORES)
@@ -321,15 +322,18 @@ proc extract_routed_parasitics {} {
     }
 }
 
-# Detailed routing lengthens some wires past the antenna ratio again, so those nets get diodes and the router runs once
-# more.
+# Detailed routing lengthens some wires past the antenna ratio again, so nets within the block's margin of the ratio
+# get diodes and the router runs once more. Returns 1 if a diode was added.
 proc repair_routed_antennas {} {
-    if {[check_antennas] > 0} {
-        repair_antennas $::antenna_diode -iterations 5 -ratio_margin 20
-        check_placement -verbose
-        global_connect
-        detailed_route -output_drc $::build/reports/route.drc.rpt -droute_end_iter 64 -verbose 1
+    set before [llength [[ord::get_db_block] getInsts]]
+    repair_antennas $::antenna_diode -iterations 5 -ratio_margin $::antenna_ratio_margin
+    if {[llength [[ord::get_db_block] getInsts]] == $before} {
+        return 0
     }
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $::build/reports/route.drc.rpt -droute_end_iter 64 -verbose 1
+    return 1
 }
 
 proc instance_locations {} {
@@ -392,9 +396,7 @@ proc open_eco_round {round} {
 # Detailed routing of the round's open wires, antenna repair, fill, and the round's outputs.
 proc finish_eco_round {round} {
     detailed_route -output_drc $::build/reports/eco$round.drc.rpt -droute_end_iter 64 -verbose 1
-    for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
-        repair_routed_antennas
-    }
+    for {set pass 0} {$pass < 3 && [repair_routed_antennas]} {incr pass} {}
     filler_placement $::fill_cells
     global_connect
     check_antennas -report_file $::build/reports/eco$round.antenna.rpt

@@ -18,7 +18,7 @@ check_placement -verbose
 global_route -end_incremental
 
 # ANTENNAS
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 global_connect
 
@@ -28,9 +28,7 @@ detailed_route -output_drc $build/reports/route.drc.rpt \
 
 # ANTENNAS AFTER DETAILED ROUTE
 # A round can leave a net whose diode found no room, so up to three rounds are run.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_routed_antennas
-}
+for {set round 0} {$round < 3 && [repair_routed_antennas]} {incr round} {}
 global_connect
 check_antennas -report_file $build/reports/route.antenna.rpt
 
