@@ -3,9 +3,9 @@ set block [ord::get_db_block]
 # TREE BUILDING
 # The tree is built here rather than by clock_tree_synthesis, whose binary H-tree put 12 to 15 stages after the root
 # gate and balanced them with 79 delay buffers (2.76 ns of insertion at the slow corner, run partition_13_eco5). Every
-# register gets the same stages: root buffer, distribution levels, its clock gate or a stand-in, a gate buffer and a
-# leaf buffer, each driving at most the kit's fanout limit. Groups are cut by location, so every buffer drives a compact
-# set of sinks.
+# register gets the same stages: root buffer, trunk, distribution levels, its clock gate or a stand-in, a gate buffer
+# and a leaf buffer, each driving at most the kit's fanout limit. Groups are cut by location, so every buffer drives a
+# compact set of sinks.
 source flow/lib/clock.tcl
 
 # ROOT GATE
@@ -48,27 +48,36 @@ foreach sink [clock_loads $root_net] {
     }
     set gate_net [[$inst findITerm GCLK] getNet]
     set leaves [drive_groups $gate_net [clock_loads $gate_net] $clock_leaf_buffer leaf $clock_fanout]
-    drive_groups $gate_net $leaves $clock_gate_buffer gate $clock_fanout $inst
+    set gate_buffers [expr {([llength $leaves] + $clock_fanout - 1) / $clock_fanout}]
+    set gate_buffer [lindex $clock_gate_buffers [expr {min($gate_buffers, [llength $clock_gate_buffers]) - 1}]]
+    drive_groups $gate_net $leaves $gate_buffer gate $clock_fanout $inst
     incr gates
 }
 
 # UNGATED REGISTERS
-# The registers on the root gate's own net are scattered over the partition. Each group of them gets a leaf buffer and,
-# beside it, a gate buffer and a small buffer that stands in for a gate, so that their long wires fall in the
-# distribution levels as a gate's do. With one gate buffer over scattered leaves, two of them were clocked 0.35 ns apart.
-foreach leaf [drive_groups $root_net $ungated $clock_leaf_buffer leaf $clock_fanout] {
-    set gate_buffer [drive_groups $root_net [list $leaf] $clock_gate_buffer gate 1]
+# The registers on the root gate's own net are scattered over the partition. Each group of them gets a leaf buffer, and
+# every few neighbouring leaves a gate buffer and a 1x buffer that stands in for a gate, so that their long wires fall
+# in the distribution levels as a gate's do. With one gate buffer over scattered leaves, two of them were clocked
+# 0.35 ns apart. With one leaf to each gate buffer, those branches came 0.15 ns ahead of the gated ones.
+set ungated_leaves [drive_groups $root_net $ungated $clock_leaf_buffer leaf $clock_fanout]
+foreach group [location_groups $ungated_leaves $clock_ungated_leaves] {
+    set gate_buffer [drive_groups $root_net $group [lindex $clock_gate_buffers 0] gate $clock_ungated_leaves]
     drive_groups $root_net $gate_buffer $clock_ungated_stage ungated 1
 }
 puts "clock: $gates gated groups and [llength $ungated] ungated registers"
 
 # DISTRIBUTION
-# The root buffer keeps one of its loads for the SRAM branch.
 set levels 0
-while {[llength [clock_loads $root_net]] > $clock_fanout - 1} {
-    drive_groups $root_net [clock_loads $root_net] $clock_distribution_buffer distribution $clock_fanout
+while {[llength [clock_loads $root_net]] > $clock_distribution_fanout} {
+    drive_groups $root_net [clock_loads $root_net] $clock_distribution_buffer distribution $clock_distribution_fanout
     incr levels
 }
+
+# TRUNK
+# The root gate stands at the pin edge, so the top distribution buffers were fed over 270 to 960 um of wire, and the
+# far branch came 0.27 ns late at sign-off. A trunk buffer at their centre takes them, and the root buffer drives only
+# the trunk and the SRAM branch.
+drive_groups $root_net [clock_loads $root_net] $clock_trunk_buffer trunk $clock_distribution_fanout
 puts "clock: $levels distribution levels, $clock_buffers_made buffers"
 
 # SRAM BRANCH

@@ -60,12 +60,17 @@ set extraction_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16
+set clock_trunk_buffer sg13g2_buf_16
 set clock_distribution_buffer sg13g2_buf_16
-set clock_gate_buffer sg13g2_buf_16
+# Distribution nets of 4 loads, because routed nets of 8 reached 0.28 pF and 0.16 ns of wire delay at sign-off.
+set clock_distribution_fanout 4
+# Gate buffers by their number beside one gate, so that the 1x gate drives about one sg13g2_buf_16 input in every group.
+set clock_gate_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4}
 set clock_leaf_buffer sg13g2_buf_8
-# Stands in for a clock gate on the registers that no gate drives: 0.30 ns at the slow corner, against 0.23 ns for a
-# gate and 0.04 ns more in the gate buffer that drives several leaves.
-set clock_ungated_stage sg13g2_dlygate4sd1_1
+# Stands in for a clock gate on the registers that no gate drives. A 1x buffer has about the gate's delay into one
+# buffer input (0.22 ns against 0.23 ns at the slow corner).
+set clock_ungated_stage sg13g2_buf_1
+set clock_ungated_leaves 3
 set clock_fanout 8
 set sram_trunk_buffer sg13g2_buf_16
 set sram_leaf_buffer sg13g2_buf_8
