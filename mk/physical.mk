@@ -74,10 +74,10 @@ fault-ir-maps:
 TOP_ODB ?= $(TOP_LAYOUT)/$(TOP).odb
 PARTITION_ODB ?= $(PARTITION_LAYOUT)/$(PARTITION).odb
 # The top's pins stand 2.1 to 2.4 um apart in three clusters, so their buffers, and the hold delay cells that repair puts
-# in front of some, fill several rows: 30 um is eight rows from the pin. The partition's buffers were moved up to 71 um
-# by legalization among the pin band's cells in its built layout, which this limit holds until its next build.
+# in front of some, fill several rows: 30 um is eight rows from the pin. Both levels fix their port buffers in the free
+# slot nearest the pin before any legalization, so the partition is held to the same distance.
 PORT_BUFFER_LIMIT_UM_$(TOP) ?= 30
-PORT_BUFFER_LIMIT_UM_$(PARTITION) ?= 80
+PORT_BUFFER_LIMIT_UM_$(PARTITION) ?= 30
 PORT_BUFFER_LEVELS ?= $(PARTITION)=$(PARTITION_ODB) $(TOP)=$(TOP_ODB)
 OPENROAD_BANNER := ^OpenROAD\|^Features\|^This program\|^Components
 PORT_BUFFERS = openroad -python -exit -no_init scripts/port_buffers.py \

@@ -57,6 +57,11 @@ set clock_estimate_layer Metal4
 # so estimates from it read 1.6 times below sign-off's slow corner in total and 2 times on nets over 0.2 pF.
 set wire_capacitance {Metal2 0.14 Metal3 0.16 Metal4 0.14 Metal5 0.18}
 set extraction_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+# Reset trees by the port or net at their root, with buffers from the leaves up and the kit's fanout limit
+set reset_trees {rst_n}
+set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_fanout 8
+set placement_slew_limit_ns 0.6
 
 # CLOCK TREE
 set clock_root_buffer sg13g2_buf_16

@@ -18,9 +18,36 @@ if {[info exists port_buffer]} {
         }
     }
     buffer_ports_at_pins $port_buffer $clock_ports
+    place_port_buffers
+}
+
+# RESET TREES
+# Repair alone drove each reset through a chain of 1x and 2x fanout buffers (partition_15: nine levels, 4.2 ns from
+# rst_n to the last register at the slow corner), so each reset named by the block gets its own tree first.
+if {[info exists reset_trees]} {
+    source flow/lib/trees.tcl
+    foreach name $reset_trees {
+        build_reset_tree [reset_tree_net $name] $reset_tree_buffers $reset_tree_fanout
+    }
 }
 
 repair_design -slew_margin 20 -cap_margin 20
+
+# LONG NETS
+# The kit gives every cell, 1x ones included, the same limits of 0.3 pF and 2.5 ns, so repair leaves a 1x gate on a
+# load that takes its slew to 2 ns at the slow corner. From about 0.6 ns of input slew the next gate's delay doubles
+# (sg13g2_nand2_1 at 23 fF: 0.18 ns at 0.1 ns, 0.39 ns at 0.64 ns), so a block may hold this stage's repair to a
+# tighter slew limit of its own. The limit stays in this session, and the constraints keep the kit's.
+if {[info exists placement_slew_limit_ns]} {
+    set_max_transition $placement_slew_limit_ns [current_design]
+    repair_design -slew_margin 0 -cap_margin 20
+}
+
+# SPARE CELLS
+if {[info exists spare_cell_share]} {
+    source flow/lib/spares.tcl
+    place_spare_cells $spare_cell_share
+}
 
 # LEGALIZATION
 detailed_placement
