@@ -487,7 +487,175 @@ foreach net [$block getNets] {
 puts "route: $detours nets go round a partition"
 
 # TREES
-# The core tree reaches the top's registers and the partitions' clock pins, whose insertion delay their timing views give.
+# Each partition clock pin gets a trunk of its own, and the tree builder builds the tree of the top's registers and
+# clock gates alone. Given the partition pins too, it put them in one tree with the clock gates, whose long unbuffered
+# branches gave u_beam3's pin 0.94 ns of slew at the slow corner, and it clocked the top's registers 4.15 ns late
+# (top_21_eco1).
+source flow/lib/clock.tcl
+set clock_port [$block findBTerm clk]
+set clock_port_net [$clock_port getNet]
+lassign [box_centre [[lindex [$clock_port getBPins] 0] getBBox]] clock_x clock_y
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set trunk_width [ord::dbu_to_microns [$trunk_master getWidth]]
+
+# CORE ROOT
+# The port's net keeps only this root and the trunks' heads.
+set core_sinks {}
+foreach pin [$clock_port_net getITerms] {
+    if {![[[$pin getInst] getMaster] isBlock]} {
+        lappend core_sinks [list $pin]
+    }
+}
+set core_head [buffer_clock_sinks $clock_port_net $trunk_master clkbuf_core_root clknet_core_root \
+    [dbu [expr {$clock_x - $trunk_width / 2}]] [dbu $core_margin] $core_sinks]
+
+# CLOCK GATES
+# The tree builder moves each clock gate on a clock's own net to the middle of its registers, but it does not look past
+# a buffer such as the core root. The gates behind the core root are moved here instead: left where placement put them,
+# u_rf_capture's gates drove up to 670 um of wire to their trees (0.56 ns of slew at the slow corner).
+set gate_nets [list [[$core_head findITerm X] getNet]]
+set moved_gates 0
+while {[llength $gate_nets]} {
+    set net [lindex $gate_nets 0]
+    set gate_nets [lrange $gate_nets 1 end]
+    foreach pin [$net getITerms] {
+        set gate [$pin getInst]
+        set output [$gate findITerm GCLK]
+        if {![$pin isInputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set loads [clock_loads [$output getNet]]
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+        lappend gate_nets [$output getNet]
+        incr moved_gates
+    }
+}
+puts "clock: $moved_gates clock gates moved to the middle of their registers"
+
+# PARTITION TRUNKS
+# A trunk runs from the port up to the middle of the south channel, along it to the column beside the partition's pin
+# edge, and up that column to the pin: the gap beside an outer partition, the top area's edge beside an inner one. Its
+# repeaters stand at the port, every trunk spacing along the route where a row lies, and beside the pin. The outer gaps
+# have rows only in the pin band, so the climb from the channel to the band is one wire.
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
+proc row_near {x y} {
+    foreach box $::row_boxes {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && abs(($bottom + $top) / 2.0 - $y) <= $top - $bottom} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc route_point {points distance} {
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length} {
+            set fraction [expr {$length > 0 ? $distance / $length : 0.0}]
+            return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+    return [lindex $points end]
+}
+
+set trunk_heads [dict create]
+foreach {name orientation} $partitions {
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [box_centre [$pin getBBox]] pin_x pin_y
+    set side [expr {$orientation eq "R0" ? 1 : -1}]
+    set column_x [expr {$pin_x + $side * ($partition_halo + 2.0 + $trunk_width / 2)}]
+    set points [list [list $clock_x $clock_y] [list $clock_x $south_y] [list $column_x $south_y] \
+        [list $column_x $pin_y]]
+    set length [expr {abs($column_x - $clock_x) + abs($pin_y - $clock_y)}]
+    set distances {}
+    set distance 0.0
+    while {$distance < $length - $clock_trunk_spacing / 2} {
+        if {[row_near {*}[route_point $points $distance]]} {
+            lappend distances $distance
+        }
+        set distance [expr {$distance + $clock_trunk_spacing}]
+    }
+    lappend distances $length
+
+    # Built from the pin back to the port, each repeater taking the one after it as its sink.
+    set sink $pin
+    for {set index [expr {[llength $distances] - 1}]} {$index >= 0} {incr index -1} {
+        lassign [route_point $points [lindex $distances $index]] x y
+        set buffer [buffer_clock_sinks [$sink getNet] $trunk_master clkbuf_trunk_${name}_$index \
+            clknet_trunk_${name}_$index [dbu [expr {$x - $trunk_width / 2}]] [dbu [expr {$y - $row_height / 2}]] \
+            [list [list $sink]]]
+        # The tree builder leaves a net alone once one of its own kind of buffers is on it.
+        $buffer setSourceType TIMING
+        set sink [$buffer findITerm A]
+    }
+    dict set trunk_heads $name $buffer
+    puts "clock: trunk to $name/clk, [format %.0f $length] um, [llength $distances] repeaters"
+}
+
+# Delay buffers ahead of a branch's head, beside it. Returns the new head.
+set clock_delays_made 0
+proc delay_clock_branch {head count} {
+    set master [[ord::get_db] findMaster $::clock_delay_buffer]
+    set box [$head getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        set head [buffer_clock_sinks [[$head findITerm A] getNet] $master clkbuf_delay_$::clock_delays_made \
+            clknet_delay_$::clock_delays_made [$box xMin] [$box yMin] [list [list [$head findITerm A]]]]
+        $head setSourceType TIMING
+        incr ::clock_delays_made
+    }
+    return $head
+}
+
+# Arrivals are read from the search, which the slack brings up to date.
+proc pin_arrival {name} {
+    sta::worst_slack_cmd max
+    return [clock_arrival [get_pins $name/clk]]
+}
+
+# TRUNK BALANCE
+# The inner trunks are about half as long as the outer ones. Their heads take delay buffers until every partition pin
+# sees the latest pin's arrival at the slow corner, to within half a buffer's delay, which is measured as the rounds go.
+set_propagated_clock [get_clocks clk]
+set delay_step $clock_delay_step_ns
+for {set round 1} {$round <= 4} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    foreach {name orientation} $partitions {
+        dict set arrivals $name [pin_arrival $name]
+    }
+    if {$round > 1} {
+        set gained 0.0
+        foreach {name count} $delayed {
+            set gained [expr {$gained + ([dict get $arrivals $name] - [dict get $before $name]) / $count}]
+        }
+        set delay_step [expr {max(0.01, $gained / ([llength $delayed] / 2))}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "clock: trunk round $round, pins [join [lmap {name arrival} $arrivals {format %s=%.3f $name $arrival}]] ns"
+    set delayed {}
+    dict for {name arrival} $arrivals {
+        set count [expr {round(($latest - $arrival) / $delay_step)}]
+        if {$count == 0} continue
+        dict set trunk_heads $name [delay_clock_branch [dict get $trunk_heads $name] $count]
+        lappend delayed $name $count
+    }
+    if {![llength $delayed]} break
+    set before $arrivals
+}
+
+# CORE TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance -repair_clock_nets
@@ -495,7 +663,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 # FANOUT
 # A split copy shares its buffer's input net. Left at the centroid of the sinks that it takes, it hangs an unbuffered
 # branch of that net across the tree, so it is moved beside its original, whose net to those sinks it halves.
-source flow/lib/clock.tcl
 split_clock_fanout 8
 foreach copy [$block getInsts] {
     if {![regexp {^(.*)_split_\d+$} [$copy getName] -> original_name]} continue
@@ -503,6 +670,49 @@ foreach copy [$block getInsts] {
     $copy setLocation {*}[$original getLocation]
 }
 detailed_placement
+
+# CORE BALANCE
+# A partition's registers follow its clock pin by the insertion that the partition's slow view states for its latest
+# register (max_clock_tree_path). The tree builder reads the same figure at the partition pins behind the trunks and
+# already delays the core tree by about that much ahead of the core root (eight buffers on top_21's placement). What is
+# left is trimmed here, by delay buffers ahead of the core root, or at the trunks' heads where the core tree is the
+# later.
+set view_file [open [lindex $block_views 1]_slow.lib]
+set view_text [read $view_file]
+close $view_file
+set insertion_pattern {max_clock_tree_path\s*;\s*cell_rise\s*\(\s*\w*\s*\)\s*\{\s*values\s*\(\s*"([0-9.]+)"}
+if {[regexp -all $insertion_pattern $view_text] != 1} {
+    error "clock: the partition's slow view must give exactly one max_clock_tree_path"
+}
+regexp $insertion_pattern $view_text -> partition_insertion
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set pins [lmap {name orientation} $partitions {pin_arrival $name}]
+    set registers {}
+    foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk]] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            lappend registers $arrival
+        }
+    }
+    set core [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set partition_registers [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $partition_insertion}]
+    set lag [expr {$partition_registers - $core}]
+    puts [format "clock: core round %d, top registers %.3f ns, partition pins %s ns plus %.3f ns" $round $core \
+        [join [lmap arrival $pins {format %.3f $arrival}] /] $partition_insertion]
+    set count [expr {round(abs($lag) / $delay_step)}]
+    if {$count == 0} break
+    if {$lag > 0} {
+        set core_head [delay_clock_branch $core_head $count]
+    } else {
+        dict for {name head} $trunk_heads {
+            dict set trunk_heads $name [delay_clock_branch $head $count]
+        }
+    }
+    detailed_placement
+}
+puts "clock: $clock_delays_made delay buffers"
 
 # PARTITION ANTENNA DIODES
 # The partitions' abstract carries no antenna figures, so check_antennas can't see a long top net that ends on a

@@ -54,6 +54,10 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_spacing 400.0
+set clock_delay_buffer sg13g2_buf_4
+set clock_delay_step_ns 0.12
 
 # ROUTING
 # The top's cells are sparse, at about 10% utilization, so its layers keep little in reserve for pin access. The outer
