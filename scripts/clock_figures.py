@@ -18,6 +18,8 @@ def arguments():
     parser.add_argument("--partition", required=True)
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--partition-clock", default="clk")
+    parser.add_argument("--pin-slew-limit", type=float, default=0.3, metavar="NS")
+    parser.add_argument("--pin-slew-corner", default="slow")
     parser.add_argument("--top-odb", required=True)
     parser.add_argument("--partition-odb", required=True)
     parser.add_argument("--top-spef", action="append", default=[], metavar="CORNER=FILE")
@@ -156,7 +158,8 @@ def main():
         for corner in options.corners:
             figures = measured[(level, corner)]
             for key, value in figures.items():
-                if key in ("cell_area_um2", "free_core_area_um2", "utilization_pct", "complete") or key.endswith("_pin_ns"):
+                if (key in ("cell_area_um2", "free_core_area_um2", "utilization_pct", "complete")
+                        or key.endswith(("_pin_ns", "_pin_slew_ns"))):
                     continue
                 summary.append(f"figure {level}_{corner}_{key} {value}")
 
@@ -175,7 +178,10 @@ def main():
 
     # PARTITIONS SEEN FROM THE TOP
     # A partition's registers follow its clock pin by the partition's own mean insertion, measured at the same corner.
+    # The top's tree must bring every partition clock pin within the slew limit at the slow corner.
     clock = options.partition_clock
+    if options.pin_slew_corner not in options.corners:
+        failures.append(f"no {options.pin_slew_corner} corner for the slew at the partition clock pins")
     for corner in options.corners:
         top = measured[(options.top, corner)]
         inside = float(measured[(options.partition, corner)][f"{clock}_insertion_mean_ns"])
@@ -187,6 +193,15 @@ def main():
                 continue
             pin = float(top[key])
             summary.append(f"figure {options.top}_{corner}_{instance}_clock_pin_ns {pin:.4f}")
+            slew_key = f"{clock}_{instance}_pin_slew_ns"
+            if slew_key not in top:
+                failures.append(f"no clock slew at {instance} at {corner}")
+                continue
+            slew = float(top[slew_key])
+            summary.append(f"figure {options.top}_{corner}_{instance}_clock_pin_slew_ns {slew:.4f}")
+            if corner == options.pin_slew_corner and slew > options.pin_slew_limit:
+                failures.append(f"slew {slew:.4f} ns at {instance}/{clock} at {corner},"
+                                f" over {options.pin_slew_limit} ns")
             summary.append(f"figure {options.top}_{corner}_{instance}_register_mean_ns {pin + inside:.4f}")
             summary.append(f"figure {options.top}_{corner}_{instance}_register_offset_ns {pin + inside - mean:.4f}")
     summary.append(f"figure runtime_s {time.monotonic() - start:.0f}")

@@ -92,7 +92,8 @@ foreach clock [all_clocks] {
         figure ${name}_sram_lead_max_ns [format %.4f [tcl::mathfunc::max {*}$leads]]
     }
 
-    # A partition's clock pin is a sink of the top's tree, behind which the partition's own tree follows.
+    # A partition's clock pin is a sink of the top's tree, behind which the partition's own tree follows. Its slew is
+    # the worse of the rising and falling edge.
     if {$name ne $figures(partition_clock)} continue
     foreach instance $figures(instances) {
         set pin [get_pins $instance/$figures(partition_clock)]
@@ -101,6 +102,7 @@ foreach clock [all_clocks] {
             error "no clock arrival at $instance/$figures(partition_clock)"
         }
         figure ${name}_${instance}_pin_ns [format %.4f $arrival]
+        figure ${name}_${instance}_pin_slew_ns [format %.4f [get_property $pin slew_max]]
         puts $arrivals [format "%s %s %.4f" $name [get_full_name $pin] $arrival]
     }
 }
