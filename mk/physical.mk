@@ -1,6 +1,6 @@
 # PHYSICAL CHECKS
-# TopMetal2 wide-line spacing on the final GDS of each level, the full-load IR maps of the levels' sign-off runs, and
-# the distance from each port's pin to its buffer on each level's hand-off database.
+# TopMetal2 wide-line spacing on the final GDS of each level, the full-load IR maps of the levels' sign-off runs, the
+# distance from each port's pin to its buffer and the spare cells on each level's hand-off database.
 PYTHON_EXE ?= python3
 PARTITION ?= beam_partition
 TOP ?= escolar_fe
@@ -8,7 +8,8 @@ CHECKS_OUT ?= build/checks
 PHYSICAL_DEV ?= build/physical_dev
 PHYSICAL_TIMEOUT ?= 600
 
-.PHONY: check-tm2-spacing fault-tm2-spacing check-ir-maps fault-ir-maps check-port-buffers fault-port-buffers
+.PHONY: check-tm2-spacing fault-tm2-spacing check-ir-maps fault-ir-maps check-port-buffers fault-port-buffers \
+	check-spare-cells fault-spare-cells
 
 # A check that dies before it writes its verdict leaves a failing summary.
 physical_unfinished = tail -n 1 $(1)/summary.txt 2>/dev/null | grep -q "^result FAIL" \
@@ -104,3 +105,34 @@ fault-port-buffers:
 	grep "^result FAIL.* $(FAULT_PORT_BUFFER_PORT) is [0-9.]* um from its buffer .* in $(TOP), over" \
 		$(PHYSICAL_DEV)/fault-port-buffers/check/summary.txt
 	@echo "fault-port-buffers: the check fails on the moved port buffer, as it must"
+
+# SPARE CELLS
+# About 1% of each level's cell area stands in spare groups spread over its rows, every input tied low and every output
+# open. The share is taken at the place stage, and the tree, repair and hold cells that come later lower it: to 0.94%
+# in a trial of the partition.
+SPARE_SHARE ?= 0.01
+SPARE_TOLERANCE ?= 0.003
+SPARE_LEVELS ?= $(PARTITION)=$(PARTITION_ODB) $(TOP)=$(TOP_ODB)
+SPARE_CELLS = openroad -python -exit -no_init scripts/spare_cells.py --share $(SPARE_SHARE) --tolerance $(SPARE_TOLERANCE)
+
+check-spare-cells:
+	rm -rf $(CHECKS_OUT)/spare-cells
+	timeout $(PHYSICAL_TIMEOUT) $(SPARE_CELLS) $(SPARE_LEVELS:%=--level %) --out $(CHECKS_OUT)/spare-cells 2>&1 \
+		| grep -v "$(OPENROAD_BANNER)"; \
+	[ $${PIPESTATUS[0]} = 0 ] || { $(call physical_unfinished,$(CHECKS_OUT)/spare-cells); exit 1; }
+
+# One spare's output in a copy of the partition database is put on a new net.
+FAULT_SPARE_LEVEL ?= $(PARTITION)
+FAULT_SPARE_ODB ?= $(PARTITION_ODB)
+fault-spare-cells:
+	rm -rf $(PHYSICAL_DEV)/fault-spare-cells
+	mkdir -p $(PHYSICAL_DEV)/fault-spare-cells
+	openroad -python -exit -no_init scripts/spare_cells.py --level $(FAULT_SPARE_LEVEL)=$(FAULT_SPARE_ODB) \
+		--plant-connected-output $(PHYSICAL_DEV)/fault-spare-cells/$(FAULT_SPARE_LEVEL).odb \
+		> $(PHYSICAL_DEV)/fault-spare-cells/plant.log 2>&1 || { cat $(PHYSICAL_DEV)/fault-spare-cells/plant.log; exit 1; }
+	grep "^spare cells: output" $(PHYSICAL_DEV)/fault-spare-cells/plant.log
+	! timeout $(PHYSICAL_TIMEOUT) $(SPARE_CELLS) --level $(FAULT_SPARE_LEVEL)=$(PHYSICAL_DEV)/fault-spare-cells/$(FAULT_SPARE_LEVEL).odb \
+		--out $(PHYSICAL_DEV)/fault-spare-cells/check > $(PHYSICAL_DEV)/fault-spare-cells/check.log 2>&1
+	grep "^result FAIL.*output spare_[0-9]*_[a-z0-9]*/[A-Z0-9]* is connected to net spare_fault_net in $(FAULT_SPARE_LEVEL)" \
+		$(PHYSICAL_DEV)/fault-spare-cells/check/summary.txt
+	@echo "fault-spare-cells: the check fails on the connected spare output, as it must"
