@@ -11,9 +11,11 @@ set clock_period_ps 10000
 set clock_gate_min_flops 4
 
 # FLOORPLAN
-# Standard-cell area of release 1.1's routed partition (partition_15_eco1: buffers, delay cells, clock tree and antenna
-# diodes included, fill excluded), to which the spare cells add their share. The outline is derived from it.
-set routed_cell_area 606672.0
+# Standard-cell area of the routed partition without spares (buffers, delay cells, clock tree and antenna diodes
+# included, fill excluded), to which the spare cells add their share. The outline is derived from it. Release 1.1's
+# partition_15_eco1 had 606,672 um2, and the placement slew limit of release 2.0 added 9,614 um2 at the tree stage of
+# a trial on that partition's placement.
+set routed_cell_area 616286.0
 set spare_cell_share 0.01
 set utilization_target 0.52
 # The top's cells (top_21_eco1 with its spares) fill about half of the top area between the channels, whose height and

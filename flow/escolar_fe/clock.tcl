@@ -43,6 +43,14 @@ buffer_ports_at_pins sg13g2_buf_4 {clk ring_clk}
 # output 0.134 pF in the top's view.
 place_port_buffers
 
+# RESET TREES
+# The place stage's buffers went above, so each synchronized reset gets its tree here. The partition routes below then
+# put corner buffers on its branch to the outer partitions.
+source flow/lib/trees.tcl
+foreach name $reset_tree_nets {
+    build_reset_tree [reset_tree_net $name] $reset_tree_buffers $reset_tree_fanout
+}
+
 # PARTITION ROUTES
 # A net between an outer partition and the top area must run along a channel and along the gap beside the partition,
 # about twice the straight distance that repair estimates. Repair also puts its buffers on that straight line, over the

@@ -45,6 +45,10 @@ set tap_depth 10.0
 
 # PLACEMENT
 set place_density 0.55
+# Synchronized resets, with buffers from the leaves up and the kit's fanout limit; the tree stage builds them
+set reset_tree_nets {core_reset_n ring_reset_n}
+set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_fanout 8
 set signal_estimate_layer Metal3
 set clock_estimate_layer Metal4
 
