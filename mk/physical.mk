@@ -108,8 +108,8 @@ fault-port-buffers:
 
 # SPARE CELLS
 # About 1% of each level's cell area stands in spare groups spread over its rows, every input tied low and every output
-# open. The share is taken at the place stage, and the tree, repair and hold cells that come later lower it: to 0.94%
-# in a trial of the partition.
+# open. The flow sizes them on the place stage's cell area, which the tree, repair and hold cells enlarge: in trials,
+# 1% there came to 0.93% of the partition after the route stage's repair and to 0.69% of the top after its tree stage.
 SPARE_SHARE ?= 0.01
 SPARE_TOLERANCE ?= 0.003
 SPARE_LEVELS ?= $(PARTITION)=$(PARTITION_ODB) $(TOP)=$(TOP_ODB)
