@@ -1,8 +1,9 @@
 # SPARE CELLS
 # Each group holds one cell of every kind, side by side in one row, named spare_GROUP_KIND so that a metal-only ECO finds
-# them. The cells are fixed on free sites and the legalizer moves other cells off them. Left placed, they were pulled
-# apart by each later legalization, one group to 158 um after the route stage's repair in a trial of the partition. Their inputs are held low, so the spares are quiet. The kit's fanout limit of 8 holds for tie cells as well, so
+# them. Their inputs are held low, so the spares are quiet. The kit's fanout limit of 8 holds for tie cells as well, so
 # the fifteen inputs of a group hang on two tie cells, each placed ahead of the cells that it feeds.
+# The cells are fixed on free sites, and the legalizer moves other cells off them. Left only placed, they were pulled
+# apart by each later legalization, one group to 158 um after the route stage's repair in a trial of the partition.
 set spare_group_cells {
     tie_lo_0 sg13g2_tielo
     inv sg13g2_inv_2
