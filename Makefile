@@ -70,7 +70,7 @@ pictures: doc/images/$(PARTITION)_placed.png doc/images/$(TOP)_placed.png
 # so its stamp hashes the description without it.
 FLOW_LIBRARY := flow/lib/common.tcl flow/lib/kit.tcl
 # Scripts that a block's clock.tcl sources, beyond the stage's own.
-CLOCK_INPUTS_$(TOP) := flow/lib/ports.tcl
+CLOCK_INPUTS_$(TOP) := flow/lib/ports.tcl flow/lib/trees.tcl
 stamp = $(if $(shell $(PYTHON) scripts/stamp.py build/$(1)/$(2).stamp $(3) $(wildcard build/$(1)/$(4).stamp) $(5) >&2 || echo failed),\
 	$(error the $(2) stamp of $(1) could not be written))
 
@@ -80,7 +80,7 @@ $(call stamp,$(1),floorplan,flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl fl
 $(call stamp,$(1),scan,flow/stages/scan.tcl flow/lib/scan.tcl,floorplan)
 $(call stamp,$(1),grid,flow/stages/grid.tcl flow/$(1)/grid.tcl,scan)
 $(call stamp,$(1),global_place,flow/stages/global_place.tcl $(wildcard flow/$(1)/place.tcl),grid)
-$(call stamp,$(1),place,flow/stages/place.tcl flow/lib/ports.tcl,global_place)
+$(call stamp,$(1),place,flow/stages/place.tcl flow/lib/ports.tcl flow/lib/trees.tcl flow/lib/spares.tcl,global_place)
 $(call stamp,$(1),cts,flow/stages/cts.tcl flow/$(1)/clock.tcl flow/lib/clock.tcl $(CLOCK_INPUTS_$(1)),place)
 $(call stamp,$(1),route,flow/stages/route.tcl,cts)
 $(call stamp,$(1),fill,flow/stages/fill.tcl,route)
