@@ -45,6 +45,10 @@ set tap_depth 10.0
 
 # PLACEMENT
 set place_density 0.55
+# Spare cells go in at the place stage, after which the tree stage's trunks, corner buffers and hold repair add about
+# 40% to the top's cell area (place 237,218 um2, tree stage 314,962 um2 in a trial on the 2.0 outline), so the share
+# is taken larger here to come to about 1% of the final area.
+set spare_cell_share 0.014
 # Synchronized resets, with buffers from the leaves up and the kit's fanout limit; the tree stage builds them
 set reset_tree_nets {core_reset_n ring_reset_n}
 set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
