@@ -235,7 +235,7 @@ handoff: build/$(PARTITION)/views.done build/$(TOP)/views.done
 # project's own scripts, which read the parasitics and drop maps of those runs. Every step runs, and the target fails at
 # the end if any step failed.
 OWN_CHECKS := check-scan check-xreset check-bist-netlist check-power check-sram-select check-gating check-flat-timing \
-	check-clock-figures check-tm2-spacing check-ir-maps check-port-buffers
+	check-clock-figures check-tm2-spacing check-ir-maps check-port-buffers check-spare-cells
 OWN_FAULTS := $(OWN_CHECKS:check-%=fault-%) fault-flat-views fault-clock-views
 # The partition's run starts once its layout and views are built, beside the top's build, and the top's waits for it.
 # After a change that moves a level's main figures, SIGNOFF_FLAGS=--record writes them to runs/signoff.csv, which is

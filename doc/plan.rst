@@ -687,6 +687,72 @@ therefore 5 x 1,608.22 = 8,041.1 um long and 1,608.22 um high, 12.93 mm\ :sup:`2
 1,624.0 um wide. Both floorplans derive these sizes from the partition's routed area and c in their
 setup scripts.
 
+Outline of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 kept the frozen outline, and their partition came out at 49.7% once the
+folded flow had removed cells, while the top's cells filled about a tenth of the top area. Release
+2.0 is an area derivative with the same RTL and testbench. Both levels are laid out again on an
+outline at 52%, with the partition's width no longer tied to its two bank columns.
+
+The partition's area is the macros with their pin-edge halos plus the cells' area over 52%:
+
+    A\ :sub:`p` = 1,176,877 + A/0.52 um\ :sup:`2`
+
+The macros take 1,106,274 um\ :sup:`2` and the halos 70,603 um\ :sup:`2` (four bank halos of
+20 um and the peak memory's 10 um). A is partition_15_eco1's routed area of 606,672 um\ :sup:`2`,
+plus the 9,614 um\ :sup:`2` that the placement slew limit of release 2.0 added at the tree stage of
+a trial on that partition's placement, plus 1% of spare cells, so A = 622,449 um\ :sup:`2`.
+
+The height H and the width W = A\ :sub:`p`/H are chosen together. The die is 5(H + 2c) long with
+c = 50 um, so the top area is T = 5(H + 2c) - 4W - 60 um wide, and H is the height at which the
+top's cells fill half of T(H + 2c). The top's cells are top_21_eco1's 335,475 um\ :sup:`2` plus
+1% of spares. The partition's floorplan solves this by bisection and rounds H up to whole rows and W
+up to whole sites, and the top's floorplan derives its die from the partition's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 2.0
+   * - partition
+     - 1,589.28 x 1,508.22 um, 2.397 mm\ :sup:`2`
+     - 1,716.00 x 1,383.48 um, 2.374 mm\ :sup:`2`
+   * - free area of the partition
+     - 1,220,107 um\ :sup:`2`
+     - 1,197,175 um\ :sup:`2`
+   * - die
+     - 8,041.1 x 1,608.22 um, 12.93 mm\ :sup:`2`
+     - 7,417.4 x 1,483.48 um, 11.00 mm\ :sup:`2` (14.9% less)
+   * - top area
+     - 1,624.0 um wide
+     - 493.4 um wide, the top's cells at about 46%
+   * - channels
+     - 30 um between the partitions of each pair, 50 um north and south
+     - the same
+
+The extra width of the partition is a column of rows on the pin edge (DR-12). The bank column away
+from the top stays flush with the far edge, the 20 um gap between the columns stays blocked, and the
+pin-side banks stand 127.04 um in from the pin edge. The two pockets beside them, 127 x 336 um each,
+join the band. The RF pins lie beside the south pocket and the result pins beside the north pocket,
+so that the write path, the result FIFO and their port buffers fill them, and the control pins keep
+the band between. The locked die-area goals stay as maxima (partition 2,400,000 um\ :sup:`2`, top
+12,940,000 um\ :sup:`2`). Release 1.1 stays buildable from its commit.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries about 1% of its cell area as spare cells, in groups of one ``sg13g2_inv_2``,
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_mux2_2``, ``sg13g2_buf_4``, ``sg13g2_a21oi_2`` and
+``sg13g2_o21ai_1`` with two ``sg13g2_tielo`` cells (101.6 um\ :sup:`2` a group). Every input is held
+low by a tie cell of its group, within the kit's fanout limit of 8, and every output is open. A group
+is named ``spare_G_KIND`` and its tie nets ``spare_G_low_0`` and ``spare_G_low_1``, so a metal-only
+ECO finds them; the ECO must clear their ``dont_touch`` first. The groups are fixed on free sites of
+a grid of squares of equal free area at the place stage, before legalization. There is no spare flop
+(DR-13). The spares count in the utilization and in the cells ceilings. The top's share is taken as
+1.4% of its placed area, since its tree stage adds about 40% to its cells.
+
 RTL freeze
 ~~~~~~~~~~
 

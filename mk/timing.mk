@@ -137,7 +137,10 @@ PARTITION_CLOCK_SDC_VARIABLES ?= timing_view=1
 clock_corner_inputs = $(foreach corner,$(TIMING_CORNERS),--top-spef $(corner)=$(TOP_SPEF_$(corner)) \
 	--partition-spef $(corner)=$(PARTITION_SPEF_$(corner)) $(TIMING_LIBERTY_$(corner):%=--liberty $(corner)=%) \
 	--view-liberty $(corner)=$(PARTITION_VIEW_LIBERTY_$(corner)))
+# The partition's cells fill 52% of its free area, within half a point.
+PARTITION_UTILIZATION ?= 52:0.5
 CLOCK_FIGURES = $(PYTHON) scripts/clock_figures.py --top $(TOP) --partition $(PARTITION) --instances $(PARTITION_INSTANCES) \
+	--utilization $(PARTITION)=$(PARTITION_UTILIZATION) \
 	--top-odb $(TOP_ODB) --partition-odb $(PARTITION_ODB) --top-sdc $(TOP_CLOCK_SDC) --partition-sdc $(PARTITION_CLOCK_SDC) \
 	$(PARTITION_CLOCK_SDC_VARIABLES:%=--partition-sdc-variable %) \
 	--corners $(TIMING_CORNERS) $(clock_corner_inputs) --jobs $(TIMING_JOBS) --timeout $$(($(TIMING_TIMEOUT) - 30))
@@ -167,3 +170,8 @@ fault-clock-figures:
 	grep "^result FAIL .*SRAM input hold slack -[0-9.]* ns at .* in $(PARTITION) at slow" \
 		$(TIMING_DEV)/fault-clock-figures/hold/check/summary.txt
 	@echo "fault-clock-figures: the check fails on negative SRAM input hold slack, as it must"
+	! timeout $(TIMING_TIMEOUT) $(CLOCK_FIGURES) --utilization $(PARTITION)=49.7:0.5 --corners slow \
+		--constraints $(TIMING_CONSTRAINTS) --out $(TIMING_DEV)/fault-clock-figures/utilization
+	grep "^result FAIL .*utilization [0-9.]*% of $(PARTITION), not within 0.5 points of 49.7%" \
+		$(TIMING_DEV)/fault-clock-figures/utilization/summary.txt
+	@echo "fault-clock-figures: the check fails on the partition's utilization against release 1.1's, as it must"

@@ -20,6 +20,7 @@ def arguments():
     parser.add_argument("--partition-clock", default="clk")
     parser.add_argument("--pin-slew-limit", type=float, default=0.3, metavar="NS")
     parser.add_argument("--pin-slew-corner", default="slow")
+    parser.add_argument("--utilization", action="append", default=[], metavar="LEVEL=PERCENT:TOLERANCE")
     parser.add_argument("--top-odb", required=True)
     parser.add_argument("--partition-odb", required=True)
     parser.add_argument("--top-spef", action="append", default=[], metavar="CORNER=FILE")
@@ -162,6 +163,17 @@ def main():
                         or key.endswith(("_pin_ns", "_pin_slew_ns"))):
                     continue
                 summary.append(f"figure {level}_{corner}_{key} {value}")
+
+    # UTILIZATION
+    for entry in options.utilization:
+        level, _, bound = entry.partition("=")
+        target, _, tolerance = bound.partition(":")
+        if (level, options.corners[0]) not in measured or not tolerance:
+            failures.append(f"no utilization of {level} to hold to {bound}")
+            continue
+        utilization = float(measured[(level, options.corners[0])]["utilization_pct"])
+        if abs(utilization - float(target)) > float(tolerance):
+            failures.append(f"utilization {utilization:.2f}% of {level}, not within {tolerance} points of {target}%")
 
     # SRAM PATHS
     # The SRAM clock pins lead the partition's registers, which their input hold needs. The lead is enough while the
