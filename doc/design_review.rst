@@ -7,7 +7,10 @@ Each row gives a case that fails under the plan as first written, its severity, 
 specification holds, and the test or run that covers it. Rows DR-01 to DR-11 are the findings of
 that review. Rows RC-1 to RC-5 are the five cases of the second review of the plan, which also held
 and are built into the specification. Rows LR-1 and later come from layout runs that changed the plan. Rows
-HV-1 to HV-5 come from a review of the hand-off views of release 1.0. Test runs are those of the testbench ``escolar_fe_tb``
+HV-1 to HV-5 come from a review of the hand-off views of release 1.0. Rows R4-1 to R4-7 come from a
+review of the built release 1.1 against the requirements, and rows DR-12 to DR-14 from the review of
+the release 2.0 outline in the plan (*ESCOLAR-FE design plan*, sections Outline of release 2.0 and
+Spare cells). Test runs are those of the testbench ``escolar_fe_tb``
 (*ESCOLAR-FE design plan*, section Verification).
 
 The cell areas, hold slacks and power figures in the table are estimates from the plan and from the
@@ -16,6 +19,10 @@ macros' Liberty views. Nothing has been measured on silicon.
 The review found these sound as planned: the lane sample spans, the bank load, the isolation of the
 acquisition buffer from the one being processed, the peak-tracker load, the datapath widths, the
 root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 3 and 4 lanes.
+The review of the 2.0 outline found these sound: the derivation's arithmetic, the top's cells at
+about half of its area, the east-west routes in the strips west of the top area, the pin counts per
+edge, the routes to P0 and to the west pins against their budgets, IR drop with the shorter straps,
+TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the die-area maxima.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +310,111 @@ root-gate enable path, the ``A_BIST_EN`` rule of the SRAM and the throughput at 
        worst point.
      - ``make ir-pictures`` on the sign-off runs of top_21_eco1 and partition_15_eco1 (VDD 1.017%
        summed, 0.894% on the map)
+   * - R4-1
+     - Release 1.1's partition holds 606,672 um\ :sup:`2` of cells on the frozen outline, 49.7% of
+       its free area against the 52% that the requirements set. The outline was derived from a routed
+       run at 637,907 um\ :sup:`2`, and the folded flow then removed cells.
+     - high
+     - The partition's width and height are chosen together for 52% of partition_15_eco1's area,
+       plus the placement slew limit's cells and 1% of spare cells (1,716.00 x 1,383.48 um).
+     - ``make check-clock-figures``, which holds the partition's utilization to 52% within half a
+       point, and ``make fault-clock-figures``, which holds the same layout to 49.7% and fails; the
+       CI floorplan check of the outline and the planned utilization; trial partition_16 at 50.8% at
+       its tree stage on the first 2.0 outline
+   * - R4-2
+     - With the partition at 49.7% the die is 8,041.1 x 1,608.2 um (12.93 mm\ :sup:`2`), and the top's
+       335,475 um\ :sup:`2` of cells fill about 10% of its 1,624 um wide area.
+     - medium
+     - The partition's height is chosen so that the top's cells, spares included, fill about half of
+       the top area. The die is 7,417.4 x 1,483.48 um (11.00 mm\ :sup:`2`) with a top area 493.4 um
+       wide, and the channels stay at 30 and 50 um.
+     - ``make check-floorplan`` on both levels' outline, and on the partition's in CI; trial top_22
+       on partition_16's abstract (die 7,379.6 x 1,475.92 um): floorplan check passed, placed without
+       overflow, setup +0.775 ns and hold +0.033 ns at its tree stage
+   * - R4-3
+     - The top clocks the partition pins from one tree with its clock gates, over long unbuffered
+       branches. ``u_beam3``'s clock pin sees 0.94 ns of slew at the slow corner and ``u_beam0``'s
+       0.42 ns, which adds about 0.2 ns to the partitions' clock-to-output, and ``clk`` reaches the
+       top's registers 4.15 ns after the port.
+     - medium
+     - A core root at the port takes the top's own loads. Each partition pin gets its own trunk of
+       ``sg13g2_buf_16`` repeaters, the inner trunks take delay buffers until the pins match, and the
+       core tree is trimmed against the pins plus the partition view's insertion (*ESCOLAR-FE design
+       plan*, Clocking).
+     - ``make check-clock-figures``: the slew and arrival at every ``u_beamN/clk``, failing over
+       0.3 ns at slow (it fails on release 1.1's layout at 0.413 and 0.839 ns); the trunks on release
+       1.1's placement (0.028 ns at every pin) and in trial top_22
+   * - R4-4
+     - The partition's port buffers stand up to 71.2 um from their pins, 57 of 105 beyond 30 um,
+       because the legalizer moved them among the cells beside the pins.
+     - medium
+     - Every port buffer is fixed in the free slot nearest its pin before any legalization, at both
+       levels, and both are held to 30 um.
+     - ``make check-port-buffers`` at 30 um for both levels, which fails on release 1.1's partition
+       (``result_energy[0]`` at 71.2 um), and ``make fault-port-buffers``; the 2.0 build's place
+       stage (105 buffers, the farthest 10.7 um from its pin)
+   * - R4-5
+     - The kit gives every cell the same slew limit, so the partition's worst setup path at the slow
+       corner has an ``sg13g2_a221oi_1`` in ``g_window[0]`` driving 42 fF at 0.89 ns of slew. Its
+       reset reaches the registers through a chain of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` in
+       3.4 ns. Its clock tree has 0.60 ns of skew at slow, with delay cells in the ungated branches.
+     - medium
+     - The place stage repairs to a slew limit of 0.6 ns in its own session, and the constraints keep
+       the kit's limits. ``rst_n`` gets a buffered tree at placement. The clock tree gets a trunk
+       buffer at the distribution's centre, 4-load distribution nets, gate buffers sized by their
+       number and a 1x stand-in for each ungated group in place of a delay cell. Its aim of 0.35 ns
+       of skew at slow is not reached (0.468 ns on release 1.1's placement).
+     - sign-off's slew and timing checks, recovery at slow for the reset; ``make
+       check-clock-figures`` for the skew and insertion of both levels; trials on release 1.1's
+       placement (run record *Outline, trees and spare cells of release 2.0*)
+   * - R4-6
+     - The stricter copy of the kit's antenna deck finds two nets of the partition at ratios of 205.3
+       and 201.3 against 200, which the kit's deck and sign-off pass.
+     - low
+     - The partition's antenna repair keeps a margin of 40% on the ratio (the top's 20%), and repeats
+       after detailed routing while it still adds diodes.
+     - sign-off's antenna check, and the strict antenna probe on both levels' 2.0 GDS, recorded in
+       the run record *Outline, trees and spare cells of release 2.0*
+   * - R4-7
+     - Neither level has spare cells, so a fix after tape-out needs new base layers and no metal-only
+       fix is possible.
+     - medium
+     - About 1% of each level's cell area stands in fixed groups of spare gates spread over its rows,
+       inputs tied low, outputs open and named for a metal-only ECO (*ESCOLAR-FE design plan*, Spare
+       cells). The top takes 1.4% of its placed area, which its tree stage dilutes to about 1%.
+     - ``make check-spare-cells`` and ``make fault-spare-cells``; sign-off's structure, equivalence,
+       placement, routing and antenna checks on a routed trial partition with 540 spare cells
+   * - DR-12
+     - At a width of 1,705 um each bank row holds 1,569 um of banks, and the 136 x 673 um beside them
+       counts as free area in A\ :sub:`p` = 1,169,000 + A/0.52, while the plan blocks the gap and
+       puts every cell in the band. The band alone is then at 56.8%, and holding it at 52% needs
+       W = 1,752 um, H = 1,408 um and 2.47 mm\ :sup:`2`, above the locked 2.40 mm\ :sup:`2`.
+     - high
+     - The extra width is a column of rows on the pin edge. The far bank column stays flush with the
+       far edge, the 20 um gap stays blocked, and the pin-side banks stand 127.04 um in from the pin
+       edge. The two pockets beside them join the band, and the RF and result pins beside them pull
+       the write path, the result FIFO and their port buffers in.
+     - trial partition_16: at placement the pockets hold 11.6% and 35.6% of their area and the band
+       45.8% (0.0% and 15.7% with every pin in the band); the partition's utilization in ``make
+       check-clock-figures`` and the placed layout picture on the final layout
+   * - DR-13
+     - A spare scan flop with its clock tied off is an unclocked register. The constraints' check
+       reports it, sign-off's ``constrained`` check fails, and the CI floorplan check fails on a flop
+       that is on no chain. One percent of A in spares (about 6,100 um\ :sup:`2`) also moves W and T.
+     - high
+     - Spares are gates only (inverter, NAND2, NOR2, AOI21, OAI21, mux2 and buffer). A spare flop
+       would have to be clocked from a gated leaf, stitched into a chain and constrained, and there
+       is none. Spares count in A and in the cells ceilings.
+     - the constraints' check and ``make check-floorplan`` at the place stage, where the spares are
+       placed (CI stops at global placement, before them), and sign-off's ``constrained`` and
+       ``structure`` checks
+   * - DR-14
+     - The requirements limit the channels to 30 um because the slot's length is fixed, and the 2.0
+       die is 624 um shorter than release 1.1's (666 um at the first estimate), so the beamformer and
+       the Doppler back end meet new pin and tap positions.
+     - medium
+     - The requirements set the outline by the 5:1 die and the partition's 52%, and release 1.1's
+       length came from a partition at 49.7%, so every outline at 52% is shorter. The channels stay at
+       30 um. The integration notes give the 2.0 outline, pin and tap positions beside release 1.1's,
+       and release 1.1 stays buildable from its commit.
+     - *ESCOLAR-FE integration notes* of release 2.0

@@ -439,6 +439,24 @@ The window words and the five capture registers have no reset. They hold bank da
 always loaded before use. The payload flops of the ring write queue and of the status snapshot have
 no reset either, as given above.
 
+Both resets reach their flops through buffered trees, not fanout chains. A tree is built in levels,
+each of buffers that drive at most 8 loads (the kit's fanout limit) in groups cut by location, with
+``sg13g2_buf_2`` at the leaves, ``sg13g2_buf_8`` on the next level and ``sg13g2_buf_16`` on the
+levels above and at the root, which stands beside the driver. The partition pins of the top's core
+reset take a branch of their own, because a group that mixes them with far registers puts its buffer
+halfway between. The nets stay signal nets and are timed by recovery and removal like any other.
+
+The partition builds the tree of ``rst_n`` from its port buffer at the place stage, before repair.
+The top builds the trees of the synchronized ``core_reset_n`` and ``ring_reset_n`` at its tree stage,
+after that stage removes the place stage's buffers, which would otherwise strip a tree built earlier.
+Repair alone had driven the partition's 2,619 reset pins through a chain of 474 buffers, mostly
+``sg13g2_buf_1``, in 8 levels and 4.2 ns at the slow corner. On a copy of release 1.1's placement the
+tree takes 376 buffers in 4 levels and 1.3 ns, and the recovery slack rises from +0.15 to +3.07 ns
+at placement. At the top, trial top_22 drives the core reset's 2,232 cells and 4 partition pins
+through 321 buffers in 4 levels, and the ring reset's 201 cells through 31 buffers in 3 levels, where
+release 1.1 had 420 buffers in 12 levels and 36 in 5. Sign-off's recovery slack at the slow corner
+gives the final figures.
+
 
 Registers
 ---------
@@ -496,32 +514,37 @@ Floorplan
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The partition is 1,589 um wide. Its width is set by two columns of 1024x64 banks, each 784.48 um
-wide, with a 20 um gap between them and both columns flush with the core edges
-(2 x 784.48 + 20 = 1,588.96 um, so the east column starts at x = 804.52 um). The four banks sit in a
-2 x 2 arrangement. The south pair is placed MX at y = 0 with pins up, the north pair R0 at
-y = H - 336.46 um with pins down, so every bank pin faces one central band that holds all standard
-cells.
+The four 1024x64 banks (784.48 x 336.46 um each) sit in two columns and two rows. The south pair is
+placed MX at y = 0 with pins up, the north pair R0 at y = H - 336.46 um with pins down, so every bank
+pin faces one central band that holds all standard cells. The west column stands flush with the west
+core edge. From release 2.0 on the east column stands 20 um from the west one, at x = 804.48 um, and
+no longer flush with the east edge, which the signal pins face. The width beyond it is a column of
+rows on the pin edge, and its parts beside the east banks are two pockets of 127.04 x 336.46 um
+that join the band (DR-12). In releases 1.0 and 1.1 the partition was 1,589.28 um wide, both columns
+stood flush with the core edges and there were no pockets.
 
-Inside the band, the capture registers and windows lie along the pin edges, the lanes in the middle,
-and the write path and the result FIFO next to the signal pins. The 64x64 peak memory (784.48 x
-64.36 um) sits in the west half of the band, flush with the west core edge at the band's vertical
-centre, placed R0 so that its pin edge faces the lanes.
+Inside the band, the capture registers and windows lie along the bank pin edges and the lanes in the
+middle. The pins beside the pockets draw the write path and its port buffers into the south pocket
+and the result FIFO and its port buffers into the north one (see `Pins`_). The 64x64 peak memory
+(784.48 x 64.36 um) sits in the west half of the band, flush with the west core edge at the band's
+vertical centre, placed R0 so that its pin edge faces the lanes.
 
 Each bank has a 20 um halo on its pin edge and, beyond it, a 40 um strip whose placement density is
-capped at 50%. The 64x64 gets a capped strip of the same depth on its pin edge and no halo. A hard
-blockage covers the 20 um gap between the bank columns. Macros are on the manufacturing grid and flush
-with the core edge.
+capped at 50%. The 64x64 has a 10 um halo on its pin edge and no capped strip. A hard blockage
+covers the 20 um gap between the bank columns, and the gap keeps no rows beside the banks. Macros are
+on the manufacturing grid.
 
-Utilization is the standard-cell area A (buffers, delay cells and clock tree included, fill and decap
-excluded) over the core area less the macros and their halos. It is 52% at the final partition. The
-macros take 4 x 784.48 x 336.46 + 784.48 x 64.36 = 1,106,274 um\ :sup:`2` and the four bank halos
-4 x 20 x 784.48 = 62,758 um\ :sup:`2`, so
+Utilization is the standard-cell area A (buffers, delay cells, clock tree and spare cells included,
+fill and decap excluded) over the core area less the macros and their pin-edge halos. It is 52% at
+the final partition. The macros take 4 x 784.48 x 336.46 + 784.48 x 64.36 = 1,106,274 um\ :sup:`2`.
+While the width was fixed by the two bank columns, the height followed from A alone, with the four
+bank halos (62,758 um\ :sup:`2`) and without the peak memory's:
 
     H = (1,169,000 + A/0.52) / 1,589 um
 
-is the partition height. The blocked gap between the columns (2 x 20 x 336.46 = 13,458
-um\ :sup:`2`) is not subtracted, so the band runs slightly above 52%.
+The blocked gap between the columns (2 x 20 x 336.46 = 13,458 um\ :sup:`2`) is not subtracted, so
+the band runs slightly above 52%. Release 2.0 chooses the width and the height together, as given
+under `Outline of release 2.0`_.
 
 A comes from the flop count at the first synthesis, counted at 63.5 um\ :sup:`2` per scan flop, and
 not from an average cell. At the first estimate of 435,000 um\ :sup:`2`, H = 1,262 um and the central
@@ -534,16 +557,21 @@ The die is a 5:1 rectangle. From west to east it holds P0, a 30 um channel, P1, 
 30 um channel and P3, with a routing channel of height c along the north and the south edge. The
 beamformer abuts the south edge and the Doppler back end the north edge.
 
-The die is H + 2c tall and therefore 5(H + 2c) long. The four partitions and the two 30 um channels
-take 4 x 1,589 + 2 x 30 = 6,416 um of that length, so the top area is
+The die is H + 2c tall and therefore 5(H + 2c) long, where H is the partition's height. The four
+partitions of width W and the two 30 um channels take 4W + 60 um of that length, so the top area is
 
-    W = 5H + 10c - 6,416 um
+    T = 5(H + 2c) - 4W - 60 um
 
-wide. Every micrometre of error in H moves W by 5 um, so c is the free parameter that closes the
-outline. It is at least 50 um and is set at RTL freeze as the smallest value that keeps the top
-area's density at most 55%:
+wide, and every micrometre of error in H moves T by 5 um. In releases 1.0 and 1.1 the partition was
+1,589 um wide, so T = 5H + 10c - 6,416 um, and c was the free parameter that closed the outline. It
+was set at RTL freeze as the smallest value, at least 50 um, that kept the top area's density at
+most 55%:
 
     c = max(50, (A\ :sub:`top` / (0.55 H) + 6,416 - 5H) / 10) um
+
+This gave c = 50 um and a top area of 1,624 um with its cells at about a tenth. Release 2.0 keeps
+c = 50 um and chooses H and W together, so that the partition is at 52% and the top's cells fill
+about half of T(H + 2c) (see `Outline of release 2.0`_). Its top area is 493.4 um wide.
 
 Top cells (repeaters, RF distribution registers) may also stand in the channels. The top's 10,000
 cells at the partition's mix of 24 um\ :sup:`2` per cell take about 242,000 um\ :sup:`2`.
@@ -551,13 +579,19 @@ cells at the partition's mix of 24 um\ :sup:`2` per cell take about 242,000 um\ 
 The partitions are placed with P0 and P1 in R0 and P2 and P3 in MY, so that every partition's signal
 pins face the top area. Over a partition the top has only TopMetal1, which runs north to south, so
 every east-west top net runs in the north or south channel and enters a 30 um channel to reach P0 or
-P3. Each of those channels carries the 106 signal nets of its outer partition upright, which takes most
-of its tracks (LR-1 in the design review). The outer channels therefore keep cell rows only beside the
-partition's pin band, with 20 um to spare at each end, for the pin buffers and antenna diodes; without
-rows there are no via stacks from rails to the TopMetal1 straps. The top's routing reserve is low
-(Metal2, Metal4, Metal5 and TopMetal1 0.1, Metal3 0.15), since its cells fill about a tenth of its
-rows. Repeaters go in the channels. The longest top route, from the top area to the pins of P0 or P3,
-is about 2.5 mm.
+P3. Each of those channels carries the 106 signal nets of its outer partition upright, which takes
+most of its tracks (LR-1 in the design review). The outer channels therefore keep cell rows only
+beside the partition's pin band, with 20 um to spare at each end, for the pin buffers and antenna
+diodes. Without rows there are no via stacks from rails to the TopMetal1 straps. From release 2.0
+the partition's pins also use the pockets' heights, so the band is longer. In the floorplan of trial
+top_22 the rows of the gap beside P0 span y = 294.8 to 1,239.8 um (250 rows), against 589.7 to
+1,077.3 um (129 rows) in release 1.1. The top's routing reserve is low (Metal2, Metal4, Metal5 and
+TopMetal1 0.1, Metal3 0.15). It was chosen when the top's cells filled about a tenth of its free
+area (10.3% at top_21's tree stage), and they fill 22.5% at the tree stage of top_22. Trial top_22
+had no overflow in the place stage's global route, and the final layout's global route overflow
+decides whether the longer band and the denser rows still leave the tracks that LR-1 needs.
+Repeaters go in the channels. The longest top route, from the top area to the pins of P0 or P3, is
+about 2.5 mm.
 
 Pins
 ~~~~
@@ -579,9 +613,40 @@ Pins
      - at the west ends of the north and south channels, routed along the channels to the top area
 
 The partition has every signal pin on the edge that faces the top area (east for ``u_beam0`` and
-``u_beam1``, west for ``u_beam2`` and ``u_beam3`` after the MY placement), within the central band.
-The pin placer may use Metal3 or Metal5 there, and the routed partitions have every signal pin on
-Metal3.
+``u_beam1``, west for ``u_beam2`` and ``u_beam3`` after the MY placement). From release 2.0 the pins
+use the whole height of that edge in three groups, 10 um from the corners and clear of the bank halos.
+RF enters beside the south pocket and results leave beside the north pocket, so that the write path
+and the result FIFO are placed in the pockets, and the control pins keep the band between. On the
+2.0 outline (H = 1,383.48 um) the groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - partition ports
+     - y on the pin edge
+   * - results
+     - ``result_*`` (``result_credit`` included), ``seq_busy``, ``seq_sweeping``
+     - 1,057.02 to 1,373.48 um, beside the north pocket
+   * - control
+     - ``clk``, ``rst_n``, ``seq_clock_enable``, ``seq_memory_enable``, ``seq_start``, ``seq_buffer``,
+       ``seq_abort``, ``mbist_*``, ``test_*``
+     - 356.46 to 1,027.02 um, the band between the halos
+   * - write command
+     - ``rf_*``
+     - 10.00 to 326.46 um, beside the south pocket
+
+In releases 1.0 and 1.1 all three groups shared the band. The pin placer may use Metal3 or Metal5,
+and release 1.1's routed partition has every signal pin on Metal3. The CI floorplan check holds every
+pin to its group's part of the edge.
+
+Every signal port's buffer stands within 30 um of its pin at both levels. Each port buffer is put in
+the free slot nearest its pin and fixed there before any legalization, by the partition's place stage
+and by the top's tree stage, once that stage has removed the place stage's buffers. Release
+1.1's partition had its buffers up to 71.2 um from their pins, 57 of 105 beyond 30 um. The 2.0
+build's place stage has the partition's 105 buffers within 10.7 um, and trial top_22 has the top's
+147 within 21.1 um. ``make check-port-buffers`` gives the final figures and fails on a buffer more
+than 30 um from its pin at either level.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -765,17 +830,64 @@ flow, the constraints and the testbench go on as before.
 Clocking
 --------
 
-``clk`` enters at the south edge of the top area. The top's tree reaches its own registers and the
-four partition clock pins, with trunks to P0 and P3 through the south channel. The partition pins are
-balanced against the insertion delay that the partitions' timing views report, so the partition flops
-and the top flops see the same edge.
+``clk`` enters at the middle of the top area's south edge. Its port drives only the top's core root
+and one trunk for each partition clock pin, and the partition pins are balanced against the insertion
+that the partitions' timing views report, so that the partition flops and the top flops see the same
+edge.
 
-Inside a partition the root gate sits at the clock pin. The five SRAM clock pins are taken from the
-tree ahead of every flop of the partition, capture registers included, and are balanced among
-themselves. The early tap serves the SRAM hold (DR-09) and lengthens the read path. The first plan
-asked for a lead of about 0.8 ns at the slow corner. The built tree leads the registers' mean arrival
-by 0.43 to 0.59 ns at slow and 0.16 to 0.28 ns at fast (partition_15_eco1), and that lead suffices,
-as the figures below show. The 0.8 ns is therefore not a target any more.
+* The core root, an ``sg13g2_buf_16`` at the port, takes every load of ``clk`` in the top, and the
+  tree builder builds the tree of the top's registers and clock gates behind it. The 69 clock gates
+  are first moved to the middle of their registers, as the tree builder does on a clock's own net but
+  not behind a buffer.
+* Each partition clock pin gets its own trunk of ``sg13g2_buf_16`` repeaters. It runs from the port to
+  the middle of the south channel, along the channel, and up the outer gap beside P0 or P3 or the top
+  area's edge beside P1 or P2. A repeater stands at the port, every 400 um along the route where a
+  row lies, and beside the pin.
+* The inner trunks are about a third as long as the outer ones. Their heads take ``sg13g2_buf_4``
+  delay buffers until every partition pin sees the latest pin's arrival at the slow corner, within
+  half a buffer's delay.
+* A last step trims the core tree against the partition pins' arrival plus the insertion that the
+  partition's slow view gives for its latest register (``max_clock_tree_path``), by delay buffers ahead
+  of the core root or at the trunks' heads.
+
+No partition clock pin may see more than 0.3 ns of slew at the slow corner. Release 1.1's single tree
+took the partition pins as sinks beside the clock gates and left long unbuffered branches, and its
+extracted layout reads 0.413 ns at ``u_beam0`` and 0.839 ns at ``u_beam3``. On a copy of release 1.1's
+placement the trunks bring every pin to 0.028 ns and the pins' arrivals to 1.175 to 1.188 ns, and the
+top's registers are clocked 2.99 ns after the port on average, against 3.80 ns (global-route
+estimates, slow). In trial top_22 the outer trunks are 2,716 um long with 7 repeaters, the inner ones
+974 um with 2, and the pins arrive 1.277 to 1.326 ns after the port behind 14 delay buffers.
+``make check-clock-figures`` reads the slew and the arrival at each ``u_beamN/clk`` on the final
+layout, and fails on a slew over 0.3 ns at slow.
+
+Inside a partition the root gate sits at the clock pin, and the flow builds the tree with its own
+script rather than the tree builder. Every register gets the same stages: a root buffer beside the
+root gate, a trunk buffer at the centre of the distribution, three levels of distribution nets with 4
+loads each, its clock gate, a gate buffer beside the gate and a leaf buffer for every 8 registers.
+The gate buffers are sized by their number, so that the 1x gate drives about one ``sg13g2_buf_16``
+input. A group of registers on the root gate's own net has no gate, so it gets an ``sg13g2_buf_1`` as
+the gate's stand-in, with at most 3 leaves per gate buffer, and no delay cell. Release 2.0 added the
+trunk buffer, the 4-load distribution, the sized gate buffers and the stand-ins. In release 1.1 the
+three top distribution buffers were fed over 270 to 960 um of wire from the pin edge, gates with two
+gate buffers took 0.33 ns against 0.22 ns, and a delay cell of 0.29 to 0.35 ns balanced each ungated
+branch.
+
+The partition's tree aims at 0.35 ns of register skew at the slow corner. Release 1.1 has 0.598 ns at
+sign-off. On a copy of its placement the new tree gives 0.468 ns with global-route estimates
+(0.561 ns with the old tree), so the aim is missed. The mean insertion rises from 1.60 to 1.84 ns
+there. ``make check-clock-figures`` gives the final skew and insertion of both levels.
+
+The five SRAM clock pins are taken from the tree ahead of every flop of the partition, capture
+registers included, and are balanced among themselves. A trunk buffer at their centre, fed from the
+root buffer, drives a leaf buffer at each SRAM's clock pins, and the branch skips the distribution,
+gate and leaf stages. The early tap serves the SRAM hold (DR-09) and lengthens the read path. The
+first plan asked for a lead of about 0.8 ns at the slow corner. Release 1.1's tree led the
+registers' mean arrival by 0.43 to 0.59 ns at slow and 0.16 to 0.28 ns at fast (partition_15_eco1),
+and that lead sufficed, as the figures below show. The 0.8 ns is therefore not a target any more.
+The deeper tree of release 2.0 leads by 0.70 to 0.88 ns at slow on a copy of release 1.1's placement
+(global-route estimates). The SRAM input hold slack there stays at +0.270 ns at slow, and at fast it
+goes from +0.094 to +0.083 ns (placement estimates). The table below is release 1.1's, and
+``make check-clock-figures`` gives release 2.0's on the final layout.
 
 .. list-table::
    :header-rows: 1

@@ -55,3 +55,6 @@ top_19_eco1,escolar_fe,eco,14384,338681,10.4,1.143,0.00,0.064,0,0,30,"sizing rou
 top_20,escolar_fe,route,14291,335644,10.3,-0.263,-0.83,0.020,0,0,29,"trial on the partition's slew-grid views with an early twin arc, which no timer read, and the model derated 0.95 and 1.05 (commit c6688e9); its eco1 gave flat hold -0.005 ns at fast out of the partitions; superseded by top_21; slack columns from own extraction under the flow's mode-free constraints"
 top_21,escolar_fe,route,14200,334786,10.2,-0.256,-0.46,-0.015,0,0,30,"from the floorplan at 8 threads on partition_15_eco1's merged views, with the model derated per corner from its early share, and port buffers fixed beside their pins; slack columns from own extraction under the flow's mode-free constraints (the scan inputs at the core period)"
 top_21_eco1,escolar_fe,eco,14246,335475,10.3,0.737,0.00,0.037,0,0,33,"sizing round on sign-off parasitics of top_21 with the scan inputs held low and 32 hold buffers; sign-off --record at commit 634c08c (87 min at -j 12): SIGNOFF PASS, 30 checks; slack columns from sign-off (setup at slow, hold at fast); flat timing passes (hold +0.022 ns, +0.031 ns out of the partitions), views no more optimistic than flat on any partition pin; port buffers at most 23.1 um from their pins; built again byte for byte by the clean make signoff of release 1.1 at commit 9e6481b (sign-off 88 min at -j 14: SIGNOFF PASS, 31 checks; release run: SIGNOFF FAIL on levels alone, which reads the partition's release run)"
+partition_16,beam_partition,cts,29827,598329,50.8,0.060,0.00,0.030,,,,"trial of the first 2.0 outline, 1712.16 x 1375.92 um from partition_15_eco1's 606,672 um2 plus 1% spares, floorplan to cts at 6 threads with release 1.1's partition tree; RF pins beside the south pocket and results beside the north one: pockets 11.6% and 35.6% of their 123.2 x 336.5 um boxes and band 45.8% at the place stage (0.0%, 15.7% and 47.0% with every pin in the band); place stage overflow 0, setup +0.140 ns, hold -0.668 ns; slack columns from the tree stage's report; not routed"
+top_22,escolar_fe,place,9965,237218,16.9,1.900,0.00,-0.062,0,,0.5,"trial of the top on partition_16's tree-stage abstract and release 1.1's partition views, die 7379.6 x 1475.92 um, 8 threads; floorplan check passed (353 items)"
+top_22,escolar_fe,cts,13189,314962,22.5,0.775,0.00,0.033,,,1.5,"tree stage of top_22 at 4 threads with a trunk to each partition clock pin (u_beam0 and u_beam3 2,716 um with 7 repeaters, u_beam1 and u_beam2 974 um with 2; pins at 1.277 to 1.326 ns after balancing, 14 delay buffers) and reset trees (core 321 buffers in 4 levels, ring 31 in 3); 147 port buffers, farthest 21.1 um; 422 antenna diodes at partition pins; not routed"
