@@ -601,19 +601,26 @@ foreach copy [$block getInsts] {
 detailed_placement
 
 # CORE BALANCE
-# A partition's registers follow its clock pin by the insertion that the partition's slow view states for its latest
-# register (max_clock_tree_path). The tree builder reads the same figure at the partition pins behind the trunks and
-# already delays the core tree by about that much ahead of the core root (eight buffers on top_21's placement). What is
-# left is trimmed here, by delay buffers ahead of the core root, or at the trunks' heads where the core tree is the
-# later.
+# A partition's registers follow its clock pin by the insertion that the partition's slow view states: its earliest and
+# latest register arrival with the variation (min_ and max_clock_tree_path), indexed by the pin's slew. The trunks
+# deliver a sharp edge, so the first entry of each table holds, and their middle stands for the partitions' mean
+# register arrival, which the top's registers are balanced against so that both directions across the boundary keep
+# the same share of the clock. The tree builder delays the core tree by about the latest arrival ahead of the core root
+# (eight buffers on top_21's placement). What is left is trimmed here, by delay buffers ahead of the core root, or at
+# the trunks' heads where the core tree is the later.
 set view_file [open [lindex $block_views 1]_slow.lib]
 set view_text [read $view_file]
 close $view_file
-set insertion_pattern {max_clock_tree_path\s*;\s*cell_rise\s*\(\s*\w*\s*\)\s*\{\s*values\s*\(\s*"([0-9.]+)"}
-if {[regexp -all $insertion_pattern $view_text] != 1} {
-    error "clock: the partition's slow view must give exactly one max_clock_tree_path"
+set tree_arrivals {}
+foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path\s*;\s*cell_rise\s*\(\s*\w*\s*\)\s*\{\s*(?:index_1\s*\(\s*"[^"]*"\s*\)\s*;\s*)?values\s*\(\s*"([0-9.]+)}]
+    if {[regexp -all $pattern $view_text] != 1} {
+        error "clock: the partition's slow view must give exactly one ${kind}_clock_tree_path"
+    }
+    regexp $pattern $view_text -> arrival
+    lappend tree_arrivals $arrival
 }
-regexp $insertion_pattern $view_text -> partition_insertion
+set partition_insertion [expr {([lindex $tree_arrivals 0] + [lindex $tree_arrivals 1]) / 2.0}]
 for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     set pins [lmap {name orientation} $partitions {pin_arrival $name}]
