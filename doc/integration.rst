@@ -13,21 +13,31 @@ and this note gives what the chip needs to place, power, clock, time and test th
 ``scripts/routed_picture.py`` draws this picture and the partition's from their hand-off GDS (``make
 routed-pictures``).
 
-This note goes with the hand-off of release 1.1, declared at commit ``9e6481b`` with one listed miss.
-Release 1.1 keeps the partition's layout, run partition_15_eco1, and builds the top again on the
-partition's new timing views, run top_21_eco1. Its views read no more optimistic than flat timing on
-any partition pin, carry the register insertion that a chip balances against, and every port buffer
-of the top sits beside its pin. One ``make signoff`` from a fresh clone of that commit into an empty
-build folder rebuilt both layouts byte for byte (those that every figure below comes from) and gave
-SIGNOFF PASS at both levels (partition 30 checks, top 31). The partition's release run passed every release bar but one: its design bench
+This note goes with the hand-off of release 2.0, an area derivative of release 1.1. The RTL and the
+testbench are release 1.1's, and both levels are laid out again on a smaller outline, with the
+partition at 52% utilization (*ESCOLAR-FE design plan*, Outline of release 2.0). Each level now
+carries spare cells for a metal-only change, the top's clock trunks are repeated up to every
+partition clock pin, both resets are buffered trees, and the flow fixes every signal port's buffer
+beside its pin at both levels. The 2.0 partition is run partition_17, with its ECO round
+partition_17_eco1, and the 2.0 top is run top_23. The die is shorter, so the beamformer and the
+Doppler back end see new pin and tap positions, which `Outline and abutment`_, `Pins`_ and `Supply`_
+give beside release 1.1's.
+
+Release 1.1 stays buildable for a chip that keeps its outline. It was declared at commit ``9e6481b``
+with one listed miss, with the partition's layout partition_15_eco1 and the top's top_21_eco1, and
+has no spare cells. A ``git checkout 9e6481b`` followed by ``make signoff`` in an empty build folder
+rebuilds both layouts. One such run, from a fresh clone of that commit, repeated them byte for byte
+and gave SIGNOFF PASS at both levels (partition 30 checks, top 31). Release 1.1's views read no more
+optimistic than flat timing on any partition pin and carry the register insertion that a chip
+balances against. The partition's release run passed every release bar but one: its design bench
 catches 25 of 30 drawn mutants, where a release wants 85% (26). None of the five survivors changes a
 port of the partition; the project's run record *Release runs of both levels* gives each. The top's
 release run fails ``levels`` alone, which reads the partition's release verdict, and passes every
 other check. Release 1.0 (commit ``f73b78c``) was declared with the same miss.
 
-The project's own checks pass on these layouts. Flat timing across both levels passes, with hold
-+0.022 ns at the fast corner (+0.031 ns on paths out of the partitions) and setup +0.435 ns, and
-the partition's views read no pin's slack above the flat one (``make check-flat-timing`` on
+The project's own checks pass on release 1.1's layouts. Flat timing across both levels passes, with
+hold +0.022 ns at the fast corner (+0.031 ns on paths out of the partitions) and setup +0.435 ns,
+and the partition's views read no pin's slack above the flat one (``make check-flat-timing`` on
 top_21_eco1).
 
 Every figure below names the run that it comes from. Figures that rest on the SRAM macros' Liberty
@@ -121,39 +131,51 @@ Outline and abutment
 The block is a 5:1 strip with its long edges east to west. The beamformer abuts the south edge, which
 carries the RF inputs and the clock, and the Doppler back end abuts the north edge, which carries the
 results. The register ring, the resets and the test interface use the west edge. The east edge has no
-pin. The derivation of the outline is in *ESCOLAR-FE design plan*, sections Top floorplan and Frozen
-outline.
+pin. Release 2.0 keeps this arrangement and the channels, and its die is 623.7 um shorter and
+124.74 um lower than release 1.1's (*ESCOLAR-FE design review*, DR-14). The derivation of both
+outlines is in *ESCOLAR-FE design plan*, sections Top floorplan, Frozen outline and Outline of
+release 2.0.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - size or place (um)
-     - run
+     - release 1.1 (um)
+     - release 2.0 (um)
    * - die
      - 8,041.1 x 1,608.22 (12.93 mm\ :sup:`2`)
-     - top_21_eco1
+     - 7,417.4 x 1,483.48 (11.00 mm\ :sup:`2`)
    * - partition
      - 1,589.28 x 1,508.22
-     - partition_15_eco1
+     - 1,716.00 x 1,383.48
    * - ``u_beam0``, R0
      - x 0 to 1,589.28
-     - top_21_eco1
+     - x 0 to 1,716.00
    * - ``u_beam1``, R0
      - x 1,619.28 to 3,208.56
-     - top_21_eco1
+     - x 1,746.00 to 3,462.00
    * - top area
      - x 3,208.56 to 4,832.54 (1,623.98 wide)
-     - top_21_eco1
+     - x 3,462.00 to 3,955.40 (493.40 wide)
    * - ``u_beam2``, MY
      - x 4,832.54 to 6,421.82
-     - top_21_eco1
+     - x 3,955.40 to 5,671.40
    * - ``u_beam3``, MY
      - x 6,451.82 to 8,041.1
-     - top_21_eco1
+     - x 5,701.40 to 7,417.40
    * - partitions in y
-     - 50 to 1,558.22, with a 50 um channel to the north and to the south edge
-     - top_21_eco1
+     - 50 to 1,558.22
+     - 50 to 1,433.48
+   * - channels
+     - 30 um between ``u_beam0`` and ``u_beam1`` and between ``u_beam2`` and ``u_beam3``, 50 um to the
+       north and to the south edge
+     - the same
+   * - run
+     - top_21_eco1 with partition_15_eco1
+     - top_23 with partition_17_eco1
+
+The 2.0 figures are read from the databases of top_23's floorplan and grid stages, which agree, and
+from partition_17_eco1's.
 
 The block routes signals on Metal1 to TopMetal1 and keeps TopMetal2 for its supply grid over the
 whole outline. The LEF carries those shapes as obstructions. We have not checked any chip route across
@@ -164,8 +186,9 @@ Pins
 ----
 
 All signal pins stand within 80 um of the middle of the top area's south and north edges, or at
-the two ends of the west edge. Bits are placed by the pin placer and not in index order, so the chip
-takes each bit's place from the LEF.
+the two ends of the west edge, in both releases. Bits are placed by the pin placer and not in index
+order, so the chip takes each bit's place from the LEF. Layers, pin sizes and pitches are the same in
+both releases. The spans give the first and last pin centre.
 
 .. list-table::
    :header-rows: 1
@@ -173,45 +196,93 @@ takes each bit's place from the LEF.
    * - ports
      - edge
      - layer
-     - span along the edge (um)
+     - span, release 1.1 (um)
+     - span, release 2.0 (um)
      - pitch (um)
    * - ``clk``
      - south
      - Metal4, 0.4 x 1.0 um
      - x 4,020.48
+     - x 3,708.48
      - single pin
    * - ``rf_data[63:0]``, ``rf_valid``, ``rf_pulse_start``, ``rf_ensemble_start``
      - south
      - Metal2, 0.2 x 0.72 um
      - x 3,941.28 to 4,099.68
+     - x 3,629.28 to 3,787.68
      - 2.4
    * - ``result_data[31:0]``, ``result_valid``, ``result_ready``
      - north
      - Metal2, 0.2 x 0.72 um
      - x 3,982.08 to 4,061.28
+     - x 3,670.08 to 3,749.28
      - 2.4
    * - ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``, ``ring_out[7:0]``
      - west, south channel
      - Metal3, 0.72 x 0.2 um
+     - y 10.92 to 48.72
      - y 10.92 to 48.72
      - 2.1
    * - ``test_*``
      - west, north channel
      - Metal3, and Metal5 for ``test_scan_out[9:5]`` above Metal3 pins
      - y 1,558.62 to 1,604.82
+     - y 1,434.72 to 1,480.92
      - 2.1
    * - ``VDD``, ``VSS``
      - south and north
      - TopMetal2, 30 x 10 um
      - see `Supply`_
-     - 
+     - see `Supply`_
+     -
 
-Pin places are from the layout of top_21_eco1. The signal inputs present at most 0.0073 pF, ``clk``
-0.2094 pF and ``ring_clk`` 0.2303 pF at the slow corner (Liberty views of top_21_eco1), and the
-outputs at most 0.0027 pF. Every signal pin meets its port buffer, or the hold delay cell in front of
-it, within 23.1 um (``make check-port-buffers``). The constraints assume an ``sg13g2_buf_4`` driving
-every input and 20 fF on every output, so the chip should buffer its side of each port close to the
-pin.
+Release 1.1's pin places are from the layout of top_21_eco1, and release 2.0's from the floorplan and
+grid databases of top_23, which agree. The west pins in the south channel keep their places, and
+those in the north channel move down by 123.90 um with the north edge. In top_21_eco1 the signal
+inputs present at most 0.0073 pF, ``clk`` 0.2094 pF and ``ring_clk`` 0.2303 pF at the slow corner
+(its Liberty views), and the outputs at most 0.0027 pF. Every signal pin of top_21_eco1 meets its
+port buffer, or the hold delay cell in front of it, within 23.1 um (``make check-port-buffers``). The
+constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output, so the chip
+should buffer its side of each port close to the pin.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partitions' pins lie inside the block, so the chip never connects to them. They are given for a
+metal-only change or another look into the block's layout. Every signal pin of the partition is on
+the edge that faces the top area, on Metal3 (0.72 x 0.2 um) at a pitch of 2.1 um, in the three groups
+below. In the top, ``u_beam0`` and ``u_beam1`` have that edge to the east and ``u_beam2`` and
+``u_beam3``, placed MY, to the west, and a partition's y adds 50 um to the top's. Release 2.0 moves
+the RF pins beside the south pocket and the result pins beside the north one (*ESCOLAR-FE design
+plan*, Pins), where release 1.1 had all three groups in the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - partition ports
+     - pins
+     - y of the pin centres, partition_15_eco1 (um)
+     - y of the pin centres, partition_17_eco1 (um)
+   * - results
+     - ``result_*`` (``result_credit`` included), ``seq_busy``, ``seq_sweeping``
+     - 58
+     - 888.72 to 1,008.42
+     - 1,058.82 to 1,178.52, beside the north pocket
+   * - control
+     - ``clk``, ``rst_n``, ``seq_clock_enable``, ``seq_memory_enable``, ``seq_start``, ``seq_buffer``,
+       ``seq_abort``, ``mbist_*``, ``test_*``
+     - 17
+     - 622.02 to 766.92
+     - 357.42 to 706.02, in the band
+   * - write command
+     - ``rf_*``
+     - 31
+     - 556.92 to 619.92
+     - 262.92 to 325.92, beside the south pocket
+
+In partition_17_eco1 the control group stands in two runs, ``test_mode`` and ``test_scan_in[1:0]``
+at 357.42 to 361.62 um and the other 14 pins at 678.72 to 706.02 um.
 
 
 Supply
@@ -220,32 +291,67 @@ Supply
 Taps
 ~~~~
 
-Each rail has six taps, TopMetal2 pins of 30 x 10 um, three on the south edge (y 0 to 10) and three on
-the north edge (y 1,598.22 to 1,608.22), near 1/6, 1/2 and 5/6 of the length. The chip's grid
-connects to the block only at these pins.
+Each rail has six taps, TopMetal2 pins of 30 x 10 um, three on the south edge and three on the north
+edge, near 1/6, 1/2 and 5/6 of the length. The chip's grid connects to the block only at these pins.
+The taps move with the die's length, and each ``VSS`` tap stands 10 um east of its ``VDD`` tap in
+both releases.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - tap x spans (um), on both long edges
-     - run
+     - tap x spans, release 1.1 (um), on both long edges
+     - tap x spans, release 2.0 (um), on both long edges
    * - ``VDD``
      - 1,325.185 to 1,355.185, 4,005.550 to 4,035.550, 6,685.915 to 6,715.915
-     - top_21_eco1
+     - 1,221.235 to 1,251.235, 3,693.700 to 3,723.700, 6,166.165 to 6,196.165
    * - ``VSS``
      - 1,365.185 to 1,395.185, 4,045.550 to 4,075.550, 6,725.915 to 6,755.915
+     - 1,261.235 to 1,291.235, 3,733.700 to 3,763.700, 6,206.165 to 6,236.165
+   * - y of the south taps
+     - 0 to 10
+     - 0 to 10
+   * - y of the north taps
+     - 1,598.22 to 1,608.22
+     - 1,473.48 to 1,483.48
+   * - run
      - top_21_eco1
+     - top_23, grid stage
 
 Inside the outline each tap continues as a 30 um TopMetal2 line across its rail's first strap over
-the partitions, ``VDD``'s to 53.78 um from the south edge and 64.44 um from the north edge, ``VSS``'s
-to 83.78 and 94.44 um. The grid stage lays the taps and these lines together with the straps, so the
-top needs only one ECO round. The straps are 10 um wide at a pitch of 60 um per rail, ``VSS`` and
-``VDD`` in turn with 30 um from centre to centre, and run the whole length of the block to its west
-and east edges. The outermost straps are ``VSS`` at 13.78 um from the south edge and 24.44 um from
-the north edge. Two ``VDD`` lines 5 um wide also run in the channels, centred 34.0 um from the south
-edge and 14.22 um from the north edge, from the west edge to x 1,602 um and from x 6,398 um to
-8,002 um, with gaps at the ``VSS`` taps.
+the partitions. The grid stage lays the taps and these lines together with the straps, so the top
+needs only one ECO round. The straps are 10 um wide at a pitch of 60 um per rail, ``VSS`` and ``VDD``
+in turn with 30 um from centre to centre, and run the whole length of the block to its west and east
+edges. Besides them ``VDD`` has a thinner line in each channel. The table gives the distance of each
+line from the edge that it lies nearest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal2 line
+     - release 1.1, top_21_eco1 (um)
+     - release 2.0, top_23, grid stage (um)
+   * - ``VDD`` tap lines, inner end
+     - 53.78 from the south edge, 64.44 from the north edge
+     - 53.78 from the south edge, 59.70 from the north edge
+   * - ``VSS`` tap lines, inner end
+     - 83.78 and 94.44
+     - 83.78 and 89.70
+   * - outermost straps, ``VSS``, outer side
+     - 13.78 from the south edge, 24.44 from the north edge
+     - 13.78 from the south edge, 19.70 from the north edge
+   * - straps
+     - 26 ``VDD`` and 27 ``VSS``, x 0 to 8,041.1
+     - 24 ``VDD`` and 25 ``VSS``, x 0 to 7,417.4
+   * - ``VDD`` line in the south channel
+     - 5 wide, centred 34.0 from the south edge, x 0 to 1,602 and 6,398 to 8,002
+     - 5 wide, centred 34.0 from the south edge, x 0 to 3,502
+   * - ``VDD`` line in the north channel
+     - 5 wide, centred 14.22 from the north edge, x 0 to 1,602 and 6,398 to 8,002
+     - 2 wide, centred 39.44 from the north edge, x 0 to 3,402
+
+Where a tap line crosses a strap or a channel line of the other rail, that line has a gap 5 um clear
+of the tap line on each side.
 
 Spacing rule for the chip's grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,10 +365,10 @@ by side for over 50 um. The block meets it on its own (no violation, closest wid
 - The chip draws no TopMetal2 over the outline beyond the tap pins, because the block's grid covers
   it.
 - Apart from the feeds, a chip line keeps at least the kit's minimum TopMetal2 space (TM2.b, 2 um) from
-  the outline. The block's straps meet the west and east edges, and its 5 um lines the west edge, only
-  with their ends. Its wide lines nearest the long edges are the taps, which end on the edge, and the
-  ``VSS`` straps 13.78 and 24.44 um inside it. Such a chip line therefore never runs beside a block line
-  for over 50 um at less than 5 um.
+  the outline. The block's straps meet the west and east edges, and its channel lines the west edge,
+  only with their ends. Its wide lines nearest the long edges are the taps, which end on the edge, and
+  the ``VSS`` straps 13.78 and 24.44 um inside it (19.70 um from the north edge in release 2.0). Such
+  a chip line therefore never runs beside a block line for over 50 um at less than 5 um.
 
 IR share
 ~~~~~~~~
@@ -687,6 +793,93 @@ figures, so it gives no power for the whole block. Glitch power is counted in ne
 activity comes from zero-delay simulation.
 
 
+Spare cells
+-----------
+
+From release 2.0 each level carries about 1% of its cell area as spare gates, so that a fix after
+tape-out can be made in the metal layers alone. Release 1.1 has none. The spares stand in groups
+spread over each level's free rows, and a group is nine cells side by side in one row, from west to
+east in the order below. G is the group's number, and the final netlist of each level carries these
+names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - inputs
+   * - ``spare_G_tie_lo_0``
+     - ``sg13g2_tielo``
+     - drives the tie net ``spare_G_low_0``
+   * - ``spare_G_inv``
+     - ``sg13g2_inv_2``
+     - ``A`` on ``spare_G_low_0``
+   * - ``spare_G_nand2``
+     - ``sg13g2_nand2_2``
+     - ``A``, ``B`` on ``spare_G_low_0``
+   * - ``spare_G_nor2``
+     - ``sg13g2_nor2_2``
+     - ``A``, ``B`` on ``spare_G_low_0``
+   * - ``spare_G_mux2``
+     - ``sg13g2_mux2_2``
+     - ``A0``, ``A1``, ``S`` on ``spare_G_low_0``
+   * - ``spare_G_tie_lo_1``
+     - ``sg13g2_tielo``
+     - drives the tie net ``spare_G_low_1``
+   * - ``spare_G_buf``
+     - ``sg13g2_buf_4``
+     - ``A`` on ``spare_G_low_1``
+   * - ``spare_G_a21oi``
+     - ``sg13g2_a21oi_2``
+     - ``A1``, ``A2``, ``B1`` on ``spare_G_low_1``
+   * - ``spare_G_o21ai``
+     - ``sg13g2_o21ai_1``
+     - ``A1``, ``A2``, ``B1`` on ``spare_G_low_1``
+
+Every output is open, and each tie cell drives at most 8 inputs, the kit's fanout limit. The cells
+are placed ``FIXED``, and every spare cell and tie net is ``dont_touch``. A metal-only ECO must clear
+``dont_touch`` on each spare and tie net that it uses before it edits them, because odb refuses to
+connect or disconnect a pin of a ``dont_touch`` cell or net. A spare input that the change doesn't
+use stays on its tie net. There is no spare flop (*ESCOLAR-FE design review*, DR-13). The spares
+count in each level's cell area and utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area
+     - share of the level's cell area
+     - farthest point of a free row from the nearest group (Manhattan)
+     - run
+   * - ``beam_partition``
+     - 58 in each partition, 232 in the block
+     - 522 in each partition: 58 of each of the seven gates and 116 tie cells
+     - 5,893.2 um\ :sup:`2`
+     - 0.950% of 620,242 um\ :sup:`2`
+     - 228.0 um
+     - partition_17_eco1
+   * - ``escolar_fe``, top logic
+     - 33
+     - 297: 33 of each of the seven gates and 66 tie cells
+     - 3,353.0 um\ :sup:`2`
+     - 1.054% of 318,037 um\ :sup:`2`
+     - 992.4 um, in the rows of the gap between ``u_beam0`` and ``u_beam1``
+     - top_23, tree stage
+
+The top has 18 groups in the top area's column, 15 in the north and south channels beside the
+partitions, and none in the rows of the two 30 um gaps, so a change at the outer partitions' pins
+reaches a spare in a channel.
+
+The figures come from ``scripts/spare_cells.py``, run by hand on each database with the settings of
+``make check-spare-cells`` (a share of 1% and a tolerance of 0.3 points), and it passes on both. The
+script fails on a connected output, an untied input, an incomplete group or a share off by more than
+the tolerance, and lists every group with its place (``groups.txt`` beside its summary). The top's
+spares are placed in its place stage at 1.393% of 240,660 um\ :sup:`2` and come to about 1% once its
+tree stage has added its trunks, corner buffers and hold cells.
+
+
 What was run
 ------------
 
@@ -749,10 +942,19 @@ What was run
    * - ``make handoff``
      - views collected
      - top_21_eco1 with partition_15_eco1
+   * - outline, pin and tap places of release 2.0, read by odb queries in ``openroad -python``
+     - the figures of `Outline and abutment`_, `Pins`_ and `Taps`_; the top's floorplan and grid
+       databases agree
+     - top_23 (floorplan and grid stages), partition_17_eco1
+   * - spare cells, ``scripts/spare_cells.py`` at a share of 1% and a tolerance of 0.3 points
+     - pass at both levels, partition 0.950%, top 1.054%; the top's place stage reads 1.393%, outside
+       the tolerance
+     - partition_17_eco1, top_23 (tree stage)
 
-The own checks' rows give the figures of the clean ``make signoff`` at commit ``9e6481b``, which
-equal those of the same checks at commit ``634c08c`` on the working build. The damaged-input runs
-were made at commit ``634c08c`` on the working build.
+The own checks' rows of release 1.1 give the figures of the clean ``make signoff`` at commit
+``9e6481b``, which equal those of the same checks at commit ``634c08c`` on the working build. The
+damaged-input runs were made at commit ``634c08c`` on the working build. The rows of release 2.0
+were run by hand on the 2.0 build's databases.
 
 Not run:
 
