@@ -846,9 +846,11 @@ edge.
 * The inner trunks are about a third as long as the outer ones. Their heads take ``sg13g2_buf_4``
   delay buffers until every partition pin sees the latest pin's arrival at the slow corner, within
   half a buffer's delay.
-* A last step trims the core tree against the partition pins' arrival plus the insertion that the
-  partition's slow view gives for its latest register (``max_clock_tree_path``), by delay buffers ahead
-  of the core root or at the trunks' heads.
+* A last step trims the core tree against the partition pins' arrival plus the middle of the earliest
+  and latest register arrival that the partition's slow view gives (``min_clock_tree_path`` and
+  ``max_clock_tree_path`` at the smallest clock slew), which stands for the partitions' mean register
+  arrival, by delay buffers ahead of the core root or at the trunks' heads. Both directions across
+  the boundary then keep the same share of the clock.
 
 No partition clock pin may see more than 0.3 ns of slew at the slow corner. Release 1.1's single tree
 took the partition pins as sinks beside the clock gates and left long unbuffered branches, and its

@@ -227,7 +227,12 @@ The port now drives a core root (``sg13g2_buf_16``) that takes every load of the
 it are moved to the middle of their registers. Each partition pin gets its own trunk of ``sg13g2_buf_16`` repeaters
 from the port along the south channel and up the outer gap or the top area's edge, every 400 um where a row lies and
 one beside the pin. The inner trunks take ``sg13g2_buf_4`` delay buffers until the pins match, and a last step trims
-the core tree against the pins plus the view's ``max_clock_tree_path`` (``flow/escolar_fe/clock.tcl``, TREES).
+the core tree against the pins plus the view's insertion (``flow/escolar_fe/clock.tcl``, TREES). On the trial the
+insertion was the view's ``max_clock_tree_path``, which left the partitions' registers 0.25 ns ahead of the top's
+mean at slow. The 2.0 views index that arc by the clock slew, on which the first build's tree stage stopped (``clock:
+the partition's slow view must give exactly one max_clock_tree_path``), and the step now takes the middle of the
+earliest and latest arrival at the smallest slew, the partitions' mean register arrival (1.809 ns on
+partition_17_eco1's slow view, between 1.446 and 2.171 ns).
 
 .. list-table::
    :header-rows: 1
