@@ -1,25 +1,69 @@
-# SLEWS ON SIGN-OFF PARASITICS
+# SRAM INPUTS
 # Repair's wire buffers drove five BIST address inputs of bank 0's SRAM over 400 um of wire, up to 0.759 ns of slew at
-# the slow corner against the macro's 0.595 ns (partition_17_eco1's sign-off), where the tree stage's estimate had held
-# them to 90% of it. Repair holds them to that margin again here, on the extracted wires.
-repair_design -slew_margin $cts_slew_margin
+# the slow corner against the macro's 0.595 ns (partition_17_eco1's first sign-off), where the tree stage's estimate had
+# held them to 90% of it. Each SRAM input over that share on the extracted wires gets a buffer beside its pin, beyond
+# the halo, so that the long wire ends on a cell input. Repair itself is not run here: on these parasitics it took the
+# antenna diodes for fanout and put buffers on nets that it then saw without wires.
+set sram_slew_limit [expr {0.9 * 0.5952}]
+set sram_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set sram_buffers 0
+foreach macro $sram_macros {
+    foreach cell [get_cells -quiet -filter "ref_name == $macro" *] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew <= $sram_slew_limit} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            set offset [dbu [expr {$bank_halo + 4.0}]]
+            set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + $offset : [$box yMin] - $offset - [$sram_buffer getHeight]}]
+            set buffer [odb::dbInst_create $db_block $sram_buffer sram_input_buffer_$sram_buffers]
+            set inner [odb::dbNet_create $db_block sram_input_net_$sram_buffers]
+            $iterm disconnect
+            $iterm connect $inner
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+            $buffer setLocation [[$iterm getBBox] xMin] $y
+            $buffer setPlacementStatus PLACED
+            incr sram_buffers
+        }
+    }
+}
+puts "eco: $sram_buffers SRAM inputs buffered beside their pins"
 
 # CLOCK LEAVES
 # A leaf of the ungated registers, which lie scattered, can span a few hundred micrometres: clkbuf_leaf_777 drove eight
-# registers over 280 x 193 um at 315 ps of slew at the typical corner, where sign-off allows 150 ps. Each leaf whose
-# sinks span more than this half-perimeter gets a copy on the same input, which takes the far half of its sinks, and
-# the leaf's own net is routed again.
+# registers over 280 x 193 um at 315 ps of slew at the typical corner, where sign-off allows 150 ps. A clock pin reads
+# about 1.4 times its typical slew at slow, so a leaf whose sinks see more than 0.19 ns at slow takes a copy on the same
+# input, which drives the far half of its sinks, or a 16x drive where the input's driver has no fanout to spare.
 source flow/lib/clock.tcl
-set leaf_span_limit [dbu 250.0]
+set leaf_slew_limit 0.19
+set strong_leaf [[ord::get_db] findMaster sg13g2_buf_16]
 set split_leaves 0
+set sized_leaves 0
 foreach leaf [$db_block getInsts] {
     if {![string match clkbuf_leaf_* [$leaf getName]]} continue
     set net [[$leaf findITerm X] getNet]
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slew <= $leaf_slew_limit} continue
+    set input [[$leaf findITerm A] getNet]
+    set input_loads 0
+    foreach pin [$input getITerms] {
+        if {[$pin isInputSignal]} {
+            incr input_loads
+        }
+    }
+    if {$input_loads >= $clock_fanout} {
+        $leaf swapMaster $strong_leaf
+        incr sized_leaves
+        continue
+    }
     set sinks [sinks_in_order $net]
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= $leaf_span_limit} continue
     set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
     set x 0
     set y 0
@@ -27,7 +71,7 @@ foreach leaf [$db_block getInsts] {
         incr x [lindex $sink 1]
         incr y [lindex $sink 2]
     }
-    buffer_clock_sinks [[$leaf findITerm A] getNet] [$leaf getMaster] "[$leaf getName]_split" "[$net getName]_split" \
+    buffer_clock_sinks $input [$leaf getMaster] "[$leaf getName]_split" "[$net getName]_split" \
         [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}] $moved
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -35,7 +79,7 @@ foreach leaf [$db_block getInsts] {
     }
     incr split_leaves
 }
-puts "eco: $split_leaves clock leaves split"
+puts "eco: $split_leaves clock leaves split, $sized_leaves widened"
 
 # HOLD ON SIGN-OFF PARASITICS
 # The route stage repairs hold at 0.03 ns of margin on global routes. On sign-off's extraction of the routed partition a
