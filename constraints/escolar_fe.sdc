@@ -19,7 +19,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # PARTITION TIMING MODEL
 # The partition's timing view gives each arc one delay, its late one without derates, since a timer keeps one arc of a
-# kind between two pins. Its early delay is at least 0.9547 of it at fast, 0.9607 at typical and 0.9673 at slow
+# kind between two pins. Its early delay is at least 0.9547 of it at fast, 0.9608 at typical and 0.9673 at slow
 # (partition_17_eco1, the share that each view states), so the model's early derate is the cells' 0.95 times that
 # share, less 0.005 as a guard band. Its late derate has 0.01 of guard band over the cells' 1.05. Both bands cover
 # the views' interpolation, which flat timing checks pin by pin (ESCOLAR-FE integration notes, Timing views).
