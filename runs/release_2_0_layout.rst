@@ -338,6 +338,62 @@ partition_16 has release 1.1's partition tree. top_22 placed 9,965 cells (237,21
 overflow at setup +1.900 ns, and the floorplan check passed on its placement (353 items). Its tree
 stage has 147 port buffers, the farthest 21.1 um from its pin, and 14 clock delay buffers.
 
+The partition of release 2.0
+----------------------------
+
+partition_17 is the 2.0 build of the partition at 6 threads on the final outline, with every change above. Its
+stages report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area
+     - utilization
+     - setup, hold
+   * - place
+     - 29,950
+     - 590,965 um\ :sup:`2`
+     - 49.4%
+     - +0.143 ns, -0.697 ns before the tree
+   * - tree
+     - 30,982
+     - 618,090 um\ :sup:`2`
+     - 51.6%
+     - +0.456 ns, +0.030 ns
+   * - route
+     - 31,071
+     - 619,295 um\ :sup:`2`
+     - 51.7%
+     - +0.680 ns, -0.017 ns (the flow's own extraction)
+   * - ECO round (partition_17_eco1)
+     - 31,155
+     - 620,556 um\ :sup:`2`
+     - 51.84%
+     - see sign-off
+
+Routing had no overflow, and the antenna repair at a 40% margin put 21 jumpers and 40 diodes on global routes, and
+3 more diodes and a jumper after detailed routing, with no violation left. The route stage's worst setup path is the
+reset's recovery through the new tree, whose leaf ``sg13g2_buf_2`` drove 0.312 pF at 0.99 ns of slew, still inside
+the kit's 2.5 ns and with +0.68 ns of slack.
+
+The first sign-off of the ECO round as in release 1.1 (hold repair alone) failed two checks, with every other check
+that ran passing::
+
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst g_bank[0].u_arbiter/u_bank/u_macro/A_BIST_ADDR[5] 0.7594 ns (at most 0.5952)
+    fail slew/func/typ_1p20V_25C: 315.44 ps (at most 150), g_bank[0].u_arbiter/command_write_reg/CLK; 9 of 4987 pins over
+
+Repair's wire buffers drove those BIST address inputs over about 400 um, and the clock leaf ``clkbuf_leaf_777`` drove
+eight ungated registers spread over 280 x 193 um. A second version of the round ran ``repair_design`` on the
+extracted wires and split every leaf whose sinks spanned more than 250 um. It left the SRAM slews as they were, and
+its own buffers, seen without wires, broke the capacitance limit (375.8 fF on a new fanout buffer, since repair took
+the antenna diodes for fanout), the fanout limit (9 on two gate buffers that had taken a split leaf) and hold (-0.058
+ns at fast into a scan input of the peak tracker). The round now buffers each SRAM input over 90% of the macro's limit
+beside its pin (11 inputs), splits a leaf whose sinks see over 0.19 ns at slow, about 1.4 times the typical figure,
+where its driver has fanout to spare, and otherwise widens it (4 leaves split), and repairs hold as before (58 hold
+buffers). Each version was a rerun of the ECO round and the views alone; the stages before it are unchanged.
+
 Not run
 -------
 

@@ -43,6 +43,7 @@ set leaf_slew_limit 0.19
 set strong_leaf [[ord::get_db] findMaster sg13g2_buf_16]
 set split_leaves 0
 set sized_leaves 0
+set relaid_leaves {}
 foreach leaf [$db_block getInsts] {
     if {![string match clkbuf_leaf_* [$leaf getName]]} continue
     set net [[$leaf findITerm X] getNet]
@@ -71,8 +72,9 @@ foreach leaf [$db_block getInsts] {
         incr x [lindex $sink 1]
         incr y [lindex $sink 2]
     }
-    buffer_clock_sinks $input [$leaf getMaster] "[$leaf getName]_split" "[$net getName]_split" \
-        [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}] $moved
+    set copy [buffer_clock_sinks $input [$leaf getMaster] "[$leaf getName]_split" "[$net getName]_split" \
+        [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}] $moved]
+    lappend relaid_leaves $leaf $copy
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -80,6 +82,17 @@ foreach leaf [$db_block getInsts] {
     incr split_leaves
 }
 puts "eco: $split_leaves clock leaves split, $sized_leaves widened"
+
+# The round sees the leaves' new nets without wires (EST-0027), which put a register of a split leaf 0.11 ns later at
+# the fast corner at sign-off than here (u_peak_tracker/command_enable_reg, hold -0.054 ns). Their clock pins take that
+# much more hold uncertainty in this round's repair.
+set relaid_pins {}
+foreach leaf $relaid_leaves {
+    lappend relaid_pins {*}[get_pins -of_objects [get_nets [[[$leaf findITerm X] getNet] getName]] -filter "direction == input"]
+}
+if {[llength $relaid_pins] > 0} {
+    set_clock_uncertainty -hold [expr {0.05 + 0.12}] $relaid_pins
+}
 
 # HOLD ON SIGN-OFF PARASITICS
 # The route stage repairs hold at 0.03 ns of margin on global routes. On sign-off's extraction of the routed partition a
