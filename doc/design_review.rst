@@ -319,8 +319,8 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        plus the placement slew limit's cells and 1% of spare cells (1,716.00 x 1,383.48 um).
      - ``make check-clock-figures``, which holds the partition's utilization to 52% within half a
        point, and ``make fault-clock-figures``, which holds the same layout to 49.7% and fails; the
-       CI floorplan check of the outline and the planned utilization; trial partition_16 at 50.8% at
-       its tree stage on the first 2.0 outline
+       CI floorplan check of the outline and the planned utilization; partition_17_eco1 at 51.87%
+       (620,937 um\ :sup:`2` of cells, spares included)
    * - R4-2
      - With the partition at 49.7% the die is 8,041.1 x 1,608.2 um (12.93 mm\ :sup:`2`), and the top's
        335,475 um\ :sup:`2` of cells fill about 10% of its 1,624 um wide area.
@@ -328,9 +328,9 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
      - The partition's height is chosen so that the top's cells, spares included, fill about half of
        the top area. The die is 7,417.4 x 1,483.48 um (11.00 mm\ :sup:`2`) with a top area 493.4 um
        wide, and the channels stay at 30 and 50 um.
-     - ``make check-floorplan`` on both levels' outline, and on the partition's in CI; trial top_22
-       on partition_16's abstract (die 7,379.6 x 1,475.92 um): floorplan check passed, placed without
-       overflow, setup +0.775 ns and hold +0.033 ns at its tree stage
+     - ``make check-floorplan`` on both levels' outline, and on the partition's in CI; top_23_eco1:
+       319,681 um\ :sup:`2` of cells, 43.7% of the top area between the long edges, routed without
+       overflow
    * - R4-3
      - The top clocks the partition pins from one tree with its clock gates, over long unbuffered
        branches. ``u_beam3``'s clock pin sees 0.94 ns of slew at the slow corner and ``u_beam0``'s
@@ -342,8 +342,8 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        core tree is trimmed against the pins plus the partition view's insertion (*ESCOLAR-FE design
        plan*, Clocking).
      - ``make check-clock-figures``: the slew and arrival at every ``u_beamN/clk``, failing over
-       0.3 ns at slow (it fails on release 1.1's layout at 0.413 and 0.839 ns); the trunks on release
-       1.1's placement (0.028 ns at every pin) and in trial top_22
+       0.3 ns at slow (it fails on release 1.1's layout at 0.413 and 0.839 ns); top_23_eco1: 0.028 ns
+       at every pin at slow, pins at 1.97 to 2.11 ns, ``clk`` insertion 3.94 ns and skew 0.30 ns
    * - R4-4
      - The partition's port buffers stand up to 71.2 um from their pins, 57 of 105 beyond 30 um,
        because the legalizer moved them among the cells beside the pins.
@@ -351,8 +351,11 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
      - Every port buffer is fixed in the free slot nearest its pin before any legalization, at both
        levels, and both are held to 30 um.
      - ``make check-port-buffers`` at 30 um for both levels, which fails on release 1.1's partition
-       (``result_energy[0]`` at 71.2 um), and ``make fault-port-buffers``; the 2.0 build's place
-       stage (105 buffers, the farthest 10.7 um from its pin)
+       (``result_energy[0]`` at 71.2 um), and ``make fault-port-buffers``. Open: on partition_17_eco1
+       and top_23_eco1 it fails on 10 inputs where hold repair put a delay cell between the pin and
+       its buffer and legalization set it 30.8 to 37.2 um away (``rf_data[16]`` in the top, 37.2 um;
+       ``rf_sample[3]`` in the partition, 31.9 um); the port buffers themselves stand at most 10.7 um
+       from their pins in the partition's place stage
    * - R4-5
      - The kit gives every cell the same slew limit, so the partition's worst setup path at the slow
        corner has an ``sg13g2_a221oi_1`` in ``g_window[0]`` driving 42 fF at 0.89 ns of slew. Its
@@ -363,10 +366,12 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        the kit's limits. ``rst_n`` gets a buffered tree at placement. The clock tree gets a trunk
        buffer at the distribution's centre, 4-load distribution nets, gate buffers sized by their
        number and a 1x stand-in for each ungated group in place of a delay cell. Its aim of 0.35 ns
-       of skew at slow is not reached (0.468 ns on release 1.1's placement).
-     - sign-off's slew and timing checks, recovery at slow for the reset; ``make
-       check-clock-figures`` for the skew and insertion of both levels; trials on release 1.1's
-       placement (run record *Outline, trees and spare cells of release 2.0*)
+       of skew at slow is not reached: partition_17_eco1 has 0.555 ns (0.60 ns in release 1.1).
+     - sign-off's slew and timing checks, recovery at slow for the reset (partition_17_eco1's
+       sign-off: slack and electrical pass in every mode and corner); ``make check-clock-figures``
+       for the skew and insertion of both levels; trials on release 1.1's placement (run record
+       *Outline, trees and spare cells of release 2.0*). Open: sign-off's clock-pin slew at typical,
+       7 register clock pins of the peak tracker up to 255 ps against 150 ps
    * - R4-6
      - The stricter copy of the kit's antenna deck finds two nets of the partition at ratios of 205.3
        and 201.3 against 200, which the kit's deck and sign-off pass.
@@ -374,7 +379,8 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
      - The partition's antenna repair keeps a margin of 40% on the ratio (the top's 20%), and repeats
        after detailed routing while it still adds diodes.
      - sign-off's antenna check, and the strict antenna probe on both levels' 2.0 GDS, recorded in
-       the run record *Outline, trees and spare cells of release 2.0*
+       the run record *Outline, trees and spare cells of release 2.0* (partition_17_eco1: nothing
+       found)
    * - R4-7
      - Neither level has spare cells, so a fix after tape-out needs new base layers and no metal-only
        fix is possible.
@@ -382,8 +388,9 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
      - About 1% of each level's cell area stands in fixed groups of spare gates spread over its rows,
        inputs tied low, outputs open and named for a metal-only ECO (*ESCOLAR-FE design plan*, Spare
        cells). The top takes 1.4% of its placed area, which its tree stage dilutes to about 1%.
-     - ``make check-spare-cells`` and ``make fault-spare-cells``; sign-off's structure, equivalence,
-       placement, routing and antenna checks on a routed trial partition with 540 spare cells
+     - ``make check-spare-cells`` and ``make fault-spare-cells`` (partition_17_eco1: 58 groups,
+       0.949% of its cells; top_23_eco1: 33 groups, 1.049%); sign-off's structure, equivalence,
+       constrained, placement, routing and antenna checks pass on partition_17_eco1
    * - DR-12
      - At a width of 1,705 um each bank row holds 1,569 um of banks, and the 136 x 673 um beside them
        counts as free area in A\ :sub:`p` = 1,169,000 + A/0.52, while the plan blocks the gap and
@@ -395,8 +402,9 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        edge. The two pockets beside them join the band, and the RF and result pins beside them pull
        the write path, the result FIFO and their port buffers in.
      - trial partition_16: at placement the pockets hold 11.6% and 35.6% of their area and the band
-       45.8% (0.0% and 15.7% with every pin in the band); the partition's utilization in ``make
-       check-clock-figures`` and the placed layout picture on the final layout
+       45.8% (0.0% and 15.7% with every pin in the band); partition_17_eco1: pockets 12.6% and 31.0%,
+       and the band about 55% of its free area; the partition's utilization in ``make
+       check-clock-figures`` and the routed picture
    * - DR-13
      - A spare scan flop with its clock tied off is an unclocked register. The constraints' check
        reports it, sign-off's ``constrained`` check fails, and the CI floorplan check fails on a flop
@@ -407,7 +415,7 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        is none. Spares count in A and in the cells ceilings.
      - the constraints' check and ``make check-floorplan`` at the place stage, where the spares are
        placed (CI stops at global placement, before them), and sign-off's ``constrained`` and
-       ``structure`` checks
+       ``structure`` checks, which pass on partition_17_eco1
    * - DR-14
      - The requirements limit the channels to 30 um because the slot's length is fixed, and the 2.0
        die is 624 um shorter than release 1.1's (666 um at the first estimate), so the beamformer and

@@ -58,3 +58,5 @@ top_21_eco1,escolar_fe,eco,14246,335475,10.3,0.737,0.00,0.037,0,0,33,"sizing rou
 partition_16,beam_partition,cts,29827,598329,50.8,0.060,0.00,0.030,,,,"trial of the first 2.0 outline, 1712.16 x 1375.92 um from partition_15_eco1's 606,672 um2 plus 1% spares, floorplan to cts at 6 threads with release 1.1's partition tree; RF pins beside the south pocket and results beside the north one: pockets 11.6% and 35.6% of their 123.2 x 336.5 um boxes and band 45.8% at the place stage (0.0%, 15.7% and 47.0% with every pin in the band); place stage overflow 0, setup +0.140 ns, hold -0.668 ns; slack columns from the tree stage's report; not routed"
 top_22,escolar_fe,place,9965,237218,16.9,1.900,0.00,-0.062,0,,0.5,"trial of the top on partition_16's tree-stage abstract and release 1.1's partition views, die 7379.6 x 1475.92 um, 8 threads; floorplan check passed (353 items)"
 top_22,escolar_fe,cts,13189,314962,22.5,0.775,0.00,0.033,,,1.5,"tree stage of top_22 at 4 threads with a trunk to each partition clock pin (u_beam0 and u_beam3 2,716 um with 7 repeaters, u_beam1 and u_beam2 974 um with 2; pins at 1.277 to 1.326 ns after balancing, 14 delay buffers) and reset trees (core 321 buffers in 4 levels, ring 31 in 3); 147 port buffers, farthest 21.1 um; 422 antenna diodes at partition pins; not routed"
+partition_17,beam_partition,route,31071,619295,51.7,0.680,0.00,-0.017,0,0,30.9,"release 2.0 partition from synthesis at 6 threads on the 2.0 outline (1716.00 x 1383.48 um) with spare cells, port buffers fixed at their pins (farthest 10.7 um), the reset tree, the placement slew limit, the 2.0 partition tree and antenna repair at a 40% margin; slack columns from own extraction under the flow's mode-free constraints"
+partition_17_eco1,beam_partition,eco,31181,620937,51.87,0.613,0.00,0.062,0,0,,"ECO round on sign-off parasitics of partition_17 (fourth version: 11 SRAM inputs buffered beside their pins, 4 clock leaves split, 80 hold buffers); sign-off --record: SIGNOFF FAIL on clocks alone, 28 checks pass (7 register clock pins over 150 ps at typical, worst 255.45 ps at u_peak_tracker/command_data[16]_reg); 39.88 mW, IR 0.086% (VDD) and 0.076% (VSS); slack columns from sign-off (setup at slow, hold at fast); strict antenna probe: nothing found"
