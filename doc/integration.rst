@@ -40,9 +40,13 @@ hold +0.022 ns at the fast corner (+0.031 ns on paths out of the partitions) and
 and the partition's views read no pin's slack above the flat one (``make check-flat-timing`` on
 top_21_eco1).
 
-Every figure below names the run that it comes from. Figures that rest on the SRAM macros' Liberty
-views, which are abstract models with power at the typical corner only, are estimates and are marked
-"est.".
+Every figure below names the run that it comes from. The sections on the outline, the pins, the
+taps and the spare cells give release 2.0's layout. The sections on timing views, IR share, clocks,
+port timing, power and what was run still give release 1.1's figures (top_21_eco1 with
+partition_15_eco1), since release 2.0 has no clean build and hand-off yet; its figures so far are in
+the run record *Outline, trees and spare cells of release 2.0*. Figures
+that rest on the SRAM macros' Liberty views, which are abstract models with power at the typical
+corner only, are estimates and are marked "est.".
 
 
 Hand-off views

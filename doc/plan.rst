@@ -860,7 +860,10 @@ top's registers are clocked 2.99 ns after the port on average, against 3.80 ns (
 estimates, slow). In trial top_22 the outer trunks are 2,716 um long with 7 repeaters, the inner ones
 974 um with 2, and the pins arrive 1.277 to 1.326 ns after the port behind 14 delay buffers.
 ``make check-clock-figures`` reads the slew and the arrival at each ``u_beamN/clk`` on the final
-layout, and fails on a slew over 0.3 ns at slow.
+layout, and fails on a slew over 0.3 ns at slow. On top_23_eco1 every pin sees 0.028 ns at slow and
+is reached 1.97 to 2.11 ns after the port, ``clk`` reaches the top's registers 3.94 ns after it
+with 0.30 ns of skew, and flat timing puts the partitions' registers 0.14 ns ahead of to 0.004 ns
+behind the top's mean at slow.
 
 Inside a partition the root gate sits at the clock pin, and the flow builds the tree with its own
 script rather than the tree builder. Every register gets the same stages: a root buffer beside the
@@ -877,7 +880,8 @@ branch.
 The partition's tree aims at 0.35 ns of register skew at the slow corner. Release 1.1 has 0.598 ns at
 sign-off. On a copy of its placement the new tree gives 0.468 ns with global-route estimates
 (0.561 ns with the old tree), so the aim is missed. The mean insertion rises from 1.60 to 1.84 ns
-there. ``make check-clock-figures`` gives the final skew and insertion of both levels.
+there. On partition_17_eco1 ``make check-clock-figures`` reads 0.555 ns of skew and 1.82 ns of mean
+insertion at slow, and 0.318 ns and 0.82 ns at fast.
 
 The five SRAM clock pins are taken from the tree ahead of every flop of the partition, capture
 registers included, and are balanced among themselves. A trunk buffer at their centre, fed from the
@@ -888,8 +892,10 @@ registers' mean arrival by 0.43 to 0.59 ns at slow and 0.16 to 0.28 ns at fast (
 and that lead sufficed, as the figures below show. The 0.8 ns is therefore not a target any more.
 The deeper tree of release 2.0 leads by 0.70 to 0.88 ns at slow on a copy of release 1.1's placement
 (global-route estimates). The SRAM input hold slack there stays at +0.270 ns at slow, and at fast it
-goes from +0.094 to +0.083 ns (placement estimates). The table below is release 1.1's, and
-``make check-clock-figures`` gives release 2.0's on the final layout.
+goes from +0.094 to +0.083 ns (placement estimates). On partition_17_eco1 the lead is 0.75 to
+0.86 ns at slow and 0.31 to 0.39 ns at fast, the read paths keep +2.246 ns of setup at slow, and the
+SRAM inputs +0.276 ns of hold at slow and +0.059 ns at fast (``make check-clock-figures``). The
+table below is release 1.1's.
 
 .. list-table::
    :header-rows: 1
