@@ -394,14 +394,147 @@ beside its pin (11 inputs), splits a leaf whose sinks see over 0.19 ns at slow, 
 where its driver has fanout to spare, and otherwise widens it (4 leaves split), and repairs hold as before (58 hold
 buffers). Each version was a rerun of the ECO round and the views alone; the stages before it are unchanged.
 
+The top of release 2.0
+----------------------
+
+top_23 is the 2.0 build of the top at 8 threads from its floorplan, on the views of partition_17_eco1's third
+ECO version. Its first tree stage stopped on those views, whose clock-tree-path arcs are now indexed by the clock
+slew::
+
+    Error: cts.tcl, 5 clock: the partition's slow view must give exactly one max_clock_tree_path
+
+The core balance now reads both the earliest and the latest arrival at the smallest slew and balances the top's
+registers against their middle (1.832 ns on those views). The tree stage then reported::
+
+    clock: core round 1, top registers 3.585 ns, partition pins 1.326/1.378/1.376/1.331 ns plus 1.832 ns
+    clock: core round 2, top registers 3.585 ns, partition pins 1.712/1.771/1.763/1.717 ns plus 1.832 ns
+    clock: 26 delay buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area
+     - setup, hold
+   * - tree
+     - 13,505
+     - 318,037 um\ :sup:`2`
+     - +0.806 ns, +0.030 ns
+   * - route
+     - 13,620
+     - 319,643 um\ :sup:`2`
+     - +0.094 ns, +0.017 ns (the flow's own extraction, scan inputs at the core period)
+   * - ECO round (top_23_eco1)
+     - 13,623
+     - 319,681 um\ :sup:`2`
+     - see sign-off
+
+Routing had no overflow and no violation, and the ECO round upsized no cell and added 2 hold buffers. top_23_eco1's
+sign-off and views read the views of the partition's fourth ECO version, so sign-off's ``macros`` check fails on
+the partition's abstract::
+
+    fail lef/beam_partition: 5 differences from the LEF that the layout was made with: the obstructions on Metal1, the obstructions on Metal2, ...
+
+The two versions differ by the fourth's extra hold buffers on inner paths, and their views' early shares by at most
+0.0002. A clean build places the top on the final views.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 2.0
+   * - partition sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF FAIL on ``clocks`` alone, 28 checks pass
+   * - top sign-off
+     - SIGNOFF PASS, 31 checks
+     - «TOP_VERDICT»
+   * - partition setup (slow), hold (fast)
+     - +0.688 ns, +0.063 ns
+     - +0.613 ns, +0.062 ns
+   * - top setup, hold
+     - +0.737 ns, +0.037 ns
+     - «TOP_SLACK»
+   * - partition cells, cell area, utilization
+     - 30,329, 606,672 um\ :sup:`2`, 49.7%
+     - 31,181, 620,937 um\ :sup:`2`, 51.87%
+   * - top cells, cell area
+     - 14,246, 335,475 um\ :sup:`2`
+     - 13,623, 319,681 um\ :sup:`2`
+   * - partition power, full-load window
+     - 38.65 mW
+     - 39.88 mW (est.)
+   * - block power at full load
+     - 161.7 mW
+     - «TOP_POWER» (est.)
+   * - standard cells at full load, idle, one beam
+     - 121.87 mW, 4.87%, 29.13%
+     - 124.91 mW, 3.46%, 27.93%
+   * - IR drop, partition (VDD, VSS)
+     - 0.10%, 0.06%
+     - 0.086%, 0.076%
+   * - flat timing, hold at fast, setup at slow
+     - +0.022 ns, +0.435 ns
+     - +0.044 ns, +0.353 ns
+   * - partition skew, mean insertion (slow)
+     - 0.60 ns, 1.56 ns
+     - 0.555 ns, 1.82 ns
+   * - top ``clk`` insertion, skew (slow)
+     - 4.15 ns, 0.39 ns
+     - 3.94 ns, 0.30 ns
+   * - slew at the partition clock pins (slow)
+     - 0.413 to 0.839 ns at the outer ones
+     - 0.028 ns at every pin
+   * - SRAM clock lead, SRAM input hold (slow; fast)
+     - 0.43 to 0.59 ns, +0.327 ns; +0.044 ns
+     - 0.75 to 0.86 ns, +0.276 ns; +0.059 ns
+   * - strict antenna probe
+     - partition 205.3 and 201.3 against 200, top none
+     - nothing at either level
+
+The strict probe is the copy of the kit's deck in *signoff help closing* (ihp-sg13g2), run by hand once on each
+hand-off GDS with ``klayout -b -r strict.drc -rd input=GDS -rd topcell=TOP -rd report=...``: 13 minutes for the
+partition and 24 for the top, and both reports hold no item.
+
+Own checks
+----------
+
+Run one by one with ``make check-NAME`` on the hand-off layouts, with the top's extraction from its views stage,
+which is sign-off's extraction of the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - FAIL on the top view's clock-tree arcs alone, 0.013 ns above flat timing at slow against a tolerance of
+       0.01 ns; every slack passes (hold +0.044 ns at fast, setup +0.353 ns), and the partition's views read no
+       pin more optimistic than flat timing (worst -0.011 ns)
+   * - clock figures
+     - PASS: utilization 51.87%, pin slews 0.028 ns, figures above
+   * - port buffers
+     - FAIL: 10 inputs whose hold delay cell stands 30.8 to 37.2 um from the pin
+   * - spare cells
+     - PASS: partition 58 groups (0.949%), top 33 groups (1.049%)
+   * - TopMetal2 spacing
+     - PASS, closest wide pair 7.28 um
+   * - scan flush, four-state reset, BIST on the final netlist
+     - PASS; BIST done at cycle 10,260 on all 20 SRAMs
+   * - power, SRAM select toggles, gated flops
+     - PASS: idle 3.46%, one beam 27.93%; 0 and 0 toggles; 98.99% of flops behind clock gates
+   * - IR maps
+     - «IR_MAPS_RESULT»
+
 Not run
 -------
 
-- Neither trial was routed, and no trial went to sign-off, flat timing, power or IR drop. The routed trial
-  partition with spares was checked only by the sign-off checks named above, so sign-off's ``constrained``
-  check has not yet seen the spares. CI's flow stops at global placement, before the spares are placed, so
-  CI does not see them either.
-- top_22 stands on release 1.1's partition timing views, so its clock balance and boundary slacks are estimates
-  until the top is built on the 2.0 partition's views.
-- The skew aim of 0.35 ns is missed on every trial.
-- The strict antenna probe, the layout pictures and the integration notes' 2.0 positions wait for the final GDS.
+- No clean ``make signoff`` of release 2.0 and no hand-off of it; the layouts come from one working build folder,
+  with the ECO round of the partition run four times and the top built on the third version's views.
+- The top's release run.
+- Density in DRC.
