@@ -986,11 +986,13 @@ Known limitations
      - top_21_eco1 with partition_15_eco1
      - derived again with each partition layout; ``make check-flat-timing`` fails where they no
        longer cover it
-   * - the partition's port buffers stand up to 71.2 um from their pins
-     - 71.2 um (``result_energy[0]``), median 32.5 um over 105 ports, against at most 23.1 um at the
-       top
-     - partition_15_eco1
-     - the partition's next build, which fixes them beside their pins
+   * - the partition's port buffers stand up to 71.2 um from their pins in release 1.1; in release
+       2.0 every port buffer is fixed beside its pin, but on 10 inputs hold repair put a delay cell
+       between the pin and its buffer
+     - 71.2 um (``result_energy[0]``) in release 1.1; 30.8 to 37.2 um to those delay cells in
+       release 2.0 (``rf_data[16]`` in the top, ``rf_sample[3]`` in the partition)
+     - partition_15_eco1; partition_17_eco1 and top_23_eco1
+     - the next build, which keeps hold repair off the pins' own nets
    * - the SRAM clock pins lead the partition's registers by less than the 0.8 ns first planned, and
        the plan now takes the built lead
      - 0.43 to 0.59 ns (slow); SRAM input hold +0.044 ns at fast in the own check, +0.063 ns at
@@ -1022,4 +1024,5 @@ Known limitations
      - 205.3 (an SRAM input in ``g_bank[0]``) and 201.3 (a scan flop in ``g_lane[2]``), against 200;
        none at the top
      - partition_15_eco1 and top_21_eco1, a probe run once by hand
-     - the partition's next build, with diodes on those two nets
+     - release 2.0's partition repairs antennas at a 40% margin; the same probe on partition_17_eco1
+       and top_23_eco1 finds nothing
