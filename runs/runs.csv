@@ -60,3 +60,5 @@ top_22,escolar_fe,place,9965,237218,16.9,1.900,0.00,-0.062,0,,0.5,"trial of the 
 top_22,escolar_fe,cts,13189,314962,22.5,0.775,0.00,0.033,,,1.5,"tree stage of top_22 at 4 threads with a trunk to each partition clock pin (u_beam0 and u_beam3 2,716 um with 7 repeaters, u_beam1 and u_beam2 974 um with 2; pins at 1.277 to 1.326 ns after balancing, 14 delay buffers) and reset trees (core 321 buffers in 4 levels, ring 31 in 3); 147 port buffers, farthest 21.1 um; 422 antenna diodes at partition pins; not routed"
 partition_17,beam_partition,route,31071,619295,51.7,0.680,0.00,-0.017,0,0,30.9,"release 2.0 partition from synthesis at 6 threads on the 2.0 outline (1716.00 x 1383.48 um) with spare cells, port buffers fixed at their pins (farthest 10.7 um), the reset tree, the placement slew limit, the 2.0 partition tree and antenna repair at a 40% margin; slack columns from own extraction under the flow's mode-free constraints"
 partition_17_eco1,beam_partition,eco,31181,620937,51.87,0.613,0.00,0.062,0,0,,"ECO round on sign-off parasitics of partition_17 (fourth version: 11 SRAM inputs buffered beside their pins, 4 clock leaves split, 80 hold buffers); sign-off --record: SIGNOFF FAIL on clocks alone, 28 checks pass (7 register clock pins over 150 ps at typical, worst 255.45 ps at u_peak_tracker/command_data[16]_reg); 39.88 mW, IR 0.086% (VDD) and 0.076% (VSS); slack columns from sign-off (setup at slow, hold at fast); strict antenna probe: nothing found"
+top_23,escolar_fe,route,13620,319643,22.2,0.094,0.00,0.017,0,0,31.8,"release 2.0 top from its floorplan at 8 threads on the views of partition_17_eco1's third ECO version: die 7417.4 x 1483.48 um, trunks to every partition clock pin (26 delay buffers in the core balance), reset trees at the tree stage, 33 spare groups; slack columns from own extraction under the flow's mode-free constraints (the scan inputs at the core period)"
+top_23_eco1,escolar_fe,eco,13623,319681,22.2,1.047,0.00,0.058,0,0,,"sizing round on sign-off parasitics of top_23 (0 cells upsized, 2 hold buffers); sign-off --record read the views of the partition's fourth ECO version: SIGNOFF FAIL on macros (the partition abstract that the layout was made with differs in its obstructions) and levels (the partition's run fails clocks), 28 checks pass; 164.78 mW with the partitions (est.), IR 0.613% (VDD) and 0.322% (VSS); slack columns from sign-off (setup at slow, hold at fast); strict antenna probe: nothing found"

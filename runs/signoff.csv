@@ -25,16 +25,16 @@ escolar_fe,bench_idle_end_ns,267005
 escolar_fe,bench_idle_start_ns,17005
 escolar_fe,bench_one_beam_end_ns,741975
 escolar_fe,bench_one_beam_start_ns,491975
-escolar_fe,cell_area_um2,335475
-escolar_fe,core_area_um2,1.2857e+07
-escolar_fe,die_area_um2,1.29319e+07
-escolar_fe,excepted_endpoints,5760
+escolar_fe,cell_area_um2,319681
+escolar_fe,core_area_um2,1.09341e+07
+escolar_fe,die_area_um2,1.10036e+07
+escolar_fe,excepted_endpoints,5750
 escolar_fe,exceptions,21
-escolar_fe,hold_slack_ns,0.036972
+escolar_fe,hold_slack_ns,0.058211
 escolar_fe,max_delays_ns,10
 escolar_fe,period_ns,10
-escolar_fe,power_mw,161.717
-escolar_fe,setup_slack_ns,0.737197
+escolar_fe,power_mw,164.78
+escolar_fe,setup_slack_ns,1.0471
 escolar_fe,synth_cells,8756
-escolar_fe,timed_endpoints,23294
-escolar_fe,wire_length_um,1.86091e+06
+escolar_fe,timed_endpoints,23295
+escolar_fe,wire_length_um,1.46819e+06
