@@ -453,13 +453,13 @@ Results
      - SIGNOFF FAIL on ``clocks`` alone, 28 checks pass
    * - top sign-off
      - SIGNOFF PASS, 31 checks
-     - «TOP_VERDICT»
+     - SIGNOFF FAIL on ``macros`` and ``levels`` alone, 28 checks pass
    * - partition setup (slow), hold (fast)
      - +0.688 ns, +0.063 ns
      - +0.613 ns, +0.062 ns
    * - top setup, hold
      - +0.737 ns, +0.037 ns
-     - «TOP_SLACK»
+     - +1.047 ns, +0.058 ns
    * - partition cells, cell area, utilization
      - 30,329, 606,672 um\ :sup:`2`, 49.7%
      - 31,181, 620,937 um\ :sup:`2`, 51.87%
@@ -471,7 +471,7 @@ Results
      - 39.88 mW (est.)
    * - block power at full load
      - 161.7 mW
-     - «TOP_POWER» (est.)
+     - 164.78 mW (est.)
    * - standard cells at full load, idle, one beam
      - 121.87 mW, 4.87%, 29.13%
      - 124.91 mW, 3.46%, 27.93%
@@ -529,12 +529,16 @@ which is sign-off's extraction of the same layout:
    * - power, SRAM select toggles, gated flops
      - PASS: idle 3.46%, one beam 27.93%; 0 and 0 toggles; 98.99% of flops behind clock gates
    * - IR maps
-     - «IR_MAPS_RESULT»
+     - PASS: levels' worst points summed 0.874% (VDD) and 0.497% (VSS) at 1.25 times full load
 
 Not run
 -------
 
 - No clean ``make signoff`` of release 2.0 and no hand-off of it; the layouts come from one working build folder,
   with the ECO round of the partition run four times and the top built on the third version's views.
-- The top's release run.
+- The partition's release run (``make build/release/beam_partition.status`` at ``-j 6``) gives SIGNOFF FAIL on
+  ``mutants`` and ``clocks``, 28 checks pass: the design bench alone catches 25 of 30 (83.3% against 85%), with
+  release 1.1's five survivors (#19, #25, #26, #29, #30). The top's release run was started after it, and had not
+  ended when this record was written; 22 of its checks had passed at the release bars and ``macros`` had failed as at
+  sign-off.
 - Density in DRC.

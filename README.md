@@ -155,7 +155,7 @@ Open:
   than flat timing. The cause was not traced; the partition's insertion grew from 1.56 to 1.82 ns,
   and the view's figure carries the top's derate of the partition model.
 - The partition's clock skew is 0.555 ns at slow against the aim of 0.35 ns (0.60 ns in release 1.1).
-- Release runs: the partition's release run (commit `22b3996`) gives SIGNOFF FAIL on `mutants` and `clocks`, 28 checks pass: its design bench alone catches 25 of 30 drawn mutants (83.3% against 85%, the same five survivors as release 1.1, none of which changes a port), and `clocks` fails as at sign-off. The top's release run RELEASE_TOP.
+- Release runs: the partition's release run (commit `22b3996`) gives SIGNOFF FAIL on `mutants` and `clocks`, 28 checks pass: its design bench alone catches 25 of 30 drawn mutants (83.3% against 85%, the same five survivors as release 1.1, none of which changes a port), and `clocks` fails as at sign-off. The top's release run was started on the same layouts and had not ended when this was written: of its checks that had ended, 22 pass at the release bars and `macros` fails as at sign-off; its `levels` reads the partition's release run, which fails.
 - Density in DRC was not checked in any run.
 
 Known weaknesses:
