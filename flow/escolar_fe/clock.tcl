@@ -650,6 +650,15 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "clock: $clock_delays_made delay buffers"
 
+# CLOCK PORT BUFFER
+# The trunks' first repeaters stand up to 400 um from the port, so the port's net ran 1,390 um (top_23_eco1), and the
+# top's view counted that wire into its clock-tree arcs, 0.013 ns above flat timing's arrival from the port's nearest
+# load at the slow corner. One buffer in the free slot nearest the pin takes every load of the port, after the balance,
+# which it delays alike.
+buffer_clock_sinks $clock_port_net $trunk_master port_buffer_clk clknet_port \
+    [dbu [expr {$clock_x - $trunk_width / 2}]] [dbu $core_margin] [clock_loads $clock_port_net]
+place_port_buffers
+
 # PARTITION ANTENNA DIODES
 # The partitions' abstract carries no antenna figures, so check_antennas can't see a long top net that ends on a
 # partition input or starts at a partition output. A diode goes just outside the pin edge beside each partition input,

@@ -103,13 +103,72 @@ proc location_groups {sinks limit} {
         [location_groups [lrange $sorted $split end] $limit]]
 }
 
+# MACRO REGIONS
+# Sinks on both sides of a macro are joined by a route round its end. The peak tracker's memory spans nearly half the
+# partition's width, and the four leaves across it drove up to 1,350 um of wire (0.26 ns of slew at a register at the
+# typical corner, partition_17_eco1). Leaves are therefore grouped within regions, cut at each macro that has sinks
+# beyond two opposite sides.
+proc macro_boxes {} {
+    if {![info exists ::clock_macro_boxes]} {
+        set ::clock_macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend ::clock_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $::clock_macro_boxes
+}
+
+proc macro_regions {sinks} {
+    foreach box [macro_boxes] {
+        lassign $box left bottom right top
+        set sides [dict create below 0 above 0 west 0 east 0]
+        foreach sink $sinks {
+            lassign $sink pin x y
+            if {$x > $left && $x < $right} {
+                if {$y < $bottom} {dict incr sides below}
+                if {$y > $top} {dict incr sides above}
+            }
+            if {$y > $bottom && $y < $top} {
+                if {$x < $left} {dict incr sides west}
+                if {$x > $right} {dict incr sides east}
+            }
+        }
+        if {[dict get $sides below] && [dict get $sides above]} {
+            set index 2
+            set middle [expr {($bottom + $top) / 2}]
+        } elseif {[dict get $sides west] && [dict get $sides east]} {
+            set index 1
+            set middle [expr {($left + $right) / 2}]
+        } else {
+            continue
+        }
+        set first {}
+        set second {}
+        foreach sink $sinks {
+            if {[lindex $sink $index] < $middle} {
+                lappend first $sink
+            } else {
+                lappend second $sink
+            }
+        }
+        return [concat [macro_regions $first] [macro_regions $second]]
+    }
+    return [list $sinks]
+}
+
 # Each group of sinks on the net gets a buffer (clkbuf_KIND_N) fed from the net, centred on the group or beside the
-# given cell. Returns the buffers' inputs as sinks.
+# given cell. Leaf groups stay within macro regions. Returns the buffers' inputs as sinks.
 set clock_buffers_made 0
 proc drive_groups {net sinks master_name kind limit {beside ""}} {
     set master [[ord::get_db] findMaster $master_name]
     set inputs {}
-    foreach group [location_groups $sinks $limit] {
+    set groups {}
+    foreach region [expr {$kind eq "leaf" ? [macro_regions $sinks] : [list $sinks]}] {
+        lappend groups {*}[location_groups $region $limit]
+    }
+    foreach group $groups {
         set x 0
         set y 0
         foreach sink $group {

@@ -58,7 +58,8 @@ proc buffer_ports_at_pins {master_name clock_ports} {
     return $count
 }
 
-# Each port buffer takes the free slot nearest its pin and is fixed there before any legalization. Left at the pin, the
+# Each port buffer takes the free slot nearest its pin and is fixed there before any legalization; one already fixed
+# keeps its slot. Left at the pin, the
 # buffers were moved by the legalizer among the cells beside the pins: up to 450 um at the top (run top_19) and 71 um in
 # the partition (partition_15).
 proc port_of {inst} {
@@ -100,7 +101,7 @@ proc place_port_buffers {} {
     set placed 0
     set farthest 0
     foreach inst [$block getInsts] {
-        if {![string match port_buffer_* [$inst getName]]} continue
+        if {![string match port_buffer_* [$inst getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
         set pin_box [[lindex [[port_of $inst] getBPins] 0] getBBox]
         set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -150,4 +151,17 @@ proc place_port_buffers {} {
         incr placed
     }
     puts "ports: $placed port buffers fixed beside their pins, farthest [format %.1f [ord::dbu_to_microns $farthest]] um"
+}
+
+# PORT NETS
+# Hold repair put its delay cells on the nets between ports and their buffers, which took inputs up to 37.2 um from
+# their buffers (partition_17_eco1, top_23_eco1). Those nets are kept as they are, so hold delay goes behind the buffer.
+proc keep_port_nets {} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match port_buffer_* [$inst getName]]} continue
+        [[port_of $inst] getNet] setDoNotTouch 1
+        incr kept
+    }
+    puts "ports: $kept port nets kept from repair"
 }

@@ -21,6 +21,10 @@ if {[llength $srams] > 0} {
     set_timing_derate -cell_check -early $sram_hold_check_derate $srams
 }
 
+# PORT NETS
+source flow/lib/ports.tcl
+keep_port_nets
+
 # TIMING REPAIR
 # The slews here stay far below the standard cells' limit of 2.5 ns, so the slew margin binds at the SRAM inputs alone
 # (0.595 ns at the slow corner). The second pass repairs the slews of the hold delay cells.

@@ -22,7 +22,7 @@ if {[info exists port_buffer]} {
 }
 
 # RESET TREES
-# Repair alone drove each reset through a chain of 1x and 2x fanout buffers (partition_15: nine levels, 4.2 ns from
+# Repair alone drove each reset through a chain of 1x and 2x fanout buffers (partition_15: eight levels, 4.2 ns from
 # rst_n to the last register at the slow corner), so each reset named by the block gets its own tree first.
 if {[info exists reset_trees]} {
     source flow/lib/trees.tcl
