@@ -1,3 +1,13 @@
+# SETUP BY SIZING
+# With the leaves kept off the peak memory, the route stage ended at -0.107 ns on its own extraction (partition_18)
+# where partition_17's had +0.680 ns, and at -0.581 ns on sign-off's: the fanout chain of 1x buffers from
+# u_sweep_control/accumulate_first_reg into g_lane[2] ran over longer wires below the peak memory. As in the top's
+# round, drivers slower than 0.3 ns on paths within 0.3 ns of failing are upsized on the extracted wires, before any
+# net is added.
+source flow/lib/sizing.tcl
+upsize_failing_paths 0.3 0.3 8
+report_worst_slack -max
+
 # SRAM INPUTS
 # Repair's wire buffers drove five BIST address inputs of bank 0's SRAM over 400 um of wire, up to 0.759 ns of slew at
 # the slow corner against the macro's 0.595 ns (partition_17_eco1's first sign-off), where the tree stage's estimate had
