@@ -60,16 +60,21 @@ foreach sink [clock_loads $root_net] {
 # in the distribution levels as a gate's do. With one gate buffer over scattered leaves, two of them were clocked
 # 0.35 ns apart. With one leaf to each gate buffer, those branches came 0.15 ns ahead of the gated ones.
 set ungated_leaves [drive_groups $root_net $ungated $clock_leaf_buffer leaf $clock_fanout]
-foreach group [location_groups $ungated_leaves $clock_ungated_leaves] {
+foreach group [region_groups $ungated_leaves $clock_ungated_leaves] {
     set gate_buffer [drive_groups $root_net $group [lindex $clock_gate_buffers 0] gate $clock_ungated_leaves]
     drive_groups $root_net $gate_buffer $clock_ungated_stage ungated 1
 }
 puts "clock: $gates gated groups and [llength $ungated] ungated registers"
 
 # DISTRIBUTION
+# A level whose regions each hold one load is grouped across them.
 set levels 0
 while {[llength [clock_loads $root_net]] > $clock_distribution_fanout} {
-    drive_groups $root_net [clock_loads $root_net] $clock_distribution_buffer distribution $clock_distribution_fanout
+    set loads [clock_loads $root_net]
+    if {[llength [region_groups $loads $clock_distribution_fanout]] == [llength $loads]} {
+        set clock_region_kinds leaf
+    }
+    drive_groups $root_net $loads $clock_distribution_buffer distribution $clock_distribution_fanout
     incr levels
 }
 

@@ -106,8 +106,11 @@ proc location_groups {sinks limit} {
 # MACRO REGIONS
 # Sinks on both sides of a macro are joined by a route round its end. The peak tracker's memory spans nearly half the
 # partition's width, and the four leaves across it drove up to 1,350 um of wire (0.26 ns of slew at a register at the
-# typical corner, partition_17_eco1). Leaves are therefore grouped within regions, cut at each macro that has sinks
-# beyond two opposite sides.
+# typical corner, partition_17_eco1). With the leaves alone kept apart, a distribution net and an ungated group's gate
+# buffer still crossed it, and their registers came 0.61 ns after the mean at slow (the first clean build of release
+# 2.0). Groups of the kinds named in clock_region_kinds are therefore formed within regions, cut at each macro that
+# has sinks beyond two opposite sides.
+set clock_region_kinds {leaf distribution}
 proc macro_boxes {} {
     if {![info exists ::clock_macro_boxes]} {
         set ::clock_macro_boxes {}
@@ -158,15 +161,24 @@ proc macro_regions {sinks} {
     return [list $sinks]
 }
 
+proc region_groups {sinks limit} {
+    set groups {}
+    foreach region [macro_regions $sinks] {
+        lappend groups {*}[location_groups $region $limit]
+    }
+    return $groups
+}
+
 # Each group of sinks on the net gets a buffer (clkbuf_KIND_N) fed from the net, centred on the group or beside the
-# given cell. Leaf groups stay within macro regions. Returns the buffers' inputs as sinks.
+# given cell. Returns the buffers' inputs as sinks.
 set clock_buffers_made 0
 proc drive_groups {net sinks master_name kind limit {beside ""}} {
     set master [[ord::get_db] findMaster $master_name]
     set inputs {}
-    set groups {}
-    foreach region [expr {$kind eq "leaf" ? [macro_regions $sinks] : [list $sinks]}] {
-        lappend groups {*}[location_groups $region $limit]
+    if {$kind in $::clock_region_kinds} {
+        set groups [region_groups $sinks $limit]
+    } else {
+        set groups [location_groups $sinks $limit]
     }
     foreach group $groups {
         set x 0
