@@ -340,22 +340,30 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
      - A core root at the port takes the top's own loads. Each partition pin gets its own trunk of
        ``sg13g2_buf_16`` repeaters, the inner trunks take delay buffers until the pins match, and the
        core tree is trimmed against the pins plus the partition view's insertion (*ESCOLAR-FE design
-       plan*, Clocking).
+       plan*, Clocking). Last, one buffer beside the pin takes every load of the port: on top_23_eco1
+       the port's net ran to the trunks' first repeaters (1,390 um), and the top view's clock-tree arcs
+       read 0.013 ns above flat timing at slow.
      - ``make check-clock-figures``: the slew and arrival at every ``u_beamN/clk``, failing over
        0.3 ns at slow (it fails on release 1.1's layout at 0.413 and 0.839 ns); top_23_eco1: 0.028 ns
-       at every pin at slow, pins at 1.97 to 2.11 ns, ``clk`` insertion 3.94 ns and skew 0.30 ns
+       at every pin at slow, pins at 1.97 to 2.11 ns, ``clk`` insertion 3.94 ns and skew 0.30 ns;
+       ``make check-flat-timing`` for the top view's clock-tree arcs within 0.01 ns of flat timing
+       (top_23_eco1: 0.013 ns off, before the clock port buffer). The clean build of release 2.0
+       (run record *Clean build, sign-off and release runs of release 2.0*) gives the figures of
+       top_24_eco1.
    * - R4-4
      - The partition's port buffers stand up to 71.2 um from their pins, 57 of 105 beyond 30 um,
        because the legalizer moved them among the cells beside the pins.
      - medium
      - Every port buffer is fixed in the free slot nearest its pin before any legalization, at both
-       levels, and both are held to 30 um.
+       levels, and both are held to 30 um. From the tree stage on, the net between a port and its
+       buffer is kept from repair, so that hold delay goes behind the buffer.
      - ``make check-port-buffers`` at 30 um for both levels, which fails on release 1.1's partition
        (``result_energy[0]`` at 71.2 um), and ``make fault-port-buffers``. Open: on partition_17_eco1
        and top_23_eco1 it fails on 10 inputs where hold repair put a delay cell between the pin and
        its buffer and legalization set it 30.8 to 37.2 um away (``rf_data[16]`` in the top, 37.2 um;
-       ``rf_sample[3]`` in the partition, 31.9 um); the port buffers themselves stand at most 10.7 um
-       from their pins in the partition's place stage
+       ``rf_sample[3]`` in the partition, 31.9 um), which the kept port nets cure; the port buffers
+       themselves stand at most 10.7 um from their pins in the partition's place stage. The first clean
+       build's partition, with the kept nets, has every port within 10.7 um of its buffer
    * - R4-5
      - The kit gives every cell the same slew limit, so the partition's worst setup path at the slow
        corner has an ``sg13g2_a221oi_1`` in ``g_window[0]`` driving 42 fF at 0.89 ns of slew. Its
@@ -365,13 +373,21 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
      - The place stage repairs to a slew limit of 0.6 ns in its own session, and the constraints keep
        the kit's limits. ``rst_n`` gets a buffered tree at placement. The clock tree gets a trunk
        buffer at the distribution's centre, 4-load distribution nets, gate buffers sized by their
-       number and a 1x stand-in for each ungated group in place of a delay cell. Its aim of 0.35 ns
-       of skew at slow is not reached: partition_17_eco1 has 0.555 ns (0.60 ns in release 1.1).
+       number and a 1x stand-in for each ungated group in place of a delay cell. Leaves, the ungated
+       groups' gate buffers and the distribution levels are grouped within the regions that the SRAMs
+       leave, so that no such net runs round the peak memory. Its aim of 0.35 ns of skew at slow is
+       not reached: partition_17_eco1 has 0.555 ns (0.60 ns in release 1.1). The ECO round sizes
+       drivers for setup on sign-off's extraction, as the top's does.
      - sign-off's slew and timing checks, recovery at slow for the reset (partition_17_eco1's
        sign-off: slack and electrical pass in every mode and corner); ``make check-clock-figures``
        for the skew and insertion of both levels; trials on release 1.1's placement (run record
-       *Outline, trees and spare cells of release 2.0*). Open: sign-off's clock-pin slew at typical,
-       7 register clock pins of the peak tracker up to 255 ps against 150 ps
+       *Outline, trees and spare cells of release 2.0*). partition_17_eco1 failed sign-off's clock-pin
+       slew at typical (7 register clock pins of the peak tracker up to 255 ps against 150 ps), and the
+       first clean build, with the leaves alone in regions, its port skew at slow (0.609 ns against
+       0.5 ns) and setup (-0.324 ns); a copy of the final flow's ECO round on the final tree reads
+       101.68 ps, 0.279 ns and +0.709 ns (``signoff run --only slack,clocks``). The clean build's
+       sign-off gives the final figures (run record *Clean build, sign-off and release runs of
+       release 2.0*)
    * - R4-6
      - The stricter copy of the kit's antenna deck finds two nets of the partition at ratios of 205.3
        and 201.3 against 200, which the kit's deck and sign-off pass.
@@ -379,8 +395,12 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
      - The partition's antenna repair keeps a margin of 40% on the ratio (the top's 20%), and repeats
        after detailed routing while it still adds diodes.
      - sign-off's antenna check, and the strict antenna probe on both levels' 2.0 GDS, recorded in
-       the run record *Outline, trees and spare cells of release 2.0* (partition_17_eco1: nothing
-       found)
+       the run records *Outline, trees and spare cells of release 2.0* (partition_17_eco1 and
+       top_23_eco1: nothing found) and *Clean build, sign-off and release runs of release 2.0*. Open:
+       on partition_19_eco1 the probe finds one gate inside ``g_bank[0]``'s SRAM, under its pins
+       ``A_MEN``, ``A_CLK`` and ``A_BIST_MEN``, at a cumulative ratio of 229.3 (partition_18_eco1 had
+       two, a hold delay cell 47 um from an output's port buffer at 203.7 and a gate inside
+       ``g_bank[1]``'s SRAM at 244.8), which the kit's deck, sign-off and the flow's repair pass
    * - R4-7
      - Neither level has spare cells, so a fix after tape-out needs new base layers and no metal-only
        fix is possible.

@@ -18,10 +18,13 @@ testbench are release 1.1's, and both levels are laid out again on a smaller out
 partition at 52% utilization (*ESCOLAR-FE design plan*, Outline of release 2.0). Each level now
 carries spare cells for a metal-only change, the top's clock trunks are repeated up to every
 partition clock pin, both resets are buffered trees, and the flow fixes every signal port's buffer
-beside its pin at both levels. The 2.0 partition is run partition_17, with its ECO round
-partition_17_eco1, and the 2.0 top is run top_23. The die is shorter, so the beamformer and the
-Doppler back end see new pin and tap positions, which `Outline and abutment`_, `Pins`_ and `Supply`_
-give beside release 1.1's.
+beside its pin at both levels. The figures below come from the working build of release 2.0, the
+partition partition_17 with its ECO round partition_17_eco1 and the top top_23. The layouts of
+release 2.0 are those of its clean build (commit ``537e95a``), partition_19_eco1 and top_24_eco1,
+on the same outline, pins and taps; partition_19's place stage is partition_17's to the byte, and its
+clock tree, port nets and ECO round changed (run record *Clean build, sign-off and release runs of
+release 2.0*). The die is shorter, so the beamformer and the Doppler back end see new pin and tap
+positions, which `Outline and abutment`_, `Pins`_ and `Supply`_ give beside release 1.1's.
 
 Release 1.1 stays buildable for a chip that keeps its outline. It was declared at commit ``9e6481b``
 with one listed miss, with the partition's layout partition_15_eco1 and the top's top_21_eco1, and
@@ -43,8 +46,9 @@ top_21_eco1).
 Every figure below names the run that it comes from. The sections on the outline, the pins, the
 taps and the spare cells give release 2.0's layout. The sections on timing views, IR share, clocks,
 port timing, power and what was run still give release 1.1's figures (top_21_eco1 with
-partition_15_eco1), since release 2.0 has no clean build and hand-off yet; its figures so far are in
-the run record *Outline, trees and spare cells of release 2.0*. Figures
+partition_15_eco1), since release 2.0's clean build and hand-off had not ended when this note was
+written; its figures so far are in the run records *Outline, trees and spare cells of release 2.0*
+and *Clean build, sign-off and release runs of release 2.0*. Figures
 that rest on the SRAM macros' Liberty views, which are abstract models with power at the typical
 corner only, are estimates and are marked "est.".
 

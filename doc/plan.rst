@@ -646,7 +646,10 @@ and by the top's tree stage, once that stage has removed the place stage's buffe
 1.1's partition had its buffers up to 71.2 um from their pins, 57 of 105 beyond 30 um. The 2.0
 build's place stage has the partition's 105 buffers within 10.7 um, and trial top_22 has the top's
 147 within 21.1 um. ``make check-port-buffers`` gives the final figures and fails on a buffer more
-than 30 um from its pin at either level.
+than 30 um from its pin at either level. From the tree stage on, the net between each port and its
+buffer is kept from repair (``dont_touch``), so that hold delay goes behind the buffer: in
+partition_17_eco1 and top_23_eco1 hold repair had put delay cells on 10 of those nets, 30.8 to
+37.2 um from their pins.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -830,10 +833,10 @@ flow, the constraints and the testbench go on as before.
 Clocking
 --------
 
-``clk`` enters at the middle of the top area's south edge. Its port drives only the top's core root
-and one trunk for each partition clock pin, and the partition pins are balanced against the insertion
-that the partitions' timing views report, so that the partition flops and the top flops see the same
-edge.
+``clk`` enters at the middle of the top area's south edge. Its port drives one ``sg13g2_buf_16``
+beside the pin, which drives the top's core root and one trunk for each partition clock pin, and the
+partition pins are balanced against the insertion that the partitions' timing views report, so that
+the partition flops and the top flops see the same edge.
 
 * The core root, an ``sg13g2_buf_16`` at the port, takes every load of ``clk`` in the top, and the
   tree builder builds the tree of the top's registers and clock gates behind it. The 69 clock gates
@@ -851,6 +854,10 @@ edge.
   ``max_clock_tree_path`` at the smallest clock slew), which stands for the partitions' mean register
   arrival, by delay buffers ahead of the core root or at the trunks' heads. Both directions across
   the boundary then keep the same share of the clock.
+* Last, a clock port buffer in the free slot nearest the pin takes every load of the port, which
+  delays all branches alike. Without it the port's net ran to the trunks' first repeaters, up to
+  400 um away (1,390 um of wire in top_23_eco1), and the top's view counted that wire into its
+  clock-tree arcs, 0.013 ns above flat timing's arrival from the port's nearest load at slow.
 
 No partition clock pin may see more than 0.3 ns of slew at the slow corner. Release 1.1's single tree
 took the partition pins as sinks beside the clock gates and left long unbuffered branches, and its
@@ -871,11 +878,20 @@ root gate, a trunk buffer at the centre of the distribution, three levels of dis
 loads each, its clock gate, a gate buffer beside the gate and a leaf buffer for every 8 registers.
 The gate buffers are sized by their number, so that the 1x gate drives about one ``sg13g2_buf_16``
 input. A group of registers on the root gate's own net has no gate, so it gets an ``sg13g2_buf_1`` as
-the gate's stand-in, with at most 3 leaves per gate buffer, and no delay cell. Release 2.0 added the
-trunk buffer, the 4-load distribution, the sized gate buffers and the stand-ins. In release 1.1 the
-three top distribution buffers were fed over 270 to 960 um of wire from the pin edge, gates with two
-gate buffers took 0.33 ns against 0.22 ns, and a delay cell of 0.29 to 0.35 ns balanced each ungated
-branch.
+the gate's stand-in, with at most 3 leaves per gate buffer, and no delay cell. Leaves, the ungated
+groups' gate buffers and the distribution levels are grouped within the regions that the SRAMs leave:
+loads beyond two opposite sides of a macro are cut apart along it before the groups are formed, and a
+distribution level whose regions hold one load each is grouped across them. A route between the two
+sides of the peak memory, which spans 784 um from the west core edge, runs round its east end. In
+partition_17 four leaves crossed it, which gave them up to 1,350 um of wire and a register up to
+255 ps of clock slew at typical, against sign-off's 150 ps. With the leaves alone kept apart, a
+distribution net and an ungated group's gate buffer still crossed it, and 14 port registers came
+0.61 ns after the mean at slow, against sign-off's 0.5 ns (the first clean build of release 2.0). The
+gate buffers of a gated group stand beside its gate, so three of them still drive leaves on both sides. Release 2.0 added the
+trunk buffer, the 4-load distribution, the sized gate buffers, the stand-ins and the macro regions.
+In release 1.1 the three top distribution buffers were fed over 270 to 960 um of wire from the pin
+edge, gates with two gate buffers took 0.33 ns against 0.22 ns, and a delay cell of 0.29 to 0.35 ns
+balanced each ungated branch.
 
 The partition's tree aims at 0.35 ns of register skew at the slow corner. Release 1.1 has 0.598 ns at
 sign-off. On a copy of its placement the new tree gives 0.468 ns with global-route estimates

@@ -62,3 +62,7 @@ partition_17,beam_partition,route,31071,619295,51.7,0.680,0.00,-0.017,0,0,30.9,"
 partition_17_eco1,beam_partition,eco,31181,620937,51.87,0.613,0.00,0.062,0,0,,"ECO round on sign-off parasitics of partition_17 (fourth version: 11 SRAM inputs buffered beside their pins, 4 clock leaves split, 80 hold buffers); sign-off --record: SIGNOFF FAIL on clocks alone, 28 checks pass (7 register clock pins over 150 ps at typical, worst 255.45 ps at u_peak_tracker/command_data[16]_reg); 39.88 mW, IR 0.086% (VDD) and 0.076% (VSS); slack columns from sign-off (setup at slow, hold at fast); strict antenna probe: nothing found"
 top_23,escolar_fe,route,13620,319643,22.2,0.094,0.00,0.017,0,0,31.8,"release 2.0 top from its floorplan at 8 threads on the views of partition_17_eco1's third ECO version: die 7417.4 x 1483.48 um, trunks to every partition clock pin (26 delay buffers in the core balance), reset trees at the tree stage, 33 spare groups; slack columns from own extraction under the flow's mode-free constraints (the scan inputs at the core period)"
 top_23_eco1,escolar_fe,eco,13623,319681,22.2,1.047,0.00,0.058,0,0,,"sizing round on sign-off parasitics of top_23 (0 cells upsized, 2 hold buffers); sign-off --record read the views of the partition's fourth ECO version: SIGNOFF FAIL on macros (the partition abstract that the layout was made with differs in its obstructions) and levels (the partition's run fails clocks), 28 checks pass; 164.78 mW with the partitions (est.), IR 0.613% (VDD) and 0.322% (VSS); slack columns from sign-off (setup at slow, hold at fast); strict antenna probe: nothing found"
+partition_18,beam_partition,route,31200,621417,51.9,-0.107,-0.11,-0.020,0,0,26.5,"first clean build of release 2.0 (commit b371d0b) at 6 threads: clock leaves within macro regions, port nets kept from repair; slack columns from own extraction under the flow's mode-free constraints"
+partition_18_eco1,beam_partition,eco,31167,,,-0.324,,0.073,0,0,15.3,"ECO round of partition_18 without setup sizing (6 SRAM inputs buffered, 0 clock leaves split, 86 hold buffers); sign-off --record in that clean build: SIGNOFF FAIL on slack (setup -0.324 ns at slow, u_sweep_control/accumulate_first_reg to g_lane[2].u_lane/low_sum[25]_reg) and clocks (14 port registers 0.609 ns after the mean at slow, and a pending row under which nothing failed); build stopped; strict antenna probe: 2 gates (203.7, 244.8); slack columns from sign-off"
+partition_19,beam_partition,route,31098,619873,51.8,0.735,0.00,-0.023,0,0,39.7,"clean build of release 2.0 (commit 537e95a) at 6 threads: leaves, ungated gate buffers and distribution levels within macro regions; route stage beside a hand-run copy of itself; slack columns from own extraction under the flow's mode-free constraints"
+partition_19_eco1,beam_partition,eco,31162,620888,51.86,0.709,0.00,0.087,0,0,18.8,"ECO round of partition_19 (0 cells upsized at +0.442 ns on sign-off's extraction, 5 SRAM inputs buffered, 0 clock leaves split, 57 hold buffers); sign-off --record in the clean make signoff: SIGNOFF PASS, 29 checks; clock-pin slew 101.68 ps at typical, port skew 0.279 ns at slow; 39.78 mW, IR 0.091% (VDD) and 0.064% (VSS); slack columns from sign-off (setup at slow, hold at fast); strict antenna probe: 1 gate inside g_bank[0]'s SRAM at 229.3"
