@@ -347,9 +347,9 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        0.3 ns at slow (it fails on release 1.1's layout at 0.413 and 0.839 ns); top_23_eco1: 0.028 ns
        at every pin at slow, pins at 1.97 to 2.11 ns, ``clk`` insertion 3.94 ns and skew 0.30 ns;
        ``make check-flat-timing`` for the top view's clock-tree arcs within 0.01 ns of flat timing
-       (top_23_eco1: 0.013 ns off, before the clock port buffer). The clean build of release 2.0
-       (run record *Clean build, sign-off and release runs of release 2.0*) gives the figures of
-       top_24_eco1.
+       (top_23_eco1: 0.013 ns off, before the clock port buffer; top_24_eco1 of the clean build,
+       checked by hand: within 0.0032 ns, run record *Clean build, sign-off and release runs of
+       release 2.0*).
    * - R4-4
      - The partition's port buffers stand up to 71.2 um from their pins, 57 of 105 beyond 30 um,
        because the legalizer moved them among the cells beside the pins.
@@ -362,8 +362,9 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        and top_23_eco1 it fails on 10 inputs where hold repair put a delay cell between the pin and
        its buffer and legalization set it 30.8 to 37.2 um away (``rf_data[16]`` in the top, 37.2 um;
        ``rf_sample[3]`` in the partition, 31.9 um), which the kept port nets cure; the port buffers
-       themselves stand at most 10.7 um from their pins in the partition's place stage. The first clean
-       build's partition, with the kept nets, has every port within 10.7 um of its buffer
+       themselves stand at most 10.7 um from their pins in the partition's place stage. On the clean
+       build's layouts, with the kept nets, every port stands within 10.7 um (partition_19_eco1) and
+       20.3 um (top_24_eco1) of its buffer (``scripts/port_buffers.py`` by hand)
    * - R4-5
      - The kit gives every cell the same slew limit, so the partition's worst setup path at the slow
        corner has an ``sg13g2_a221oi_1`` in ``g_window[0]`` driving 42 fF at 0.89 ns of slew. Its

@@ -7,9 +7,10 @@ clone's ``build`` is a link to an empty folder, and that command was the one com
 builds both levels from synthesis to their hand-off rounds, partition_19_eco1 and top_24_eco1, signs both off with
 ``--record``, since the main figures move against partition_17_eco1 and top_23_eco1, and runs every own check.
 
-This record was written while the run went on. It gives what had ended when it was written: the partition's build,
-sign-off and strict antenna probe, and the top's build up to its ECO round. The top's sign-off, the own checks and the
-release runs had not ended, and no figure of theirs is given here.
+This record was written while the run went on. It gives what had ended when it was written: both levels' builds, the
+partition's sign-off, its release run and strict antenna probe, and two own checks run by hand on the final layouts
+(below). The top's sign-off and the own checks of ``make signoff`` had not ended, nor the top's release run, and no
+figure of theirs is given here.
 
 Changes against partition_17 and top_23
 ---------------------------------------
@@ -122,15 +123,19 @@ hand-run copy above until about 00:35.
      - 0.4 min
    * - ECO round
      - 18.8 min
-     - running at the time of writing
+     - 36.2 min
    * - views
      - 4.4 min
-     -
+     - 4.1 min
    * - sign-off
      - 52.3 min at ``-j 6``, beside the top's build (00:59:51 to 01:52:07)
+     - started at 02:19:25 at ``-j 14``, beside the partition's release run
+   * - release run
+     - 42.0 min at ``-j 6``, beside the top's build and sign-off (01:52:36 to 02:34:38)
      -
 
-The partition was built in 72.0 minutes (23:47:55 to 00:59:51).
+The partition was built in 72.0 minutes (23:47:55 to 00:59:51), the top on its views in 79.5 minutes more (to
+02:19:23).
 
 The partition of release 2.0
 ----------------------------
@@ -195,8 +200,59 @@ to its pin, and neither the kit's deck nor sign-off's antenna check, which passe
 margin sees it. The finding R4-6 of *ESCOLAR-FE design review* asked that the probe find nothing at either level, so
 it stays open at the partition. The top's GDS had not been written when this record was.
 
+Partition release run
+---------------------
+
+The partition's release run (``make build/release/beam_partition.status`` in the same clone, once its sign-off had
+passed) gives SIGNOFF FAIL on ``mutants`` alone, 29 checks pass (excerpt)::
+
+    FAIL  mutants      1 of 2 items passed, 2517 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (7 others proved equivalent)
+            note: survivor 19 (all): rtl/pulse_window.sv:101: g_window[6].u_window.promised[1] stuck at 1
+            note: survivor 25 (all): rtl/sweep_control.sv:246: '!halt' stuck at 1, in the logic of u_sweep_control.tag_valid
+            note: survivor 26 (all): rtl/pulse_window.sv:56: g_window[3].u_window.tail_words[3] stuck at 1 in 'tail_words > 9'd256'
+            note: survivor 29 (all): rtl/sweep_control.sv:298: u_sweep_control.gate_h0[3] inverted
+            note: survivor 30 (all): rtl/sweep_control.sv:188: u_sweep_control.last_sweep stuck at 0 in '!last_sweep'
+    SIGNOFF FAIL beam_partition (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+These are release 1.1's five survivors, by the same locked design bench, each with its cause in the run records
+*Partition mutant draw at a release* and *Release runs of both levels*; ``clocks`` passes at the release bars too.
+
 The top of release 2.0
 ----------------------
 
-top_24 was placed and routed on partition_19_eco1's views: no overflow, and its ECO round was running when this
-record was written. Its sign-off, the own checks and both release runs follow in the same clone and build folder.
+top_24 was placed and routed on partition_19_eco1's views without overflow: cell area 318,146 um\ :sup:`2`, 22.1%
+of the top's rows, setup -0.076 ns and hold -0.026 ns at the route stage on the flow's own extraction. Its tree stage
+put 26 delay buffers in the balance and the clock port buffer 16.8 um from the ``clk`` pin, and kept 148 port nets
+from repair. Its ECO round upsized no cell (+1.315 ns on sign-off's extraction), added 73 hold buffers and 2 diodes,
+and routed every net again.
+
+The router's last report, after the ECO round as after the route stage, keeps one short::
+
+    violation type: Short
+        srcs: net:VDD net:partition_route_net_442
+        bbox = (5701.4600, 1253.1800) - (5702.0000, 1254.8200) on Layer TopMetal1
+
+``partition_route_net_442`` joins two of the route buffers in the channel west of ``u_beam3``. The router took it up
+to TopMetal1 over ``u_beam3``'s edge, 4 um inside the partition, where its TopVia1 meets one of the partition's VDD pin
+shapes on TopMetal1. top_23's route had no such violation. The top's signal layers reach TopMetal1, and nothing keeps
+signals off that layer over the partitions, whose supply pins lie on it. The top's sign-off had not judged it when this
+record was written.
+
+Own checks run by hand
+----------------------
+
+Two own checks were run by hand on the clean build's layouts while the top's sign-off ran, each as its ``make`` target
+does, into folders of their own:
+
+- ``scripts/port_buffers.py`` on both levels' ECO databases with the 30 um limits: PASS. Farthest port from its buffer
+  10.7 um in the partition (east edge) and 20.3 um in the top (west edge); the top's north and south edges 14.6 and
+  12.9 um.
+- ``make check-flat-timing CHECKS_OUT=build/checks_early`` with the top's extraction from its views stage, which is
+  sign-off's extraction of the same layout: PASS. Hold +0.025 ns at fast in every mode (also on the paths out of the
+  partitions), setup +0.447 ns (func, slow). The partition's views read no pin's slack above the flat one (views minus
+  flat at most -0.0109 / -0.0148 ns at slow, setup / hold). The top view's clock-tree arcs lie within 0.0032 ns of
+  flat timing's register arrivals (3.0243 against 3.0265 ns earliest and 4.0348 against 4.0380 ns latest at slow),
+  where top_23_eco1's were 0.013 ns off.
+
+The strict antenna probe of the top's GDS had not ended when this record was written.

@@ -22,9 +22,9 @@ Outline of release 2.0; run records *Outline, trees and spare cells of release 2
 build, sign-off and release runs of release 2.0*). Its layouts are those of the clean `make
 signoff SIGNOFF_FLAGS=--record` of commit `537e95a` (the commits after it change documents, run
 records and `signoff/pending` alone): partition_19_eco1, which that run signed off with **SIGNOFF
-PASS** (29 checks), and top_24_eco1, whose sign-off, the own checks and both release runs had not
-ended when this README was written. Release 2.0 is therefore **not declared**; the open items are
-listed below.
+PASS** (29 checks), and top_24_eco1, whose sign-off, the own checks of that run and the top's
+release run had not ended when this README was written. The router left one short in top_24_eco1
+(Open, below), so release 2.0 is **not declared**.
 
 Release 1.1 (top_21_eco1 with partition_15_eco1) stays **signed off** and **declared at commit
 `9e6481b` with one listed miss** (the partition's release mutant bar, 25 of 30). To rebuild it:
@@ -53,14 +53,14 @@ outline on commit `22b3996` (placed on the partition's earlier views, and signed
 | partition setup / hold (sign-off) | +0.688 / +0.063 ns | +0.709 / +0.087 ns (partition_19_eco1) |
 | partition clock-pin slew at typical, port skew at slow | within 150 ps, 0.5 ns | 101.68 ps, 0.279 ns (partition_19_eco1) |
 | top setup / hold (sign-off) | +0.737 / +0.037 ns | +1.047 / +0.058 ns (top_23_eco1) |
-| flat hold (fast) | +0.022 ns | +0.044 ns (top_23_eco1 with partition_17_eco1) |
+| flat hold (fast) | +0.022 ns | +0.025 ns (top_24_eco1 with partition_19_eco1, flat timing by hand) |
 | power at full load, whole block (est.) | 161.7 mW | 164.8 mW (top_23_eco1); partition alone 39.78 mW (partition_19_eco1) |
 | idle / one beam, standard cells | 4.87% / 29.13% | 3.46% / 27.93% (top_23_eco1) |
 | IR drop at 1.25 x full load, levels summed, VDD / VSS | 1.02% / 0.53% | 0.874% / 0.497% (top_23_eco1 with partition_17_eco1) |
 | clk insertion / skew at the top (slow) | 4.15 / 0.39 ns | 3.94 / 0.30 ns (top_23_eco1) |
 | partition insertion / skew (slow) | 1.56 / 0.60 ns | 1.82 / 0.555 ns (partition_17_eco1; aim 0.35 ns) |
 | slew at the partition clock pins (slow) | up to 0.84 ns (`u_beam3`) | 0.028 ns at every pin (top_23_eco1) |
-| port buffers, farthest from its pin | top 23.1 um, partition 71.2 um | partition_19_eco1 within 10.7 um (own script on that layout); top_23_eco1 had 9 inputs behind hold delay cells up to 37.2 um away, which the flow of `537e95a` keeps off the port nets |
+| port buffers, farthest from its pin | top 23.1 um, partition 71.2 um | top 20.3 um, partition 10.7 um (top_24_eco1, partition_19_eco1, own script by hand) |
 | strict antenna probe | partition 205.3 and 201.3 against 200, top none | partition_19_eco1: one gate inside `g_bank[0]`'s SRAM at 229.3; top_24_eco1 not yet probed |
 
 ## Targets and results of release 2.0
@@ -94,10 +94,10 @@ Partition figures are from partition_19_eco1's sign-off run in the clean `make s
 | flops behind clock gates | at least 90% | 98.99% | `make check-gating` |
 | scan flush, four-state reset, memory BIST on the final netlist | pass | pass (top_23_eco1) | `make check-scan`, `check-xreset`, `check-bist-netlist` |
 | TopMetal2 spacing (TM2.bR), IR maps at 1.25 x full load | 5 um, 2% per rail | pass, 0.874% (VDD), 0.497% (VSS) (top_23_eco1) | `make check-tm2-spacing`, `check-ir-maps` |
-| flat timing over both levels, views against flat | no negative slack, no pin more optimistic | pass, hold +0.044 ns (fast) (top_23_eco1) | `make check-flat-timing` |
-| top view's clock-tree arcs against flat timing | within 0.01 ns | **0.013 ns off at slow on top_23_eco1**; the flow of `537e95a` puts one buffer at the clock pin, whose check had not run | `make check-flat-timing` |
+| flat timing over both levels, views against flat | no negative slack, no pin more optimistic | pass: hold +0.025 ns (fast, every mode), setup +0.447 ns (func, slow); views minus flat at most -0.011 / -0.015 ns at slow (top_24_eco1 with partition_19_eco1) | `make check-flat-timing`, run by hand on the clean build |
+| top view's clock-tree arcs against flat timing | within 0.01 ns | within 0.0032 ns (3.0243 against 3.0265 ns earliest at slow; top_23_eco1 was 0.013 ns off) | `make check-flat-timing`, run by hand on the clean build |
 | slew at each partition clock pin | 0.3 ns at slow | 0.028 ns at every pin (top_23_eco1) | `make check-clock-figures` |
-| port buffer beside each signal pin | 30 um at both levels | partition_19_eco1 within 10.7 um; **top_23_eco1: 9 inputs over** (hold delay cells on the port nets, which the flow of `537e95a` keeps off them) | `make check-port-buffers` (own script on partition_19_eco1 alone) |
+| port buffer beside each signal pin | 30 um at both levels | pass: top at most 20.3 um, partition 10.7 um (top_23_eco1 had 9 inputs behind hold delay cells up to 37.2 um away) | `scripts/port_buffers.py` by hand on the clean build, as `make check-port-buffers` runs it |
 | spare cells | about 1% of each level's cells | partition 58 groups, 0.949% (partition_17_eco1); top 33 groups, 1.049% (top_23_eco1) | `make check-spare-cells` |
 | strict antenna probe | nothing over 200 | **partition_19_eco1: one gate inside `g_bank[0]`'s SRAM at 229.3**; top_24_eco1 not yet probed | probe, run record |
 
@@ -135,14 +135,18 @@ sign-off and release runs of release 2.0*):
 
 Open:
 - Release 2.0 is **not declared**. The clean `make signoff` of commit `537e95a` was still running
-  when this was written: top_24_eco1's build, its sign-off, the own checks and both release runs
-  (started in the same clone once each sign-off ends) had not ended. Three earlier clean builds were
-  stopped on misses of the partition (port skew 0.609 ns at slow, setup -0.324 ns), which the flow
-  of `537e95a` fixes (run record *Clean build, sign-off and release runs of release 2.0*).
-- `make check-port-buffers` and `make check-flat-timing` failed on top_23_eco1 (9 top inputs behind
-  hold delay cells up to 37.2 um from their pins; the top view's clock-tree arcs 0.013 ns off at
-  slow). The flow of `537e95a` removes both causes; the checks have not run on top_24_eco1. Both
-  rows stand in `signoff/pending` until they pass.
+  when this was written: top_24_eco1's sign-off (started 02:19 UTC), the own checks after it and the
+  top's release run had not ended. Three earlier clean builds were stopped on misses of the
+  partition (port skew 0.609 ns at slow, setup -0.324 ns), which the flow of `537e95a` fixes (run
+  record *Clean build, sign-off and release runs of release 2.0*).
+- The router's last report on top_24_eco1 keeps one short, VDD against `partition_route_net_442` on
+  TopMetal1 at (5701.46, 1253.18) um: that net climbed to TopMetal1 over `u_beam3`'s edge, where the
+  partition's VDD pins lie on that layer. Sign-off had not judged it when this was written. The top's
+  signal routing must be kept off TopMetal1 over the partitions (an obstruction on that layer over
+  each partition's outline before global routing), and the top built and signed off again.
+- The partition's release run of the clean build gives SIGNOFF FAIL on `mutants` alone (25 of 30
+  by the design bench, 83.3% against 85%, release 1.1's five survivors); every other release bar
+  passes, `clocks` included.
 - The strict antenna probe finds one gate inside `g_bank[0]`'s SRAM of partition_19_eco1 at a
   cumulative ratio of 229.3 against 200 (finding R4-6 asked for none). The kit's deck, sign-off's
   antenna check and the flow's repair at a 40% margin pass it; the probe counts the macro's own
@@ -150,8 +154,6 @@ Open:
   next build.
 - The partition's clock skew: 0.555 ns at slow on partition_17_eco1 against the aim of 0.35 ns
   (0.60 ns in release 1.1); `make check-clock-figures` gives partition_19_eco1's when it runs.
-- The partition's release mutant bar (25 of 30 by the design bench alone in release 1.1 and on
-  partition_17_eco1) is a listed miss until the partition's release run of the clean build ends.
 - Density in DRC was not checked in any run.
 
 Known weaknesses:
