@@ -401,7 +401,8 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        on partition_19_eco1 the probe finds one gate inside ``g_bank[0]``'s SRAM, under its pins
        ``A_MEN``, ``A_CLK`` and ``A_BIST_MEN``, at a cumulative ratio of 229.3 (partition_18_eco1 had
        two, a hold delay cell 47 um from an output's port buffer at 203.7 and a gate inside
-       ``g_bank[1]``'s SRAM at 244.8), which the kit's deck, sign-off and the flow's repair pass
+       ``g_bank[1]``'s SRAM at 244.8), which the kit's deck, sign-off and the flow's repair pass;
+       top_24_eco1's GDS shows that gate alone and nothing at the top
    * - R4-7
      - Neither level has spare cells, so a fix after tape-out needs new base layers and no metal-only
        fix is possible.

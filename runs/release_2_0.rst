@@ -236,8 +236,15 @@ The router's last report, after the ECO round as after the route stage, keeps on
 ``partition_route_net_442`` joins two of the route buffers in the channel west of ``u_beam3``. The router took it up
 to TopMetal1 over ``u_beam3``'s edge, 4 um inside the partition, where its TopVia1 meets one of the partition's VDD pin
 shapes on TopMetal1. top_23's route had no such violation. The top's signal layers reach TopMetal1, and nothing keeps
-signals off that layer over the partitions, whose supply pins lie on it. The top's sign-off had not judged it when this
-record was written.
+signals off that layer over the partitions, whose supply pins lie on it. The top's sign-off, still running when this
+record was written, fails ``lvs`` on it; 24 of its checks had passed by then, ``macros``, ``slack`` and ``clocks``
+among them (excerpt)::
+
+    FAIL  lvs          9 of 10 items passed, 1523 s
+            fail shorts: 1 shorts: VDD [u_core_reset/metastable_reg_3/VDD (3469.92, 652.05)] with partition_route_net_442 [partition_route_442/A (5703.60, 1468.53)]
+
+top_24_eco1 is therefore not signed off. Signal routing must be kept off TopMetal1 over the partitions, and the top
+built and signed off again.
 
 Own checks run by hand
 ----------------------
@@ -255,4 +262,5 @@ does, into folders of their own:
   flat timing's register arrivals (3.0243 against 3.0265 ns earliest and 4.0348 against 4.0380 ns latest at slow),
   where top_23_eco1's were 0.013 ns off.
 
-The strict antenna probe of the top's GDS had not ended when this record was written.
+The strict antenna probe on top_24_eco1's GDS (22.5 minutes) reports only the gate inside ``g_bank[0]``'s SRAM in the
+partition's cell, which the four copies share, and nothing at the top or across a partition's edge.

@@ -23,8 +23,8 @@ build, sign-off and release runs of release 2.0*). Its layouts are those of the 
 signoff SIGNOFF_FLAGS=--record` of commit `537e95a` (the commits after it change documents, run
 records and `signoff/pending` alone): partition_19_eco1, which that run signed off with **SIGNOFF
 PASS** (29 checks), and top_24_eco1, whose sign-off, the own checks of that run and the top's
-release run had not ended when this README was written. The router left one short in top_24_eco1
-(Open, below), so release 2.0 is **not declared**.
+release run had not ended when this README was written. top_24_eco1's sign-off fails `lvs` on a
+short that the router left (Open, below), so release 2.0 is **not declared**.
 
 Release 1.1 (top_21_eco1 with partition_15_eco1) stays **signed off** and **declared at commit
 `9e6481b` with one listed miss** (the partition's release mutant bar, 25 of 30). To rebuild it:
@@ -61,7 +61,7 @@ outline on commit `22b3996` (placed on the partition's earlier views, and signed
 | partition insertion / skew (slow) | 1.56 / 0.60 ns | 1.82 / 0.555 ns (partition_17_eco1; aim 0.35 ns) |
 | slew at the partition clock pins (slow) | up to 0.84 ns (`u_beam3`) | 0.028 ns at every pin (top_23_eco1) |
 | port buffers, farthest from its pin | top 23.1 um, partition 71.2 um | top 20.3 um, partition 10.7 um (top_24_eco1, partition_19_eco1, own script by hand) |
-| strict antenna probe | partition 205.3 and 201.3 against 200, top none | partition_19_eco1: one gate inside `g_bank[0]`'s SRAM at 229.3; top_24_eco1 not yet probed |
+| strict antenna probe | partition 205.3 and 201.3 against 200, top none | one gate inside `g_bank[0]`'s SRAM of the partition at 229.3; nothing at the top (partition_19_eco1, top_24_eco1) |
 
 ## Targets and results of release 2.0
 
@@ -85,7 +85,7 @@ Partition figures are from partition_19_eco1's sign-off run in the clean `make s
 | partition clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 101.68 ps, 0.279 ns at slow | partition sign-off, clocks |
 | partition slew, capacitance, fanout, DRC, LVS, antenna, routing, crossings, equivalence, IR, grid | clean | pass (DRC without density); IR 0.091% (VDD), 0.064% (VSS) against 0.6% | partition sign-off |
 | partition power, full-load window | | 39.78 mW with SRAMs (est.) | partition sign-off |
-| top checks | clean | top_24_eco1's sign-off had not ended; top_23_eco1: SIGNOFF FAIL on `macros` and `levels` alone, 28 checks pass | top sign-off |
+| top checks | clean | **top_24_eco1 fails `lvs`** (one short of VDD with a partition route net on TopMetal1); its sign-off was still running, with 24 checks passed, `macros`, `slack` and `clocks` among them | top sign-off |
 | top setup, hold | no negative slack | setup +1.047 ns (func, slow), hold +0.058 ns (fast) (top_23_eco1) | top sign-off |
 | top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.613% (VDD) and 0.322% (VSS) against 1%; 164.78 mW at full load with the partitions (est.) (top_23_eco1) | top sign-off |
 | idle power, standard cells | at most 15% of full load | 3.46% (top_23_eco1) | `make check-power` |
@@ -99,7 +99,7 @@ Partition figures are from partition_19_eco1's sign-off run in the clean `make s
 | slew at each partition clock pin | 0.3 ns at slow | 0.028 ns at every pin (top_23_eco1) | `make check-clock-figures` |
 | port buffer beside each signal pin | 30 um at both levels | pass: top at most 20.3 um, partition 10.7 um (top_23_eco1 had 9 inputs behind hold delay cells up to 37.2 um away) | `scripts/port_buffers.py` by hand on the clean build, as `make check-port-buffers` runs it |
 | spare cells | about 1% of each level's cells | partition 58 groups, 0.949% (partition_17_eco1); top 33 groups, 1.049% (top_23_eco1) | `make check-spare-cells` |
-| strict antenna probe | nothing over 200 | **partition_19_eco1: one gate inside `g_bank[0]`'s SRAM at 229.3**; top_24_eco1 not yet probed | probe, run record |
+| strict antenna probe | nothing over 200 | **partition_19_eco1: one gate inside `g_bank[0]`'s SRAM at 229.3**; top_24_eco1: that gate alone, nothing at the top | probe, run record |
 
 ## Status
 
@@ -141,7 +141,8 @@ Open:
   record *Clean build, sign-off and release runs of release 2.0*).
 - The router's last report on top_24_eco1 keeps one short, VDD against `partition_route_net_442` on
   TopMetal1 at (5701.46, 1253.18) um: that net climbed to TopMetal1 over `u_beam3`'s edge, where the
-  partition's VDD pins lie on that layer. Sign-off had not judged it when this was written. The top's
+  partition's VDD pins lie on that layer. The top's sign-off, still running, fails `lvs` on it (24
+  checks had passed, `macros`, `slack` and `clocks` among them), a row in `signoff/pending`. The top's
   signal routing must be kept off TopMetal1 over the partitions (an obstruction on that layer over
   each partition's outline before global routing), and the top built and signed off again.
 - The partition's release run of the clean build gives SIGNOFF FAIL on `mutants` alone (25 of 30
