@@ -187,3 +187,16 @@ foreach edge {south north} {
     }
 }
 puts "supply taps: $carried taps, each to its rail's nearest strap over the partitions"
+
+# ROUTING OFF TOPMETAL1 OVER PARTITIONS
+# A partition's supply pins are TopMetal1 straps at a 50 um pitch, and the top's own TopMetal1 straps stand in the
+# gaps beside them, one of them 0.6 um over u_beam3's edge. Signal and clock wires that climbed to TopMetal1 over a
+# partition (211 um in all in top_24, every one of them there) left the router's one short: partition_route_net_442
+# against VDD on TopMetal1 at u_beam3's west edge. The top keeps its wires off TopMetal1 over each partition's whole
+# outline, pin strip included; the obstruction is made after the grid so that pdngen's TopVia2 onto the partitions'
+# straps sees none of it.
+foreach {name orientation} $partitions {
+    set box [[$block findInst $name] getBBox]
+    odb::dbObstruction_create $block $top_metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+puts "grid: TopMetal1 kept from the top's routing over [expr {[llength $partitions] / 2}] partitions"
