@@ -33,7 +33,7 @@ ECO_ROUNDS_$(TOP) := 1
 ECO_THREADS_$(PARTITION)_1 := 6
 ECO_THREADS_$(TOP)_1 := 8
 # Scripts that a round's ecoN.tcl sources, beyond the stage's own.
-ECO_INPUTS_$(PARTITION)_1 := flow/lib/clock.tcl flow/lib/sizing.tcl
+ECO_INPUTS_$(PARTITION)_1 := flow/lib/clock.tcl flow/lib/sizing.tcl flow/lib/antenna_no_credit.tcl
 ECO_INPUTS_$(TOP)_1 := flow/lib/sizing.tcl
 # A round that resizes or adds a few cells legalizes and routes again only what it touched.
 ECO_STAGE_$(PARTITION)_1 := flow/stages/eco_sizing.tcl

@@ -43,6 +43,53 @@ foreach macro $sram_macros {
 }
 puts "eco: $sram_buffers SRAM inputs buffered beside their pins"
 
+# SRAM INPUT DIODES
+# The strict antenna probe found one gate inside g_bank[0]'s SRAM of partition_19_eco1 at a cumulative ratio of 229.3
+# against 200, on A_ADDR[0]: the net runs 174 um on Metal4 from its buf_4 driver. OpenROAD's checker reads the same
+# 229.30 at Metal4 but allows 28,272 there, since it credits the driver's diffusion, which the probe does not on that
+# net. An SRAM input whose route stands over the flow's antenna margin with no diffusion credited takes a diode beside
+# its pin, beyond the halo, so that the route's pin-side piece carries a diode on every layer. The check runs on the
+# round's input database in a process of its own, since it changes the technology's antenna rules.
+set diode_report $build/reports/eco$eco_round.sram_antenna.rpt
+file delete $diode_report
+exec env ANTENNA_DB=$build/[eco_input $eco_round]/$design.odb ANTENNA_REPORT=$diode_report \
+    ANTENNA_SHARE=[expr {1.0 - $antenna_ratio_margin / 100.0}] \
+    openroad -exit -no_init -threads 1 -log $build/logs/eco$eco_round.sram_antenna.log flow/lib/antenna_no_credit.tcl
+if {![file exists $diode_report]} {
+    error "eco: the antenna check without diffusion credit wrote no report"
+}
+set report [open $diode_report]
+set diode_pins {}
+set report_nets 0
+while {[gets $report line] >= 0} {
+    if {[regexp {^Net: } $line]} {
+        incr report_nets
+    } elseif {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master] && $master in $sram_macros} {
+        lappend diode_pins $pin
+    }
+}
+close $report
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set sram_diodes 0
+foreach pin_name [lsort -unique $diode_pins] {
+    set iterm [$db_block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "eco: antenna report names an SRAM pin that the database lacks: $pin_name"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set offset [dbu [expr {$bank_halo + 4.0}]]
+    set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + $offset : [$box yMin] - $offset - [$diode_master getHeight]}]
+    set diode [odb::dbInst_create $db_block $diode_master sram_input_diode_$sram_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [[$iterm getBBox] xMin] $y
+    $diode setPlacementStatus PLACED
+    incr sram_diodes
+}
+puts "eco: $sram_diodes SRAM inputs take a diode beside their pins ($report_nets nets over the margin without diffusion credit)"
+
 # CLOCK LEAVES
 # A leaf of the ungated registers, which lie scattered, can span a few hundred micrometres: clkbuf_leaf_777 drove eight
 # registers over 280 x 193 um at 315 ps of slew at the typical corner, where sign-off allows 150 ps. A clock pin reads
