@@ -394,15 +394,16 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        and 201.3 against 200, which the kit's deck and sign-off pass.
      - low
      - The partition's antenna repair keeps a margin of 40% on the ratio (the top's 20%), and repeats
-       after detailed routing while it still adds diodes.
+       after detailed routing while it still adds diodes. Its ECO round reads the antenna ratios again
+       with no diffusion credited and the limits at 60%, and puts a diode beside each SRAM input over
+       them: partition_19_eco1's one finding, at 229.3, was ``g_bank[0]``'s ``A_ADDR[0]``, which
+       OpenROAD's checker reads at 229.30 and allows to 28,272 for its driver's diffusion.
      - sign-off's antenna check, and the strict antenna probe on both levels' 2.0 GDS, recorded in
        the run records *Outline, trees and spare cells of release 2.0* (partition_17_eco1 and
-       top_23_eco1: nothing found) and *Clean build, sign-off and release runs of release 2.0*. Open:
-       on partition_19_eco1 the probe finds one gate inside ``g_bank[0]``'s SRAM, under its pins
-       ``A_MEN``, ``A_CLK`` and ``A_BIST_MEN``, at a cumulative ratio of 229.3 (partition_18_eco1 had
-       two, a hold delay cell 47 um from an output's port buffer at 203.7 and a gate inside
-       ``g_bank[1]``'s SRAM at 244.8), which the kit's deck, sign-off and the flow's repair pass;
-       top_24_eco1's GDS shows that gate alone and nothing at the top
+       top_23_eco1: nothing found) and *Clean build, sign-off and release runs of release 2.0*
+       (partition_18_eco1: two gates, 203.7 and 244.8; partition_19_eco1: one gate inside
+       ``g_bank[0]``'s SRAM at 229.3, and on top_24_eco1's GDS that gate alone; partition_20_eco1,
+       with 171 SRAM input diodes: nothing found)
    * - R4-7
      - Neither level has spare cells, so a fix after tape-out needs new base layers and no metal-only
        fix is possible.

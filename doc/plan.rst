@@ -577,7 +577,7 @@ Top cells (repeaters, RF distribution registers) may also stand in the channels.
 cells at the partition's mix of 24 um\ :sup:`2` per cell take about 242,000 um\ :sup:`2`.
 
 The partitions are placed with P0 and P1 in R0 and P2 and P3 in MY, so that every partition's signal
-pins face the top area. Over a partition the top has only TopMetal1, which runs north to south, so
+pins face the top area. The top routes nothing over a partition (see `Routing layers`_), so
 every east-west top net runs in the north or south channel and enters a 30 um channel to reach P0 or
 P3. Each of those channels carries the 106 signal nets of its outer partition upright, which takes
 most of its tracks (LR-1 in the design review). The outer channels therefore keep cell rows only
@@ -654,7 +654,12 @@ partition_17_eco1 and top_23_eco1 hold repair had put delay cells on 10 of those
 Routing layers
 ~~~~~~~~~~~~~~
 
-Partitions route Metal1 to Metal5. The top routes up to TopMetal1. TopMetal2 carries power only.
+Partitions route Metal1 to Metal5. The top routes up to TopMetal1 in its own area and channels, and
+over a partition on no routing layer: the partition's outline is an obstruction on Metal1 to Metal5
+(except a 2 um strip along its pin edge) and on TopMetal1, where the partition's supply pins lie.
+From release 2.0 the TopMetal1 obstruction covers the whole outline, since top_24 routed a clock net
+on TopMetal1 along ``u_beam3``'s edge into one of the top's own VDD straps. TopMetal2 carries power
+only.
 
 Power grid
 ~~~~~~~~~~

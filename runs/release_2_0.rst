@@ -7,10 +7,14 @@ clone's ``build`` is a link to an empty folder, and that command was the one com
 builds both levels from synthesis to their hand-off rounds, partition_19_eco1 and top_24_eco1, signs both off with
 ``--record``, since the main figures move against partition_17_eco1 and top_23_eco1, and runs every own check.
 
-This record was written while the run went on. It gives what had ended when it was written: both levels' builds, the
-partition's sign-off, its release run and strict antenna probe, and two own checks run by hand on the final layouts
-(below). The top's sign-off and the own checks of ``make signoff`` had not ended, nor the top's release run, and no
-figure of theirs is given here.
+That run gave partition_19_eco1 SIGNOFF PASS, and top_24_eco1 a sign-off that fails ``lvs`` on one short that the
+router left (below). The top's sign-off was stopped with the session before ``drc`` and the last checks had ended, and
+the own checks of that run and the top's release run did not start. Two fixes followed: the top keeps its routing off
+TopMetal1 over the partitions, and the partition's ECO round puts a diode beside each SRAM input that the strict
+antenna probe could find. A clean ``make signoff`` of the first fix alone (commit ``5e3f233``) was stopped in its
+partition's views stage, once the second fix had been proved on a copy of the partition. The layouts of release 2.0
+are then those of a working build of commit ``62d8a3e``, partition_20_eco1 and top_25_eco1, whose partition up to its
+final database is the clean build's own (section `Working build of release 2.0`_).
 
 Changes against partition_17 and top_23
 ---------------------------------------
@@ -194,11 +198,9 @@ Strict antenna probe
 
 The stricter copy of the kit's antenna deck (written at run time from the kit's deck as ``signoff help closing`` gives
 it, not kept) was run by KLayout on partition_19_eco1's GDS (11 minutes). It reports one gate, inside the SRAM of
-``g_bank[0]`` at (387.6, 1077.5 to 1079.1) um, under its pins ``A_MEN``, ``A_CLK`` and ``A_BIST_MEN``: a cumulative
-ratio of 229.3 against 200, most of it on Metal4 (178.5). The probe counts the macro's internal wiring with the route
-to its pin, and neither the kit's deck nor sign-off's antenna check, which passes, nor the flow's repair at a 40%
-margin sees it. The finding R4-6 of *ESCOLAR-FE design review* asked that the probe find nothing at either level, so
-it stays open at the partition. The top's GDS had not been written when this record was.
+``g_bank[0]`` at (387.6, 1077.5 to 1079.1) um: a cumulative ratio of 229.3 against 200, most of it on Metal4 (178.5),
+Metal2 next (49.2). The finding R4-6 of *ESCOLAR-FE design review* asked that the probe find nothing at either level, so
+it stayed open at the partition (section `SRAM input diodes`_).
 
 Partition release run
 ---------------------
@@ -233,18 +235,24 @@ The router's last report, after the ECO round as after the route stage, keeps on
         srcs: net:VDD net:partition_route_net_442
         bbox = (5701.4600, 1253.1800) - (5702.0000, 1254.8200) on Layer TopMetal1
 
-``partition_route_net_442`` joins two of the route buffers in the channel west of ``u_beam3``. The router took it up
-to TopMetal1 over ``u_beam3``'s edge, 4 um inside the partition, where its TopVia1 meets one of the partition's VDD pin
-shapes on TopMetal1. top_23's route had no such violation. The top's signal layers reach TopMetal1, and nothing keeps
-signals off that layer over the partitions, whose supply pins lie on it. The top's sign-off, still running when this
-record was written, fails ``lvs`` on it; 24 of its checks had passed by then, ``macros``, ``slack`` and ``clocks``
-among them (excerpt)::
+``partition_route_net_442`` joins two of the clock route buffers in the gap west of ``u_beam3``
+(``partition_route_441`` at (5691.9, 1196.5) um and ``partition_route_442`` at (5701.5, 1468.7) um), 272 um apart
+upright, where the gap's upright tracks on Metal2 and Metal4 are taken by the outer partition's pins. The router took
+it up to TopMetal1 and laid it along ``u_beam3``'s west edge, against one of the top's own VDD straps on that layer,
+which spans x 5,698.0 to 5,702.0 um, 0.6 um over the partition's outline (read by odb queries on the ECO database). In
+all, the top had 211 um of wire on TopMetal1, every micrometre of it over a partition. top_23's route had no such
+violation. The top's sign-off fails ``lvs`` on the short, and passes the 25 checks that had ended when it was stopped
+with the session (``lock`` to ``rtl`` and ``mutants``; ``drc``, ``routing``, ``levels``, ``goals`` and ``record`` had
+not ended) (excerpt)::
 
     FAIL  lvs          9 of 10 items passed, 1523 s
             fail shorts: 1 shorts: VDD [u_core_reset/metastable_reg_3/VDD (3469.92, 652.05)] with partition_route_net_442 [partition_route_442/A (5703.60, 1468.53)]
 
-top_24_eco1 is therefore not signed off. Signal routing must be kept off TopMetal1 over the partitions, and the top
-built and signed off again.
+top_24_eco1 is therefore not signed off. The fix (commit ``5e3f233``) is an obstruction on TopMetal1 over each
+partition's whole outline, made at the end of the top's grid stage, after pdngen has laid its TopVia2 onto the
+partitions' straps (``flow/escolar_fe/grid.tcl``, ROUTING OFF TOPMETAL1 OVER PARTITIONS). The obstruction over Metal1
+to Metal5 made at the floorplan keeps a 2 um strip along each partition's pin edge open, and that strip was where the
+short lay; on TopMetal1 the strip is not needed, since the partitions' pins are on Metal3 and Metal5.
 
 Own checks run by hand
 ----------------------
@@ -264,3 +272,139 @@ does, into folders of their own:
 
 The strict antenna probe on top_24_eco1's GDS (22.5 minutes) reports only the gate inside ``g_bank[0]``'s SRAM in the
 partition's cell, which the four copies share, and nothing at the top or across a partition's edge.
+
+SRAM input diodes
+-----------------
+
+The probe's gate lies under the SRAM's ``A_ADDR[0]`` pin. Its net, ``g_bank[0].u_arbiter/u_bank/net12876``, runs from
+the pin 37 um down on Metal2, 16 um on Metal3 and 174 um down on Metal4 to its driver, the repair buffer
+``load_slew12876`` (``sg13g2_buf_4``), without Metal5 (read from the wire in odb). ``check_antennas -verbose`` on that
+net reads a cumulative area ratio of 229.30 at Metal4, the probe's figure to the hundredth, and allows 28,272 there,
+because the kit's technology LEF raises the limit from 200 to 3,200 and beyond once a diffusion of 0.16 um\ :sup:`2`
+or more joins the net, and the driver's output has 1.41 um\ :sup:`2`. The probe gives that net no such credit, and the
+kit's deck, sign-off's antenna check and the flow's repair all give it.
+
+With every layer's limits taken at 60% of the kit's (the partition's 40% margin) and no diffusion credited, OpenROAD's
+checker finds 1,147 nets of partition_19's final database over them, on 171 SRAM inputs among other pins; at 200 the
+same reading finds 39 SRAM inputs and 563 pins in all. The probe finds none of the standard-cell gates among them, and
+in this release's builds it found gates inside SRAMs alone (partition_18_eco1's hold delay cell aside). The ECO round
+therefore gives a diode (``sg13g2_antennanp``, 2.0 um\ :sup:`2` of diffusion) to each SRAM input over the 60% reading,
+beside its pin beyond the halo, as it does for the SRAM input buffers, and routes those nets again (commit
+``62d8a3e``, ``flow/beam_partition/eco1.tcl``, SRAM INPUT DIODES). The reading runs on the round's input database in an
+``openroad`` process of its own (``flow/lib/antenna_no_credit.tcl``), since it changes the technology's antenna rules,
+and the round fails if that process writes no report or names a pin that the database lacks.
+
+On partition_19's final database, in a copy of the build folder with the round's parasitics extracted again, the round
+placed 171 diodes, 22.8 to 111.1 um from their pins (median 30.4 um), beside the same 5 SRAM input buffers and 57 hold
+buffers as partition_19_eco1, and routed 249 nets again with no violation, in 20 minutes at 6 threads. The strict
+probe on its GDS (11 minutes) finds nothing. That round is partition_20_eco1 below.
+
+Clean build that was stopped
+----------------------------
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` of commit ``5e3f233`` (the TopMetal1 obstruction alone) was started at
+03:12:35 UTC from a fresh clone into an empty build folder, and stopped at 04:15 in the partition's views stage, once
+the diodes had passed the probe, since the partition's ECO round was to change. Up to then its partition stages equal
+those of the clean build of ``537e95a``, which have the same inputs.
+
+Beside it, the top of commit ``5e3f233`` was built by hand from its grid stage on partition_19_eco1's views in a copy
+of the clean build's folder: the route stage's detailed routing and the ECO round's both ended with no violation
+(``route.drc.rpt`` and ``eco1.drc.rpt`` empty), where top_24's kept the short.
+
+Working build of release 2.0
+----------------------------
+
+partition_20_eco1 and top_25_eco1 come from ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+``62d8a3e`` whose build folder started with the partition's folder from the copy above: the clean build of ``537e95a``
+through the partition's final database (synthesis to GDS, with the same inputs as at ``62d8a3e``) and the ECO round of
+the section `SRAM input diodes`_, whose stamps match ``62d8a3e``'s files. ``make`` therefore ran the partition's views,
+its sign-off beside the top's whole build from synthesis, the top's sign-off, ``make handoff`` and the own checks,
+started at 04:15:57 UTC. It is not a clean build, and no clean build of ``62d8a3e`` has been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition_19_eco1
+     - partition_20_eco1
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks (``--record``)
+   * - setup (slow), hold (fast)
+     - +0.709 ns, +0.087 ns
+     - +0.726 ns (the same path), +0.087 ns
+   * - register clock-pin slew at typical
+     - 101.68 ps
+     - 101.64 ps (``g_window[1].u_window/phase[1]_reg``), none over 150 ps
+   * - port skew at slow, typical, fast
+     - 0.279, 0.234, 0.204 ns
+     - 0.279, 0.234, 0.204 ns, against 0.5 ns
+   * - cells (macros aside), cell area, utilization
+     - 31,162, 620,888 um\ :sup:`2`, 51.86%
+     - 31,336, 621,835 um\ :sup:`2`, 51.94% of 1,197,175 um\ :sup:`2`
+   * - ECO round
+     - 5 SRAM inputs buffered, 57 hold buffers, 2 diodes by the router's repair
+     - the same, with 171 SRAM input diodes, and 5 diodes by the router's repair
+   * - power in the full-load window (typical), IR VDD / VSS
+     - 39.78 mW (est.), 0.091% / 0.064%
+     - 39.78 mW (est.), 0.091% / 0.064%
+   * - mutants at sign-off, all modules and control
+     - 26 of 30, 17 of 20
+     - 26 of 30 (86.7%), 18 of 20 (90%)
+   * - strict antenna probe
+     - one gate at 229.3
+     - nothing
+
+The partition's views took 3.3 minutes and its sign-off 47.0 minutes at ``-j 6`` beside the top's build (04:19:26 to
+05:06:25).
+
+The partition's release run (``make build/release/beam_partition.status`` in the same clone, 35.6 minutes at ``-j 6``
+beside the top's sign-off) gives SIGNOFF FAIL on ``mutants`` alone, 29 checks pass: 25 of 30 by the design bench,
+with release 1.1's five survivors (19, 25, 26, 29 and 30, as in partition_19_eco1's release run above), and 18 of 20 in
+control.
+
+top_25 was built from synthesis on partition_20_eco1's views. Its route stage's detailed routing and its ECO round's
+ended with no violation, and the top has no wire on TopMetal1 at all (read by odb queries on the ECO database; the
+wires over the partitions lie on Metal2 to Metal4 in the pin strips). The top's sign-off took 48.2
+minutes at ``-j 14`` (05:26:40 to 06:14:51), beside the partition's release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_24_eco1 (clean build of ``537e95a``)
+     - top_25_eco1 (working build of ``62d8a3e``)
+   * - sign-off
+     - ``lvs`` FAIL on the short; 25 checks passed when it was stopped
+     - SIGNOFF PASS, 30 checks (``--record``)
+   * - router's violations after the route stage and the ECO round
+     - 1 short, both times
+     - none
+   * - route stage on the flow's own extraction: cells, cell area, setup, hold
+     - 13,522, 318,146 um\ :sup:`2`, -0.076 ns, -0.026 ns
+     - 13,522, 318,750 um\ :sup:`2`, -0.055 ns, -0.011 ns
+   * - ECO round
+     - no cell upsized (+1.315 ns on sign-off's extraction), 73 hold buffers, 2 diodes
+     - no cell upsized for setup (+1.105 ns), 3 drivers upsized for their limits, 41 hold buffers, 5 diodes
+   * - cells (partitions aside), cell area, share of the top's rows
+     - 13,597, 319,349 um\ :sup:`2`, 22.2%
+     - 13,568, 319,512 um\ :sup:`2`, 22.2%
+   * - setup (``func``, slow), hold (fast)
+     - not read (the run was stopped before its report)
+     - +1.313 ns (``u_result_merge/count[9]_reg`` to ``u_log_power/input_energy[13]_reg``), +0.042 ns
+       (``u_beam2/result_energy[36]`` to ``u_result_merge/input_word[90]_reg``)
+   * - register clock-pin slew at typical, port skew at slow
+     -
+     - 73.88 ps, 0.126 ns (``clk``) and 0.057 ns (``ring_clk``)
+   * - power in the full-load window (typical), with the partitions
+     -
+     - 164.35 mW (est.)
+   * - static IR drop, VDD / VSS
+     -
+     - 0.611% / 0.318%, against 1%
+   * - mutants at sign-off, all modules and control
+     - 26 of 30, 16 of 20
+     - 26 of 30 (86.7%), 16 of 20 (80%)
+   * - strict antenna probe on the GDS, partitions included
+     - the partition's one gate at 229.3
+     - nothing (22 minutes)

@@ -66,3 +66,8 @@ partition_18,beam_partition,route,31200,621417,51.9,-0.107,-0.11,-0.020,0,0,26.5
 partition_18_eco1,beam_partition,eco,31167,,,-0.324,,0.073,0,0,15.3,"ECO round of partition_18 without setup sizing (6 SRAM inputs buffered, 0 clock leaves split, 86 hold buffers); sign-off --record in that clean build: SIGNOFF FAIL on slack (setup -0.324 ns at slow, u_sweep_control/accumulate_first_reg to g_lane[2].u_lane/low_sum[25]_reg) and clocks (14 port registers 0.609 ns after the mean at slow, and a pending row under which nothing failed); build stopped; strict antenna probe: 2 gates (203.7, 244.8); slack columns from sign-off"
 partition_19,beam_partition,route,31098,619873,51.8,0.735,0.00,-0.023,0,0,39.7,"clean build of release 2.0 (commit 537e95a) at 6 threads: leaves, ungated gate buffers and distribution levels within macro regions; route stage beside a hand-run copy of itself; slack columns from own extraction under the flow's mode-free constraints"
 partition_19_eco1,beam_partition,eco,31162,620888,51.86,0.709,0.00,0.087,0,0,18.8,"ECO round of partition_19 (0 cells upsized at +0.442 ns on sign-off's extraction, 5 SRAM inputs buffered, 0 clock leaves split, 57 hold buffers); sign-off --record in the clean make signoff: SIGNOFF PASS, 29 checks; clock-pin slew 101.68 ps at typical, port skew 0.279 ns at slow; 39.78 mW, IR 0.091% (VDD) and 0.064% (VSS); slack columns from sign-off (setup at slow, hold at fast); strict antenna probe: 1 gate inside g_bank[0]'s SRAM at 229.3"
+top_24,escolar_fe,route,13522,318146,22.1,-0.076,-0.08,-0.026,0,1,33.5,"clean build of release 2.0 (commit 537e95a) at 8 threads on partition_19_eco1's views: clock port buffer 16.8 um from clk, 148 port nets kept from repair, 26 delay buffers in the core balance; one short left by the router (partition_route_net_442 against a top VDD strap on TopMetal1 at u_beam3's west edge); slack columns from own extraction under the flow's mode-free constraints"
+top_24_eco1,escolar_fe,eco,13597,319349,22.2,1.315,0.00,,0,1,36.2,"ECO round of top_24 (0 cells upsized at +1.315 ns on sign-off's extraction, 73 hold buffers, 2 diodes); the short stays; sign-off --record in the clean make signoff: lvs FAIL on that short, 25 checks passed when it was stopped (drc, routing, levels, goals and record had not ended); setup column from the round's sizing report"
+partition_20_eco1,beam_partition,eco,31336,621835,51.94,0.726,0.00,0.087,0,0,20.0,"ECO round of commit 62d8a3e on partition_19's final database (the clean build's): 171 SRAM input diodes beside their pins (no-credit antenna reading at 60% of the limits), 5 SRAM inputs buffered, 57 hold buffers, 5 router diodes, 249 nets routed again; sign-off --record in the working build of 62d8a3e: SIGNOFF PASS, 29 checks; clock-pin slew 101.64 ps at typical, port skew 0.279 ns at slow; 39.78 mW, IR 0.091% (VDD) and 0.064% (VSS); release run FAIL on mutants alone (25 of 30); strict antenna probe: nothing found; slack columns from sign-off (setup at slow, hold at fast)"
+top_25,escolar_fe,route,13522,318750,22.2,-0.055,-0.05,-0.011,0,0,31.7,"working build of release 2.0 (commit 62d8a3e) from synthesis at 8 threads on partition_20_eco1's views: TopMetal1 kept from the top's routing over every partition (no wire on TopMetal1), clock port buffer 16.8 um from clk, 148 port nets kept, 26 delay buffers in the core balance; slack columns from own extraction under the flow's mode-free constraints"
+top_25_eco1,escolar_fe,eco,13568,319512,22.2,1.313,0.00,0.042,0,0,24.9,"ECO round of top_25 (0 cells upsized for setup at +1.105 ns, 3 drivers upsized for limits, 41 hold buffers, 5 diodes); sign-off --record in the working build: SIGNOFF PASS, 30 checks; 164.35 mW with the partitions (est.), IR 0.611% (VDD) and 0.318% (VSS); every own check of make signoff passes; strict antenna probe: nothing found; slack columns from sign-off (setup at slow, hold at fast)"

@@ -19,12 +19,14 @@ Release 2.0 is an area derivative of release 1.1: the same RTL and testbench, bo
 again on an outline at 52% partition utilization, with spare cells, repeated clock trunks to the
 partitions, buffered reset trees and every port buffer beside its pin (*ESCOLAR-FE design plan*,
 Outline of release 2.0; run records *Outline, trees and spare cells of release 2.0* and *Clean
-build, sign-off and release runs of release 2.0*). Its layouts are those of the clean `make
-signoff SIGNOFF_FLAGS=--record` of commit `537e95a` (the commits after it change documents, run
-records and `signoff/pending` alone): partition_19_eco1, which that run signed off with **SIGNOFF
-PASS** (29 checks), and top_24_eco1, whose sign-off, the own checks of that run and the top's
-release run had not ended when this README was written. top_24_eco1's sign-off fails `lvs` on a
-short that the router left (Open, below), so release 2.0 is **not declared**.
+build, sign-off and release runs of release 2.0*). Its layouts are partition_20_eco1 and
+top_25_eco1 of `make signoff SIGNOFF_FLAGS=--record` in a working build of commit `62d8a3e` (the
+commits after it change documents, run records and `signoff/pending` alone). That run gave
+**SIGNOFF PASS at both levels** (partition 29 checks, top 30) and every own check passed. Its build
+folder started with the partition's databases of the clean build of commit `537e95a` up to the
+final one, whose inputs `62d8a3e` leaves unchanged, and with the partition's new ECO round, so it is
+not the run from a clean checkout that signs a design off. A clean `make signoff` of `62d8a3e` was
+started and had not ended when this README was written, so release 2.0 is **not declared**.
 
 Release 1.1 (top_21_eco1 with partition_15_eco1) stays **signed off** and **declared at commit
 `9e6481b` with one listed miss** (the partition's release mutant bar, 25 of 30). To rebuild it:
@@ -37,69 +39,65 @@ PASS at both levels (run record *Clean build, sign-off and release runs of relea
 
 ## Release 2.0 against release 1.1
 
-Release 1.1's figures are from the clean `make signoff` at commit `9e6481b`. Release 2.0's
-partition figures are from partition_19_eco1's sign-off run in the clean `make signoff` of commit
-`537e95a`. Its top figures are still those of top_23_eco1, the working build's top of the same
-outline on commit `22b3996` (placed on the partition's earlier views, and signed off with FAIL on
-`macros` and `levels`), until top_24_eco1's sign-off ends.
+Release 1.1's figures are from the clean `make signoff` at commit `9e6481b`, and release 2.0's
+from the working build's `make signoff` of commit `62d8a3e` (partition_20_eco1, top_25_eco1), its
+sign-off runs and own checks.
 
 | figure | release 1.1 | release 2.0 |
 |---|---|---|
 | die | 8,041.1 x 1,608.22 um, 12.93 mm<sup>2</sup> | 7,417.4 x 1,483.48 um, 11.00 mm<sup>2</sup> (14.9% less) |
 | partition outline | 1,589.28 x 1,508.22 um | 1,716.00 x 1,383.48 um |
 | channels | 30 um between the partitions of a pair, 50 um north and south | the same |
-| utilization, partition / top | 49.7% / 10.3% | 51.86% (partition_19_eco1) / 22.2% of the top's rows (top_23_eco1; the top's cells are 43.7% of the top area between the long edges) |
-| cells with spares, partition / top | 30,329 / 14,246 (no spares) | 31,162 (58 spare groups, partition_19_eco1) / 13,623 (33 spare groups, top_23_eco1) |
-| partition setup / hold (sign-off) | +0.688 / +0.063 ns | +0.709 / +0.087 ns (partition_19_eco1) |
-| partition clock-pin slew at typical, port skew at slow | within 150 ps, 0.5 ns | 101.68 ps, 0.279 ns (partition_19_eco1) |
-| top setup / hold (sign-off) | +0.737 / +0.037 ns | +1.047 / +0.058 ns (top_23_eco1) |
-| flat hold (fast) | +0.022 ns | +0.025 ns (top_24_eco1 with partition_19_eco1, flat timing by hand) |
-| power at full load, whole block (est.) | 161.7 mW | 164.8 mW (top_23_eco1); partition alone 39.78 mW (partition_19_eco1) |
-| idle / one beam, standard cells | 4.87% / 29.13% | 3.46% / 27.93% (top_23_eco1) |
-| IR drop at 1.25 x full load, levels summed, VDD / VSS | 1.02% / 0.53% | 0.874% / 0.497% (top_23_eco1 with partition_17_eco1) |
-| clk insertion / skew at the top (slow) | 4.15 / 0.39 ns | 3.94 / 0.30 ns (top_23_eco1) |
-| partition insertion / skew (slow) | 1.56 / 0.60 ns | 1.82 / 0.555 ns (partition_17_eco1; aim 0.35 ns) |
-| slew at the partition clock pins (slow) | up to 0.84 ns (`u_beam3`) | 0.028 ns at every pin (top_23_eco1) |
-| port buffers, farthest from its pin | top 23.1 um, partition 71.2 um | top 20.3 um, partition 10.7 um (top_24_eco1, partition_19_eco1, own script by hand) |
-| strict antenna probe | partition 205.3 and 201.3 against 200, top none | one gate inside `g_bank[0]`'s SRAM of the partition at 229.3; nothing at the top (partition_19_eco1, top_24_eco1) |
+| utilization, partition / top | 49.7% / 10.3% | 51.94% / 22.22% of the top's rows |
+| cells with spares, partition / top | 30,329 / 14,246 (no spares) | 31,336 (58 spare groups) / 13,568 (33 spare groups) |
+| partition setup / hold (sign-off) | +0.688 / +0.063 ns | +0.726 / +0.087 ns |
+| partition clock-pin slew at typical, port skew at slow | within 150 ps, 0.5 ns | 101.64 ps, 0.279 ns |
+| top setup / hold (sign-off) | +0.737 / +0.037 ns | +1.313 / +0.042 ns |
+| flat hold (fast) | +0.022 ns | +0.024 ns |
+| power at full load, whole block (est.) | 161.7 mW | 164.35 mW; partition alone 39.78 mW |
+| idle / one beam, standard cells | 4.87% / 29.13% | 3.44% / 27.91% |
+| IR drop at 1.25 x full load, levels summed, VDD / VSS | 1.02% / 0.53% | 0.878% / 0.477% |
+| clk insertion / skew at the top (slow) | 4.15 / 0.39 ns | 3.65 (3.54 to 3.77) / 0.232 ns |
+| partition insertion / skew (slow) | 1.56 / 0.60 ns | 1.86 / 0.469 ns (aim 0.35 ns) |
+| slew at the partition clock pins (slow) | up to 0.84 ns (`u_beam3`) | 0.028 ns at every pin |
+| port buffers, farthest from its pin | top 23.1 um, partition 71.2 um | top 20.3 um, partition 10.7 um |
+| strict antenna probe | partition 205.3 and 201.3 against 200, top none | nothing at either level |
 
 ## Targets and results of release 2.0
 
-Partition figures are from partition_19_eco1's sign-off run in the clean `make signoff` of commit
-`537e95a`. Top figures and those of the own checks are from top_23_eco1 and partition_17_eco1
-(working build, flow of commit `22b3996`, run record *Outline, trees and spare cells of release
-2.0*), marked so, until the clean run's top sign-off and own checks end.
+Figures are from partition_20_eco1 and top_25_eco1, in the working build's `make signoff` of
+commit `62d8a3e` (sign-off runs with `--record`, then every own check), unless a row names
+another run.
 
 | target | limit | result | source |
 |---|---|---|---|
-| bench on RTL | pass | top: 10 of 10 runs (top_23_eco1); partition: 11 of 11 runs of its suite | both sign-off runs |
+| bench on RTL | pass | top: 10 of 10 runs; partition: 11 of 11 runs of its suite | both sign-off runs |
 | bench on synthesized and final netlists | pass | pass at both levels | both sign-off runs, gatesim |
 | ensemble cycles | at most 46,000 | 45,035 | bench run `workload` |
 | coverage | 90% of lines and branches | partition 98.9% lines, 98.5% branches by its design bench; top 99.3% lines, 98.8% branches | both sign-off runs |
-| mutants | 85% of 30, 70% of 20 in control (a release counts the design bench alone) | partition 26 of 30 (86.7%) and 17 of 20 (85% by the design bench alone) at sign-off; top 26 of 30 (86.7%), 16 of 20 (80%) (top_23_eco1) | both sign-off runs |
-| cells | partition at most 36,000, top at most 20,000 (locked) | 23,543 synthesized, 31,162 placed (partition); 8,756 synthesized, 13,623 placed (top_23_eco1) | sign-off, size and placement |
+| mutants | 85% of 30, 70% of 20 in control (a release counts the design bench alone) | partition 26 of 30 (86.7%) and 18 of 20 at sign-off, 25 of 30 by the design bench alone in its release run; top 26 of 30 (86.7%), 16 of 20 (80%) | both sign-off runs, the partition's release run |
+| cells | partition at most 36,000, top at most 20,000 (locked) | 23,543 synthesized, 31,336 placed (partition); 8,756 synthesized, 13,568 placed (top) | sign-off, size and placement |
 | die area | partition at most 2,400,000 um<sup>2</sup>, top at most 12,940,000 um<sup>2</sup> (locked) | 2,374,052 and 11,003,565 um<sup>2</sup> | sign-off, goals |
 | die | 5:1, outer channels at most 30 um | 7,417.4 x 1,483.48 um, 30 um channels | *ESCOLAR-FE design plan*, Outline of release 2.0 |
-| partition utilization | 52% | 51.86% (620,888 um<sup>2</sup> of cells with spares over 1,197,175 um<sup>2</sup>) | cell area of partition_19_eco1's sign-off; `make check-clock-figures` holds it within half a point (ran on partition_17_eco1: 51.87%) |
-| partition setup, hold | no negative slack | setup +0.709 ns (slow), hold +0.087 ns (fast), every mode | partition sign-off |
-| partition clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 101.68 ps, 0.279 ns at slow | partition sign-off, clocks |
+| partition utilization | 52% | 51.94% (621,835 um<sup>2</sup> of cells with spares over 1,197,175 um<sup>2</sup>) | `make check-clock-figures` |
+| partition setup, hold | no negative slack | setup +0.726 ns (slow), hold +0.087 ns (fast), every mode | partition sign-off |
+| partition clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 101.64 ps, 0.279 ns at slow | partition sign-off, clocks |
 | partition slew, capacitance, fanout, DRC, LVS, antenna, routing, crossings, equivalence, IR, grid | clean | pass (DRC without density); IR 0.091% (VDD), 0.064% (VSS) against 0.6% | partition sign-off |
 | partition power, full-load window | | 39.78 mW with SRAMs (est.) | partition sign-off |
-| top checks | clean | **top_24_eco1 fails `lvs`** (one short of VDD with a partition route net on TopMetal1); its sign-off was still running, with 24 checks passed, `macros`, `slack` and `clocks` among them | top sign-off |
-| top setup, hold | no negative slack | setup +1.047 ns (func, slow), hold +0.058 ns (fast) (top_23_eco1) | top sign-off |
-| top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.613% (VDD) and 0.322% (VSS) against 1%; 164.78 mW at full load with the partitions (est.) (top_23_eco1) | top sign-off |
-| idle power, standard cells | at most 15% of full load | 3.46% (top_23_eco1) | `make check-power` |
-| one-beam power, standard cells | at most 38% of full load | 27.93% (top_23_eco1) | `make check-power` |
-| SRAM select toggles, idle or disabled beam | none | 0 and 0 (top_23_eco1) | `make check-sram-select` |
+| top setup, hold | no negative slack | setup +1.313 ns (func, slow), hold +0.042 ns (fast), every mode | top sign-off |
+| top clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 73.88 ps; 0.126 ns (`clk`) and 0.057 ns (`ring_clk`) at slow | top sign-off, clocks |
+| top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.611% (VDD) and 0.318% (VSS) against 1%; 164.35 mW at full load with the partitions (est.) | top sign-off |
+| idle power, standard cells | at most 15% of full load | 3.44% | `make check-power` |
+| one-beam power, standard cells | at most 38% of full load | 27.91% | `make check-power` |
+| SRAM select toggles, idle or disabled beam | none | 0 and 0 | `make check-sram-select` |
 | flops behind clock gates | at least 90% | 98.99% | `make check-gating` |
-| scan flush, four-state reset, memory BIST on the final netlist | pass | pass (top_23_eco1) | `make check-scan`, `check-xreset`, `check-bist-netlist` |
-| TopMetal2 spacing (TM2.bR), IR maps at 1.25 x full load | 5 um, 2% per rail | pass, 0.874% (VDD), 0.497% (VSS) (top_23_eco1) | `make check-tm2-spacing`, `check-ir-maps` |
-| flat timing over both levels, views against flat | no negative slack, no pin more optimistic | pass: hold +0.025 ns (fast, every mode), setup +0.447 ns (func, slow); views minus flat at most -0.011 / -0.015 ns at slow (top_24_eco1 with partition_19_eco1) | `make check-flat-timing`, run by hand on the clean build |
-| top view's clock-tree arcs against flat timing | within 0.01 ns | within 0.0032 ns (3.0243 against 3.0265 ns earliest at slow; top_23_eco1 was 0.013 ns off) | `make check-flat-timing`, run by hand on the clean build |
-| slew at each partition clock pin | 0.3 ns at slow | 0.028 ns at every pin (top_23_eco1) | `make check-clock-figures` |
-| port buffer beside each signal pin | 30 um at both levels | pass: top at most 20.3 um, partition 10.7 um (top_23_eco1 had 9 inputs behind hold delay cells up to 37.2 um away) | `scripts/port_buffers.py` by hand on the clean build, as `make check-port-buffers` runs it |
-| spare cells | about 1% of each level's cells | partition 58 groups, 0.949% (partition_17_eco1); top 33 groups, 1.049% (top_23_eco1) | `make check-spare-cells` |
-| strict antenna probe | nothing over 200 | **partition_19_eco1: one gate inside `g_bank[0]`'s SRAM at 229.3**; top_24_eco1: that gate alone, nothing at the top | probe, run record |
+| scan flush, four-state reset, memory BIST on the final netlist | pass | pass | `make check-scan`, `check-xreset`, `check-bist-netlist` |
+| TopMetal2 spacing (TM2.bR), IR maps at 1.25 x full load | 5 um, 2% per rail | pass, closest wide pair 7.28 um; 0.878% (VDD), 0.477% (VSS) | `make check-tm2-spacing`, `check-ir-maps` |
+| flat timing over both levels, views against flat | no negative slack, no pin more optimistic | pass: hold +0.024 ns (fast, every mode, the paths out of the partitions the worst), setup +0.465 ns (func, slow); views minus flat at most -0.0106 / -0.0148 ns at slow, setup / hold | `make check-flat-timing` |
+| slew at each partition clock pin | 0.3 ns at slow | 0.028 ns at every pin | `make check-clock-figures` |
+| port buffer beside each signal pin | 30 um at both levels | pass: top at most 20.3 um, partition 10.7 um | `make check-port-buffers` |
+| spare cells | about 1% of each level's cells | partition 58 groups, 0.948%; top 33 groups, 1.049% | `make check-spare-cells` |
+| strict antenna probe | nothing over 200 | nothing at either level (partition_20_eco1's GDS, and top_25_eco1's, which holds the partitions) | probe, run record |
 
 ## Status
 
@@ -115,7 +113,7 @@ sign-off and release runs of release 2.0*):
   7,417.4 x 1,483.48 um, 5:1 with 30 um channels and 14.9% smaller than release 1.1's. The
   pin-side bank column stands 20 um from the far one, and the RF and result pins lie beside the
   two pockets that this leaves, which hold the write path and the result FIFO (DR-12).
-  partition_19_eco1 is at 51.86%.
+  partition_20_eco1 is at 51.94%.
 - Spare cells: groups of seven gates and two tie cells, fixed on free sites at the place stage
   (DR-13), listed and checked by `make check-spare-cells`.
 - Port buffers are fixed beside their pins before legalization at both levels, and from the tree
@@ -127,41 +125,38 @@ sign-off and release runs of release 2.0*):
 - The partition's clock tree has a trunk buffer, 4-load distribution, sized gate buffers and no
   delay cell in its ungated branches, and its leaves, ungated gate buffers and distribution levels
   are grouped within the regions that the SRAMs leave. Its ECO round sizes for setup on sign-off's
-  extraction, buffers SRAM inputs over 90% of their slew limit and splits clock leaves over
+  extraction, buffers SRAM inputs over 90% of their slew limit, puts a diode beside each SRAM input
+  that is over the antenna margin when no diffusion is credited, and splits clock leaves over
   0.19 ns at slow.
-- Antenna repair keeps a 40% margin in the partition.
-- The partition of release 2.0, partition_19_eco1, is signed off: SIGNOFF PASS with 29 checks in
-  the clean `make signoff` of commit `537e95a`.
+- The top routes nothing on TopMetal1 over a partition (top_24_eco1's one short was a clock route
+  net on TopMetal1 against a top VDD strap at `u_beam3`'s edge).
+- Antenna repair keeps a 40% margin in the partition, and the strict antenna probe finds nothing
+  on either level's GDS (R4-6).
+- Both levels of release 2.0 pass sign-off and every own check in the working build of commit
+  `62d8a3e` (partition_20_eco1, top_25_eco1).
 
 Open:
-- Release 2.0 is **not declared**. The clean `make signoff` of commit `537e95a` was still running
-  when this was written: top_24_eco1's sign-off (started 02:19 UTC), the own checks after it and the
-  top's release run had not ended. Three earlier clean builds were stopped on misses of the
-  partition (port skew 0.609 ns at slow, setup -0.324 ns), which the flow of `537e95a` fixes (run
-  record *Clean build, sign-off and release runs of release 2.0*).
-- The router's last report on top_24_eco1 keeps one short, VDD against `partition_route_net_442` on
-  TopMetal1 at (5701.46, 1253.18) um: that net climbed to TopMetal1 over `u_beam3`'s edge, where the
-  partition's VDD pins lie on that layer. The top's sign-off, still running, fails `lvs` on it (24
-  checks had passed, `macros`, `slack` and `clocks` among them), a row in `signoff/pending`. The top's
-  signal routing must be kept off TopMetal1 over the partitions (an obstruction on that layer over
-  each partition's outline before global routing), and the top built and signed off again.
-- The partition's release run of the clean build gives SIGNOFF FAIL on `mutants` alone (25 of 30
-  by the design bench, 83.3% against 85%, release 1.1's five survivors); every other release bar
-  passes, `clocks` included.
-- The strict antenna probe finds one gate inside `g_bank[0]`'s SRAM of partition_19_eco1 at a
-  cumulative ratio of 229.3 against 200 (finding R4-6 asked for none). The kit's deck, sign-off's
-  antenna check and the flow's repair at a 40% margin pass it; the probe counts the macro's own
-  wiring with the route to its pin. A diode beside that pin, or a shorter route, is the fix for a
-  next build.
-- The partition's clock skew: 0.555 ns at slow on partition_17_eco1 against the aim of 0.35 ns
-  (0.60 ns in release 1.1); `make check-clock-figures` gives partition_19_eco1's when it runs.
+- Release 2.0 is **not declared**, since no `make signoff` from a clean checkout of `62d8a3e` has
+  ended. The working build's partition stages up to the final database were those of the clean
+  build of `537e95a` (same inputs), and its partition ECO round was run in a copy of that build
+  folder. A clean `make signoff SIGNOFF_FLAGS=--record` of `62d8a3e` was started at 05:42 UTC
+  beside the working build's last runs and had not ended when this was written; it must repeat
+  partition_20_eco1 and top_25_eco1 (the GDS checksums are in the run record) with SIGNOFF PASS at
+  both levels. The clean build of `537e95a` ended with top_24_eco1 failing `lvs` on the short
+  above, and a clean build of `5e3f233` was stopped in the partition's views stage (run record
+  *Clean build, sign-off and release runs of release 2.0*).
+- The partition's release run gives SIGNOFF FAIL on `mutants` alone (25 of 30 by the design bench,
+  83.3% against 85%, release 1.1's five survivors); every other release bar passes. The top's
+  release run of the working build had not ended when this was written.
+- The partition's clock skew is 0.469 ns at slow on partition_20_eco1 against the aim of 0.35 ns
+  (0.60 ns in release 1.1, 0.555 ns on partition_17_eco1).
 - Density in DRC was not checked in any run.
 
 Known weaknesses:
 - The partition's timing view gives each arc its late delay only, since OpenSTA reads one arc of a
   kind between two pins. Its early behaviour reaches the top as an early derate of the partition's
   model per corner (0.913 slow, 0.907 typical, 0.901 fast), derived from the early share that each
-  view of partition_17_eco1 states, with 0.005 of guard band. partition_19_eco1's views state
+  view of partition_17_eco1 states, with 0.005 of guard band. partition_20_eco1's views state
   higher shares (0.9686, 0.9617, 0.9557), which give 0.915, 0.908 and 0.902 by the same rule, so
   the derates stand with a little more band; flat timing fails where they no longer cover it.
 - Three gated groups of the partition have gate buffers beside their gates that drive leaves on
@@ -169,8 +164,12 @@ Known weaknesses:
 - The partition's ECO round sees the nets that it changes without wires (EST-0027), because this
   OpenROAD stops a repair on a mix of estimated and extracted parasitics (EST-0104). A split clock
   leaf would therefore get 0.12 ns more hold uncertainty in its hold repair (none was split in
-  partition_19_eco1). `repair_timing`'s own size-up move crashed on a routed database here, so both
+  partition_20_eco1). `repair_timing`'s own size-up move crashed on a routed database here, so both
   levels' setup sizing is the project's own loop (`flow/lib/sizing.tcl`).
+- The SRAM input diodes rest on OpenROAD's antenna reading with the diffusion credit removed, which
+  flags 171 SRAM inputs and about a thousand other pins of the partition; the strict probe found
+  only SRAM gates in this release's builds, so the standard-cell pins get no such diode. The diodes
+  stand 22.8 to 111.1 um from their pins once legalized.
 - The reset trees' leaves are `sg13g2_buf_2` cells over scattered registers; in partition_17 one
   drove 0.312 pF at 0.99 ns of slew at slow, inside the kit's 2.5 ns, with +0.68 ns of recovery slack.
 - The top's spare groups stand in the top area and the channels, none in the 30 um gaps beside the
@@ -178,25 +177,29 @@ Known weaknesses:
   group. Every spare and its tie nets carry `dont_touch`, which a metal-only ECO must clear first,
   and so do the nets between ports and their buffers.
 - The top's core tree is delayed by the tree builder by about the partitions' latest register
-  arrival, and the trunks then take delay buffers to meet it (26 in top_23), so `clk` reaches the
-  top's registers 3.94 ns after the port (top_23_eco1).
+  arrival, and the trunks then take delay buffers to meet it (26 in top_25), so `clk` reaches the
+  top's registers 3.54 to 3.77 ns after the port at slow (top_25_eco1).
 - The views' recovery check on `rst_n` counts without the partition's clock insertion, for the
   top's absolute bound on its reset bypass in `shift`, so in `func` it reads pessimistic at slow. The
   top's view keeps `write_timing_model`'s checks for its resets, `test_mbist_start` and the static
   test controls.
 - The flow's mode-free constraints time the scan inputs at the core period. The top's ECO round
-  reads them at -0.08 ns and sizes with the scan inputs held low, as the functional and BIST modes
-  hold them; sign-off times them only in the shift mode.
+  sizes with the scan inputs held low, as the functional and BIST modes hold them, and after its
+  hold buffers reads a worst setup slack of -0.22 ns under those constraints (top_25_eco1; -0.08 ns
+  in top_24's round), which was not traced to its path; sign-off times the scan inputs only in the
+  shift mode and reads +1.313 ns in `func` and +2.393 ns in `shift` at slow.
 - Four mutants of the partition's draw survive even with the extra bench, and five by the design
-  bench alone in release 1.1, none of which changes what reaches a port (run records *Partition
+  bench alone in a release run, none of which changes what reaches a port (run records *Partition
   mutant draw at a release* and *Release runs of both levels*).
 - The refill proof covers one bank and its two windows, with the other six windows as a free input.
 - The own power figures come from zero-delay simulation, so glitch power is not counted.
 - The partition bench repeats the top bench's reference arithmetic (gate energies and the peak
   rule) rather than sharing it.
 - `duplicates` lists the reset tree's grouping loop (`flow/lib/trees.tcl`) as the clock tree's
-  (`flow/lib/clock.tcl`), and the check scripts' closing lines; they were left, since a change to
-  either library restarts the built layouts.
+  (`flow/lib/clock.tcl`), the check scripts' closing lines, and the SRAM input diodes' placement
+  beside the SRAM input buffers' in the partition's ECO round (`flow/beam_partition/eco1.tcl`);
+  they were left, since a change to either library or to the round restarts the built layouts.
+
 ## Use
 
 Tools: the `signoff` command (the project's sign-off; it must be installed), Yosys with
