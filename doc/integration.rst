@@ -18,13 +18,23 @@ testbench are release 1.1's, and both levels are laid out again on a smaller out
 partition at 52% utilization (*ESCOLAR-FE design plan*, Outline of release 2.0). Each level now
 carries spare cells for a metal-only change, the top's clock trunks are repeated up to every
 partition clock pin, both resets are buffered trees, and the flow fixes every signal port's buffer
-beside its pin at both levels. The figures below come from the working build of release 2.0, the
-partition partition_17 with its ECO round partition_17_eco1 and the top top_23. The layouts of
-release 2.0 are those of its clean build (commit ``537e95a``), partition_19_eco1 and top_24_eco1,
-on the same outline, pins and taps; partition_19's place stage is partition_17's to the byte, and its
-clock tree, port nets and ECO round changed (run record *Clean build, sign-off and release runs of
-release 2.0*). The die is shorter, so the beamformer and the Doppler back end see new pin and tap
-positions, which `Outline and abutment`_, `Pins`_ and `Supply`_ give beside release 1.1's.
+beside its pin at both levels. The die is shorter, so the beamformer and the Doppler back end see new
+pin and tap positions, which `Outline and abutment`_, `Pins`_ and `Supply`_ give beside release
+1.1's.
+
+The layouts of release 2.0 are partition_20_eco1 and top_25_eco1, from a working build of commit
+``62d8a3e`` (run record *Clean build, sign-off and release runs of release 2.0*, section Working
+build of release 2.0). That build is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+whose build folder started with the partition's folder of the clean build of commit ``537e95a``.
+That folder held the partition from synthesis to its final database, made from the same inputs,
+and the partition ECO round that commit ``62d8a3e`` adds. partition_20 is therefore partition_19 of
+the clean build up to its final database, and partition_17 at its place stage. Its ECO round is
+partition_19_eco1's with 171 antenna diodes (``sg13g2_antennanp``) added beside SRAM inputs. top_25
+was built from synthesis on partition_20_eco1's views. It is top_24 with an obstruction on TopMetal1
+over each partition's outline, made in the top's grid stage. The sign-off runs of that build give
+SIGNOFF PASS at both levels, with 29 checks passed at the partition and 30 at the top. It is not a
+clean build. A clean ``make signoff`` of commit ``62d8a3e`` had not ended when this note was
+written, so no clean build has yet repeated these layouts.
 
 Release 1.1 stays buildable for a chip that keeps its outline. It was declared at commit ``9e6481b``
 with one listed miss, with the partition's layout partition_15_eco1 and the top's top_21_eco1, and
@@ -43,14 +53,16 @@ hold +0.022 ns at the fast corner (+0.031 ns on paths out of the partitions) and
 and the partition's views read no pin's slack above the flat one (``make check-flat-timing`` on
 top_21_eco1).
 
-Every figure below names the run that it comes from. The sections on the outline, the pins, the
-taps and the spare cells give release 2.0's layout. The sections on timing views, IR share, clocks,
-port timing, power and what was run still give release 1.1's figures (top_21_eco1 with
-partition_15_eco1), since release 2.0's clean build and hand-off had not ended when this note was
-written; its figures so far are in the run records *Outline, trees and spare cells of release 2.0*
-and *Clean build, sign-off and release runs of release 2.0*. Figures
-that rest on the SRAM macros' Liberty views, which are abstract models with power at the typical
-corner only, are estimates and are marked "est.".
+Every own check of the working build also passes on release 2.0's layouts. Flat timing gives hold
++0.024 ns at the fast corner in every mode, on paths out of the partitions too, and setup +0.465 ns
+at slow, and the partition's views read no pin's slack above the flat one (``make
+check-flat-timing`` on top_25_eco1 with partition_20_eco1).
+
+Every figure below names the run that it comes from. Release 2.0's figures are those of
+partition_20_eco1 and top_25_eco1, from the sign-off runs and own checks of the working build above,
+unless a row names an earlier layout of the same outline. Release 1.1's are those of top_21_eco1 with
+partition_15_eco1. Figures that rest on the SRAM macros' Liberty views, which are abstract models
+with power at the typical corner only, are estimates and are marked "est.".
 
 
 Hand-off views
@@ -111,22 +123,53 @@ hold constraints). A chip reads the views as follows.
 .. list-table::
    :header-rows: 1
 
-   * - figure, partition_15_eco1
+   * - figure
+     - run
      - slow
      - typical
      - fast
+   * - early share stated by the top's view, for the chip
+     - top_25_eco1
+     - 0.9619
+     - 0.9564
+     - 0.9514
    * - early share stated by the partition's view
+     - partition_15_eco1
      - 0.9644
      - 0.9573
      - 0.9511
-   * - early derate of the partition's model in the top's constraints (0.95 x share - 0.005)
+   * - early share stated by the partition's view
+     - partition_20_eco1
+     - 0.9686
+     - 0.9617
+     - 0.9557
+   * - early derate of the partition's model in the top's constraints (0.95 x share - 0.005), release
+       1.1
+     - from partition_15_eco1
      - 0.911
      - 0.904
      - 0.898
-   * - late derate of the partition's model (1.05 + 0.01)
+   * - early derate of the partition's model in the top's constraints, release 2.0
+     - from partition_17_eco1
+     - 0.913
+     - 0.907
+     - 0.901
+   * - the same rule on partition_20_eco1's shares, for comparison
+     - partition_20_eco1
+     - 0.915
+     - 0.908
+     - 0.902
+   * - late derate of the partition's model (1.05 + 0.01), both releases
+     -
      - 1.06
      - 1.06
      - 1.06
+
+Release 2.0's constraints keep the early derates derived from partition_17_eco1's views, and they
+were not changed for partition_20_eco1. Its views state higher shares, so the derates in the
+constraints stand 0.002 (slow) and 0.001 (typical, fast) below what the rule gives, which only adds
+guard band. ``make check-flat-timing`` on top_25_eco1 with partition_20_eco1 confirms that they still
+cover the views.
 
 ``make check-flat-timing`` times the top on the partition's views beside its flat timing, in every
 mode and at every corner, and fails where any partition pin reads a setup or hold slack on the views
@@ -183,11 +226,16 @@ release 2.0.
      - top_23 with partition_17_eco1
 
 The 2.0 figures are read from the databases of top_23's floorplan and grid stages, which agree, and
-from partition_17_eco1's.
+from partition_17_eco1's. The LEF views of top_25_eco1 and partition_20_eco1 give the same die and
+partition sizes.
 
 The block routes signals on Metal1 to TopMetal1 and keeps TopMetal2 for its supply grid over the
-whole outline. The LEF carries those shapes as obstructions. We have not checked any chip route across
-the block, so the chip should route around it.
+whole outline. In release 2.0 the top routes nothing over a partition. Its obstructions cover each
+partition on Metal1 to Metal5, except a 2 um strip along the partition's pin edge where the top's
+wires reach the pins, and on TopMetal1 over the whole outline. The top's signal wires therefore lie
+in the top area, the channels and the pin strips, and top_25_eco1's sign-off counts no wire on
+TopMetal1 at all. The LEF carries the block's shapes as obstructions. We have not checked any chip
+route across the block, so the chip should route around it.
 
 
 Pins
@@ -245,13 +293,19 @@ both releases. The spans give the first and last pin centre.
      -
 
 Release 1.1's pin places are from the layout of top_21_eco1, and release 2.0's from the floorplan and
-grid databases of top_23, which agree. The west pins in the south channel keep their places, and
-those in the north channel move down by 123.90 um with the north edge. In top_21_eco1 the signal
-inputs present at most 0.0073 pF, ``clk`` 0.2094 pF and ``ring_clk`` 0.2303 pF at the slow corner
-(its Liberty views), and the outputs at most 0.0027 pF. Every signal pin of top_21_eco1 meets its
-port buffer, or the hold delay cell in front of it, within 23.1 um (``make check-port-buffers``). The
-constraints assume an ``sg13g2_buf_4`` driving every input and 20 fF on every output, so the chip
-should buffer its side of each port close to the pin.
+grid databases of top_23, which agree. top_25_eco1's LEF view gives every pin of the table at the
+same place. The west pins in the south channel keep their places, and those in the north channel move
+down by 123.90 um with the north edge.
+
+At the slow corner (each layout's Liberty views) the signal inputs of top_25_eco1 present at most
+0.0064 pF, ``clk`` 0.0196 pF and ``ring_clk`` 0.2195 pF, and its outputs at most 0.0025 pF. ``clk``
+is lower than in release 1.1 because one buffer at the pin now takes every load of the port. In
+top_21_eco1 the signal inputs present at most 0.0073 pF, ``clk`` 0.2094 pF and ``ring_clk``
+0.2303 pF, and the outputs at most 0.0027 pF. Every signal pin of top_25_eco1 meets an
+``sg13g2_buf_4`` port buffer within 20.3 um (``make check-port-buffers``), where top_21_eco1 met its
+port buffer, or the hold delay cell in front of it, within 23.1 um. The constraints assume an
+``sg13g2_buf_4`` driving every input and 20 fF on every output, so the chip should buffer its side of
+each port close to the pin.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -290,7 +344,8 @@ plan*, Pins), where release 1.1 had all three groups in the band.
      - 262.92 to 325.92, beside the south pocket
 
 In partition_17_eco1 the control group stands in two runs, ``test_mode`` and ``test_scan_in[1:0]``
-at 357.42 to 361.62 um and the other 14 pins at 678.72 to 706.02 um.
+at 357.42 to 361.62 um and the other 14 pins at 678.72 to 706.02 um. partition_20_eco1's LEF view
+gives every pin of the table at the same place.
 
 
 Supply
@@ -324,7 +379,7 @@ both releases.
      - 1,473.48 to 1,483.48
    * - run
      - top_21_eco1
-     - top_23, grid stage
+     - top_23, grid stage, and the same in top_25_eco1's LEF view
 
 Inside the outline each tap continues as a 30 um TopMetal2 line across its rail's first strap over
 the partitions. The grid stage lays the taps and these lines together with the straps, so the top
@@ -366,7 +421,8 @@ Spacing rule for the chip's grid
 
 The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run side
 by side for over 50 um. The block meets it on its own (no violation, closest wide pair 7.28 um,
-``make check-tm2-spacing`` on top_21_eco1), and the chip's grid must keep it against the block.
+``make check-tm2-spacing`` on top_25_eco1 and on top_21_eco1), and the chip's grid must keep it
+against the block.
 
 - A chip line that feeds a ``VDD`` tap and one that feeds the ``VSS`` tap beside it must stay 5 um
   apart wherever they run side by side for over 50 um. The taps themselves leave 10 um.
@@ -395,6 +451,14 @@ them.
      - ``VSS``
      - run
    * - partition, pins to cells, full load (est.)
+     - 1.093 mV, 0.091%
+     - 0.771 mV, 0.064%
+     - partition_20_eco1
+   * - partition, pins to cells, 1.25 x full load (est.)
+     - 0.114%
+     - 0.080%
+     - partition_20_eco1
+   * - partition, pins to cells, full load (est.)
      - 1.183 mV, 0.099%
      - 0.753 mV, 0.063%
      - partition_15_eco1
@@ -407,8 +471,12 @@ them.
      - 24.0 mV, 2%
      -
 
-The partition's worst ``VDD`` point lies at a port buffer on its pin edge, and its worst ``VSS``
-point at a buffer of the SRAM clock trunk in the middle of the band.
+The full-load figures of partition_20_eco1 are those of its sign-off run, and the 1.25 x figures
+come from ``make check-ir-maps``. In partition_20_eco1 the worst ``VDD`` point lies at the clock
+buffer ``clkbuf_gate_210`` at (448.56, 609.09) um, and the worst ``VSS`` point at the hold buffer
+``u_root_gate/hold15004`` beside the pin edge at (1,706.12, 702.87) um. In partition_15_eco1 the
+worst ``VDD`` point lay at a port buffer on its pin edge, and the worst ``VSS`` point at a buffer of
+the SRAM clock trunk in the middle of the band.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +485,23 @@ point at a buffer of the SRAM clock trunk in the middle of the band.
      - ``VDD``
      - ``VSS``
      - run
+   * - top, taps to partition pins, full load (est.)
+     - 7.336 mV, 0.611%
+     - 3.812 mV, 0.318%
+     - top_25_eco1
+   * - both levels, worst points added, 1.25 x full load (est.)
+     - 10.536 mV, 0.878%
+     - 5.729 mV, 0.477%
+     - top_25_eco1 with partition_20_eco1
+   * - worst point with both levels added along a path into a partition, 1.25 x full load (est.), which
+       is also the map's worst point
+     - 0.866%, in ``u_beam2``
+     - 0.474%, in ``u_beam1``
+     - top_25_eco1 with partition_20_eco1
+   * - largest current in one segment of the top's grid, full load (est.)
+     - 30.51 mA
+     - 21.92 mA
+     - top_25_eco1
    * - top, taps to partition pins, full load (est.)
      - 8.578 mV, 0.715%
      - 4.318 mV, 0.360%
@@ -438,12 +523,17 @@ point at a buffer of the SRAM clock trunk in the middle of the band.
      - 24.54 mA
      - top_21_eco1
 
-The worst points of the two levels need not lie on one path, so their sum bounds the drop from above.
+Release 2.0's figures come from ``make check-ir-maps``, whose full-load figures for the top agree with
+top_25_eco1's sign-off (7.34 mV and 3.81 mV). The top's worst ``VDD`` point in that sign-off lies at
+the trunk repeater ``clkbuf_trunk_u_beam3_2`` in the south channel at (4,885.68, 23.19) um, and its
+worst ``VSS`` point at ``fanout7807`` in the top area at (3,476.12, 767.55) um. The worst points of the
+two levels need not lie on one path, so their sum bounds the drop from above.
 The top's analysis takes each partition as one load with one voltage, and the pictures below add that
 drop to the partition's own drop at every cell, which gives the path figure. Their heading and scale
 give the sum of the levels' worst points, the figure held to the limit, and their second line the
-map's own worst point. The taps are marked black and the worst point red. ``scripts/ir_pictures.py`` draws them from both levels' sign-off grid files
-(``make ir-pictures``).
+map's own worst point, with the partition that holds it. The taps are marked black and the worst
+point red. ``scripts/ir_pictures.py`` draws them from both levels' sign-off grid files (``make
+ir-pictures``), and the pictures show top_25_eco1 with partition_20_eco1.
 
 .. image:: images/ir_vdd.png
    :alt: VDD drop at 1.25 times full load over the whole block
@@ -451,8 +541,10 @@ map's own worst point. The taps are marked black and the worst point red. ``scri
 .. image:: images/ir_vss.png
    :alt: VSS drop at 1.25 times full load over the whole block
 
-At full load the block draws 162.31 mW (est., ``make check-power`` on top_21_eco1 with
-partition_15_eco1), which is about 135 mA per rail at 1.2 V and about 169 mA at 1.25 times full load.
+At full load the block draws 164.92 mW (est., ``make check-power`` on top_25_eco1 with
+partition_20_eco1, cells and SRAMs), which is about 137 mA per rail at 1.2 V and about 172 mA at 1.25
+times full load. Release 1.1 drew 162.31 mW (top_21_eco1 with partition_15_eco1), about 135 mA and
+169 mA.
 
 
 Clocks
@@ -466,7 +558,7 @@ Clocks
      - period
      - where the chip's tree connects
    * - ``clk``
-     - south edge, x 4,020.48, Metal4
+     - south edge, Metal4, x 3,708.48 in release 2.0 (x 4,020.48 in release 1.1)
      - 10 ns, 50 ns in ``shift``
      - from the south, into the pin on Metal4
    * - ``ring_clk``
@@ -493,72 +585,134 @@ OCV, from an ideal edge at the pin and indexed by its slew; the reference lies b
      - typical
      - fast
      - run
+   * - ``clk`` reference for the port budgets, sign-off's mean arrival at the 103 port registers
+     - 3.442
+     - 2.182
+     - 1.497
+     - top_25_eco1
    * - ``clk`` reference for the port budgets, midway between early and late arrival
      - 3.912
      - 2.453
      - 1.660
      - top_21_eco1
+   * - ``ring_clk`` reference for the port budgets, sign-off's mean arrival at the 16 port registers
+     - 1.754
+     - 1.174
+     - 0.830
+     - top_25_eco1
    * - ``ring_clk`` reference for the port budgets
      - 1.735
      - 1.148
      - 0.805
      - top_21_eco1
-   * - ``clk`` clock-tree-path arcs of the top's views, min to max, at the slew of an ``sg13g2_buf_4``
-       at the pin
+   * - ``clk`` clock-tree-path arcs of the top's views, min to max, at the slew of an
+       ``sg13g2_buf_4`` at the pin
+     - 3.023 to 4.013
+     - 1.915 to 2.644
+     - 1.297 to 1.861
+     - top_25_eco1
+   * - ``clk`` clock-tree-path arcs of the top's views, min to max, at the slew of an
+       ``sg13g2_buf_4`` at the pin
      - 2.706 to 4.524
      - 1.709 to 3.053
      - 1.149 to 2.178
      - top_21_eco1
+   * - ``clk`` at every register of both levels, flat timing, earliest to latest
+     - 3.025 to 4.016
+     - 1.915 to 2.644
+     - 1.295 to 1.859
+     - top_25_eco1 with partition_20_eco1
    * - ``clk`` at every register of both levels, flat timing, earliest to latest
      - 2.700 to 4.516
      - 1.709 to 3.053
      - 1.153 to 2.183
      - top_21_eco1 with partition_15_eco1
    * - ``clk`` at the top's 2,349 registers, latest arrival, min to max
+     - 3.540 to 3.772
+     -
+     - 1.549 to 1.644
+     - top_25_eco1
+   * - ``clk`` at the top's 2,349 registers, latest arrival, min to max
      - 3.919 to 4.310
      -
      - 1.675 to 1.831
      - top_21_eco1
+   * - ``clk`` skew at the top's registers
+     - 0.232
+     -
+     - 0.095
+     - top_25_eco1
    * - ``clk`` skew at the top's registers
      - 0.391
      -
      - 0.156
      - top_21_eco1
    * - ``clk`` at the partition clock pins
+     - 1.755 to 1.880
+     -
+     - 0.737 to 0.817
+     - top_25_eco1
+   * - ``clk`` at the partition clock pins
      - 1.950 to 2.581
      -
      - 0.811 to 1.214
      - top_21_eco1
+   * - ``clk`` at each partition's registers, mean, offset from the top's mean
+     - -0.038 to +0.087
+     -
+     - -0.021 to +0.060
+     - top_25_eco1 with partition_20_eco1
    * - ``clk`` at each partition's registers, mean, offset from the top's mean
      - -0.641 to -0.010
      -
      - -0.237 to +0.166
      - top_21_eco1 with partition_15_eco1
    * - ``ring_clk`` at its 238 registers, min to max
+     - 1.795 to 1.912
+     -
+     - 0.829 to 0.917
+     - top_25_eco1
+   * - ``ring_clk`` at its 238 registers, min to max
      - 1.752 to 1.893
      -
      - 0.797 to 0.885
      - top_21_eco1
+   * - partition alone, ``clk`` at its 4,987 registers, min to max
+     - 1.681 to 2.151
+     -
+     - 0.751 to 1.051
+     - partition_20_eco1
    * - partition alone, ``clk`` at its 4,987 registers, min to max
      - 1.306 to 1.905
      -
      - 0.572 to 0.930
      - partition_15_eco1
    * - partition alone, skew
+     - 0.469
+     -
+     - 0.301
+     - partition_20_eco1
+   * - partition alone, skew
      - 0.598
      -
      - 0.358
      - partition_15_eco1
 
-The reference figures are the constraints' own mean arrival in the views session of ``make
-check-flat-timing`` (3.922 ns at slow in the sign-off run), the arcs and flat figures come from the same
-check, which compares the two within 0.01 ns, and the others from ``make check-clock-figures`` on the
-same layouts, which reads the latest arrival with 5% OCV. The
-partition's arrivals count from an ideal edge at its clock pin and add to the arrival at that pin in
-the top. Inside a partition the SRAM clock pins lead its registers by 0.43 to 0.59 ns (slow) and
-0.15 to 0.28 ns (fast), partition_15_eco1. The trunks to the outer partitions deliver 0.94 ns (slow)
-and 0.65 ns (fast) of slew to ``u_beam3``'s clock pin and 0.42 and 0.30 ns to ``u_beam0``'s, against
-0.07 ns at the inner partitions, and the views time those slews (top_21_eco1).
+Release 2.0's reference figures are the mean arrival that top_25_eco1's sign-off reads at the port
+registers. Release 1.1's are the constraints' own mean arrival in the views session of ``make
+check-flat-timing`` (3.922 ns at slow in the sign-off run). The arcs and flat figures come from
+``make check-flat-timing``, which compares the two within 0.01 ns, and the others from ``make
+check-clock-figures`` on the same layouts, which reads the latest arrival with 5% OCV. In top_25_eco1
+the top view's arcs lie within 0.0031 ns of flat timing. The partition's arrivals count from an ideal
+edge at its clock pin and add to the arrival at that pin in the top.
+
+Inside a partition the SRAM clock pins lead its registers by 0.70 to 0.89 ns (slow) and 0.25 to
+0.39 ns (fast) in partition_20_eco1, close to the 0.8 ns first planned. In partition_15_eco1 the
+lead was 0.43 to 0.59 ns (slow) and 0.15 to 0.28 ns (fast). The repeated trunks of top_25_eco1
+deliver 0.028 ns of slew at slow and 0.013 ns at fast to every partition clock pin. In top_21_eco1
+the trunks to the outer partitions delivered 0.94 ns (slow) and 0.65 ns (fast) of slew to
+``u_beam3``'s clock pin and 0.42 and 0.30 ns to ``u_beam0``'s, against 0.07 ns at the inner
+partitions. The views time those slews.
 
 
 Port timing
@@ -566,11 +720,12 @@ Port timing
 
 Every data port of the top meets a register of the top logic, except ``result_ready`` and the scan
 outputs, as the table shows. These registers stand in the top area, so the ports on the west edge
-reach them through 3.2 to 3.5 mm of repeated route in the channels, and the RF inputs through about
-0.5 mm. The budgets below are the block's share of each path, counted from the
-reference arrival of its clock, with 0 ns as the minimum delay. The slacks are the block's own margin
-beyond its budget in sign-off run top_21_eco1, setup at the slow corner and hold at the fast corner,
-in ``func`` unless the row names another mode.
+reach them through repeated routes in the channels, at least as long as the distance from the west
+edge to the top area (3.21 mm in release 1.1, 3.46 mm in release 2.0), and the RF inputs through
+about 0.5 mm. The budgets below are the block's share of each path, counted from the reference
+arrival of its clock, with 0 ns as the minimum delay, and they are the same in both releases. The
+slacks are the block's own margin beyond its budget in sign-off run top_21_eco1 of release 1.1,
+setup at the slow corner and hold at the fast corner, in ``func`` unless the row names another mode.
 
 .. list-table::
    :header-rows: 1
@@ -643,6 +798,50 @@ in ``func`` unless the row names another mode.
      -
      -
 
+top_25_eco1's sign-off reports the worst path of each kind at each corner and mode rather than each
+port's, so release 2.0's slacks per port group were not read. Its worst figures bound every row of
+the table from below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths, top_25_eco1 sign-off
+     - mode, corner
+     - worst slack (ns)
+     - worst path
+   * - setup at registers and partition pins, input ports included
+     - ``func``, slow
+     - 1.313
+     - a register path, ``u_result_merge/count[9]_reg`` to ``u_log_power/input_energy[13]_reg``
+   * - setup at registers and partition pins, input ports included
+     - ``func``, typical and fast
+     - 3.704 and 4.217
+     - ``result_ready`` to the skid buffer's clock gate ``u_output_skid/_89_``
+   * - setup at output ports
+     - ``func``, slow
+     - 1.908
+     - ``u_bist_controller/test_mbist_done_reg`` to ``test_mbist_done``
+   * - hold at registers and partition pins, input ports included
+     - ``func``, fast
+     - 0.042
+     - ``u_beam2/result_energy[36]`` to ``u_result_merge/input_word[90]_reg``
+   * - hold at output ports
+     - ``func``, fast
+     - 0.142
+     - ``u_output_skid/result_data[9]_reg`` to ``result_data[9]``
+   * - setup at registers and partition pins, input ports included
+     - ``shift``, slow
+     - 2.393
+     - ``rst_n`` through the reset bypass to ``u_beam0/rst_n``
+   * - setup at output ports
+     - ``shift``, slow
+     - 29.373
+     - ``u_ring_node/ring_out[2]_reg`` to ``ring_out[2]``
+
+The same run reads a port skew of 0.126 ns at slow over the 103 port registers on ``clk`` (limit
+0.5 ns) and 0.057 ns over the 16 on ``ring_clk`` (limit 1.2 ns). ``test_mbist_start`` is timed by its
+``set_max_delay`` alone, and its slack was not read for release 2.0.
+
 ``shift`` keeps the functional budgets of the data ports at its 50 ns period. The timing between the
 top and the partitions is internal to the block and appears in *ESCOLAR-FE design plan*, section
 Partition boundary.
@@ -673,6 +872,13 @@ Resets
      - 640 ns (16 ``ring_clk`` periods)
      - 8.228 (slow, top_21_eco1)
 
+The pins and the synchronizers are the same in release 2.0. The recovery slacks in the table are
+release 1.1's, and release 2.0's slack from each pin to its synchronizer was not read. top_25_eco1's
+sign-off reads a worst recovery slack of 7.072 ns at slow in ``func``, from the synchronized core
+reset (``u_core_reset/synchronized_reg`` to ``u_result_merge/entry[212]_reg``), and 6.280 ns in
+``shift``, where ``rst_n`` bypasses its synchronizer. Its worst removal slack is 0.354 ns at fast, on
+the synchronized ring reset.
+
 - Both resets are active low, assert asynchronously and are bounded by 10 ns from the pin to their
   synchronizer, with no hold relation to either clock.
 - The minimum length holds with both clocks running. The resets may overlap in any way and be
@@ -699,8 +905,9 @@ Scan chains
 ~~~~~~~~~~~
 
 The flow replaces every flop by its scan twin and stitches 11 chains, which never mix clock domains.
-Lengths are from ``make check-scan`` on the final netlists of top_21_eco1 and partition_15_eco1, and
-agree with the flow's stitching.
+Lengths are from ``make check-scan`` on the final netlists of top_25_eco1 and partition_20_eco1, and
+agree with the flow's stitching. They are the same in release 1.1 (top_21_eco1 with
+partition_15_eco1).
 
 .. list-table::
    :header-rows: 1
@@ -735,9 +942,10 @@ shift periods, waits 4 periods, raises ``test_scan_enable`` and shifts at 50 ns 
 n then returns at ``test_scan_out[n]`` the bit driven on ``test_scan_in[n]`` exactly its length in
 shift cycles earlier, not inverted. The check shifts 7,546 cycles of a pseudo-random pattern and
 compares every chain on at least twice its length. The shift starts with every partition's
-``seq_clock_enable`` low, and the enables stay low in 3,740 to 3,765 of the cycles, so the partitions'
-clocks run through their root gates' test enables. The check passes from two random initial states
-with no unknown bit (top_21_eco1 with partition_15_eco1).
+``seq_clock_enable`` low, and the enables stay low in 3,736 to 3,770 of the cycles (3,740 to 3,765 in
+release 1.1), so the partitions' clocks run through their root gates' test enables. The check passes
+from two random initial states with no unknown bit, on top_25_eco1 with partition_20_eco1 as on
+top_21_eco1 with partition_15_eco1.
 
 No capture pattern exists. No ATPG tool has run on the netlist, so there is no fault coverage figure,
 and a capture cycle (``test_mode`` high, ``test_scan_enable`` low) is timed in none of the three
@@ -757,9 +965,9 @@ The BIST runs March C- over the five SRAMs of every partition at once, at the fu
 - Expect ``test_mbist_done`` high at edge 10,260 after the rising edge, with ``test_mbist_fail``
   low. Both hold until the next start or a core reset.
 
-``make check-bist-netlist`` runs this on the final netlists of top_21_eco1 and partition_15_eco1 and
-sees done at edge 10,260 and fail 0 in every partition. RF input is ignored during the test. The
-ring stays in service.
+``make check-bist-netlist`` runs this on the final netlists of top_25_eco1 and partition_20_eco1, as
+on those of top_21_eco1 and partition_15_eco1, and sees done at edge 10,260 and fail 0 in every
+partition. RF input is ignored during the test. The ring stays in service.
 
 
 Power
@@ -777,28 +985,48 @@ Each figure covers the top and all four partitions. All SRAM power is an estimat
      - SRAMs (mW, est.)
      - share of full load, cells
      - run
-   * - full load
+   * - full load, release 2.0
+     - 124.479
+     - 40.436
+     - 100%
+     - top_25_eco1 with partition_20_eco1
+   * - one beam, release 2.0
+     - 34.746
+     - 10.119
+     - 27.91% (limit 38%)
+     - top_25_eco1 with partition_20_eco1
+   * - idle, clocks running, release 2.0
+     - 4.288
+     - 0.013
+     - 3.44% (limit 15%)
+     - top_25_eco1 with partition_20_eco1
+   * - full load, release 1.1
      - 121.872
      - 40.436
      - 100%
      - top_21_eco1 with partition_15_eco1
-   * - one beam
+   * - one beam, release 1.1
      - 35.502
      - 10.119
      - 29.13% (limit 38%)
      - top_21_eco1 with partition_15_eco1
-   * - idle, clocks running
+   * - idle, clocks running, release 1.1
      - 5.937
      - 0.013
      - 4.87% (limit 15%)
      - top_21_eco1 with partition_15_eco1
 
-At full load the clock network takes 29.737 mW of the standard-cell figure, and leakage is 0.050 mW in
-all. Each partition takes 28.6 to 28.8 mW of cells at full load and the top logic 7.202 mW. The table
-comes from ``make check-power``. The partition's own sign-off run gives 38.65 mW for one partition at
-full load (est., partition_15_eco1). The top's first sign-off run was stopped before it wrote its
-figures, so it gives no power for the whole block. Glitch power is counted in neither, because the
-activity comes from zero-delay simulation.
+The table comes from ``make check-power``. In release 2.0 the clock network takes 29.442 mW of the
+standard-cell figure at full load, and leakage is 0.051 mW in all. Each partition takes 29.742 to
+29.912 mW of cells at full load and the top logic 5.307 mW. In release 1.1 the clock network took
+29.737 mW, leakage 0.050 mW, each partition 28.6 to 28.8 mW and the top logic 7.202 mW.
+
+The sign-off runs count power apart from that check. partition_20_eco1's sign-off gives 39.78 mW for
+one partition at full load (est.), and top_25_eco1's gives 164.3 mW for the whole block (est.), with
+each partition counted at the 39.78 mW of the partition's own run. In release 1.1 the partition's
+sign-off gave 38.65 mW (est., partition_15_eco1), and the top's first sign-off run was stopped before
+it wrote its figures, so it gave no power for the whole block. Glitch power is counted in none of
+these figures, because the activity comes from zero-delay simulation.
 
 
 Spare cells
@@ -865,31 +1093,34 @@ count in each level's cell area and utilization.
      - 58 in each partition, 232 in the block
      - 522 in each partition: 58 of each of the seven gates and 116 tie cells
      - 5,893.2 um\ :sup:`2`
-     - 0.950% of 620,242 um\ :sup:`2`
+     - 0.948% of 621,835 um\ :sup:`2`
      - 228.0 um
-     - partition_17_eco1
+     - partition_20_eco1
    * - ``escolar_fe``, top logic
      - 33
      - 297: 33 of each of the seven gates and 66 tie cells
      - 3,353.0 um\ :sup:`2`
-     - 1.054% of 318,037 um\ :sup:`2`
+     - 1.049% of 319,512 um\ :sup:`2`
      - 992.4 um, in the rows of the gap between ``u_beam0`` and ``u_beam1``
-     - top_23, tree stage
+     - top_25_eco1
 
 The top has 18 groups in the top area's column, 15 in the north and south channels beside the
 partitions, and none in the rows of the two 30 um gaps, so a change at the outer partitions' pins
-reaches a spare in a channel.
+reaches a spare in a channel (top_25_eco1).
 
-The figures come from ``scripts/spare_cells.py``, run by hand on each database with the settings of
-``make check-spare-cells`` (a share of 1% and a tolerance of 0.3 points), and it passes on both. The
-script fails on a connected output, an untied input, an incomplete group or a share off by more than
-the tolerance, and lists every group with its place (``groups.txt`` beside its summary). The top's
-spares are placed in its place stage at 1.393% of 240,660 um\ :sup:`2` and come to about 1% once its
-tree stage has added its trunks, corner buffers and hold cells.
+The figures come from ``make check-spare-cells`` on the final layouts of release 2.0, at a share of
+1% and a tolerance of 0.3 points, and it passes on both levels. The script fails on a connected
+output, an untied input, an incomplete group or a share off by more than the tolerance, and lists
+every group with its place (``groups.txt`` beside its summary). The top's spares are placed in its
+place stage at 1.393% of 240,660 um\ :sup:`2` (top_23) and come to about 1% once its tree stage has
+added its trunks, corner buffers and hold cells.
 
 
 What was run
 ------------
+
+The first rows give release 2.0's working build, the next ones release 1.1's runs, and the last two
+the hand runs on release 2.0's earlier layouts of the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -897,6 +1128,77 @@ What was run
    * - check
      - result
      - run
+   * - ``make signoff SIGNOFF_FLAGS=--record``, working build of commit ``62d8a3e`` in a fresh clone
+       whose build folder started with the partition's folder of the clean build of ``537e95a``: the
+       partition's views and sign-off, the top from synthesis and its sign-off, ``make handoff`` and
+       every own check
+     - ended with status 0, with the results below. It is not a clean build
+     - partition_20_eco1, top_25_eco1
+   * - ``signoff run --record``, partition, in that build
+     - SIGNOFF PASS, 29 checks (``record`` not applicable in a recording run). Setup +0.726 ns
+       (slow), hold +0.087 ns (fast), mutants 26 of 30 and 18 of 20 in control
+     - partition_20_eco1
+   * - ``signoff run --release``, partition, in that build
+     - SIGNOFF FAIL on ``mutants`` alone, 25 of 30 by the design bench (83.3%, at least 85%) with the
+       same five survivors as release 1.1, and 18 of 20 in control. 29 checks pass
+     - partition_20_eco1
+   * - ``signoff run --record``, top, in that build
+     - SIGNOFF PASS, 30 checks (``record`` not applicable in a recording run), ``levels`` on the
+       partition's sign-off. Setup +1.313 ns (slow), hold +0.042 ns (fast), mutants 26 of 30 and 16
+       of 20 in control
+     - top_25_eco1
+   * - ``signoff run --release``, top, in that build
+     - had not ended when this note was written
+     - top_25_eco1
+   * - scan flush of all 11 chains on the final netlists (``make check-scan``)
+     - pass, chain lengths as in release 1.1
+     - top_25_eco1 with partition_20_eco1
+   * - four-state reset run (Icarus), both resets at 640 ns (``make check-xreset``)
+     - pass, no unknown control output
+     - RTL, in the working build of ``62d8a3e``
+   * - memory BIST on the final netlists (``make check-bist-netlist``)
+     - pass, done at edge 10,260, fail 0 in every partition
+     - top_25_eco1 with partition_20_eco1
+   * - power (``make check-power``)
+     - pass, idle 3.44% and one beam 27.91% of full load, cells
+     - top_25_eco1 with partition_20_eco1
+   * - SRAM selects (``make check-sram-select``)
+     - pass, no select or SRAM clock toggle in idle or in a disabled beam
+     - top_25_eco1 with partition_20_eco1
+   * - gated flops (``make check-gating``)
+     - pass, 98.99% of 22,535 flops gated
+     - top_25_eco1 with partition_20_eco1
+   * - flat timing across both levels, every mode, slow, typical and fast, with the views compared
+       pin by pin (``make check-flat-timing``)
+     - pass, hold +0.024 ns (fast, every mode, also on paths out of the partitions), setup +0.465 ns
+       (slow). Views minus flat at most -0.0106 / -0.0148 ns (slow), -0.0065 / -0.0087 ns (typical),
+       -0.0075 / -0.0056 ns (fast), setup / hold. The top view's clock-tree arcs within 0.0031 ns of
+       flat
+     - top_25_eco1 with partition_20_eco1
+   * - clock figures and utilization, SRAM read and input slacks (``make check-clock-figures``)
+     - pass, partition at 51.94%, partition skew 0.469 ns (slow), 0.028 ns of slew at every partition
+       clock pin (slow), SRAM input hold +0.067 ns (fast)
+     - top_25_eco1 with partition_20_eco1
+   * - TopMetal2 spacing, TM2.bR (``make check-tm2-spacing``)
+     - pass, closest wide pair 7.28 um
+     - top_25_eco1
+   * - IR maps of both levels at 1.25 x full load (``make check-ir-maps``)
+     - pass, 0.878% (``VDD``) and 0.477% (``VSS``) with both levels' worst points added
+     - top_25_eco1 with partition_20_eco1
+   * - port buffers beside their pins (``make check-port-buffers``)
+     - pass, every signal port at an ``sg13g2_buf_4``, at most 20.3 um from its pin at the top and
+       10.7 um in the partition
+     - top_25_eco1, partition_20_eco1
+   * - spare cells (``make check-spare-cells``)
+     - pass, partition 0.948%, top 1.049%
+     - partition_20_eco1, top_25_eco1
+   * - ``make handoff``
+     - views collected
+     - top_25_eco1 with partition_20_eco1
+   * - strict antenna probe, a stricter copy of the kit's antenna deck that gives no credit to a
+       diode that only a higher metal joins, run once by KLayout on each GDS
+     - nothing found at either level
+     - partition_20_eco1, top_25_eco1
    * - ``make signoff`` from a fresh clone of commit ``9e6481b`` into an empty build folder, without a
        break: both levels built, their sign-off runs, ``make handoff`` and every own check
      - SIGNOFF PASS at both levels (partition 30 checks, top 31); every own check passes; layouts,
@@ -952,20 +1254,24 @@ What was run
      - top_21_eco1 with partition_15_eco1
    * - outline, pin and tap places of release 2.0, read by odb queries in ``openroad -python``
      - the figures of `Outline and abutment`_, `Pins`_ and `Taps`_; the top's floorplan and grid
-       databases agree
+       databases agree, and the LEF views of top_25_eco1 and partition_20_eco1 give the same places
      - top_23 (floorplan and grid stages), partition_17_eco1
    * - spare cells, ``scripts/spare_cells.py`` at a share of 1% and a tolerance of 0.3 points
      - pass at both levels, partition 0.950%, top 1.054%; the top's place stage reads 1.393%, outside
        the tolerance
      - partition_17_eco1, top_23 (tree stage)
 
-The own checks' rows of release 1.1 give the figures of the clean ``make signoff`` at commit
-``9e6481b``, which equal those of the same checks at commit ``634c08c`` on the working build. The
-damaged-input runs were made at commit ``634c08c`` on the working build. The rows of release 2.0
-were run by hand on the 2.0 build's databases.
+The own checks' rows of release 2.0 are those that ``make signoff`` of the working build of
+``62d8a3e`` ran after the top's sign-off. The own checks' rows of release 1.1 give the figures of the
+clean ``make signoff`` at commit ``9e6481b``, which equal those of the same checks at commit
+``634c08c`` on the working build. The damaged-input runs were made at commit ``634c08c`` on that
+working build of release 1.1. The last two rows were run by hand on the databases of partition_17_eco1
+and top_23.
 
 Not run:
 
+- A clean ``make signoff`` of commit ``62d8a3e``, which had not ended when this note was written.
+- The top's release run of release 2.0, which had not ended either.
 - DRC density rules, at either level.
 - ATPG, capture timing and fault coverage.
 - An IR analysis with the chip's grid, and any check of chip routes or grid against the block.
@@ -983,33 +1289,37 @@ Known limitations
      - figure
      - run
      - what gives the final value
-   * - the partition's timing views give each arc one delay, its late one; their early behaviour is an
-       early derate of the partition's model per corner in the top's constraints
-     - 0.911 (slow), 0.904 (typical), 0.898 (fast), from the early share that each view states, less
-       0.005; views no more optimistic than flat timing on any partition pin, by -0.002 ns at worst
-     - top_21_eco1 with partition_15_eco1
-     - derived again with each partition layout; ``make check-flat-timing`` fails where they no
+   * - the partition's timing views give each arc one delay, its late one, and their early behaviour
+       is an early derate of the partition's model per corner in the top's constraints
+     - release 1.1: 0.911 (slow), 0.904 (typical), 0.898 (fast), from the early share that each view
+       states, less 0.005, with the views no more optimistic than flat timing on any partition pin, by
+       -0.002 ns at worst. Release 2.0: 0.913, 0.907 and 0.901, derived from partition_17_eco1's
+       shares, below the 0.915, 0.908 and 0.902 that partition_20_eco1's shares give, with the views
+       no more optimistic than flat timing on any partition pin, by -0.0056 ns at worst (hold, fast)
+     - top_21_eco1 with partition_15_eco1, top_25_eco1 with partition_20_eco1
+     - derived again with each partition layout, and ``make check-flat-timing`` fails where they no
        longer cover it
-   * - the partition's port buffers stand up to 71.2 um from their pins in release 1.1; in release
-       2.0 every port buffer is fixed beside its pin, but on 10 inputs hold repair put a delay cell
-       between the pin and its buffer
-     - 71.2 um (``result_energy[0]``) in release 1.1; 30.8 to 37.2 um to those delay cells in
-       release 2.0 (``rf_data[16]`` in the top, ``rf_sample[3]`` in the partition)
-     - partition_15_eco1; partition_17_eco1 and top_23_eco1
-     - the next build, which keeps hold repair off the pins' own nets
-   * - the SRAM clock pins lead the partition's registers by less than the 0.8 ns first planned, and
-       the plan now takes the built lead
-     - 0.43 to 0.59 ns (slow); SRAM input hold +0.044 ns at fast in the own check, +0.063 ns at
-       sign-off
-     - partition_15_eco1
+   * - the partition's port buffers stood up to 71.2 um from their pins in release 1.1. In release
+       2.0 every signal port meets an ``sg13g2_buf_4`` within 30 um at both levels, with hold repair
+       kept off the ports' own nets
+     - 71.2 um (``result_energy[0]``) in release 1.1. At most 20.3 um at the top and 10.7 um in the
+       partition in release 2.0
+     - partition_15_eco1, top_25_eco1 and partition_20_eco1
+     - ``make check-port-buffers``, which holds both levels to 30 um
+   * - the SRAM clock pins of release 1.1 lead the partition's registers by less than the 0.8 ns first
+       planned, and the plan now takes the built lead
+     - 0.43 to 0.59 ns (slow), SRAM input hold +0.044 ns at fast in the own check and +0.063 ns at
+       sign-off, in release 1.1. 0.70 to 0.89 ns (slow), +0.067 ns and +0.087 ns in release 2.0
+     - partition_15_eco1, partition_20_eco1
      - ``make check-clock-figures``
    * - power and IR rest on the SRAMs' typical-only power model and on zero-delay activity
-     - SRAMs 40.436 mW of 162.308 mW at full load
-     - top_21_eco1 with partition_15_eco1
+     - SRAMs 40.436 mW of 164.915 mW at full load in release 2.0 (40.436 mW of 162.308 mW in release
+       1.1)
+     - top_25_eco1 with partition_20_eco1, top_21_eco1 with partition_15_eco1
      - a characterized SRAM model, which this project does not have
    * - DRC ran without the density rules
      - no density figure
-     - partition_15_eco1, top_21_eco1
+     - partition_15_eco1, top_21_eco1, partition_20_eco1, top_25_eco1
      - the chip's fill and density check over the block
    * - no capture mode, ATPG pattern or fault coverage
      - no figure
@@ -1018,15 +1328,19 @@ Known limitations
    * - the partition's release bar for mutants over all modules is missed by one: five drawn mutants
        change no port of the partition (one only writes a peak memory word that the next start
        overwrites)
-     - 25 of 30 (83.3%) by the design bench, against 85%; the top's release run fails ``levels`` on
-       it
-     - partition_15_eco1, release runs at commits ``f73b78c``, ``4c4d7fc`` and ``9e6481b``
+     - 25 of 30 (83.3%) by the design bench, against 85%, and the top's release run of release 1.1
+       fails ``levels`` on it. partition_20_eco1's release run misses the bar by the same five
+       survivors
+     - partition_15_eco1, release runs at commits ``f73b78c``, ``4c4d7fc`` and ``9e6481b``, and
+       partition_20_eco1 in the working build of ``62d8a3e``
      - a test that shows one of the two survivors not proved inert at a port; none was found
    * - a stricter copy of the kit's antenna deck, which gives no credit to a diode that only a higher
-       metal joins, finds two nets inside the partition over the ratio of 200, in the cell that its
-       four copies share; sign-off's antenna check passes both levels
-     - 205.3 (an SRAM input in ``g_bank[0]``) and 201.3 (a scan flop in ``g_lane[2]``), against 200;
-       none at the top
-     - partition_15_eco1 and top_21_eco1, a probe run once by hand
-     - release 2.0's partition repairs antennas at a 40% margin; the same probe on partition_17_eco1
-       and top_23_eco1 finds nothing
+       metal joins, finds two nets inside release 1.1's partition over the ratio of 200, in the cell
+       that its four copies share, and nothing in release 2.0. Sign-off's antenna check passes both
+       levels of both releases
+     - 205.3 (an SRAM input in ``g_bank[0]``) and 201.3 (a scan flop in ``g_lane[2]``), against 200,
+       and none at the top, in release 1.1. Nothing at either level in release 2.0
+     - partition_15_eco1 and top_21_eco1, partition_20_eco1 and top_25_eco1, a probe run once on
+       each GDS
+     - release 2.0's partition repairs antennas at a 40% margin, and its ECO round puts 171 diodes
+       (``sg13g2_antennanp``) beside SRAM inputs
