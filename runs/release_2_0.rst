@@ -356,7 +356,8 @@ started at 04:15:57 UTC. It is not a clean build, and no clean build of ``62d8a3
      - nothing
 
 The partition's views took 3.3 minutes and its sign-off 47.0 minutes at ``-j 6`` beside the top's build (04:19:26 to
-05:06:25).
+05:06:25). The top was built in 67.2 minutes (04:16:08 to 05:23:19, views to 05:26:38), its sign-off took 48.2 minutes
+and the own checks 30.5 minutes (06:14:51 to 06:45:18), so the run took 2 h 29 min from its start at 04:15:57.
 
 The partition's release run (``make build/release/beam_partition.status`` in the same clone, 35.6 minutes at ``-j 6``
 beside the top's sign-off) gives SIGNOFF FAIL on ``mutants`` alone, 29 checks pass: 25 of 30 by the design bench,
@@ -408,3 +409,18 @@ minutes at ``-j 14`` (05:26:40 to 06:14:51), beside the partition's release run.
    * - strict antenna probe on the GDS, partitions included
      - the partition's one gate at 229.3
      - nothing (22 minutes)
+
+The top's release run (``signoff run --release`` at ``-j 6`` once the top's sign-off had passed, 40.3 minutes beside
+the own checks and the clean build below) gives SIGNOFF FAIL on ``levels`` alone, which reads the partition's release
+verdict; 30 checks pass, ``mutants`` among them at 26 of 30 and 16 of 20, as in release 1.1's top release run.
+
+Clean build of commit 62d8a3e
+-----------------------------
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` of commit ``62d8a3e`` was started at 05:42:37 UTC from a fresh clone
+into an empty build folder, beside the working build's partition release run, top sign-off, own checks and top
+release run. Its partition ECO round ended at 06:47:07, and its hand-off files equal partition_20_eco1's: the DEF and
+the netlist byte for byte, and the GDS record for record once the dates in its library and structure headers are set
+aside (read by a short script that hashes the records with those dates zeroed). Its partition stages up to the route
+stage equal the clean build of ``537e95a`` byte for byte. The rest of that run had not ended when this record was
+written.

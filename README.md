@@ -140,14 +140,16 @@ Open:
   ended. The working build's partition stages up to the final database were those of the clean
   build of `537e95a` (same inputs), and its partition ECO round was run in a copy of that build
   folder. A clean `make signoff SIGNOFF_FLAGS=--record` of `62d8a3e` was started at 05:42 UTC
-  beside the working build's last runs and had not ended when this was written; it must repeat
-  partition_20_eco1 and top_25_eco1 (the GDS checksums are in the run record) with SIGNOFF PASS at
-  both levels. The clean build of `537e95a` ended with top_24_eco1 failing `lvs` on the short
+  beside the working build's last runs. Its partition ECO round repeated partition_20_eco1 (DEF and
+  netlist byte for byte, GDS apart from its header dates), and the rest of it, the top's build, both
+  sign-off runs and the own checks, had not ended when this was written. It must give SIGNOFF PASS
+  at both levels, repeat top_25_eco1, and pass every own check. The clean build of `537e95a` ended with top_24_eco1 failing `lvs` on the short
   above, and a clean build of `5e3f233` was stopped in the partition's views stage (run record
   *Clean build, sign-off and release runs of release 2.0*).
 - The partition's release run gives SIGNOFF FAIL on `mutants` alone (25 of 30 by the design bench,
   83.3% against 85%, release 1.1's five survivors); every other release bar passes. The top's
-  release run of the working build had not ended when this was written.
+  release run fails `levels` alone, which reads that verdict, and passes its 30 other checks, as in
+  release 1.1.
 - The partition's clock skew is 0.469 ns at slow on partition_20_eco1 against the aim of 0.35 ns
   (0.60 ns in release 1.1, 0.555 ns on partition_17_eco1).
 - Density in DRC was not checked in any run.
