@@ -422,5 +422,9 @@ into an empty build folder, beside the working build's partition release run, to
 release run. Its partition ECO round ended at 06:47:07, and its hand-off files equal partition_20_eco1's: the DEF and
 the netlist byte for byte, and the GDS record for record once the dates in its library and structure headers are set
 aside (read by a short script that hashes the records with those dates zeroed). Its partition stages up to the route
-stage equal the clean build of ``537e95a`` byte for byte. The rest of that run had not ended when this record was
-written.
+stage equal the clean build of ``537e95a`` byte for byte. Its partition views equal the working build's (the SPEF
+files apart from their date lines), and its partition sign-off gave SIGNOFF PASS with 29 checks at 07:43:08 (52.5
+minutes at ``-j 6``, beside the top's build), with the same recorded figures as partition_20_eco1's run. The top's
+stages from the floorplan to the route stage equal top_25's databases byte for byte, and its ECO round, which ended at
+08:06:49, equals top_25_eco1 (DEF and netlist byte for byte, GDS apart from its header dates). The top's views and
+sign-off, the own checks and the release runs of that clean build had not ended when this record was written.

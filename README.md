@@ -140,10 +140,11 @@ Open:
   ended. The working build's partition stages up to the final database were those of the clean
   build of `537e95a` (same inputs), and its partition ECO round was run in a copy of that build
   folder. A clean `make signoff SIGNOFF_FLAGS=--record` of `62d8a3e` was started at 05:42 UTC
-  beside the working build's last runs. Its partition ECO round repeated partition_20_eco1 (DEF and
-  netlist byte for byte, GDS apart from its header dates), and the rest of it, the top's build, both
-  sign-off runs and the own checks, had not ended when this was written. It must give SIGNOFF PASS
-  at both levels, repeat top_25_eco1, and pass every own check. The clean build of `537e95a` ended with top_24_eco1 failing `lvs` on the short
+  beside the working build's last runs. It repeated partition_20_eco1 (DEF and netlist byte for
+  byte, GDS apart from its header dates) and gave it **SIGNOFF PASS** (29 checks) with the same
+  figures, and its top_25_eco1 equals the working build's (DEF and netlist byte for byte, GDS apart
+  from its header dates). The top's sign-off and the own checks of that run had not ended when
+  this was written. That run must give SIGNOFF PASS at the top too and pass every own check. The clean build of `537e95a` ended with top_24_eco1 failing `lvs` on the short
   above, and a clean build of `5e3f233` was stopped in the partition's views stage (run record
   *Clean build, sign-off and release runs of release 2.0*).
 - The partition's release run gives SIGNOFF FAIL on `mutants` alone (25 of 30 by the design bench,
