@@ -5,8 +5,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports test_scan_enable]
 # The scan inputs carry data only while shifting, and the TAP holds them low otherwise.
 set_case_analysis 0 [get_ports {test_scan_in[*]}]
-# The BIST controller starts the partition engines in this mode.
-set_case_analysis 1 [get_ports test_mbist_enable]
+# test_mbist_enable is high in this mode, and is left free so that its path to the mode synchronizer is timed.
 
 set sdc_mode mbist
 set clock_period 10.0

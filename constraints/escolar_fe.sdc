@@ -65,15 +65,15 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out*}]
 # The flow reads this file without a mode, so that repair sees scan and functional paths together. The test controls are
 # static in every mode and sign-off holds them by case analysis, so here they are only bounded by the shift period.
 if {![info exists sdc_mode]} {
-    set_max_delay 50.0 -from [get_ports {test_mode test_scan_enable test_mbist_enable}]
+    set_max_delay 50.0 -from [get_ports {test_mode test_scan_enable}]
     # The scan outputs are gated by the scan enable, which the modes hold low outside shift, so here they are also
     # bounded by the shift period.
     set_max_delay 50.0 -to [get_ports {test_scan_out*}]
 }
 
 # TEST ACCESS
-set_input_delay {*}$core_outside -max 5.0 [get_ports {test_mode test_scan_enable test_mbist_enable}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode test_scan_enable test_mbist_enable}]
+set_input_delay {*}$core_outside -max 5.0 [get_ports {test_mode test_scan_enable}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode test_scan_enable}]
 set_input_delay {*}$core_outside -max 5.0 [get_ports {test_scan_in[0] test_scan_in[1] test_scan_in[2] test_scan_in[3] test_scan_in[4] test_scan_in[5] test_scan_in[6] test_scan_in[7] test_scan_in[8] test_scan_in[9]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {test_scan_in[0] test_scan_in[1] test_scan_in[2] test_scan_in[3] test_scan_in[4] test_scan_in[5] test_scan_in[6] test_scan_in[7] test_scan_in[8] test_scan_in[9]}]
 set_output_delay {*}$core_outside -max 5.0 [get_ports {test_scan_out[0] test_scan_out[1] test_scan_out[2] test_scan_out[3] test_scan_out[4] test_scan_out[5] test_scan_out[6] test_scan_out[7] test_scan_out[8] test_scan_out[9]}]
@@ -98,6 +98,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_mbist_start]
 # The BIST start has no hold relation to the core clock.
 set_false_path -hold -from [get_ports test_mbist_start]
+# The BIST mode comes from the TAP asynchronously to clk, and every core consumer and partition takes the output of its
+# bit synchronizer.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_mbist_enable]
+# The BIST mode has no hold relation to the core clock.
+set_false_path -hold -from [get_ports test_mbist_enable]
 
 # CLOCK DOMAIN CROSSINGS
 # Ring to core crossings pass a synchronizer or the write handshake, so they are bounded by one core period.

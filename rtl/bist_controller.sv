@@ -2,28 +2,32 @@
 module bist_controller (
   input  logic       clock,
   input  logic       reset_n,
-  input  logic       test_mbist_enable,
+  input  logic       mbist_mode,        // synchronized test_mbist_enable
   input  logic       test_mbist_start,
+  input  logic       processing_idle,   // no beam busy or pending, no write in flight
 
   input  logic [3:0] mbist_done,
   input  logic [3:0] mbist_fail,
   output logic       mbist_start,
   output logic       bist_active,
+  output logic       bist_running,
 
   output logic       test_mbist_done,
   output logic       test_mbist_fail
 );
 
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] RAISE = 2'd1;   // enables up, engines not yet started
-  localparam logic [1:0] SETTLE = 2'd2;  // engines clear their previous done
-  localparam logic [1:0] RUN = 2'd3;
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] WAIT = 3'd1;    // beams finish their ensembles first
+  localparam logic [2:0] RAISE = 3'd2;   // enables up, engines not yet started
+  localparam logic [2:0] SETTLE = 3'd3;  // engines clear their previous done
+  localparam logic [2:0] RUN = 3'd4;
 
   localparam logic [2:0] WAIT_CYCLES = 3'd4;
 
   // START SYNCHRONIZER
-  logic start_synchronized;
-  logic start_previous;
+  logic       start_synchronized;
+  logic       start_previous;
+  logic [1:0] start_settle;
 
   bit_synchronizer u_start_synchronizer (
     .clock    (clock),
@@ -47,30 +51,48 @@ module bist_controller (
   end
 
   // SEQUENCE
-  logic [1:0] state;
+  logic [2:0] state;
   logic [2:0] wait_count;
   logic       start_request;
 
-  assign start_request = start_synchronized && !start_previous && test_mbist_enable;
+  assign start_request = start_synchronized && !start_previous && mbist_mode;
+
+  // The synchronizer reads 0 for two edges after a core reset, so the start
+  // level is taken as already seen until then. A start held high through the
+  // reset then starts no test.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      start_settle <= 2'b00;
+      start_previous <= 1'b1;
+    end else begin
+      start_settle <= {start_settle[0], 1'b1};
+      start_previous <= start_synchronized || !start_settle[1];
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      start_previous <= 1'b0;
       state <= IDLE;
       wait_count <= 3'd0;
       mbist_start <= 1'b0;
       test_mbist_done <= 1'b0;
       test_mbist_fail <= 1'b0;
     end else begin
-      start_previous <= start_synchronized;
       mbist_start <= 1'b0;
       case (state)
         IDLE: begin
           if (start_request) begin
-            state <= RAISE;
+            state <= processing_idle ? RAISE : WAIT;
             wait_count <= WAIT_CYCLES;
             test_mbist_done <= 1'b0;
             test_mbist_fail <= 1'b0;
+          end
+        end
+        WAIT: begin
+          if (!mbist_mode) begin
+            state <= IDLE;
+          end else if (processing_idle) begin
+            state <= RAISE;
           end
         end
         RAISE: begin
@@ -101,5 +123,6 @@ module bist_controller (
   end
 
   assign bist_active = state != IDLE;
+  assign bist_running = state != IDLE && state != WAIT;
 
 endmodule

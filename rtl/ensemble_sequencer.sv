@@ -2,8 +2,8 @@
 module ensemble_sequencer (
   input  logic            clock,
   input  logic            reset_n,
-  input  logic            mbist_mode,
   input  logic            bist_active,
+  input  logic            bist_running,
 
   input  logic [3:0]      acquire_request,
   input  logic [3:0]      writes_in_flight,
@@ -29,6 +29,7 @@ module ensemble_sequencer (
   output logic [3:0]      seq_abort,
 
   output logic [3:0]      beam_busy,
+  output logic            processing_idle,
   output logic [3:0][1:0] drop_increment
 );
 
@@ -78,7 +79,7 @@ module ensemble_sequencer (
       abort_now[beam] = reuse[beam] && sweeping_view[beam] && (sweep_buffer[beam] == start_buffer) && !abort_sent[beam];
       drop_pending[beam] = reuse[beam] && pending[beam] && (pending_buffer[beam] == start_buffer);
       completes[beam] = complete_event && complete_mask[beam];
-      issue[beam] = pending[beam] && !drop_pending[beam] && !busy_view[beam] && !start_block && !start_event && !mbist_mode;
+      issue[beam] = pending[beam] && !drop_pending[beam] && !busy_view[beam] && !start_block && !start_event && !bist_running;
       replace_pending[beam] = completes[beam] && pending[beam] && !issue[beam];
       busy_fall[beam] = busy_previous[beam] && !busy_view[beam];
       abort_taken[beam] = busy_fall[beam] && abort_sent[beam] && !last_gate_seen[beam];
@@ -152,6 +153,11 @@ module ensemble_sequencer (
   end
 
   assign beam_busy = busy_view;
+
+  // A memory BIST waits for this, so that it never writes a bank or peak
+  // memory that holds an ensemble in flight, in a sweep, in readout or
+  // pending. The linger counts cover the partitions' write drain.
+  assign processing_idle = busy_view == 4'd0 && pending == 4'd0 && writes_in_flight == 4'd0 && linger == '0;
 
   // ASSERTIONS
   for (genvar beam = 0; beam < 4; beam++) begin : g_check

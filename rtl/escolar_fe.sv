@@ -47,6 +47,22 @@ module escolar_fe (
     .reset_out_n (ring_reset_n)
   );
 
+  // MEMORY BIST MODE
+  // The TAP sets test_mbist_enable asynchronously to clk, so every core
+  // consumer and the partitions take one synchronized copy.
+  logic mbist_mode;
+  logic bist_running;
+  logic rf_hold;  // RF ignored in the mode and for a whole test
+
+  bit_synchronizer u_mbist_mode_synchronizer (
+    .clock    (clk),
+    .reset_n  (core_reset_n),
+    .data_in  (test_mbist_enable),
+    .data_out (mbist_mode)
+  );
+
+  assign rf_hold = mbist_mode || bist_running;
+
   // RF CAPTURE AND ACQUISITION
   logic [3:0]       beam_enable;
   logic [16:0]      threshold;
@@ -74,7 +90,7 @@ module escolar_fe (
   rf_capture u_rf_capture (
     .clock             (clk),
     .reset_n           (core_reset_n),
-    .mbist_mode        (test_mbist_enable),
+    .mbist_mode        (rf_hold),
     .beam_enable       (beam_enable),
     .rf_data           (rf_data),
     .rf_valid          (rf_valid),
@@ -123,12 +139,13 @@ module escolar_fe (
   logic [3:0]      beam_busy;
   logic [3:0][1:0] drop_increment;
   logic            bist_active;
+  logic            processing_idle;
 
   ensemble_sequencer u_sequencer (
     .clock             (clk),
     .reset_n           (core_reset_n),
-    .mbist_mode        (test_mbist_enable),
     .bist_active       (bist_active),
+    .bist_running      (bist_running),
     .acquire_request   (acquire_request),
     .writes_in_flight  (writes_in_flight),
     .write             (beam_write),
@@ -150,6 +167,7 @@ module escolar_fe (
     .seq_buffer        (seq_buffer),
     .seq_abort         (seq_abort),
     .beam_busy         (beam_busy),
+    .processing_idle   (processing_idle),
     .drop_increment    (drop_increment)
   );
 
@@ -179,7 +197,7 @@ module escolar_fe (
     .mbist_fail        (mbist_fail[0]),
     .test_mode         (test_mode),
     .test_scan_enable  (test_scan_enable),
-    .test_mbist_enable (test_mbist_enable),
+    .test_mbist_enable (mbist_mode),
     .test_scan_in      (test_scan_in[1:0]),
     .test_scan_out     (test_scan_out[1:0])
   );
@@ -209,7 +227,7 @@ module escolar_fe (
     .mbist_fail        (mbist_fail[1]),
     .test_mode         (test_mode),
     .test_scan_enable  (test_scan_enable),
-    .test_mbist_enable (test_mbist_enable),
+    .test_mbist_enable (mbist_mode),
     .test_scan_in      (test_scan_in[3:2]),
     .test_scan_out     (test_scan_out[3:2])
   );
@@ -239,7 +257,7 @@ module escolar_fe (
     .mbist_fail        (mbist_fail[2]),
     .test_mode         (test_mode),
     .test_scan_enable  (test_scan_enable),
-    .test_mbist_enable (test_mbist_enable),
+    .test_mbist_enable (mbist_mode),
     .test_scan_in      (test_scan_in[5:4]),
     .test_scan_out     (test_scan_out[5:4])
   );
@@ -269,7 +287,7 @@ module escolar_fe (
     .mbist_fail        (mbist_fail[3]),
     .test_mode         (test_mode),
     .test_scan_enable  (test_scan_enable),
-    .test_mbist_enable (test_mbist_enable),
+    .test_mbist_enable (mbist_mode),
     .test_scan_in      (test_scan_in[7:6]),
     .test_scan_out     (test_scan_out[7:6])
   );
@@ -335,12 +353,14 @@ module escolar_fe (
   bist_controller u_bist_controller (
     .clock             (clk),
     .reset_n           (core_reset_n),
-    .test_mbist_enable (test_mbist_enable),
+    .mbist_mode        (mbist_mode),
     .test_mbist_start  (test_mbist_start),
+    .processing_idle   (processing_idle),
     .mbist_done        (mbist_done),
     .mbist_fail        (mbist_fail),
     .mbist_start       (mbist_start),
     .bist_active       (bist_active),
+    .bist_running      (bist_running),
     .test_mbist_done   (test_mbist_done),
     .test_mbist_fail   (test_mbist_fail)
   );

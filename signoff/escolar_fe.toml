@@ -58,13 +58,19 @@ reason = "scan flops, chains and clock-gate test enables are added by the flow a
 
 # CLOCK-DOMAIN CROSSINGS
 # The interface notes (Clocks and resets, Register ring) give each scheme: two-flop synchronizers for the TAP's BIST
-# start and the four-phase request and acknowledge flags, reset synchronizers for both resets and for each domain's copy
-# of the other's reset, and payloads that are held stable from request to acknowledge.
+# start and mode and the four-phase request and acknowledge flags, reset synchronizers for both resets and for each
+# domain's copy of the other's reset, and payloads that are held stable from request to acknowledge.
 [[crossing]]
 scheme = "synchroniser"
 from = ["test_mbist_start"]
 to = ["u_bist_controller.u_start_synchronizer.metastable_reg"]
 reason = "the TAP raises BIST start asynchronously to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_mbist_enable"]
+to = ["u_mbist_mode_synchronizer.metastable_reg"]
+reason = "the TAP sets the BIST mode asynchronously to clk, and the core and the partitions take its synchronized copy"
 
 [[crossing]]
 scheme = "synchroniser"

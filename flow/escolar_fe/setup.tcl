@@ -77,7 +77,8 @@ set route_hold_margin_ns 0.08
 set antenna_diode sg13g2_antennanp
 
 # VIEWS
-# Inputs that an absolute delay bounds (the resets and BIST start, which are asynchronous) or that are static in every
-# mode (the test controls, which reach both clocks) keep the checks of write_timing_model in the top's view.
+# Inputs that an absolute delay bounds (the resets, BIST start and BIST mode, which are asynchronous) or that are static in
+# every mode (test_mode and test_scan_enable, which reach both clocks) keep the checks of write_timing_model in the top's
+# view.
 set view_model_checks {rst_n ring_rst_n test_mbist_start test_mode test_scan_enable test_mbist_enable}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
