@@ -791,10 +791,16 @@ setup at the slow corner and hold at the fast corner, in ``func`` unless the row
      - ``u_bist_controller/u_start_synchronizer/metastable_reg``
      - 7.800
      -
-   * - ``test_mode``, ``test_scan_enable``, ``test_mbist_enable``
+   * - ``test_mbist_enable``
+     - asynchronous
+     - 10.0 to the synchronizer
+     - ``u_mbist_mode_synchronizer/metastable_reg``
+     - MBISTSLACK
+     -
+   * - ``test_mode``, ``test_scan_enable``
      - static
      - held constant in each mode
-     - none, they reach the test enables, the reset bypass and the BIST controller through buffers
+     - none, they reach the test enables and the reset bypass through buffers
      -
      -
 
@@ -958,12 +964,18 @@ Memory BIST
 The BIST runs March C- over the five SRAMs of every partition at once, at the functional clock, in
 ``mbist`` mode. The tester sequence and the expected result are:
 
-- Hold ``test_mbist_enable`` high, with both clocks running and both resets released.
+- With both clocks running and both resets released, raise ``test_mbist_enable`` and hold it high
+  until done. Raise it at least 2 ``clk`` periods before the rising edge of ``test_mbist_start``.
 - Raise ``test_mbist_start`` for at least 3 ``clk`` periods, and keep it low for at least 3 before
-  any later rising edge, because it passes a synchronizer.
+  any later rising edge, because it passes a synchronizer. A start that is high when a core reset
+  ends must fall and rise again.
 - Expect ``test_mbist_done`` and ``test_mbist_fail`` low within 4 ``clk`` periods of the rising edge.
-- Expect ``test_mbist_done`` high at edge 10,260 after the rising edge, with ``test_mbist_fail``
-  low. Both hold until the next start or a core reset.
+- With the block idle (no ensemble in processing or readout, and no RF or result word for 32
+  cycles), expect ``test_mbist_done`` high at edge 10,260 after the rising edge, with
+  ``test_mbist_fail`` low. Both hold until the next start or a core reset.
+- If the mode is entered while beams still process ensembles, the test waits until every beam has
+  delivered them, so ``result_ready`` must be high or toggling. Done then rises at most 10,300
+  edges after the last result word (*ESCOLAR-FE interface*, section Memory BIST).
 
 ``make check-bist-netlist`` runs this on the final netlists of top_25_eco1 and partition_20_eco1, as
 on those of top_21_eco1 and partition_15_eco1, and sees done at edge 10,260 and fail 0 in every

@@ -115,13 +115,13 @@ Top-level ports
    * - ``test_mbist_enable``
      - in
      - 1
-     - static
+     - async, static within a mode
      - memory BIST mode
    * - ``test_mbist_start``
      - in
      - 1
      - async
-     - a rising edge starts a memory BIST
+     - a rising edge requests a memory BIST
    * - ``test_mbist_done``
      - out
      - 1
@@ -251,7 +251,7 @@ order.
    * - ``test_mbist_enable``
      - in
      - 1
-     - memory BIST mode
+     - memory BIST mode, from the top's synchronizer
    * - ``test_scan_in``
      - in
      - 2
@@ -285,9 +285,11 @@ the mask is started on it, and the next ensemble is written to the other buffer.
 then delivers its 64 result words, unless the ensemble is aborted or dropped for that beam (see
 `Processing order`_).
 
-While ``test_mbist_enable`` is high, and while the core is in reset, every RF word is ignored and
-counted nowhere. An ensemble being collected when ``test_mbist_enable`` rises is discarded without
-being counted, and no beam is started while it is high.
+While ``test_mbist_enable`` is high, during a memory BIST, and while the core is in reset, every RF
+word is ignored and counted nowhere. ``test_mbist_enable`` passes a synchronizer, so it acts on the
+words sampled from the second or third edge after it changes. An ensemble being collected when it
+rises is discarded without being counted. Ensembles that completed before it are processed and
+delivered as usual (see `Memory BIST`_).
 
 RF input errors
 ~~~~~~~~~~~~~~~
@@ -368,8 +370,9 @@ Order
 Processing order
 ~~~~~~~~~~~~~~~~
 
-A beam can fall behind acquisition only when ``result_ready`` stays low long enough to hold its
-readout across the completion of the next ensemble. The sequencer then settles each case as follows.
+A beam falls behind acquisition when an ensemble completes before the beam's readout of the previous
+one has ended, with ``result_ready`` held low or with ensembles completing less than 46,000 cycles
+apart. The sequencer then settles each case as follows.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +403,12 @@ acquisition has begun to overwrite.
 Throughput
 ~~~~~~~~~~
 
-With ``result_ready`` high, the last result word of an ensemble is transferred at most 46,000 cycles
-after the input word that carries the ensemble's last sample. Ensembles whose starts are at least
-46,000 cycles apart are then never aborted or dropped. Closer ensembles may be, and each such loss
-is counted in DROP_COUNT.
+With ``result_ready`` high and ensembles completing at least 46,000 cycles apart, the last result
+word of each ensemble is transferred at most 46,000 cycles after the input word that carries the
+ensemble's last sample. Ensembles whose starts are at least 46,000 cycles apart are never aborted or
+dropped. Closer ensembles may be, and each such loss is counted in DROP_COUNT. While ensembles keep
+starting closer than a beam's sweep time (about 44,000 cycles at L = 3, a PRF above 8 kHz), every
+ensemble can be aborted or dropped, so a beam may deliver none until the input pauses.
 
 
 Partition links
@@ -415,7 +420,7 @@ Write command
 ~~~~~~~~~~~~~
 
 ``rf_write`` is high for one cycle with ``rf_sample``, ``rf_buffer``, ``rf_pulse`` and ``rf_depth``.
-Write commands are at least 5 cycles apart. A partition receives write commands only for the
+Write commands are at least 5 cycles apart, in any order of buffer, pulse and depth. A partition receives write commands only for the
 ensembles whose mask holds its beam. The first command that an enable covers arrives at least 2 cycles
 after ``seq_clock_enable`` and ``seq_memory_enable`` rose, and exactly 2 cycles after them at an
 ensemble start.
@@ -428,24 +433,26 @@ Sequencer
   partition asserts this.
 * The partition samples ``seq_start`` at edge 1, and ``seq_busy`` and ``seq_sweeping`` rise right after
   edge 2. The sequencer treats the beam as busy from the cycle in which it sends ``seq_start``.
-* ``seq_sweeping`` falls after the last sweep's last peak write. ``seq_busy`` falls after the 64th
-  result has left.
+* ``seq_sweeping`` falls after the last sweep's last peak write. ``seq_busy`` falls right after the
+  edge that samples the 64th ``result_valid``.
 * ``seq_abort`` is high for one cycle. It acts from the start through the fill, the sweeps and the
   lane drain up to the last peak write. The partition samples it at edge 1, and ``seq_sweeping`` and
   ``seq_busy`` fall right after edge 2. No ``result_valid`` follows for that ensemble, and the credit
-  counter keeps its value. In readout or idle, ``seq_abort`` is ignored. When it meets the last peak
-  write, the abort wins.
+  counter keeps its value. An abort takes effect when ``seq_sweeping`` is high at its edge 2, even
+  in the cycle of the last peak write, and is otherwise ignored.
 * From the first edge at which ``seq_busy`` is low after an abort until the next ``seq_start``, the
   peak memory takes no write. A write already in flight may still land at edge 2.
-* The top never sends ``seq_abort`` within 2 cycles of a ``seq_start``.
+* ``seq_abort`` comes at least 3 cycles after a ``seq_start``, and ``seq_start`` at least 2 cycles
+  after an abort has taken effect (edge 4 after the edge that samples the abort).
 * The top's abort for a buffer reaches the partition pins one cycle before the write command of the
   first word of the ensemble that overwrites it.
 * The partition does not block ``seq_start`` during a memory BIST nor ``mbist_start`` during sweeps.
-  The top sends neither.
-* The partition takes a ``seq_start`` 2 cycles after an abort has taken effect.
+  The top sends neither, since its BIST controller starts a test only while every beam is idle with
+  no start pending.
 * The partition ignores ``seq_start`` while ``rst_n`` is low. A partition reset leaves the ensemble
   banks as they are, even with ``seq_memory_enable`` high at the release, so a buffer written before
-  the reset can be swept after it.
+  the reset can be swept after it. A write command sampled fewer than 6 cycles before ``rst_n`` falls
+  may or may not land.
 
 Results and credits
 ~~~~~~~~~~~~~~~~~~~
@@ -463,10 +470,10 @@ Enables
 ``seq_clock_enable`` and ``seq_memory_enable`` of a beam are equal outside a core reset. They are
 high while the beam is in the current ensemble's mask and acquisition is collecting, while write
 commands to it are in flight, while the beam is busy or has a pending start, while its merge FIFO
-holds an entry or a credit is on its way to it, and while a memory BIST runs. They stay high for 15
-cycles after the beam's last write command, ``result_credit``, ``seq_start`` or ``seq_abort``. While
-they are low, no ``A_MEN`` or ``A_BIST_MEN`` of that partition toggles. ``seq_memory_enable`` acts on
-the macro selects one cycle after it changes at the pin.
+holds an entry or a credit is on its way to it, and while a memory BIST is requested or runs. They
+stay high for 15 cycles after the beam's last write command, ``result_credit``, ``seq_start`` or
+``seq_abort``. While they are low, no ``A_MEN`` or ``A_BIST_MEN`` of that partition toggles.
+``seq_memory_enable`` acts on the macro selects one cycle after it changes at the pin.
 
 During a core reset ``seq_clock_enable`` is 1 and ``seq_memory_enable`` is 0. Both fall in the first
 cycle after the release when the beam is idle.
@@ -518,7 +525,8 @@ Accept rules
 ~~~~~~~~~~~~
 
 The node decides from the header and address bytes before the header leaves. Every frame to this
-node that is not accepted increments REJECT_COUNT, which saturates at 255.
+node that is not accepted increments REJECT_COUNT, which saturates at 255. A read of REJECT_COUNT
+includes the refusals of every earlier frame.
 
 .. list-table::
    :header-rows: 1
@@ -578,9 +586,10 @@ Reads of THRESHOLD_0 to THRESHOLD_2 return the committed threshold, so a byte st
 the old value until THRESHOLD_2 is written. The staged bytes are 0 after a ring reset and keep their
 values through a core reset.
 
-Results whose power is compared after the new threshold is applied in the core use it. Seen at the
-output, there is one word before which every word used the old threshold and from which every word
-uses the new one.
+Results whose power is compared after the new threshold is applied in the core use it. The
+comparison is made as a word enters the 2-entry output stage, so at most two words transferred after
+the threshold is applied still use the old one. Seen at the output, there is one word before which
+every word used the old threshold and from which every word uses the new one.
 
 Counter latching
 ~~~~~~~~~~~~~~~~
@@ -745,19 +754,33 @@ be accepted. A read then returns the value from before the reset, and an accepte
 Memory BIST
 -----------
 
-``test_mbist_enable`` is static and high for the whole mbist mode. A rising edge of
-``test_mbist_start`` while it is high starts a test. ``test_mbist_start`` must stay high for at least
-3 ``clk`` cycles and low for at least 3 before the next rising edge, because it passes a synchronizer.
+``test_mbist_enable`` is high for the whole mbist mode and must rise at least 2 ``clk`` cycles before
+the first rising edge of ``test_mbist_start``. A rising edge of ``test_mbist_start`` while it is high
+requests a test. ``test_mbist_start`` must stay high for at least 3 ``clk`` cycles and low for at
+least 3 before the next rising edge, because both controls pass a synchronizer.
+
+A test never writes a bank or the peak memory while a beam holds an ensemble there. The ensembles
+that completed before the mode began are processed as in ``func``: a sweep goes on, a pending start is
+issued, and a readout delivers all 64 words. A requested test waits until no beam is busy, no start is
+pending and the partitions have taken their last write commands and credits, and only then starts. Nothing is aborted or dropped for a
+test, and a test waits for as long as ``result_ready`` holds a readout back.
 
 * Within 4 ``clk`` cycles of the rising edge, ``test_mbist_done`` and ``test_mbist_fail`` fall and
-  STATUS bit 5 rises.
+  STATUS bit 5 rises, also when the test waits.
 * Each partition runs March C- over its five SRAMs, 10,240 accesses for the 1024x64 banks.
-* ``test_mbist_done`` rises at edge 10,260 after the rising edge. ``test_mbist_fail`` is then the OR
-  of the four partitions' results and is valid while done is high. A rising edge that comes too close
-  to a ``clk`` edge may be sampled one edge later, and done then moves by that edge.
-* Done and fail hold until the next start or a core reset. A rising edge during a test is ignored.
+* When no beam is busy, no start is pending, and no RF word or result word has been taken for 32
+  cycles, ``test_mbist_done`` rises at edge 10,260 after the rising edge. A test that waits starts
+  once the last readout has ended, and done rises at most 10,300 edges after the transfer of the last
+  result word. ``test_mbist_fail`` is the OR of the four partitions' results and is valid while done
+  is high. A rising edge that comes too close to a ``clk`` edge may be sampled one edge later, and
+  done then moves by that edge.
+* Done and fail hold until the next start or a core reset. A rising edge during a test, or while it
+  waits, is ignored.
+* If ``test_mbist_enable`` falls while the test waits, no test runs and done stays low.
+* A rising edge of ``test_mbist_start`` during a core reset starts no test, and neither does a start
+  that is still high when the reset ends. It must fall and rise again.
 
-During the test, RF words are ignored and no result is produced. The ring stays in service.
+During the test, RF words are ignored and no new result is produced. The ring stays in service.
 
 
 Test controls
@@ -825,7 +848,8 @@ Where requests meet
    * - results of several beams ready at once
      - order between beams free (round-robin), gate order within each beam kept
    * - abort and the last peak write in one cycle
-     - the abort wins, no result, one drop counted
+     - the abort takes effect when ``seq_sweeping`` is high at its edge 2: no result, one drop
+       counted
    * - abort after the beam's readout began
      - ignored, all 64 results leave, no drop counted
    * - write of THRESHOLD_0 or THRESHOLD_1 with the write queue full
@@ -853,3 +877,9 @@ Where requests meet
      - the write is applied whole or not at all
    * - ``result_ready`` during a core reset
      - ignored, ``result_valid`` is low
+   * - memory BIST start while a beam is busy or has a pending start
+     - the test waits until every beam has delivered its ensembles, no drop counted
+   * - ``test_mbist_enable`` rising in the cycle after an ensemble completes
+     - the ensemble is processed and delivered, and a requested test waits for it
+   * - ``test_mbist_start`` held high through a core reset
+     - no test

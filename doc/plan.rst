@@ -287,8 +287,9 @@ interface*, section RF input errors. In short:
 
 A discarded ensemble starts no beam, and the next ensemble reuses its buffer. The error counters are
 8 bits wide and saturate at 255, and the completed-ensemble counter is 16 bits wide and wraps. While
-``test_mbist_enable`` is high the RF input is ignored, a partial ensemble is discarded without being
-counted and no beam is started.
+``test_mbist_enable`` is high, and for the whole of a memory BIST, the RF input is ignored and a
+partial ensemble is discarded without being counted. Ensembles that completed before are processed
+and delivered.
 
 Ensemble sequencer
 ~~~~~~~~~~~~~~~~~~
@@ -322,18 +323,19 @@ write commands, so its buffer stays intact and its sweep or pending start goes o
 Timing
   The start of a completed ensemble is issued 2 cycles after its last write command reached the
   partition. A pending start waits while an ensemble start word is in the RF pin registers or its
-  first word is being accepted, so an abort never comes within 2 cycles of a start.
+  first word is being accepted, so an abort never comes within 2 cycles of a start. It also waits
+  while a memory BIST runs, though none is pending then (see `Memory BIST controller`_).
 
 Enables
   The clock enable of a beam is high while the beam is in the current ensemble's mask and acquisition
   is collecting, while write commands to it are in flight, while the beam is busy or has a pending
   start, while its merge FIFO holds a result or a credit is still on its way to the partition, and
-  while a memory BIST runs. It rises in the cycle after an ensemble start word reaches the RF pin
-  registers, and that word's write command reaches the partition 2 cycles later. It stays high for
-  15 cycles after the beam's last write command, credit, start or abort, which covers the drain of
-  the partition's write buffer and the intake of its last credit. The memory enable equals the clock
-  enable, except in a core reset (see `Resets`_). Each beam's enable flops sit on the side of the top
-  area that faces its partition.
+  while a memory BIST is requested or runs. It rises in the cycle after an ensemble start word
+  reaches the RF pin registers, and that word's write command reaches the partition 2 cycles later.
+  It stays high for 15 cycles after the beam's last write command, credit, start or abort, which
+  covers the drain of the partition's write buffer and the intake of its last credit. The memory
+  enable equals the clock enable, except in a core reset (see `Resets`_). Each beam's enable flops
+  sit on the side of the top area that faces its partition.
 
 Mask
   The mask is latched at each accepted ensemble start (also at a restart). A beam enabled in
@@ -393,14 +395,28 @@ a header.
 Memory BIST controller
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``test_mbist_start`` comes from the TAP's clock domain and enters through a bit synchronizer. Its
-rising edge, while ``test_mbist_enable`` is high, starts a test. The controller raises every beam's
-clock and memory enables, holds them for 4 cycles before it pulses ``mbist_start`` to all four
-partitions, waits another 4 cycles while the engines clear their previous done, then waits for all
-four ``mbist_done``. It then sets ``test_mbist_done`` with ``test_mbist_fail`` as the OR of the
-partition fails. From the rising edge of ``test_mbist_start``, the synchronizer takes 2 edges, the
-controller 1 to see the edge and 5 more to pulse ``mbist_start``, the partitions 10,250 and the
-controller 2 to register their done and set ``test_mbist_done``, 10,260 in all.
+``test_mbist_enable`` and ``test_mbist_start`` come from the TAP's clock domain and enter through
+bit synchronizers. The mode's synchronized copy is the only one in the core. It holds the RF input,
+goes to the controller and reaches every partition's ``test_mbist_enable``. A rising edge of the start,
+while the mode is high, requests a test. After a core reset the controller takes the start as already
+high until its synchronizer has sampled the port, so a start held high through the reset starts no
+test.
+
+The test writes every bank and the peak memory, so it must not begin while any beam holds an
+ensemble. The sequencer reports the beams idle when none is busy, none has a pending start, no write
+command is in flight and every beam's 15-cycle linger after its last write, start, abort or credit
+has run out. Until then the controller waits, and the sequencer goes on issuing pending starts, so
+every ensemble that completed before the mode is swept and read out whole. A wait ends without a
+test if the mode falls. Once a test runs, the sequencer issues no start and acquisition stays idle
+even if the mode falls.
+
+The controller then raises every beam's clock and memory enables, holds them for 4 cycles before it
+pulses ``mbist_start`` to all four partitions, waits another 4 cycles while the engines clear their
+previous done, then waits for all four ``mbist_done``. It then sets ``test_mbist_done`` with
+``test_mbist_fail`` as the OR of the partition fails. With the beams idle at the request, from the
+rising edge of ``test_mbist_start``, the synchronizer takes 2 edges, the controller 1 to see the edge
+and 5 more to pulse ``mbist_start``, the partitions 10,250 and the controller 2 to register their
+done and set ``test_mbist_done``, 10,260 in all.
 
 Resets
 ~~~~~~
@@ -498,7 +514,8 @@ There are three modes.
 
 Uncertainty is 0.3 ns for setup and 50 ps for hold in every mode, with 5% OCV. ``test_mode``,
 ``test_scan_enable`` and ``test_mbist_enable`` are static within a mode and are held by case analysis
-in the others.
+where they are 0. ``test_mbist_enable`` enters the core through a bit synchronizer, and in ``mbist``
+its path to that synchronizer is bounded like ``test_mbist_start``'s, by 10 ns.
 
 Scan chains never mix clock domains. Each partition has 2 chains, the top's core domain 2 and the ring
 domain 1, 11 in all on ``test_scan_in[10:0]`` and ``test_scan_out[10:0]``. Chains 2b and 2b+1 belong to
@@ -1058,9 +1075,11 @@ A beam is busy for about 45,000 cycles per ensemble in four-beam operation. Ense
 than about 45,000 cycles apart therefore make a beam abort or drop, and each is counted. The
 specified minimum ensemble period without drops is 46,000 cycles from one ensemble start to the next,
 with ``result_ready`` high (*ESCOLAR-FE interface*, section Throughput). At 8 kHz an ensemble takes
-100,000 cycles to acquire, so processing never falls behind in the sustained state. Input at the full
-rate of one word every 5 cycles with no gap between pulses would bring ensembles every 40,960 cycles,
-and beams then drop ensembles.
+100,000 cycles to acquire, so processing never falls behind in the sustained state. While ensembles
+keep starting closer than a beam's sweep time (about 44,000 cycles at L = 3, a PRF above 8 kHz),
+every ensemble can be aborted or dropped, so a beam may deliver none until the input pauses. Input at
+the full rate of one word every 5 cycles with no gap between pulses brings ensembles every 40,960
+cycles.
 
 Power
 ~~~~~
