@@ -974,8 +974,9 @@ The BIST runs March C- over the five SRAMs of every partition at once, at the fu
   cycles), expect ``test_mbist_done`` high at edge 10,260 after the rising edge, with
   ``test_mbist_fail`` low. Both hold until the next start or a core reset.
 - If the mode is entered while beams still process ensembles, the test waits until every beam has
-  delivered them, so ``result_ready`` must be high or toggling. Done then rises at most 10,300
-  edges after the last result word (*ESCOLAR-FE interface*, section Memory BIST).
+  read them out, so ``result_ready`` must be high or toggling. With ``result_ready`` high, done then
+  rises at most 10,300 edges after the last result word (*ESCOLAR-FE interface*, section Memory
+  BIST).
 
 ``make check-bist-netlist`` runs this on the final netlists of top_25_eco1 and partition_20_eco1, as
 on those of top_21_eco1 and partition_15_eco1, and sees done at edge 10,260 and fail 0 in every

@@ -287,9 +287,9 @@ then delivers its 64 result words, unless the ensemble is aborted or dropped for
 
 While ``test_mbist_enable`` is high, during a memory BIST, and while the core is in reset, every RF
 word is ignored and counted nowhere. ``test_mbist_enable`` passes a synchronizer, so it acts on the
-words sampled from the second or third edge after it changes. An ensemble being collected when it
-rises is discarded without being counted. Ensembles that completed before it are processed and
-delivered as usual (see `Memory BIST`_).
+words sampled from the second or third edge after it changes. An ensemble whose last word is sampled
+before the mode acts completes and is processed and delivered as usual (see `Memory BIST`_). An
+ensemble still being collected when the mode acts is discarded without being counted.
 
 RF input errors
 ~~~~~~~~~~~~~~~
@@ -762,18 +762,20 @@ least 3 before the next rising edge, because both controls pass a synchronizer.
 A test never writes a bank or the peak memory while a beam holds an ensemble there. The ensembles
 that completed before the mode began are processed as in ``func``: a sweep goes on, a pending start is
 issued, and a readout delivers all 64 words. A requested test waits until no beam is busy, no start is
-pending and the partitions have taken their last write commands and credits, and only then starts. Nothing is aborted or dropped for a
-test, and a test waits for as long as ``result_ready`` holds a readout back.
+pending and the partitions have taken their last write commands and credits, and only then starts.
+A beam stays busy until its 64th word has entered the merge, so a test waits for as long as
+``result_ready`` holds a readout back, and the words still in the merge and the output stage leave
+during the test. Nothing is aborted or dropped for a test.
 
 * Within 4 ``clk`` cycles of the rising edge, ``test_mbist_done`` and ``test_mbist_fail`` fall and
   STATUS bit 5 rises, also when the test waits.
 * Each partition runs March C- over its five SRAMs, 10,240 accesses for the 1024x64 banks.
 * When no beam is busy, no start is pending, and no RF word or result word has been taken for 32
   cycles, ``test_mbist_done`` rises at edge 10,260 after the rising edge. A test that waits starts
-  once the last readout has ended, and done rises at most 10,300 edges after the transfer of the last
-  result word. ``test_mbist_fail`` is the OR of the four partitions' results and is valid while done
-  is high. A rising edge that comes too close to a ``clk`` edge may be sampled one edge later, and
-  done then moves by that edge.
+  once the last readout has ended. With ``result_ready`` high, done then rises at most 10,300 edges
+  after the transfer of the last result word. ``test_mbist_fail`` is the OR of the four partitions'
+  results and is valid while done is high. A rising edge that comes too close to a ``clk`` edge may be
+  sampled one edge later, and done then moves by that edge.
 * Done and fail hold until the next start or a core reset. A rising edge during a test, or while it
   waits, is ignored.
 * If ``test_mbist_enable`` falls while the test waits, no test runs and done stays low.
