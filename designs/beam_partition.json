@@ -55,6 +55,7 @@
       "+test=idle",
       "+test=one_beam",
       "+test=mbist",
+      "+test=mbist_traffic",
       "+test=ring",
       "+test=resets",
       "+test=reset_phases +seed=2",

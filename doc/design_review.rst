@@ -10,7 +10,8 @@ and are built into the specification. Rows LR-1 and later come from layout runs 
 HV-1 to HV-5 come from a review of the hand-off views of release 1.0. Rows R4-1 to R4-7 come from a
 review of the built release 1.1 against the requirements, and rows DR-12 to DR-14 from the review of
 the release 2.0 outline in the plan (*ESCOLAR-FE design plan*, sections Outline of release 2.0 and
-Spare cells). Test runs are those of the testbench ``escolar_fe_tb``
+Spare cells). Rows BM-1 to BM-3 come from a review of the built memory BIST controls against the
+interface (*ESCOLAR-FE design plan*, section Memory BIST controller). Test runs are those of the testbench ``escolar_fe_tb``
 (*ESCOLAR-FE design plan*, section Verification).
 
 The cell areas, hold slacks and power figures in the table are estimates from the plan and from the
@@ -449,3 +450,41 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        30 um. The integration notes give the 2.0 outline, pin and tap positions beside release 1.1's,
        and release 1.1 stays buildable from its commit.
      - *ESCOLAR-FE integration notes* of release 2.0
+   * - BM-1
+     - In ``func`` with ``result_ready`` high, an ensemble completes and all four beams sweep it. The
+       tester raises ``test_mbist_enable`` at any point of the 43 sweeps and pulses
+       ``test_mbist_start``. The test starts at once and March C- overwrites every bank and the peak
+       memory, so every beam delivers 64 wrong words (gate 0 of beam 0 with power 0x147FF, above the
+       largest possible 0x14000). A start pending behind a held readout is issued after the test on
+       overwritten banks.
+     - high
+     - A requested test waits until no beam is busy, no start is pending and the partitions have
+       drained their write commands and credits. Sweeps, pending starts and readouts go on in the
+       mode, nothing is dropped, and the test waits while ``result_ready`` holds a readout back.
+       Once a test runs, no start is issued and RF input stays ignored, even if the mode falls.
+     - bench run ``mbist_traffic``: the test at the start, middle and end of the sweeps, with a
+       readout held and a start pending, and cancelled by the mode falling while it waits; every
+       word against the reference, DROP_COUNT 0, done within its bound, mission mode afterwards
+   * - BM-2
+     - ``test_mbist_start`` rises during a core reset and stays high past the release. The start
+       synchronizer and the previous-value flop both reset to 0, so the first synchronized 1 reads as
+       a rising edge, and a whole test runs and overwrites every memory.
+     - medium
+     - After a core reset the controller takes the start as already high until its synchronizer has
+       sampled the port (two edges), so a start held through the reset must fall and rise again.
+     - bench run ``mbist_traffic``, first stage: done stays low for 12,000 cycles, and a later rising
+       edge gives done at edge 10,260
+   * - BM-3
+     - ``test_mbist_enable`` comes from the TAP asynchronously to ``clk`` and reaches the RF capture,
+       the sequencer's start issue, the BIST controller and the partitions unsynchronized, held by
+       case analysis in every mode with no crossing entry. Rising near the edge after a completion,
+       it can let ``seq_start`` go out while the start stays pending, so the beam delivers the earlier
+       ensemble twice, or complete an ensemble whose last write was suppressed.
+     - medium
+     - One two-flop synchronizer takes the port, and its output is the only mode that the core and
+       the partitions see. The port is bounded by 10 ns to that synchronizer with no hold relation,
+       like ``test_mbist_start``, left free in the ``mbist`` mode's constraints and listed as a
+       crossing for sign-off.
+     - bench run ``mbist_traffic``: the mode rising 0 to 8 cycles after the edge that samples an
+       ensemble's last word, every beam delivering it once and whole; sign-off's crossings and
+       timing checks on the top

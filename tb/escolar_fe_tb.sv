@@ -326,6 +326,7 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
   int threshold_old_only = 0;
   int threshold_new_only = 0;
   int results_received = 0;
+  longint unsigned last_result_cycle = 0;
 
   function automatic void expect_results(int slot, logic [3:0] beams);
     expected_t entry;
@@ -393,6 +394,7 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
       record_first_result_cycle[slot] = cycle;
     record_received[slot][beam]++;
     record_last_result_cycle[slot] = cycle;
+    last_result_cycle = cycle;
     if (sequencer_model && beam_slot[beam] == slot && record_received[slot][beam] == record_expected[slot][beam])
       sequencer_idle(beam);
   endfunction
@@ -1659,6 +1661,344 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
     check_registers();
   endtask
 
+  // MEMORY BIST UNDER TRAFFIC
+  localparam int MBIST_LEAD = 2;              // clk cycles from the mode to the first start edge
+  localparam int MBIST_WAIT_EDGES = 10300;    // done of a test that waited, after the last result word
+  localparam int MBIST_QUIET_CYCLES = 32;     // no word taken for this long before a test that need not wait
+  localparam int MBIST_HOLD_CYCLES = 20000;
+  localparam int MBIST_RESET_QUIET = 12000;
+  localparam int MBIST_CANCEL_QUIET = 12000;  // done stays low this long after a fall that cancels a test
+  localparam real MODE_PHASE_NS = 2.9;
+  localparam real START_PHASE_NS = 3.7;
+  longint unsigned mode_rise_cycle = 0;
+  longint unsigned mode_fall_cycle = 0;
+  bit mbist_waits = 0;
+
+  task automatic mbist_mode_rise();
+    mode_rise_cycle = cycle;
+    test_mbist_enable = 1'b1;
+    model_accepting = 0;
+  endtask
+
+  // The RF capture follows the mode 2 or 3 edges after it falls, and the model takes words again
+  // from the third edge.
+  task automatic mbist_mode_fall();
+    @(posedge clk);
+    #(MODE_PHASE_NS);
+    mode_fall_cycle = cycle;
+    test_mbist_enable = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    #(0.1);
+    model_accepting = 1;
+  endtask
+
+  // Start edge at least lead cycles after the mode rose, high for 4 cycles
+  task automatic mbist_request(int lead);
+    do begin
+      @(posedge clk);
+      #(0.1);
+    end while (cycle < mode_rise_cycle + longint'(lead));
+    #(START_PHASE_NS - 0.1);
+    mbist_rise_cycle = cycle;
+    mbist_waits = expected_pending() != 0 || cycle < last_result_cycle + MBIST_QUIET_CYCLES ||
+                  (last_valid_seen && cycle < last_valid_cycle + MBIST_QUIET_CYCLES);
+    test_mbist_start = 1'b1;
+    repeat (MBIST_CLEAR) @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    if (test_mbist_done !== 1'b0 || test_mbist_fail !== 1'b0)
+      fail($sformatf("test_mbist_done or test_mbist_fail still high %0d cycles after a new start", MBIST_CLEAR));
+    mbist_done_allowed = 0;
+    #(START_PHASE_NS - DRIVE_DELAY_NS);
+    test_mbist_start = 1'b0;
+  endtask
+
+  // Busy bits aside, since the beams may end their readout during the read
+  task automatic check_mbist_status();
+    bit accepted;
+    logic [7:0] value;
+    longint unsigned index;
+    settle();
+    ring_read(ADDRESS_STATUS, accepted, value, index);
+    if (accepted !== 1'b1 || value[7:4] !== 4'b0010)
+      fail($sformatf("STATUS reads %02h (accepted %b) after a start edge, expected bits 7:4 to be 0010", value,
+                     accepted));
+  endtask
+
+  // A test requested with the block quiet ends at edge MBIST_EDGES. One that waits ends after the
+  // transfer of the last result word, and at most MBIST_WAIT_EDGES after it.
+  task automatic wait_mbist_bounded(int limit);
+    longint unsigned latest;
+    while (test_mbist_done !== 1'b1) begin
+      if (cycle > mbist_rise_cycle + longint'(limit)) begin
+        fail($sformatf("memory BIST not done %0d cycles after the start edge", limit));
+        finish_run();
+      end
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      if (mbist_waits ? expected_pending() == 0 : cycle >= mbist_rise_cycle + MBIST_EDGES)
+        mbist_done_allowed = 1;
+    end
+    if (expected_pending() != 0)
+      fail($sformatf("test_mbist_done rose with %0d result words not yet transferred", expected_pending()));
+    latest = last_result_cycle > mbist_rise_cycle ? last_result_cycle : mbist_rise_cycle;
+    if (!mbist_waits && cycle != mbist_rise_cycle + MBIST_EDGES)
+      fail($sformatf("memory BIST done after edge %0d, expected edge %0d", cycle - mbist_rise_cycle, MBIST_EDGES));
+    if (mbist_waits && cycle > latest + MBIST_WAIT_EDGES)
+      fail($sformatf("memory BIST done %0d edges after the last result word and %0d after the start edge, at most %0d",
+                     longint'(cycle) - longint'(last_result_cycle), cycle - mbist_rise_cycle, MBIST_WAIT_EDGES));
+    note($sformatf("memory BIST done after edge %0d from the start edge, %0d from the last result word",
+                   cycle - mbist_rise_cycle, longint'(cycle) - longint'(last_result_cycle)));
+    if (test_mbist_fail !== 1'b0)
+      fail("test_mbist_fail high with done");
+  endtask
+
+  task automatic mode_after_last_word(int count, int offset);
+    longint unsigned target;
+    while (counter_ensemble == count) begin
+      @(posedge clk);
+      #(0.1);
+    end
+    target = record_last_word_cycle[last_completed_slot] + 1 + longint'(offset);
+    while (cycle < target) begin
+      @(posedge clk);
+      #(0.1);
+    end
+    #(MODE_PHASE_NS - 0.1);
+    mbist_mode_rise();
+  endtask
+
+  // An ensemble in func, then the mode rises offset cycles after the edge that samples the ensemble's
+  // last word, and a test is requested. Every beam must deliver the ensemble before the test runs.
+  task automatic mbist_after_ensemble(int offset);
+    int count;
+    int slot;
+    int lead;
+    lead = MBIST_LEAD + random_below(3);
+    generate_stimulus(2000, 0);
+    count = counter_ensemble;
+    fork
+      mode_after_last_word(count, offset);
+    join_none
+    send_fast_ensemble();
+    slot = last_completed_slot;
+    if (counter_ensemble == count || record_mask[slot] != 4'hF) begin
+      fail("ensemble not completed with mask F");
+      finish_run();
+    end
+    wait (test_mbist_enable === 1'b1);
+    note($sformatf("test_mbist_enable rises %0d cycles after the edge that samples the last word of ensemble %0d",
+                   mode_rise_cycle - record_last_word_cycle[slot] - 1, record_number[slot]));
+    mbist_request(lead);
+    check_mbist_status();
+    wait_mbist_bounded(80000);
+    mbist_mode_fall();
+    wait_results(slot, 60000);
+    settle();
+    check_registers();
+    check_status(8'h40);
+  endtask
+
+  // The first ensemble's readout is held by result_ready, and the second one's start is pending
+  // behind it when the test is requested.
+  task automatic mbist_behind_readout();
+    int first_slot;
+    int second_slot;
+    int lead;
+    int received;
+    lead = MBIST_LEAD + random_below(3);
+    generate_stimulus(2000, 0);
+    send_fast_ensemble();
+    first_slot = last_completed_slot;
+    ready_mode = READY_LOW;
+    generate_stimulus(2000, 0);
+    rf_quiet(int'(record_last_word_cycle[first_slot] + 5000 - cycle) - 1);
+    send_fast_ensemble();
+    second_slot = last_completed_slot;
+    if (second_slot == first_slot || record_mask[second_slot] != 4'hF) begin
+      fail("second ensemble not completed with mask F");
+      finish_run();
+    end
+    while (cycle < record_last_word_cycle[second_slot] + 2000) begin
+      @(posedge clk);
+      #(0.1);
+    end
+    #(MODE_PHASE_NS - 0.1);
+    mbist_mode_rise();
+    received = results_received;
+    mbist_request(lead);
+    settle();
+    check_status(8'h2F);
+
+    // RF words in the mode, while the beams are busy
+    rf_words(1, 1'b1, 1'b1, 5);
+    rf_words(200, 1'b0, 1'b0, 5);
+    rf_words(1, 1'b0, 1'b1, 5);
+    settle();
+    check_registers();
+
+    while (cycle < mbist_rise_cycle + MBIST_HOLD_CYCLES) begin
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+    end
+    check_status(8'h2F);
+    if (results_received != received)
+      fail("result words transferred with result_ready low");
+    note($sformatf("test_mbist_done low %0d cycles after the start edge with result_ready low",
+                   cycle - mbist_rise_cycle));
+    ready_mode = READY_HIGH;
+    wait_mbist_bounded(120000);
+    mbist_mode_fall();
+    wait_results(first_slot, 60000);
+    wait_results(second_slot, 60000);
+    settle();
+    check_registers();
+    check_status(8'h40);
+  endtask
+
+  // A start that rises in a core reset and is still high when the reset ends starts no test.
+  task automatic mbist_start_through_reset();
+    int fall_cycles;
+    longint unsigned release_cycle;
+    fall_cycles = 5 + random_below(296);
+    wait_cycles(50);
+
+    // assertion and release in mid-cycle
+    do begin
+      @(posedge clk);
+      #(period_ns / 2.0);
+    end while (near_edge(ring_phase_ns, RING_PERIOD_NS, 0.25));
+    core_reset_assert();
+    #(RESET_MINIMUM_NS / 2.0 + 3.3);
+    test_mbist_start = 1'b1;
+    #(RESET_MINIMUM_NS / 2.0 - 3.3);
+    core_reset_release();
+    release_cycle = cycle;
+    repeat (fall_cycles) @(posedge clk);
+    #(START_PHASE_NS);
+    test_mbist_start = 1'b0;
+    note($sformatf("test_mbist_start falls %0d cycles after the core reset ends", fall_cycles));
+    reset_checks();
+    while (cycle < release_cycle + MBIST_RESET_QUIET) begin
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+    end
+    if (test_mbist_done !== 1'b0)
+      fail("test_mbist_done high after a start held through a core reset");
+    note($sformatf("test_mbist_done low %0d cycles after the core reset ends", cycle - release_cycle));
+
+    // a new edge starts a test
+    mbist_request(MBIST_LEAD);
+    settle();
+    check_status(8'h20);
+    wait_mbist_bounded(MBIST_EDGES + 100);
+    settle();
+    check_registers();
+    check_status(8'h40);
+    mbist_mode_fall();
+  endtask
+
+  // All four beams sweep an ensemble while a requested test waits, and the mode falls before their
+  // readout. No test may run, neither then nor after the readout.
+  task automatic mbist_cancelled_in_wait();
+    int count;
+    int slot;
+    int lead;
+    int offset;
+    int hold;
+    bit accepted;
+    logic [7:0] value;
+    longint unsigned index;
+    longint unsigned deadline;
+    lead = MBIST_LEAD + random_below(3);
+    offset = 100 + random_below(19901);
+    hold = 1000 + random_below(19001);
+    generate_stimulus(2000, 0);
+    count = counter_ensemble;
+    send_fast_ensemble();
+    slot = last_completed_slot;
+    if (counter_ensemble == count || record_mask[slot] != 4'hF) begin
+      fail("ensemble not completed with mask F");
+      finish_run();
+    end
+    mode_after_last_word(count, offset);
+    note($sformatf("test_mbist_enable rises %0d cycles after the edge that samples the last word of ensemble %0d",
+                   mode_rise_cycle - record_last_word_cycle[slot] - 1, record_number[slot]));
+    mbist_request(lead);
+    settle();
+    check_status(8'h2F);
+
+    // test waits behind the sweeps
+    while (cycle < mbist_rise_cycle + longint'(hold)) begin
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+    end
+    check_status(8'h2F);
+    if (expected_pending() != BEAMS * GATES) begin
+      fail($sformatf("result words of ensemble %0d left before the mode fell, so the beams may no longer be busy",
+                     record_number[slot]));
+      finish_run();
+    end
+    mbist_mode_fall();
+    note($sformatf("test_mbist_enable falls %0d cycles after the start edge, %0d after the last word",
+                   mode_fall_cycle - mbist_rise_cycle, mode_fall_cycle - record_last_word_cycle[slot] - 1));
+    settle();
+    ring_read(ADDRESS_STATUS, accepted, value, index);
+    if (accepted !== 1'b1 || value !== 8'h0F)
+      fail($sformatf("STATUS reads %02h (accepted %b) after test_mbist_enable fell in a waiting test, expected 0F",
+                     value, accepted));
+
+    // no test through the readout and after it
+    deadline = cycle + 80000;
+    while (!results_complete(slot) || cycle < mode_fall_cycle + MBIST_CANCEL_QUIET ||
+           cycle < last_result_cycle + MBIST_WAIT_EDGES) begin
+      if (cycle > deadline) begin
+        fail($sformatf("results of ensemble %0d missing %0d cycles after test_mbist_enable fell",
+                       record_number[slot], cycle - mode_fall_cycle));
+        finish_run();
+      end
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      if (test_mbist_done !== 1'b0 || test_mbist_fail !== 1'b0) begin
+        fail($sformatf("test_mbist_done %b, test_mbist_fail %b %0d cycles after the mode fell in a waiting test",
+                       test_mbist_done, test_mbist_fail, cycle - mode_fall_cycle));
+        finish_run();
+      end
+    end
+    note($sformatf("test_mbist_done low %0d cycles after test_mbist_enable fell, %0d after the last result word",
+                   cycle - mode_fall_cycle, cycle - last_result_cycle));
+    settle();
+    check_registers();
+    check_status(8'h00);
+  endtask
+
+  task automatic run_mbist_traffic();
+    pulse_gap = 0;
+    mbist_start_through_reset();
+
+    // mode right after a completion
+    mbist_after_ensemble(0);
+    mbist_after_ensemble(1 + random_below(8));
+
+    // mode near the start, in the middle and near the end of the sweeps
+    mbist_after_ensemble(10 + random_below(31));
+    mbist_after_ensemble(100 + random_below(39901));
+    mbist_after_ensemble(44000 + random_below(301));
+
+    mbist_behind_readout();
+
+    // mode falls while a test waits
+    mbist_cancelled_in_wait();
+
+    // func afterwards
+    generate_stimulus(2000, 0);
+    send_fast_ensemble();
+    wait_results(last_completed_slot, 60000);
+    settle();
+    check_registers();
+    check_status(8'h00);
+  endtask
+
   // THRESHOLD CHANGE IN READOUT
   // The resets run ends with this, on the ensemble after its last core reset, so that the ring run
   // needs no ensemble of its own. The threshold rises low byte first.
@@ -2344,11 +2684,12 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
         if (h > 0 && offset_table[p][h] != offset_table[p][h - 1])
           offsets_repeat[h] = 0;
     end
-    test_mbist_enable = test_name == "mbist";
+    test_mbist_enable = test_name == "mbist" || test_name == "mbist_traffic";
     result_ready = 1'b0;
     case (test_name)
       "idle": watchdog_cycles = 60000;
       "mbist": watchdog_cycles = 160000;
+      "mbist_traffic": watchdog_cycles = 1000000;
       "workload", "one_beam": watchdog_cycles = 160000;
       "ring", "edges": watchdog_cycles = 250000;
       default: watchdog_cycles = 600000;
@@ -2395,6 +2736,10 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
       "mbist":
         fork
           run_mbist();
+        join
+      "mbist_traffic":
+        fork
+          run_mbist_traffic();
         join
       "ring":
         fork
