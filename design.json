@@ -14,6 +14,7 @@
     "rtl/beam_partition.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/bit_synchronizer.sv",
+    "rtl/port_synchronizer.sv",
     "rtl/rf_capture.sv",
     "rtl/ensemble_sequencer.sv",
     "rtl/result_merge.sv",

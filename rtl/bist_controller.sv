@@ -25,13 +25,13 @@ module bist_controller (
   localparam logic [2:0] WAIT_CYCLES = 3'd4;
 
   // START SYNCHRONIZER
-  logic       start_synchronized;
-  logic       start_previous;
-  logic [1:0] start_settle;
+  // It runs through a core reset, so at the first edge after the release it
+  // already shows the level that the port had while the reset ended.
+  logic start_synchronized;
+  logic start_previous;
 
-  bit_synchronizer u_start_synchronizer (
+  port_synchronizer u_start_synchronizer (
     .clock    (clock),
-    .reset_n  (reset_n),
     .data_in  (test_mbist_start),
     .data_out (start_synchronized)
   );
@@ -57,16 +57,14 @@ module bist_controller (
 
   assign start_request = start_synchronized && !start_previous && mbist_mode;
 
-  // The synchronizer reads 0 for two edges after a core reset, so the start
-  // level is taken as already seen until then. A start held high through the
-  // reset then starts no test.
+  // The previous level reads high through a core reset and at the first edge
+  // after it, so a start held high through the reset starts no test, and a
+  // start that rises after the release does.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      start_settle <= 2'b00;
       start_previous <= 1'b1;
     end else begin
-      start_settle <= {start_settle[0], 1'b1};
-      start_previous <= start_synchronized || !start_settle[1];
+      start_previous <= start_synchronized;
     end
   end
 

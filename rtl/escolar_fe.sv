@@ -49,14 +49,14 @@ module escolar_fe (
 
   // MEMORY BIST MODE
   // The TAP sets test_mbist_enable asynchronously to clk, so every core
-  // consumer and the partitions take one synchronized copy.
+  // consumer and the partitions take one synchronized copy. The synchronizer
+  // runs through a core reset, so the mode holds from the first edge after it.
   logic mbist_mode;
   logic bist_running;
   logic rf_hold;  // RF ignored in the mode and for a whole test
 
-  bit_synchronizer u_mbist_mode_synchronizer (
+  port_synchronizer u_mbist_mode_synchronizer (
     .clock    (clk),
-    .reset_n  (core_reset_n),
     .data_in  (test_mbist_enable),
     .data_out (mbist_mode)
   );
