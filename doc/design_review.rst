@@ -10,7 +10,7 @@ and are built into the specification. Rows LR-1 and later come from layout runs 
 HV-1 to HV-5 come from a review of the hand-off views of release 1.0. Rows R4-1 to R4-7 come from a
 review of the built release 1.1 against the requirements, and rows DR-12 to DR-14 from the review of
 the release 2.0 outline in the plan (*ESCOLAR-FE design plan*, sections Outline of release 2.0 and
-Spare cells). Rows BM-1 to BM-3 come from a review of the built memory BIST controls against the
+Spare cells). Rows BM-1 to BM-5 come from reviews of the built memory BIST controls against the
 interface (*ESCOLAR-FE design plan*, section Memory BIST controller). Test runs are those of the testbench ``escolar_fe_tb``
 (*ESCOLAR-FE design plan*, section Verification).
 
@@ -470,8 +470,9 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        synchronizer and the previous-value flop both reset to 0, so the first synchronized 1 reads as
        a rising edge, and a whole test runs and overwrites every memory.
      - medium
-     - After a core reset the controller takes the start as already high until its synchronizer has
-       sampled the port (two edges), so a start held through the reset must fall and rise again.
+     - The start synchronizer has no reset and samples the port through a core reset, and the
+       previous-value flop reads high through the reset and at the first edge after it, so a start
+       held through the reset must fall and rise again.
      - bench run ``mbist_traffic``, first stage: done stays low for 12,000 cycles, and a later rising
        edge gives done at edge 10,260
    * - BM-3
@@ -488,3 +489,25 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
      - bench run ``mbist_traffic``: the mode rising 0 to 8 cycles after the edge that samples an
        ensemble's last word, every beam delivering it once and whole; sign-off's crossings and
        timing checks on the top
+   * - BM-4
+     - ``test_mbist_start`` rises just after a core reset ends and is first sampled at edge 3. The
+       start synchronizer, cleared by the core reset, takes its first sample at that edge, and the
+       edge detector, which took the start as already high until the synchronizer had filled, reads
+       the new rise as a level held through the reset, so no test runs.
+     - low
+     - As BM-2: the synchronizer samples the port through the reset, so at the first edge after the
+       release the controller sees the level that the port had while the reset ended, and a rise
+       sampled at edge 3 or later is an edge.
+     - bench run ``mbist_traffic``: the mode held through a core reset and a start sampled at edge 3
+       and at edge 4 after ``rst_n`` rises, each giving done at edge 10,260 with fail low
+   * - BM-5
+     - ``test_mbist_enable`` is held high through a core reset. Its synchronizer, cleared by the
+       reset, reads 0 until edge 4 after ``rst_n`` rises, so the RF word of edge 3 is taken:
+       NINTH_PULSE_COUNT counts a pulse start, or an ensemble start begins an ensemble and sets
+       ACTIVE_MASK to 0x0F.
+     - low
+     - The mode synchronizer has no reset and samples the port through the reset, so the mode holds
+       from the first edge after the release for every consumer.
+     - bench run ``mbist_traffic``: with the mode held through a core reset, a pulse start word and,
+       after another reset, an ensemble start word at edge 3 followed by traffic; every counter and
+       ACTIVE_MASK read 0 afterwards

@@ -396,11 +396,13 @@ Memory BIST controller
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``test_mbist_enable`` and ``test_mbist_start`` come from the TAP's clock domain and enter through
-bit synchronizers. The mode's synchronized copy is the only one in the core. It holds the RF input,
-goes to the controller and reaches every partition's ``test_mbist_enable``. A rising edge of the start,
-while the mode is high, requests a test. After a core reset the controller takes the start as already
-high until its synchronizer has sampled the port, so a start held high through the reset starts no
-test.
+two-flop synchronizers that have no reset. They sample the ports through a core reset, so from the
+first edge after the release the core sees the level that each port had while the reset ended. The
+mode's synchronized copy is the only one in the core. It holds the RF input, goes to the controller
+and reaches every partition's ``test_mbist_enable``. A rising edge of the start, while the mode is
+high, requests a test. The controller's copy of the previous start level reads high through a core
+reset and at the first edge after it, so a start held high through the reset starts no test, and a
+start that rises once the reset has ended does.
 
 The test writes every bank and the peak memory, so it must not begin while any beam holds an
 ensemble. The sequencer reports the beams idle when none is busy, none has a pending start, no write
@@ -514,7 +516,7 @@ There are three modes.
 
 Uncertainty is 0.3 ns for setup and 50 ps for hold in every mode, with 5% OCV. ``test_mode``,
 ``test_scan_enable`` and ``test_mbist_enable`` are static within a mode and are held by case analysis
-where they are 0. ``test_mbist_enable`` enters the core through a bit synchronizer, and in ``mbist``
+where they are 0. ``test_mbist_enable`` enters the core through a synchronizer, and in ``mbist``
 its path to that synchronizer is bounded like ``test_mbist_start``'s, by 10 ns.
 
 Scan chains never mix clock domains. Each partition has 2 chains, the top's core domain 2 and the ring
@@ -782,7 +784,8 @@ Outline of release 2.0
 
 Releases 1.0 and 1.1 kept the frozen outline, and their partition came out at 49.7% once the
 folded flow had removed cells, while the top's cells filled about a tenth of the top area. Release
-2.0 is an area derivative with the same RTL and testbench. Both levels are laid out again on an
+2.0 is an area derivative with the partition's RTL of release 1.1 and the top's RTL with the
+repaired memory BIST controls (section Memory BIST controller). Both levels are laid out again on an
 outline at 52%, with the partition's width no longer tied to its two bank columns.
 
 The partition's area is the macros with their pin-edge halos plus the cells' area over 52%:

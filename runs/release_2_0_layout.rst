@@ -1,7 +1,8 @@
 Outline, trees and spare cells of release 2.0
 =============================================
 
-Release 2.0 is an area derivative of release 1.1 with the same RTL and testbench. A review of the built release
+Release 2.0 began as an area derivative of release 1.1 with the same RTL and testbench, and its top's memory BIST
+controls were repaired afterwards (run record *Memory BIST controls of release 2.0*). A review of the built release
 1.1 against the requirements found seven faults (rows R4-1 to R4-7 of *ESCOLAR-FE design review*): the partition at 49.7% and a
 top area about a tenth full, long unbuffered clock branches to the partition pins, port buffers far from their
 pins, fanout chains and slow nets in the partition, antenna ratios just over the strict deck's limit, and no spare

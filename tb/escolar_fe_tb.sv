@@ -1668,8 +1668,10 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
   localparam int MBIST_HOLD_CYCLES = 20000;
   localparam int MBIST_RESET_QUIET = 12000;
   localparam int MBIST_CANCEL_QUIET = 12000;  // done stays low this long after a fall that cancels a test
+  localparam int MBIST_LATE_EDGES = 100;      // edges past MBIST_EDGES that a missing done is awaited
   localparam real MODE_PHASE_NS = 2.9;
   localparam real START_PHASE_NS = 3.7;
+  localparam real RESET_START_PHASE_NS = 4.0; // start edge after a clk edge, in the first cycles after a core reset
   longint unsigned mode_rise_cycle = 0;
   longint unsigned mode_fall_cycle = 0;
   bit mbist_waits = 0;
@@ -1898,6 +1900,117 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
     mbist_mode_fall();
   endtask
 
+  // MODE HELD THROUGH A CORE RESET
+  // Assertion and release fall in mid-cycle, so the first edge after the release is edge 1.
+  task automatic core_reset_in_mode();
+    do begin
+      @(posedge clk);
+      #(period_ns / 2.0);
+    end while (near_edge(ring_phase_ns, RING_PERIOD_NS, 0.25));
+    core_reset_assert();
+    #(RESET_MINIMUM_NS);
+    mbist_done_allowed = 0;
+    core_reset_release();
+  endtask
+
+  // A missing or late done is reported without ending the run, so that the later stages still run.
+  task automatic wait_mbist_at_edge(int start_edge);
+    longint unsigned limit;
+    limit = mbist_rise_cycle + MBIST_EDGES + MBIST_LATE_EDGES;
+    while (test_mbist_done !== 1'b1 && cycle < limit) begin
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      if (cycle >= mbist_rise_cycle + MBIST_EDGES)
+        mbist_done_allowed = 1;
+    end
+    if (test_mbist_done !== 1'b1)
+      fail($sformatf("memory BIST with its start at edge %0d after a core reset in the mode not done after edge %0d, expected %0d",
+                     start_edge, cycle - mbist_rise_cycle, MBIST_EDGES));
+    else if (cycle != mbist_rise_cycle + MBIST_EDGES)
+      fail($sformatf("memory BIST with its start at edge %0d after a core reset in the mode done after edge %0d, expected %0d",
+                     start_edge, cycle - mbist_rise_cycle, MBIST_EDGES));
+    else
+      note($sformatf("memory BIST with its start at edge %0d after a core reset done after edge %0d, %0d after rst_n rose",
+                     start_edge, cycle - mbist_rise_cycle, cycle - mbist_rise_cycle + longint'(start_edge) - 1));
+    if (test_mbist_fail !== 1'b0)
+      fail("test_mbist_fail high with done");
+  endtask
+
+  // The start rises after edge start_edge - 1, so edge start_edge samples it, and stays high for 4 cycles.
+  task automatic mbist_start_after_mode_reset(int start_edge);
+    core_reset_in_mode();
+    repeat (start_edge - 1) @(posedge clk);
+    #(RESET_START_PHASE_NS);
+    mbist_rise_cycle = cycle;
+    test_mbist_start = 1'b1;
+    repeat (MBIST_CLEAR) @(posedge clk);
+    #(RESET_START_PHASE_NS);
+    test_mbist_start = 1'b0;
+    reset_checks(8'h20);
+    wait_mbist_at_edge(start_edge);
+    settle();
+    check_status(8'h40);
+  endtask
+
+  function automatic string counter_name(logic [7:0] address);
+    case (address)
+      ADDRESS_ACTIVE_MASK: return "ACTIVE_MASK";
+      ADDRESS_ENSEMBLE_COUNT_0: return "ENSEMBLE_COUNT_0";
+      ADDRESS_ENSEMBLE_COUNT_1: return "ENSEMBLE_COUNT_1";
+      ADDRESS_PULSE_ERROR_COUNT: return "PULSE_ERROR_COUNT";
+      ADDRESS_NINTH_PULSE_COUNT: return "NINTH_PULSE_COUNT";
+      ADDRESS_RESTART_COUNT: return "RESTART_COUNT";
+      ADDRESS_OVERRUN_COUNT: return "OVERRUN_COUNT";
+      default: return $sformatf("DROP_COUNT_%0d", address - ADDRESS_DROP_COUNT_0);
+    endcase
+  endfunction
+
+  // ACTIVE_MASK and every core counter, ENSEMBLE_COUNT_0 first so that it latches ENSEMBLE_COUNT_1
+  task automatic check_nothing_counted(string words);
+    logic [7:0] address;
+    bit accepted;
+    logic [7:0] value;
+    longint unsigned index;
+    string values;
+    settle();
+    values = "";
+    address = ADDRESS_ACTIVE_MASK;
+    while (address <= ADDRESS_DROP_COUNT_0 + 8'(BEAMS - 1)) begin
+      ring_read(address, accepted, value, index);
+      if (accepted !== 1'b1)
+        fail($sformatf("read of %s refused after %s", counter_name(address), words));
+      else if (value !== 8'h00)
+        fail($sformatf("%s reads %02h after %s, expected 00", counter_name(address), value, words));
+      values = {values, $sformatf(" %s %02h", counter_name(address), value)};
+      address = address == ADDRESS_ACTIVE_MASK ? ADDRESS_ENSEMBLE_COUNT_0 : address + 8'h01;
+    end
+    note($sformatf("after %s:%s", words, values));
+    check_status(8'h00);
+  endtask
+
+  // RF from edge 3 after the release is ignored, from a pulse start or a whole ensemble.
+  task automatic rf_after_mode_reset(bit ensemble);
+    string words;
+    if (ensemble)
+      generate_stimulus(2000, 0);
+    core_reset_in_mode();
+    @(posedge clk);
+    if (ensemble)
+      rf_post(RF_PULSES, 0, PULSES);
+    else begin
+      rf_post(RF_WORDS, 1, 0, 1'b0, 1'b1);
+      rf_post(RF_WORDS, DEPTHS - 1);
+      rf_post(RF_WORDS, 1, 0, 1'b0, 1'b1);
+    end
+    repeat (2) @(posedge clk);
+    if (rf_valid !== 1'b1 || rf_pulse_start !== 1'b1 || rf_ensemble_start !== ensemble)
+      fail($sformatf("bench drove no %s word for edge 3 after rst_n rose", ensemble ? "ensemble start" : "pulse start"));
+    rf_wait();
+    words = ensemble ? "an ensemble from edge 3 after a core reset in the mbist mode" :
+                       "a pulse start at edge 3 after a core reset in the mbist mode and a pulse after it";
+    check_nothing_counted(words);
+  endtask
+
   // All four beams sweep an ensemble while a requested test waits, and the mode falls before their
   // readout. No test may run, neither then nor after the readout.
   task automatic mbist_cancelled_in_wait();
@@ -1975,6 +2088,19 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
   task automatic run_mbist_traffic();
     pulse_gap = 0;
     mbist_start_through_reset();
+
+    // mode held through a core reset, start or RF at edge 3
+    wait_cycles(50);
+    #(MODE_PHASE_NS);
+    mbist_mode_rise();
+    wait_cycles(50);
+    mbist_start_after_mode_reset(3);
+    mbist_start_after_mode_reset(4);
+    rf_after_mode_reset(0);
+    rf_after_mode_reset(1);
+
+    // The next stage takes an ensemble in func against the reference.
+    mbist_mode_fall();
 
     // mode right after a completion
     mbist_after_ensemble(0);
