@@ -25,8 +25,8 @@ module bist_controller (
   localparam logic [2:0] WAIT_CYCLES = 3'd4;
 
   // START SYNCHRONIZER
-  // It runs through a core reset, so at the first edge after the release it
-  // already shows the level that the port had while the reset ended.
+  // It runs through a core reset, so from the first edge after the release on
+  // it shows the port as sampled two edges earlier.
   logic start_synchronized;
   logic start_previous;
 
@@ -57,14 +57,22 @@ module bist_controller (
 
   assign start_request = start_synchronized && !start_previous && mbist_mode;
 
-  // The previous level reads high through a core reset and at the first edge
-  // after it, so a start held high through the reset starts no test, and a
-  // start that rises after the release does.
+  // The core reset ends at the second edge after rst_n rises. The first edge
+  // after the release loads start_synchronized with the port as sampled at
+  // that second edge, so the previous level reads high through the reset and
+  // at the first two edges after it, while start_synchronized still shows
+  // samples taken at or before the edge that ended the reset. A start that was
+  // high at that edge therefore starts no test, and one that rises after it
+  // does.
+  logic released;  // low through a core reset and at the first edge after it
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      released <= 1'b0;
       start_previous <= 1'b1;
     end else begin
-      start_previous <= start_synchronized;
+      released <= 1'b1;
+      start_previous <= start_synchronized || !released;
     end
   end
 
