@@ -1668,6 +1668,7 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
   localparam int MBIST_HOLD_CYCLES = 20000;
   localparam int MBIST_RESET_QUIET = 12000;
   localparam int MBIST_CANCEL_QUIET = 12000;  // done stays low this long after a fall that cancels a test
+  localparam int MBIST_IGNORED_QUIET = 11000; // done stays low this long after a release that ignores the start
   localparam int MBIST_LATE_EDGES = 100;      // edges past MBIST_EDGES that a missing done is awaited
   localparam real MODE_PHASE_NS = 2.9;
   localparam real START_PHASE_NS = 3.7;
@@ -1952,6 +1953,46 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
     check_status(8'h40);
   endtask
 
+  // A start sampled at edge 1 or 2 is seen while the core is still in reset, so it requests no test
+  // until it falls and rises again. For edge 1 the start rises 4 ns after the release, 1 ns before the edge.
+  task automatic mbist_start_ignored_after_mode_reset(int start_edge);
+    longint unsigned release_cycle;
+    core_reset_in_mode();
+    release_cycle = cycle;
+    repeat (start_edge - 1) @(posedge clk);
+    #(RESET_START_PHASE_NS);
+    test_mbist_start = 1'b1;
+    repeat (MBIST_CLEAR) @(posedge clk);
+    #(RESET_START_PHASE_NS);
+    test_mbist_start = 1'b0;
+    reset_checks(8'h00);
+
+    // no test from the first start
+    while (cycle < release_cycle + MBIST_IGNORED_QUIET) begin
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      if (test_mbist_done !== 1'b0 && !mbist_done_allowed) begin
+        fail($sformatf("test_mbist_done high after edge %0d after rst_n rose, with the start at edge %0d after a core reset in the mode",
+                       cycle - release_cycle, start_edge));
+        // Let done through once reported, because it holds until the next start and the output check
+        // would otherwise fail every cycle and end the run.
+        mbist_done_allowed = 1;
+      end
+    end
+    if (!mbist_done_allowed)
+      note($sformatf("test_mbist_done low up to edge %0d after rst_n rose, with the start at edge %0d", cycle - release_cycle,
+                     start_edge));
+
+    // a new edge starts a test
+    mbist_request(MBIST_LEAD);
+    settle();
+    check_status(8'h20);
+    wait_mbist_bounded(MBIST_EDGES + MBIST_LATE_EDGES);
+    settle();
+    check_registers();
+    check_status(8'h40);
+  endtask
+
   function automatic string counter_name(logic [7:0] address);
     case (address)
       ADDRESS_ACTIVE_MASK: return "ACTIVE_MASK";
@@ -2089,11 +2130,13 @@ module escolar_fe_tb #(parameter bit IN_SUITE = 1'b0);
     pulse_gap = 0;
     mbist_start_through_reset();
 
-    // mode held through a core reset, start or RF at edge 3
+    // mode held through a core reset, start at edges 1 to 4 or RF at edge 3
     wait_cycles(50);
     #(MODE_PHASE_NS);
     mbist_mode_rise();
     wait_cycles(50);
+    mbist_start_ignored_after_mode_reset(1);
+    mbist_start_ignored_after_mode_reset(2);
     mbist_start_after_mode_reset(3);
     mbist_start_after_mode_reset(4);
     rf_after_mode_reset(0);
