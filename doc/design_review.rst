@@ -10,7 +10,7 @@ and are built into the specification. Rows LR-1 and later come from layout runs 
 HV-1 to HV-5 come from a review of the hand-off views of release 1.0. Rows R4-1 to R4-7 come from a
 review of the built release 1.1 against the requirements, and rows DR-12 to DR-14 from the review of
 the release 2.0 outline in the plan (*ESCOLAR-FE design plan*, sections Outline of release 2.0 and
-Spare cells). Rows BM-1 to BM-5 come from reviews of the built memory BIST controls against the
+Spare cells). Rows BM-1 to BM-6 come from reviews of the built memory BIST controls against the
 interface (*ESCOLAR-FE design plan*, section Memory BIST controller). Test runs are those of the testbench ``escolar_fe_tb``
 (*ESCOLAR-FE design plan*, section Verification).
 
@@ -471,8 +471,8 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        a rising edge, and a whole test runs and overwrites every memory.
      - medium
      - The start synchronizer has no reset and samples the port through a core reset, and the
-       previous-value flop reads high through the reset and at the first edge after it, so a start
-       held through the reset must fall and rise again.
+       previous-value flop reads high through the reset and at the first two edges after it, so a
+       start held through the reset must fall and rise again.
      - bench run ``mbist_traffic``, first stage: done stays low for 12,000 cycles, and a later rising
        edge gives done at edge 10,260
    * - BM-3
@@ -495,9 +495,9 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
        edge detector, which took the start as already high until the synchronizer had filled, reads
        the new rise as a level held through the reset, so no test runs.
      - low
-     - As BM-2: the synchronizer samples the port through the reset, so at the first edge after the
-       release the controller sees the level that the port had while the reset ended, and a rise
-       sampled at edge 3 or later is an edge.
+     - As BM-2: the synchronizer samples the port through the reset, and the previous-value flop
+       reads high only until the synchronizer shows the sample of edge 2, so a rise sampled at edge 3
+       or later is an edge.
      - bench run ``mbist_traffic``: the mode held through a core reset and a start sampled at edge 3
        and at edge 4 after ``rst_n`` rises, each giving done at edge 10,260 with fail low
    * - BM-5
@@ -511,3 +511,15 @@ TopMetal2 spacing at the taps, the cells ceilings, the macro area goal and the d
      - bench run ``mbist_traffic``: with the mode held through a core reset, a pulse start word and,
        after another reset, an ensemble start word at edge 3 followed by traffic; every counter and
        ACTIVE_MASK read 0 afterwards
+   * - BM-6
+     - ``test_mbist_start`` rises between edge 1 and edge 2 after ``rst_n`` rises, so edge 2, the
+       edge that ends the core reset, samples it first. With the synchronizer running through the
+       reset and the previous-value flop following it from edge 3, that flop still held the sample of
+       edge 1 when the synchronizer showed the rise, so the rise read as an edge and a whole test ran.
+     - low
+     - A flop that the core reset clears and the first edge after it sets holds the previous-value
+       flop high for that edge too, until the synchronizer shows the sample of edge 2. A start first
+       sampled at or before the edge that ends the reset is never an edge.
+     - bench run ``mbist_traffic``: with the mode held through a core reset, a start first sampled
+       at edge 1 and one first sampled at edge 2, each giving no test for 11,000 cycles, and then a
+       new rise giving done at edge 10,260 with fail low

@@ -396,13 +396,15 @@ Memory BIST controller
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``test_mbist_enable`` and ``test_mbist_start`` come from the TAP's clock domain and enter through
-two-flop synchronizers that have no reset. They sample the ports through a core reset, so from the
-first edge after the release the core sees the level that each port had while the reset ended. The
-mode's synchronized copy is the only one in the core. It holds the RF input, goes to the controller
-and reaches every partition's ``test_mbist_enable``. A rising edge of the start, while the mode is
-high, requests a test. The controller's copy of the previous start level reads high through a core
-reset and at the first edge after it, so a start held high through the reset starts no test, and a
-start that rises once the reset has ended does.
+two-flop synchronizers that have no reset. They sample the ports through a core reset, so a level
+held through the reset holds in the core from the first edge after the release. The mode's
+synchronized copy is the only one in the core. It holds the RF input, goes to the controller and
+reaches every partition's ``test_mbist_enable``. A rising edge of the start, while the mode is high,
+requests a test. The core reset ends at the second edge after ``rst_n`` rises, and the start
+synchronizer shows that edge's sample from edge 3 on. The controller's copy of the previous
+start level therefore reads high through the reset and at the first two edges after it, held by a
+flop that the reset clears and the first edge sets. A start that was high at the edge that ended the
+reset starts no test, and a start that rises after it does.
 
 The test writes every bank and the peak memory, so it must not begin while any beam holds an
 ensemble. The sequencer reports the beams idle when none is busy, none has a pending start, no write
