@@ -71,3 +71,10 @@ top_24_eco1,escolar_fe,eco,13597,319349,22.2,1.315,0.00,,0,1,36.2,"ECO round of 
 partition_20_eco1,beam_partition,eco,31336,621835,51.94,0.726,0.00,0.087,0,0,20.0,"ECO round of commit 62d8a3e on partition_19's final database (the clean build's): 171 SRAM input diodes beside their pins (no-credit antenna reading at 60% of the limits), 5 SRAM inputs buffered, 57 hold buffers, 5 router diodes, 249 nets routed again; sign-off --record in the working build of 62d8a3e: SIGNOFF PASS, 29 checks; clock-pin slew 101.64 ps at typical, port skew 0.279 ns at slow; 39.78 mW, IR 0.091% (VDD) and 0.064% (VSS); release run FAIL on mutants alone (25 of 30); strict antenna probe: nothing found; slack columns from sign-off (setup at slow, hold at fast)"
 top_25,escolar_fe,route,13522,318750,22.2,-0.055,-0.05,-0.011,0,0,31.7,"working build of release 2.0 (commit 62d8a3e) from synthesis at 8 threads on partition_20_eco1's views: TopMetal1 kept from the top's routing over every partition (no wire on TopMetal1), clock port buffer 16.8 um from clk, 148 port nets kept, 26 delay buffers in the core balance; slack columns from own extraction under the flow's mode-free constraints"
 top_25_eco1,escolar_fe,eco,13568,319512,22.2,1.313,0.00,0.042,0,0,24.9,"ECO round of top_25 (0 cells upsized for setup at +1.105 ns, 3 drivers upsized for limits, 41 hold buffers, 5 diodes); sign-off --record in the working build: SIGNOFF PASS, 30 checks; 164.35 mW with the partitions (est.), IR 0.611% (VDD) and 0.318% (VSS); every own check of make signoff passes; strict antenna probe: nothing found; slack columns from sign-off (setup at slow, hold at fast)"
+partition_20_eco1,beam_partition,eco,31336,621835,51.94,0.726,0.00,0.087,0,0,24.2,"rebuilt from synthesis in a clean clone of commit edcd9cc at 6 threads, inputs equal to 62d8a3e's and b0797c3's: the ECO round again placed 171 SRAM input diodes, 57 hold buffers and 5 router diodes, 0 cells upsized at +0.442 ns; sign-off --record in the working build of b0797c3: SIGNOFF PASS, 29 checks (80 min at -j 6); sign-off --record by make's command at commit 4fdec5b in the same build: SIGNOFF PASS, 29 checks, the same figures (66 min at -j 6 beside top_27's layout); again at commit a8d39fc, whose bench changed: SIGNOFF PASS, 29 checks, the same figures (74 min at -j 6 beside top_28's ECO round); slack columns from sign-off (setup at slow, hold at fast)"
+top_26,escolar_fe,route,13643,319169,22.2,0.015,0.00,-0.006,0,0,43.2,"working build of commit b0797c3 (BIST controls repair; the top laid out from synthesis in a clone of 47702ee at 8 threads on partition_20_eco1's views): test_mbist_enable through one synchronizer; slack columns from own extraction under the flow's mode-free constraints"
+top_26_eco1,escolar_fe,eco,13715,320245,22.2,1.442,0.00,0.046,0,0,56.7,"ECO round of top_26 (11 cells upsized for setup at +1.152 ns on sign-off's extraction, 0 drivers upsized for limits, 61 hold buffers, 11 diodes); sign-off --record in the working build of b0797c3: SIGNOFF PASS, 30 checks (56 min at -j 14), every own check of make signoff passes; superseded by top_27_eco1, since the start and mode synchronizers changed; slack columns from sign-off (setup at slow, hold at fast)"
+top_27,escolar_fe,route,13616,318630,22.2,-0.008,-0.01,-0.011,0,0,38.0,"working build of commit 4fdec5b (synchronizers of the two test ports without reset; the top laid out from synthesis in a clone of 9bbad15 at 8 threads on partition_20_eco1's views); slack columns from own extraction under the flow's mode-free constraints"
+top_27_eco1,escolar_fe,eco,13680,319665,22.2,0.603,0.00,0.042,0,0,31.9,"ECO round of top_27 (0 cells upsized for setup at +0.423 ns on sign-off's extraction, 0 drivers upsized for limits, 63 hold buffers, 1 diode; worst setup -0.17 ns under the mode-free constraints after the hold buffers); sign-off --record by make's commands at commit 4fdec5b in the working build: SIGNOFF PASS, 30 checks (56 min at -j 14), every own check passed but the IR maps, which were not run on it; superseded by top_28_eco1, since the start edge detector changed; slack columns from sign-off (setup at slow, hold at fast)"
+top_28,escolar_fe,route,13628,318277,22.1,-0.178,-0.18,-0.030,0,0,39.2,"working build of commit b2609ac (start edge detector held one edge longer after a core reset; the top laid out from synthesis in a clone of b2609ac at 8 threads on partition_20_eco1's views); worst setup path test_scan_in[6] to u_beam3, which these constraints time at the core period; slack columns from own extraction under the flow's mode-free constraints"
+top_28_eco1,escolar_fe,eco,13690,319302,22.2,1.261,0.00,0.041,0,0,34.2,"ECO round of top_28 (13 cells upsized for setup from +0.110 to +0.886 ns on sign-off's extraction, 0 drivers upsized for limits, 61 hold buffers, 1 diode; worst setup -0.35 ns under the mode-free constraints after the hold buffers, not traced); sign-off --record by make's commands at commit a8d39fc in the working build: SIGNOFF PASS, 30 checks (54 min at -j 14); 164.41 mW with the partitions (est.), IR 0.611% (VDD) and 0.315% (VSS); every own check of make signoff passes; strict antenna probe: nothing found; slack columns from sign-off (setup at slow, hold at fast)"

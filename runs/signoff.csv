@@ -25,16 +25,16 @@ escolar_fe,bench_idle_end_ns,267005
 escolar_fe,bench_idle_start_ns,17005
 escolar_fe,bench_one_beam_end_ns,741975
 escolar_fe,bench_one_beam_start_ns,491975
-escolar_fe,cell_area_um2,319512
+escolar_fe,cell_area_um2,319302
 escolar_fe,core_area_um2,1.09341e+07
 escolar_fe,die_area_um2,1.10036e+07
-escolar_fe,excepted_endpoints,5750
-escolar_fe,exceptions,21
-escolar_fe,hold_slack_ns,0.042262
+escolar_fe,excepted_endpoints,5752
+escolar_fe,exceptions,22
+escolar_fe,hold_slack_ns,0.040556
 escolar_fe,max_delays_ns,10
 escolar_fe,period_ns,10
-escolar_fe,power_mw,164.348
-escolar_fe,setup_slack_ns,1.31336
-escolar_fe,synth_cells,8756
-escolar_fe,timed_endpoints,23292
-escolar_fe,wire_length_um,1.47233e+06
+escolar_fe,power_mw,164.406
+escolar_fe,setup_slack_ns,1.26139
+escolar_fe,synth_cells,8877
+escolar_fe,timed_endpoints,23704
+escolar_fe,wire_length_um,1.46433e+06
