@@ -11,30 +11,46 @@ and this note gives what the chip needs to place, power, clock, time and test th
    :alt: escolar_fe routed, four partitions in a row around the top logic
 
 ``scripts/routed_picture.py`` draws this picture and the partition's from their hand-off GDS (``make
-routed-pictures``).
+routed-pictures``). The picture shows top_28_eco1 with partition_20_eco1.
 
-This note goes with the hand-off of release 2.0, an area derivative of release 1.1. The RTL and the
-testbench are release 1.1's, and both levels are laid out again on a smaller outline, with the
-partition at 52% utilization (*ESCOLAR-FE design plan*, Outline of release 2.0). Each level now
-carries spare cells for a metal-only change, the top's clock trunks are repeated up to every
-partition clock pin, both resets are buffered trees, and the flow fixes every signal port's buffer
-beside its pin at both levels. The die is shorter, so the beamformer and the Doppler back end see new
-pin and tap positions, which `Outline and abutment`_, `Pins`_ and `Supply`_ give beside release
-1.1's.
+This note goes with the hand-off of release 2.0, an area derivative of release 1.1. The partition's
+RTL is release 1.1's. The top's RTL, its constraints and the testbench add a repair of the memory
+BIST controls, and both levels are laid out again on a smaller outline, with the partition at 52%
+utilization (*ESCOLAR-FE design plan*, Outline of release 2.0). Each level now carries spare cells
+for a metal-only change, the top's clock trunks are repeated up to every partition clock pin, both
+resets are buffered trees, and the flow fixes every signal port's buffer beside its pin at both
+levels. The die is shorter, so the beamformer and the Doppler back end see new pin and tap
+positions, which `Outline and abutment`_, `Pins`_ and `Supply`_ give beside release 1.1's.
 
-The layouts of release 2.0 are partition_20_eco1 and top_25_eco1, from a working build of commit
-``62d8a3e`` (run record *Clean build, sign-off and release runs of release 2.0*, section Working
-build of release 2.0). That build is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
-whose build folder started with the partition's folder of the clean build of commit ``537e95a``.
-That folder held the partition from synthesis to its final database, made from the same inputs,
-and the partition ECO round that commit ``62d8a3e`` adds. partition_20 is therefore partition_19 of
-the clean build up to its final database, and partition_17 at its place stage. Its ECO round is
-partition_19_eco1's with 171 antenna diodes (``sg13g2_antennanp``) added beside SRAM inputs. top_25
-was built from synthesis on partition_20_eco1's views. It is top_24 with an obstruction on TopMetal1
-over each partition's outline, made in the top's grid stage. The sign-off runs of that build give
-SIGNOFF PASS at both levels, with 29 checks passed at the partition and 30 at the top. It is not a
-clean build. A clean ``make signoff`` of commit ``62d8a3e`` had not ended when this note was
-written, so no clean build has yet repeated these layouts.
+The layouts of release 2.0 are partition_20_eco1 and top_28_eco1 (run record *Memory BIST controls
+of release 2.0*). The top's RTL is that of commit ``b2609ac``. In it a requested test waits for the
+beams, and ``test_mbist_start`` and ``test_mbist_enable`` each enter the core through two flops
+without a reset (``u_bist_controller/u_start_synchronizer`` and ``u_mbist_mode_synchronizer``), so
+both ports are sampled through a core reset. One more flop, ``u_bist_controller/released``, makes a
+start that is first sampled at or before edge 2 after ``rst_n`` rises, the edge that ends the core
+reset, never count as a rising edge. The partition's RTL, constraints and flow did not change. The
+partition's stages were built from a clean clone of commit ``edcd9cc``, whose partition inputs equal
+those of ``a8d39fc``, and partition_20_eco1's ECO round placed 171 antenna diodes
+(``sg13g2_antennanp``) beside SRAM inputs and 57 hold buffers.
+
+top_28 was built from synthesis on partition_20_eco1's views, at 8 threads, in a clone of commit
+``b2609ac`` whose build folder holds the partition's layout. It came out of routing after 39.2 minutes with 13,628
+cells on 318,277 um\ :sup:`2`, and its own extraction read setup -0.178 ns and hold -0.030 ns under
+the flow's constraints, which have no modes. Its ECO round, top_28_eco1, took 34.2 minutes. It
+upsized 13 cells for setup on sign-off's extraction, which raised the worst slack there from
++0.110 ns to +0.886 ns, upsized no driver for limits and added 61 hold buffers, and the router's
+antenna repair added one diode. The flow's constraints read -0.35 ns of setup after the hold buffers,
+and that path was not traced. Sign-off, which times each mode under its own constraints, reads
++1.261 ns (`Port timing`_).
+
+Both levels were then signed off with ``--record`` by the Makefile's own commands, run one at a time
+at commit ``a8d39fc`` over that build folder, followed by every own check. Commit ``a8d39fc`` adds a
+bench run to ``b2609ac`` and leaves the layout inputs equal. partition_20_eco1 gives SIGNOFF PASS
+with 29 checks and top_28_eco1 SIGNOFF PASS with 30. It is a working build and not a clean one, no
+clean build has repeated these layouts, and release 2.0 is therefore not declared. top_25_eco1
+(commit ``62d8a3e``), top_26_eco1 (commit ``b0797c3``) and top_27_eco1 (commit ``4fdec5b``), the
+earlier top layouts of the same outline on the same partition, are superseded. top_25_eco1 is named
+below only for the release runs of its working build and for its strict antenna probe.
 
 Release 1.1 stays buildable for a chip that keeps its outline. It was declared at commit ``9e6481b``
 with one listed miss, with the partition's layout partition_15_eco1 and the top's top_21_eco1, and
@@ -53,13 +69,16 @@ hold +0.022 ns at the fast corner (+0.031 ns on paths out of the partitions) and
 and the partition's views read no pin's slack above the flat one (``make check-flat-timing`` on
 top_21_eco1).
 
-Every own check of the working build also passes on release 2.0's layouts. Flat timing gives hold
-+0.024 ns at the fast corner in every mode, on paths out of the partitions too, and setup +0.465 ns
-at slow, and the partition's views read no pin's slack above the flat one (``make
-check-flat-timing`` on top_25_eco1 with partition_20_eco1).
+Every own check passes on top_28_eco1 with partition_20_eco1 at commit ``a8d39fc``. These are
+``make check-scan``, ``check-xreset``, ``check-bist-netlist``, ``check-gating``,
+``check-flat-timing``, ``check-clock-figures``, ``check-tm2-spacing``, ``check-port-buffers``,
+``check-spare-cells``, ``check-power``, ``check-sram-select`` and ``check-ir-maps``. Flat timing
+gives hold +0.021 ns at the fast corner in every mode, on paths out of the partitions too, and setup
++0.465 ns at slow, and the partition's views read no pin's slack above the flat one (``make
+check-flat-timing`` on top_28_eco1 with partition_20_eco1).
 
 Every figure below names the run that it comes from. Release 2.0's figures are those of
-partition_20_eco1 and top_25_eco1, from the sign-off runs and own checks of the working build above,
+partition_20_eco1 and top_28_eco1, from the sign-off runs and own checks of the working build above,
 unless a row names an earlier layout of the same outline. Release 1.1's are those of top_21_eco1 with
 partition_15_eco1. Figures that rest on the SRAM macros' Liberty views, which are abstract models
 with power at the typical corner only, are estimates and are marked "est.".
@@ -129,10 +148,10 @@ hold constraints). A chip reads the views as follows.
      - typical
      - fast
    * - early share stated by the top's view, for the chip
-     - top_25_eco1
-     - 0.9619
-     - 0.9564
-     - 0.9514
+     - top_28_eco1
+     - 0.9630
+     - 0.9571
+     - 0.9518
    * - early share stated by the partition's view
      - partition_15_eco1
      - 0.9644
@@ -168,7 +187,7 @@ hold constraints). A chip reads the views as follows.
 Release 2.0's constraints keep the early derates derived from partition_17_eco1's views, and they
 were not changed for partition_20_eco1. Its views state higher shares, so the derates in the
 constraints stand 0.002 (slow) and 0.001 (typical, fast) below what the rule gives, which only adds
-guard band. ``make check-flat-timing`` on top_25_eco1 with partition_20_eco1 confirms that they still
+guard band. ``make check-flat-timing`` on top_28_eco1 with partition_20_eco1 confirms that they still
 cover the views.
 
 ``make check-flat-timing`` times the top on the partition's views beside its flat timing, in every
@@ -226,16 +245,18 @@ release 2.0.
      - top_23 with partition_17_eco1
 
 The 2.0 figures are read from the databases of top_23's floorplan and grid stages, which agree, and
-from partition_17_eco1's. The LEF views of top_25_eco1 and partition_20_eco1 give the same die and
-partition sizes.
+from partition_17_eco1's. The LEF views of top_28_eco1 and partition_20_eco1 give the same die and
+partition sizes, and top_28_eco1 places the partitions at the same x and y.
 
 The block routes signals on Metal1 to TopMetal1 and keeps TopMetal2 for its supply grid over the
 whole outline. In release 2.0 the top routes nothing over a partition. Its obstructions cover each
 partition on Metal1 to Metal5, except a 2 um strip along the partition's pin edge where the top's
 wires reach the pins, and on TopMetal1 over the whole outline. The top's signal wires therefore lie
-in the top area, the channels and the pin strips, and top_25_eco1's sign-off counts no wire on
-TopMetal1 at all. The LEF carries the block's shapes as obstructions. We have not checked any chip
-route across the block, so the chip should route around it.
+in the top area, the channels and the pin strips. top_28_eco1 has 14.7 um of wire on TopMetal1,
+in the top area between ``u_beam1`` and ``u_beam2`` at x 3,881.88 um, and none over a partition. The
+LEF carries the block's shapes as
+obstructions. We have not checked any chip route across the block, so the chip should route around
+it.
 
 
 Pins
@@ -293,17 +314,23 @@ both releases. The spans give the first and last pin centre.
      -
 
 Release 1.1's pin places are from the layout of top_21_eco1, and release 2.0's from the floorplan and
-grid databases of top_23, which agree. top_25_eco1's LEF view gives every pin of the table at the
+grid databases of top_23, which agree. top_28_eco1's LEF view gives every pin of the table at the
 same place. The west pins in the south channel keep their places, and those in the north channel move
 down by 123.90 um with the north edge.
 
-At the slow corner (each layout's Liberty views) the signal inputs of top_25_eco1 present at most
-0.0064 pF, ``clk`` 0.0196 pF and ``ring_clk`` 0.2195 pF, and its outputs at most 0.0025 pF. ``clk``
-is lower than in release 1.1 because one buffer at the pin now takes every load of the port. In
-top_21_eco1 the signal inputs present at most 0.0073 pF, ``clk`` 0.2094 pF and ``ring_clk``
-0.2303 pF, and the outputs at most 0.0027 pF. Every signal pin of top_25_eco1 meets an
-``sg13g2_buf_4`` port buffer within 20.3 um (``make check-port-buffers``), where top_21_eco1 met its
-port buffer, or the hold delay cell in front of it, within 23.1 um. The constraints assume an
+At the slow corner (each layout's Liberty views) the signal inputs of top_28_eco1 present at most
+0.0067 pF, ``clk`` 0.0201 pF and ``ring_clk`` 0.5375 pF, and its outputs at most 0.0023 pF. ``clk``
+is lower than in release 1.1 because one buffer at the pin now takes every load of the port.
+``ring_clk`` has no buffer beside its pin. In top_28_eco1 its pin's net runs 4.16 mm, 3.58 mm of it
+on Metal3, to its two loads, a delay buffer of the ring tree (``delaybuf_2_ring_clk``) at x 888 um in
+the south channel and the tree's root buffer (``clkbuf_0_ring_clk``) in the top area, both
+``sg13g2_buf_16``. Sign-off's slew check passes on the net. The check's worst slew at typical and fast lies
+on this net, at the root buffer's input (1.062 ns and 0.857 ns against 2.507 ns), and its worst at
+slow, 1.668 ns, on another pin, so the net's slew at slow is at most 1.668 ns. In top_21_eco1 the
+signal inputs present at most 0.0073 pF, ``clk`` 0.2094 pF and ``ring_clk`` 0.2303 pF, and the
+outputs at most 0.0027 pF. Every signal pin of top_28_eco1 meets an ``sg13g2_buf_4`` port buffer
+within 20.3 um (``make check-port-buffers``), where top_21_eco1 met its port buffer, or the hold
+delay cell in front of it, within 23.1 um. The constraints assume an
 ``sg13g2_buf_4`` driving every input and 20 fF on every output, so the chip should buffer its side of
 each port close to the pin.
 
@@ -379,7 +406,7 @@ both releases.
      - 1,473.48 to 1,483.48
    * - run
      - top_21_eco1
-     - top_23, grid stage, and the same in top_25_eco1's LEF view
+     - top_23, grid stage, and the same in top_28_eco1's LEF view
 
 Inside the outline each tap continues as a 30 um TopMetal2 line across its rail's first strap over
 the partitions. The grid stage lays the taps and these lines together with the straps, so the top
@@ -421,7 +448,7 @@ Spacing rule for the chip's grid
 
 The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run side
 by side for over 50 um. The block meets it on its own (no violation, closest wide pair 7.28 um,
-``make check-tm2-spacing`` on top_25_eco1 and on top_21_eco1), and the chip's grid must keep it
+``make check-tm2-spacing`` on top_28_eco1 and on top_21_eco1), and the chip's grid must keep it
 against the block.
 
 - A chip line that feeds a ``VDD`` tap and one that feeds the ``VSS`` tap beside it must stay 5 um
@@ -486,22 +513,22 @@ the SRAM clock trunk in the middle of the band.
      - ``VSS``
      - run
    * - top, taps to partition pins, full load (est.)
-     - 7.336 mV, 0.611%
-     - 3.812 mV, 0.318%
-     - top_25_eco1
+     - 7.327 mV, 0.611%
+     - 3.778 mV, 0.315%
+     - top_28_eco1
    * - both levels, worst points added, 1.25 x full load (est.)
-     - 10.536 mV, 0.878%
-     - 5.729 mV, 0.477%
-     - top_25_eco1 with partition_20_eco1
+     - 10.525 mV, 0.877%
+     - 5.686 mV, 0.474%
+     - top_28_eco1 with partition_20_eco1
    * - worst point with both levels added along a path into a partition, 1.25 x full load (est.), which
        is also the map's worst point
-     - 0.866%, in ``u_beam2``
-     - 0.474%, in ``u_beam1``
-     - top_25_eco1 with partition_20_eco1
+     - 10.40 mV, 0.866%, in ``u_beam2``
+     - 5.69 mV, 0.474%, in ``u_beam1``
+     - top_28_eco1 with partition_20_eco1
    * - largest current in one segment of the top's grid, full load (est.)
      - 30.51 mA
-     - 21.92 mA
-     - top_25_eco1
+     - 21.93 mA
+     - top_28_eco1
    * - top, taps to partition pins, full load (est.)
      - 8.578 mV, 0.715%
      - 4.318 mV, 0.360%
@@ -524,16 +551,16 @@ the SRAM clock trunk in the middle of the band.
      - top_21_eco1
 
 Release 2.0's figures come from ``make check-ir-maps``, whose full-load figures for the top agree with
-top_25_eco1's sign-off (7.34 mV and 3.81 mV). The top's worst ``VDD`` point in that sign-off lies at
+top_28_eco1's sign-off (7.33 mV and 3.78 mV). The top's worst ``VDD`` point in that sign-off lies at
 the trunk repeater ``clkbuf_trunk_u_beam3_2`` in the south channel at (4,885.68, 23.19) um, and its
-worst ``VSS`` point at ``fanout7807`` in the top area at (3,476.12, 767.55) um. The worst points of the
+worst ``VSS`` point at the load of ``u_beam1`` at (2,596.00, 741.74) um. The worst points of the
 two levels need not lie on one path, so their sum bounds the drop from above.
 The top's analysis takes each partition as one load with one voltage, and the pictures below add that
 drop to the partition's own drop at every cell, which gives the path figure. Their heading and scale
 give the sum of the levels' worst points, the figure held to the limit, and their second line the
 map's own worst point, with the partition that holds it. The taps are marked black and the worst
 point red. ``scripts/ir_pictures.py`` draws them from both levels' sign-off grid files (``make
-ir-pictures``), and the pictures show top_25_eco1 with partition_20_eco1.
+ir-pictures``), and the pictures show top_28_eco1 with partition_20_eco1.
 
 .. image:: images/ir_vdd.png
    :alt: VDD drop at 1.25 times full load over the whole block
@@ -541,7 +568,7 @@ ir-pictures``), and the pictures show top_25_eco1 with partition_20_eco1.
 .. image:: images/ir_vss.png
    :alt: VSS drop at 1.25 times full load over the whole block
 
-At full load the block draws 164.92 mW (est., ``make check-power`` on top_25_eco1 with
+At full load the block draws 164.97 mW (est., ``make check-power`` on top_28_eco1 with
 partition_20_eco1, cells and SRAMs), which is about 137 mA per rail at 1.2 V and about 172 mA at 1.25
 times full load. Release 1.1 drew 162.31 mW (top_21_eco1 with partition_15_eco1), about 135 mA and
 169 mA.
@@ -586,20 +613,20 @@ OCV, from an ideal edge at the pin and indexed by its slew; the reference lies b
      - fast
      - run
    * - ``clk`` reference for the port budgets, sign-off's mean arrival at the 103 port registers
-     - 3.442
-     - 2.182
-     - 1.497
-     - top_25_eco1
+     - 3.493
+     - 2.217
+     - 1.521
+     - top_28_eco1
    * - ``clk`` reference for the port budgets, midway between early and late arrival
      - 3.912
      - 2.453
      - 1.660
      - top_21_eco1
    * - ``ring_clk`` reference for the port budgets, sign-off's mean arrival at the 16 port registers
-     - 1.754
-     - 1.174
-     - 0.830
-     - top_25_eco1
+     - 1.963
+     - 1.320
+     - 0.943
+     - top_28_eco1
    * - ``ring_clk`` reference for the port budgets
      - 1.735
      - 1.148
@@ -607,10 +634,10 @@ OCV, from an ideal edge at the pin and indexed by its slew; the reference lies b
      - top_21_eco1
    * - ``clk`` clock-tree-path arcs of the top's views, min to max, at the slew of an
        ``sg13g2_buf_4`` at the pin
-     - 3.023 to 4.013
-     - 1.915 to 2.644
-     - 1.297 to 1.861
-     - top_25_eco1
+     - 3.020 to 4.036
+     - 1.913 to 2.655
+     - 1.295 to 1.865
+     - top_28_eco1
    * - ``clk`` clock-tree-path arcs of the top's views, min to max, at the slew of an
        ``sg13g2_buf_4`` at the pin
      - 2.706 to 4.524
@@ -618,60 +645,60 @@ OCV, from an ideal edge at the pin and indexed by its slew; the reference lies b
      - 1.149 to 2.178
      - top_21_eco1
    * - ``clk`` at every register of both levels, flat timing, earliest to latest
-     - 3.025 to 4.016
-     - 1.915 to 2.644
-     - 1.295 to 1.859
-     - top_25_eco1 with partition_20_eco1
+     - 3.022 to 4.039
+     - 1.913 to 2.655
+     - 1.293 to 1.863
+     - top_28_eco1 with partition_20_eco1
    * - ``clk`` at every register of both levels, flat timing, earliest to latest
      - 2.700 to 4.516
      - 1.709 to 3.053
      - 1.153 to 2.183
      - top_21_eco1 with partition_15_eco1
-   * - ``clk`` at the top's 2,349 registers, latest arrival, min to max
-     - 3.540 to 3.772
+   * - ``clk`` at the top's 2,353 registers, latest arrival, min to max
+     - 3.579 to 3.807
      -
-     - 1.549 to 1.644
-     - top_25_eco1
+     - 1.568 to 1.658
+     - top_28_eco1
    * - ``clk`` at the top's 2,349 registers, latest arrival, min to max
      - 3.919 to 4.310
      -
      - 1.675 to 1.831
      - top_21_eco1
    * - ``clk`` skew at the top's registers
-     - 0.232
+     - 0.228
      -
-     - 0.095
-     - top_25_eco1
+     - 0.089
+     - top_28_eco1
    * - ``clk`` skew at the top's registers
      - 0.391
      -
      - 0.156
      - top_21_eco1
    * - ``clk`` at the partition clock pins
-     - 1.755 to 1.880
+     - 1.752 to 1.903
      -
-     - 0.737 to 0.817
-     - top_25_eco1
+     - 0.735 to 0.821
+     - top_28_eco1
    * - ``clk`` at the partition clock pins
      - 1.950 to 2.581
      -
      - 0.811 to 1.214
      - top_21_eco1
    * - ``clk`` at each partition's registers, mean, offset from the top's mean
-     - -0.038 to +0.087
+     - -0.095 to +0.056
      -
-     - -0.021 to +0.060
-     - top_25_eco1 with partition_20_eco1
+     - -0.048 to +0.038
+     - top_28_eco1 with partition_20_eco1
    * - ``clk`` at each partition's registers, mean, offset from the top's mean
      - -0.641 to -0.010
      -
      - -0.237 to +0.166
      - top_21_eco1 with partition_15_eco1
    * - ``ring_clk`` at its 238 registers, min to max
-     - 1.795 to 1.912
+     - 1.905 to 2.153
      -
-     - 0.829 to 0.917
-     - top_25_eco1
+     - 0.872 to 1.049
+     - top_28_eco1
    * - ``ring_clk`` at its 238 registers, min to max
      - 1.752 to 1.893
      -
@@ -698,18 +725,18 @@ OCV, from an ideal edge at the pin and indexed by its slew; the reference lies b
      - 0.358
      - partition_15_eco1
 
-Release 2.0's reference figures are the mean arrival that top_25_eco1's sign-off reads at the port
+Release 2.0's reference figures are the mean arrival that top_28_eco1's sign-off reads at the port
 registers. Release 1.1's are the constraints' own mean arrival in the views session of ``make
 check-flat-timing`` (3.922 ns at slow in the sign-off run). The arcs and flat figures come from
 ``make check-flat-timing``, which compares the two within 0.01 ns, and the others from ``make
-check-clock-figures`` on the same layouts, which reads the latest arrival with 5% OCV. In top_25_eco1
-the top view's arcs lie within 0.0031 ns of flat timing. The partition's arrivals count from an ideal
+check-clock-figures`` on the same layouts, which reads the latest arrival with 5% OCV. In top_28_eco1
+the top view's arcs lie within 0.0032 ns of flat timing. The partition's arrivals count from an ideal
 edge at its clock pin and add to the arrival at that pin in the top.
 
 Inside a partition the SRAM clock pins lead its registers by 0.70 to 0.89 ns (slow) and 0.25 to
 0.39 ns (fast) in partition_20_eco1, close to the 0.8 ns first planned. In partition_15_eco1 the
-lead was 0.43 to 0.59 ns (slow) and 0.15 to 0.28 ns (fast). The repeated trunks of top_25_eco1
-deliver 0.028 ns of slew at slow and 0.013 ns at fast to every partition clock pin. In top_21_eco1
+lead was 0.43 to 0.59 ns (slow) and 0.15 to 0.28 ns (fast). The repeated trunks of top_28_eco1
+deliver at most 0.029 ns of slew at slow and 0.013 ns at fast to every partition clock pin. In top_21_eco1
 the trunks to the outer partitions delivered 0.94 ns (slow) and 0.65 ns (fast) of slew to
 ``u_beam3``'s clock pin and 0.42 and 0.30 ns to ``u_beam0``'s, against 0.07 ns at the inner
 partitions. The views time those slews.
@@ -726,6 +753,9 @@ about 0.5 mm. The budgets below are the block's share of each path, counted from
 arrival of its clock, with 0 ns as the minimum delay, and they are the same in both releases. The
 slacks are the block's own margin beyond its budget in sign-off run top_21_eco1 of release 1.1,
 setup at the slow corner and hold at the fast corner, in ``func`` unless the row names another mode.
+The rows of ``test_mbist_start`` and ``test_mbist_enable`` also give top_28_eco1's slack at slow,
+read from the paths that its sign-off reports list. ``test_mbist_enable`` has no such path in release
+1.1, and it is timed in ``mbist`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -789,13 +819,13 @@ setup at the slow corner and hold at the fast corner, in ``func`` unless the row
      - asynchronous
      - 10.0 to the synchronizer
      - ``u_bist_controller/u_start_synchronizer/metastable_reg``
-     - 7.800
+     - 7.800 (top_21_eco1), 7.571 (top_28_eco1)
      -
    * - ``test_mbist_enable``
      - asynchronous
      - 10.0 to the synchronizer
      - ``u_mbist_mode_synchronizer/metastable_reg``
-     - MBISTSLACK
+     - 7.724 (``mbist``, top_28_eco1)
      -
    * - ``test_mode``, ``test_scan_enable``
      - static
@@ -804,49 +834,54 @@ setup at the slow corner and hold at the fast corner, in ``func`` unless the row
      -
      -
 
-top_25_eco1's sign-off reports the worst path of each kind at each corner and mode rather than each
-port's, so release 2.0's slacks per port group were not read. Its worst figures bound every row of
-the table from below.
+top_28_eco1's sign-off was read for the worst path of each kind at each corner and mode, and not
+port by port, so release 2.0's slacks per port group were not read apart from the two BIST controls.
+Its worst figures bound every row of the table from below. ``mbist`` reads the same worst figures as
+``func``.
 
 .. list-table::
    :header-rows: 1
 
-   * - paths, top_25_eco1 sign-off
+   * - paths, top_28_eco1 sign-off
      - mode, corner
      - worst slack (ns)
      - worst path
    * - setup at registers and partition pins, input ports included
      - ``func``, slow
-     - 1.313
-     - a register path, ``u_result_merge/count[9]_reg`` to ``u_log_power/input_energy[13]_reg``
+     - 1.261
+     - a register path in the log power engine, ``u_log_power/g_engine[0].u_engine/second_mantissa[13]_reg``
+       to ``first_mantissa[11]_reg``
    * - setup at registers and partition pins, input ports included
      - ``func``, typical and fast
-     - 3.704 and 4.217
+     - 3.711 and 4.220
      - ``result_ready`` to the skid buffer's clock gate ``u_output_skid/_89_``
    * - setup at output ports
      - ``func``, slow
-     - 1.908
-     - ``u_bist_controller/test_mbist_done_reg`` to ``test_mbist_done``
+     - 1.984
+     - ``u_bist_controller/test_mbist_fail_reg`` to ``test_mbist_fail``
    * - hold at registers and partition pins, input ports included
      - ``func``, fast
-     - 0.042
-     - ``u_beam2/result_energy[36]`` to ``u_result_merge/input_word[90]_reg``
+     - 0.041
+     - ``u_beam1/result_energy[19]`` to ``u_result_merge/input_word[127]_reg``
    * - hold at output ports
      - ``func``, fast
-     - 0.142
-     - ``u_output_skid/result_data[9]_reg`` to ``result_data[9]``
+     - 0.140
+     - ``u_output_skid/result_data[24]_reg`` to ``result_data[24]``
    * - setup at registers and partition pins, input ports included
      - ``shift``, slow
-     - 2.393
-     - ``rst_n`` through the reset bypass to ``u_beam0/rst_n``
+     - 2.350
+     - ``rst_n`` through the reset bypass to ``u_beam3/rst_n``
    * - setup at output ports
      - ``shift``, slow
-     - 29.373
-     - ``u_ring_node/ring_out[2]_reg`` to ``ring_out[2]``
+     - 29.408
+     - ``u_ring_node/ring_out[0]_reg`` to ``ring_out[0]``
 
-The same run reads a port skew of 0.126 ns at slow over the 103 port registers on ``clk`` (limit
-0.5 ns) and 0.057 ns over the 16 on ``ring_clk`` (limit 1.2 ns). ``test_mbist_start`` is timed by its
-``set_max_delay`` alone, and its slack was not read for release 2.0.
+The worst setup slack at slow lies inside the top logic, on a path between two registers of the log
+power engine, and it stays positive. The same run reads a port skew of 0.078 ns at slow over the 103
+port registers on ``clk`` (limit 0.5 ns) and 0.160 ns over the 16 on ``ring_clk`` (limit 1.2 ns).
+``test_mbist_start`` and ``test_mbist_enable`` are timed by their ``set_max_delay`` of 10 ns alone.
+top_28_eco1 reads 7.571 ns and 7.724 ns against it at slow, where ``test_mbist_start`` read 7.800 ns
+in top_21_eco1.
 
 ``shift`` keeps the functional budgets of the data ports at its 50 ns period. The timing between the
 top and the partitions is internal to the block and appears in *ESCOLAR-FE design plan*, section
@@ -870,20 +905,20 @@ Resets
      - core, both levels
      - 2-flop synchronizer on ``clk``, on the second edge after the pin rises
      - 640 ns (64 ``clk`` periods)
-     - 8.086 (slow, top_21_eco1)
+     - 7.868 (slow, top_28_eco1), 8.086 (slow, top_21_eco1)
    * - ``ring_rst_n``
      - west, y 19.32
      - register ring
      - 2-flop synchronizer on ``ring_clk``
      - 640 ns (16 ``ring_clk`` periods)
-     - 8.228 (slow, top_21_eco1)
+     - 8.199 (slow, top_28_eco1), 8.228 (slow, top_21_eco1)
 
-The pins and the synchronizers are the same in release 2.0. The recovery slacks in the table are
-release 1.1's, and release 2.0's slack from each pin to its synchronizer was not read. top_25_eco1's
-sign-off reads a worst recovery slack of 7.072 ns at slow in ``func``, from the synchronized core
-reset (``u_core_reset/synchronized_reg`` to ``u_result_merge/entry[212]_reg``), and 6.280 ns in
-``shift``, where ``rst_n`` bypasses its synchronizer. Its worst removal slack is 0.354 ns at fast, on
-the synchronized ring reset.
+The pins and the synchronizers are the same in release 2.0. The recovery slacks in the table count
+against the 10 ns bound from each pin to its synchronizer. top_28_eco1's sign-off reads a worst
+recovery slack of 7.044 ns at slow in ``func``, from the synchronized core reset
+(``u_core_reset/synchronized_reg`` to ``u_result_merge/entry[120]_reg``), and 6.227 ns in ``shift``,
+where ``rst_n`` bypasses its synchronizer. Its worst removal slack is 0.248 ns at fast, on the
+synchronized ring reset (``u_ring_node/copy_drop_count[17]_reg``).
 
 - Both resets are active low, assert asynchronously and are bounded by 10 ns from the pin to their
   synchronizer, with no hold relation to either clock.
@@ -911,9 +946,10 @@ Scan chains
 ~~~~~~~~~~~
 
 The flow replaces every flop by its scan twin and stitches 11 chains, which never mix clock domains.
-Lengths are from ``make check-scan`` on the final netlists of top_25_eco1 and partition_20_eco1, and
-agree with the flow's stitching. They are the same in release 1.1 (top_21_eco1 with
-partition_15_eco1).
+Lengths are from ``make check-scan`` on the final netlists of top_28_eco1 and partition_20_eco1, and
+agree with the flow's stitching. Release 1.1 (top_21_eco1 with partition_15_eco1) has the same
+chains, except that chains 8 and 9 hold 1,175 and 1,174 flops, because the repair of the memory BIST
+controls adds four flops to the top.
 
 .. list-table::
    :header-rows: 1
@@ -933,11 +969,11 @@ partition_15_eco1).
    * - 8
      - ``clk``
      - top, core domain
-     - 1,175
+     - 1,177
    * - 9
      - ``clk``
      - top, core domain
-     - 1,174
+     - 1,176
    * - 10
      - ``ring_clk``
      - top, ring domain
@@ -948,9 +984,9 @@ shift periods, waits 4 periods, raises ``test_scan_enable`` and shifts at 50 ns 
 n then returns at ``test_scan_out[n]`` the bit driven on ``test_scan_in[n]`` exactly its length in
 shift cycles earlier, not inverted. The check shifts 7,546 cycles of a pseudo-random pattern and
 compares every chain on at least twice its length. The shift starts with every partition's
-``seq_clock_enable`` low, and the enables stay low in 3,736 to 3,770 of the cycles (3,740 to 3,765 in
+``seq_clock_enable`` low, and the enables stay low in 3,733 to 3,756 of the cycles (3,740 to 3,765 in
 release 1.1), so the partitions' clocks run through their root gates' test enables. The check passes
-from two random initial states with no unknown bit, on top_25_eco1 with partition_20_eco1 as on
+from two random initial states with no unknown bit, on top_28_eco1 with partition_20_eco1 as on
 top_21_eco1 with partition_15_eco1.
 
 No capture pattern exists. No ATPG tool has run on the netlist, so there is no fault coverage figure,
@@ -978,7 +1014,7 @@ The BIST runs March C- over the five SRAMs of every partition at once, at the fu
   rises at most 10,300 edges after the last result word (*ESCOLAR-FE interface*, section Memory
   BIST).
 
-``make check-bist-netlist`` runs this on the final netlists of top_25_eco1 and partition_20_eco1, as
+``make check-bist-netlist`` runs this on the final netlists of top_28_eco1 and partition_20_eco1, as
 on those of top_21_eco1 and partition_15_eco1, and sees done at edge 10,260 and fail 0 in every
 partition. RF input is ignored during the test. The ring stays in service.
 
@@ -999,20 +1035,20 @@ Each figure covers the top and all four partitions. All SRAM power is an estimat
      - share of full load, cells
      - run
    * - full load, release 2.0
-     - 124.479
+     - 124.533
      - 40.436
      - 100%
-     - top_25_eco1 with partition_20_eco1
+     - top_28_eco1 with partition_20_eco1
    * - one beam, release 2.0
-     - 34.746
+     - 34.805
      - 10.119
-     - 27.91% (limit 38%)
-     - top_25_eco1 with partition_20_eco1
+     - 27.95% (limit 38%)
+     - top_28_eco1 with partition_20_eco1
    * - idle, clocks running, release 2.0
-     - 4.288
+     - 4.348
      - 0.013
-     - 3.44% (limit 15%)
-     - top_25_eco1 with partition_20_eco1
+     - 3.49% (limit 15%)
+     - top_28_eco1 with partition_20_eco1
    * - full load, release 1.1
      - 121.872
      - 40.436
@@ -1029,13 +1065,13 @@ Each figure covers the top and all four partitions. All SRAM power is an estimat
      - 4.87% (limit 15%)
      - top_21_eco1 with partition_15_eco1
 
-The table comes from ``make check-power``. In release 2.0 the clock network takes 29.442 mW of the
+The table comes from ``make check-power``. In release 2.0 the clock network takes 29.500 mW of the
 standard-cell figure at full load, and leakage is 0.051 mW in all. Each partition takes 29.742 to
-29.912 mW of cells at full load and the top logic 5.307 mW. In release 1.1 the clock network took
+29.912 mW of cells at full load and the top logic 5.361 mW. In release 1.1 the clock network took
 29.737 mW, leakage 0.050 mW, each partition 28.6 to 28.8 mW and the top logic 7.202 mW.
 
 The sign-off runs count power apart from that check. partition_20_eco1's sign-off gives 39.78 mW for
-one partition at full load (est.), and top_25_eco1's gives 164.3 mW for the whole block (est.), with
+one partition at full load (est.), and top_28_eco1's gives 164.4 mW for the whole block (est.), with
 each partition counted at the 39.78 mW of the partition's own run. In release 1.1 the partition's
 sign-off gave 38.65 mW (est., partition_15_eco1), and the top's first sign-off run was stopped before
 it wrote its figures, so it gave no power for the whole block. Glitch power is counted in none of
@@ -1113,13 +1149,13 @@ count in each level's cell area and utilization.
      - 33
      - 297: 33 of each of the seven gates and 66 tie cells
      - 3,353.0 um\ :sup:`2`
-     - 1.049% of 319,512 um\ :sup:`2`
+     - 1.050% of 319,302 um\ :sup:`2`
      - 992.4 um, in the rows of the gap between ``u_beam0`` and ``u_beam1``
-     - top_25_eco1
+     - top_28_eco1
 
 The top has 18 groups in the top area's column, 15 in the north and south channels beside the
 partitions, and none in the rows of the two 30 um gaps, so a change at the outer partitions' pins
-reaches a spare in a channel (top_25_eco1).
+reaches a spare in a channel (top_28_eco1).
 
 The figures come from ``make check-spare-cells`` on the final layouts of release 2.0, at a share of
 1% and a tolerance of 0.3 points, and it passes on both levels. The script fails on a connected
@@ -1132,8 +1168,9 @@ added its trunks, corner buffers and hold cells.
 What was run
 ------------
 
-The first rows give release 2.0's working build, the next ones release 1.1's runs, and the last two
-the hand runs on release 2.0's earlier layouts of the same outline.
+The first rows give release 2.0's working build and the release runs of its earlier working build,
+the next ones release 1.1's runs, and the last two the hand runs on release 2.0's earlier layouts of
+the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -1141,73 +1178,84 @@ the hand runs on release 2.0's earlier layouts of the same outline.
    * - check
      - result
      - run
-   * - ``make signoff SIGNOFF_FLAGS=--record``, working build of commit ``62d8a3e`` in a fresh clone
-       whose build folder started with the partition's folder of the clean build of ``537e95a``: the
-       partition's views and sign-off, the top from synthesis and its sign-off, ``make handoff`` and
-       every own check
-     - ended with status 0, with the results below. It is not a clean build
-     - partition_20_eco1, top_25_eco1
-   * - ``signoff run --record``, partition, in that build
+   * - the partition from synthesis to its ECO round and views, in a clean clone of commit ``edcd9cc``
+     - built, and the ECO round again placed 171 SRAM input diodes and 57 hold buffers, with 5 router
+       diodes
+     - partition_20_eco1
+   * - the top from synthesis to its ECO round and views (``make top``), in a clone of commit
+       ``b2609ac`` over that build folder, at 8 threads
+     - ended with status 0. top_28 has 13,628 cells on 318,277 um\ :sup:`2` after routing (39.2
+       minutes from synthesis), and its ECO round (34.2 minutes) upsized 13 cells for setup, from
+       +0.110 ns to +0.886 ns on sign-off's extraction, and added 61 hold buffers and one diode
+     - top_28_eco1
+   * - ``signoff run --record``, partition, by the Makefile's command at commit ``a8d39fc`` in that
+       build folder, 16:00 to 17:14 UTC
      - SIGNOFF PASS, 29 checks (``record`` not applicable in a recording run). Setup +0.726 ns
-       (slow), hold +0.087 ns (fast), mutants 26 of 30 and 18 of 20 in control
+       (slow), hold +0.087 ns (fast), 39.78 mW (est.), mutants 26 of 30 and 18 of 20 in control
      - partition_20_eco1
-   * - ``signoff run --release``, partition, in that build
-     - SIGNOFF FAIL on ``mutants`` alone, 25 of 30 by the design bench (83.3%, at least 85%) with the
-       same five survivors as release 1.1, and 18 of 20 in control. 29 checks pass
-     - partition_20_eco1
-   * - ``signoff run --record``, top, in that build
-     - SIGNOFF PASS, 30 checks (``record`` not applicable in a recording run), ``levels`` on the
-       partition's sign-off. Setup +1.313 ns (slow), hold +0.042 ns (fast), mutants 26 of 30 and 16
-       of 20 in control
-     - top_25_eco1
-   * - ``signoff run --release``, top, in that build
-     - had not ended when this note was written
-     - top_25_eco1
+   * - ``signoff run --record``, top, by the Makefile's command at commit ``a8d39fc`` in that build
+       folder, 17:14 to 18:08 UTC
+     - SIGNOFF PASS, 30 checks (``frozen``, ``rebuilt``, ``faults`` and ``record`` not applicable).
+       Setup +1.261 ns (slow), hold +0.041 ns (fast), 164.4 mW (est.), IR drop 0.611% (``VDD``) and
+       0.315% (``VSS``), mutants 26 of 30 and 16 of 20 in control
+     - top_28_eco1
    * - scan flush of all 11 chains on the final netlists (``make check-scan``)
-     - pass, chain lengths as in release 1.1
-     - top_25_eco1 with partition_20_eco1
+     - pass, chains 8 and 9 of 1,177 and 1,176 flops, the others as in release 1.1
+     - top_28_eco1 with partition_20_eco1
    * - four-state reset run (Icarus), both resets at 640 ns (``make check-xreset``)
      - pass, no unknown control output
-     - RTL, in the working build of ``62d8a3e``
+     - RTL of commit ``a8d39fc``
    * - memory BIST on the final netlists (``make check-bist-netlist``)
      - pass, done at edge 10,260, fail 0 in every partition
-     - top_25_eco1 with partition_20_eco1
+     - top_28_eco1 with partition_20_eco1
    * - power (``make check-power``)
-     - pass, idle 3.44% and one beam 27.91% of full load, cells
-     - top_25_eco1 with partition_20_eco1
+     - pass, full load 124.533 mW of cells and 40.436 mW of SRAMs (est.), idle 3.49% and one beam
+       27.95% of full load, cells
+     - top_28_eco1 with partition_20_eco1
    * - SRAM selects (``make check-sram-select``)
      - pass, no select or SRAM clock toggle in idle or in a disabled beam
-     - top_25_eco1 with partition_20_eco1
+     - top_28_eco1 with partition_20_eco1
    * - gated flops (``make check-gating``)
-     - pass, 98.99% of 22,535 flops gated
-     - top_25_eco1 with partition_20_eco1
+     - pass, 98.97% of 22,539 flops gated
+     - top_28_eco1 with partition_20_eco1
    * - flat timing across both levels, every mode, slow, typical and fast, with the views compared
        pin by pin (``make check-flat-timing``)
-     - pass, hold +0.024 ns (fast, every mode, also on paths out of the partitions), setup +0.465 ns
-       (slow). Views minus flat at most -0.0106 / -0.0148 ns (slow), -0.0065 / -0.0087 ns (typical),
-       -0.0075 / -0.0056 ns (fast), setup / hold. The top view's clock-tree arcs within 0.0031 ns of
+     - pass, hold +0.021 ns (fast, every mode, also on paths out of the partitions), setup +0.465 ns
+       (slow). Views minus flat at most -0.0104 / -0.0149 ns (slow), -0.0064 / -0.0083 ns (typical),
+       -0.0074 / -0.0055 ns (fast), setup / hold. The top view's clock-tree arcs within 0.0032 ns of
        flat
-     - top_25_eco1 with partition_20_eco1
+     - top_28_eco1 with partition_20_eco1
    * - clock figures and utilization, SRAM read and input slacks (``make check-clock-figures``)
-     - pass, partition at 51.94%, partition skew 0.469 ns (slow), 0.028 ns of slew at every partition
-       clock pin (slow), SRAM input hold +0.067 ns (fast)
-     - top_25_eco1 with partition_20_eco1
+     - pass, partition at 51.94%, partition skew 0.469 ns (slow), at most 0.029 ns of slew at every
+       partition clock pin (slow), SRAM input hold +0.067 ns (fast)
+     - top_28_eco1 with partition_20_eco1
    * - TopMetal2 spacing, TM2.bR (``make check-tm2-spacing``)
      - pass, closest wide pair 7.28 um
-     - top_25_eco1
+     - top_28_eco1
    * - IR maps of both levels at 1.25 x full load (``make check-ir-maps``)
-     - pass, 0.878% (``VDD``) and 0.477% (``VSS``) with both levels' worst points added
-     - top_25_eco1 with partition_20_eco1
+     - pass, 0.877% (``VDD``) and 0.474% (``VSS``) with both levels' worst points added
+     - top_28_eco1 with partition_20_eco1
    * - port buffers beside their pins (``make check-port-buffers``)
      - pass, every signal port at an ``sg13g2_buf_4``, at most 20.3 um from its pin at the top and
        10.7 um in the partition
-     - top_25_eco1, partition_20_eco1
+     - top_28_eco1, partition_20_eco1
    * - spare cells (``make check-spare-cells``)
-     - pass, partition 0.948%, top 1.049%
-     - partition_20_eco1, top_25_eco1
-   * - ``make handoff``
+     - pass, partition 0.948%, top 1.050%
+     - partition_20_eco1, top_28_eco1
+   * - strict antenna probe, a stricter copy of the kit's antenna deck that gives no credit to a
+       diode that only a higher metal joins, run by KLayout on the top's GDS in 19 minutes
+     - nothing found
+     - top_28_eco1
+   * - ``make handoff``, ahead of the top's sign-off
      - views collected
-     - top_25_eco1 with partition_20_eco1
+     - top_28_eco1 with partition_20_eco1
+   * - ``signoff run --release``, partition, in the working build of commit ``62d8a3e``
+     - SIGNOFF FAIL on ``mutants`` alone, 25 of 30 by the design bench (83.3%, at least 85%) with the
+       same five survivors as release 1.1, and 18 of 20 in control. 29 checks pass
+     - partition_20_eco1
+   * - ``signoff run --release``, top, in the working build of commit ``62d8a3e``
+     - SIGNOFF FAIL on ``levels`` alone, which reads the partition's release run. 30 checks pass
+     - top_25_eco1
    * - strict antenna probe, a stricter copy of the kit's antenna deck that gives no credit to a
        diode that only a higher metal joins, run once by KLayout on each GDS
      - nothing found at either level
@@ -1267,24 +1315,34 @@ the hand runs on release 2.0's earlier layouts of the same outline.
      - top_21_eco1 with partition_15_eco1
    * - outline, pin and tap places of release 2.0, read by odb queries in ``openroad -python``
      - the figures of `Outline and abutment`_, `Pins`_ and `Taps`_; the top's floorplan and grid
-       databases agree, and the LEF views of top_25_eco1 and partition_20_eco1 give the same places
+       databases agree, and the LEF views of top_28_eco1 and partition_20_eco1 give the same places
      - top_23 (floorplan and grid stages), partition_17_eco1
    * - spare cells, ``scripts/spare_cells.py`` at a share of 1% and a tolerance of 0.3 points
      - pass at both levels, partition 0.950%, top 1.054%; the top's place stage reads 1.393%, outside
        the tolerance
      - partition_17_eco1, top_23 (tree stage)
 
-The own checks' rows of release 2.0 are those that ``make signoff`` of the working build of
-``62d8a3e`` ran after the top's sign-off. The own checks' rows of release 1.1 give the figures of the
-clean ``make signoff`` at commit ``9e6481b``, which equal those of the same checks at commit
+The sign-off runs and own checks of release 2.0 are the Makefile's own commands, run one at a time
+at commit ``a8d39fc`` over the build folder of the first rows, and not ``make signoff`` as one
+command. The partition's sign-off ran with 6 jobs and the top's with 14. Most own checks ran beside
+the sign-off runs, and ``make check-ir-maps`` after the top's, since it reads both sign-off runs.
+``make check-flat-timing`` and ``make check-clock-figures`` first ran before the top's sign-off had
+written top_28_eco1's extraction, so they read the superseded layout's, and the flat timing check
+failed on 6,022 unannotated nets. Both were run again after the top's sign-off, and their rows and
+the figures in this note are those of the second runs, on top_28_eco1's extraction. The release
+runs were not repeated at ``a8d39fc``, and their rows give those of the working build of commit
+``62d8a3e``, whose partition is the same partition_20_eco1. The own checks' rows of release 1.1
+give the figures of the clean ``make signoff`` at commit ``9e6481b``, which equal those of the same checks at commit
 ``634c08c`` on the working build. The damaged-input runs were made at commit ``634c08c`` on that
 working build of release 1.1. The last two rows were run by hand on the databases of partition_17_eco1
 and top_23.
 
 Not run:
 
-- A clean ``make signoff`` of commit ``62d8a3e``, which had not ended when this note was written.
-- The top's release run of release 2.0, which had not ended either.
+- A clean ``make signoff`` of commit ``a8d39fc``, so no clean build has repeated top_28_eco1.
+- The release runs (``make release``) at commit ``a8d39fc``, at either level.
+- A trace of the -0.35 ns setup path that the flow's constraints read on top_28_eco1 after its hold
+  buffers. Sign-off's constraints per mode read +1.261 ns.
 - DRC density rules, at either level.
 - ATPG, capture timing and fault coverage.
 - An IR analysis with the chip's grid, and any check of chip routes or grid against the block.
@@ -1308,8 +1366,8 @@ Known limitations
        states, less 0.005, with the views no more optimistic than flat timing on any partition pin, by
        -0.002 ns at worst. Release 2.0: 0.913, 0.907 and 0.901, derived from partition_17_eco1's
        shares, below the 0.915, 0.908 and 0.902 that partition_20_eco1's shares give, with the views
-       no more optimistic than flat timing on any partition pin, by -0.0056 ns at worst (hold, fast)
-     - top_21_eco1 with partition_15_eco1, top_25_eco1 with partition_20_eco1
+       no more optimistic than flat timing on any partition pin, by -0.0055 ns at worst (hold, fast)
+     - top_21_eco1 with partition_15_eco1, top_28_eco1 with partition_20_eco1
      - derived again with each partition layout, and ``make check-flat-timing`` fails where they no
        longer cover it
    * - the partition's port buffers stood up to 71.2 um from their pins in release 1.1. In release
@@ -1317,7 +1375,7 @@ Known limitations
        kept off the ports' own nets
      - 71.2 um (``result_energy[0]``) in release 1.1. At most 20.3 um at the top and 10.7 um in the
        partition in release 2.0
-     - partition_15_eco1, top_25_eco1 and partition_20_eco1
+     - partition_15_eco1, top_28_eco1 and partition_20_eco1
      - ``make check-port-buffers``, which holds both levels to 30 um
    * - the SRAM clock pins of release 1.1 lead the partition's registers by less than the 0.8 ns first
        planned, and the plan now takes the built lead
@@ -1326,13 +1384,13 @@ Known limitations
      - partition_15_eco1, partition_20_eco1
      - ``make check-clock-figures``
    * - power and IR rest on the SRAMs' typical-only power model and on zero-delay activity
-     - SRAMs 40.436 mW of 164.915 mW at full load in release 2.0 (40.436 mW of 162.308 mW in release
+     - SRAMs 40.436 mW of 164.969 mW at full load in release 2.0 (40.436 mW of 162.308 mW in release
        1.1)
-     - top_25_eco1 with partition_20_eco1, top_21_eco1 with partition_15_eco1
+     - top_28_eco1 with partition_20_eco1, top_21_eco1 with partition_15_eco1
      - a characterized SRAM model, which this project does not have
    * - DRC ran without the density rules
      - no density figure
-     - partition_15_eco1, top_21_eco1, partition_20_eco1, top_25_eco1
+     - partition_15_eco1, top_21_eco1, partition_20_eco1, top_28_eco1
      - the chip's fill and density check over the block
    * - no capture mode, ATPG pattern or fault coverage
      - no figure
@@ -1349,11 +1407,12 @@ Known limitations
      - a test that shows one of the two survivors not proved inert at a port; none was found
    * - a stricter copy of the kit's antenna deck, which gives no credit to a diode that only a higher
        metal joins, finds two nets inside release 1.1's partition over the ratio of 200, in the cell
-       that its four copies share, and nothing in release 2.0. Sign-off's antenna check passes both
-       levels of both releases
+       that its four copies share, and nothing in partition_20_eco1, top_25_eco1 or top_28_eco1.
+       Sign-off's antenna check passes both levels of both releases
      - 205.3 (an SRAM input in ``g_bank[0]``) and 201.3 (a scan flop in ``g_lane[2]``), against 200,
-       and none at the top, in release 1.1. Nothing at either level in release 2.0
-     - partition_15_eco1 and top_21_eco1, partition_20_eco1 and top_25_eco1, a probe run once on
-       each GDS
+       and none at the top, in release 1.1. Nothing at either level of top_25_eco1 with
+       partition_20_eco1, and nothing in top_28_eco1
+     - partition_15_eco1 and top_21_eco1, partition_20_eco1 and top_25_eco1, top_28_eco1, a probe
+       run once on each GDS
      - release 2.0's partition repairs antennas at a 40% margin, and its ECO round puts 171 diodes
        (``sg13g2_antennanp``) beside SRAM inputs

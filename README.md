@@ -15,18 +15,25 @@ at 1.25 times full load in `doc/images/ir_vdd.png` and `doc/images/ir_vss.png`.
 `scripts/ir_pictures.py` the drops from both levels' sign-off runs (`make ir-pictures`). What chip
 integration needs is in *ESCOLAR-FE integration notes*.
 
-Release 2.0 is an area derivative of release 1.1: the same RTL and testbench, both levels laid out
-again on an outline at 52% partition utilization, with spare cells, repeated clock trunks to the
-partitions, buffered reset trees and every port buffer beside its pin (*ESCOLAR-FE design plan*,
-Outline of release 2.0; run records *Outline, trees and spare cells of release 2.0* and *Clean
-build, sign-off and release runs of release 2.0*). Its layouts are partition_20_eco1 and
-top_25_eco1 of `make signoff SIGNOFF_FLAGS=--record` in a working build of commit `62d8a3e` (the
-commits after it change documents, run records and `signoff/pending` alone). That run gave
-**SIGNOFF PASS at both levels** (partition 29 checks, top 30) and every own check passed. Its build
-folder started with the partition's databases of the clean build of commit `537e95a` up to the
-final one, whose inputs `62d8a3e` leaves unchanged, and with the partition's new ECO round, so it is
-not the run from a clean checkout that signs a design off. A clean `make signoff` of `62d8a3e` was
-started and had not ended when this README was written, so release 2.0 is **not declared**.
+Release 2.0 is an area derivative of release 1.1: both levels laid out again on an outline at 52%
+partition utilization, with spare cells, repeated clock trunks to the partitions, buffered reset trees
+and every port buffer beside its pin (*ESCOLAR-FE design plan*, Outline of release 2.0; run records
+*Outline, trees and spare cells of release 2.0* and *Clean build, sign-off and release runs of release
+2.0*). Its top RTL also carries a repair of the memory BIST controls (run record *Memory BIST controls
+of release 2.0*). A requested test waits until every beam has finished its ensembles. A start held
+high through a core reset, or first sampled at the edge that ends it, starts no test, while one that
+rises after the reset does. Both test ports enter the core through synchronizers that sample through a
+core reset, and the mode's synchronized copy is the only one in the core. The partition's RTL and flow
+are those of commit `62d8a3e`.
+
+Its layouts are partition_20_eco1 and top_28_eco1. The partition's stages were built from a clean
+clone of commit `edcd9cc`, whose partition inputs equal today's, and the top's from synthesis in a
+clone of commit `b2609ac`, whose layout inputs equal `a8d39fc`'s. Both sign-off runs were then made
+with `--record` by the Makefile's own commands, one level at a time, in a clone of commit `a8d39fc`
+over that build folder, followed by every own check (the commits after `a8d39fc` change documents,
+pictures and run records alone). They gave **SIGNOFF PASS at both levels** (partition 29 checks,
+top 30), and every own check passed. This is a working build and not the run of `make signoff` from a
+clean checkout that signs a design off, so release 2.0 is **not declared**.
 
 Release 1.1 (top_21_eco1 with partition_15_eco1) stays **signed off** and **declared at commit
 `9e6481b` with one listed miss** (the partition's release mutant bar, 25 of 30). To rebuild it:
@@ -40,24 +47,24 @@ PASS at both levels (run record *Clean build, sign-off and release runs of relea
 ## Release 2.0 against release 1.1
 
 Release 1.1's figures are from the clean `make signoff` at commit `9e6481b`, and release 2.0's
-from the working build's `make signoff` of commit `62d8a3e` (partition_20_eco1, top_25_eco1), its
-sign-off runs and own checks.
+from the working build's sign-off runs and own checks at commit `a8d39fc` (partition_20_eco1,
+top_28_eco1).
 
 | figure | release 1.1 | release 2.0 |
 |---|---|---|
 | die | 8,041.1 x 1,608.22 um, 12.93 mm<sup>2</sup> | 7,417.4 x 1,483.48 um, 11.00 mm<sup>2</sup> (14.9% less) |
 | partition outline | 1,589.28 x 1,508.22 um | 1,716.00 x 1,383.48 um |
 | channels | 30 um between the partitions of a pair, 50 um north and south | the same |
-| utilization, partition / top | 49.7% / 10.3% | 51.94% / 22.22% of the top's rows |
-| cells with spares, partition / top | 30,329 / 14,246 (no spares) | 31,336 (58 spare groups) / 13,568 (33 spare groups) |
+| utilization, partition / top | 49.7% / 10.3% | 51.94% / 22.21% of the top's rows |
+| cells with spares, partition / top | 30,329 / 14,246 (no spares) | 31,336 (58 spare groups) / 13,690 (33 spare groups) |
 | partition setup / hold (sign-off) | +0.688 / +0.063 ns | +0.726 / +0.087 ns |
 | partition clock-pin slew at typical, port skew at slow | within 150 ps, 0.5 ns | 101.64 ps, 0.279 ns |
-| top setup / hold (sign-off) | +0.737 / +0.037 ns | +1.313 / +0.042 ns |
-| flat hold (fast) | +0.022 ns | +0.024 ns |
-| power at full load, whole block (est.) | 161.7 mW | 164.35 mW; partition alone 39.78 mW |
-| idle / one beam, standard cells | 4.87% / 29.13% | 3.44% / 27.91% |
-| IR drop at 1.25 x full load, levels summed, VDD / VSS | 1.02% / 0.53% | 0.878% / 0.477% |
-| clk insertion / skew at the top (slow) | 4.15 / 0.39 ns | 3.65 (3.54 to 3.77) / 0.232 ns |
+| top setup / hold (sign-off) | +0.737 / +0.037 ns | +1.261 / +0.041 ns |
+| flat hold (fast) | +0.022 ns | +0.021 ns |
+| power at full load, whole block (est.) | 161.7 mW | 164.41 mW; partition alone 39.78 mW |
+| idle / one beam, standard cells | 4.87% / 29.13% | 3.49% / 27.95% |
+| IR drop at 1.25 x full load, levels summed, VDD / VSS | 1.02% / 0.53% | 0.877% / 0.474% |
+| clk insertion / skew at the top (slow) | 4.15 / 0.39 ns | 3.70 (3.58 to 3.81) / 0.228 ns |
 | partition insertion / skew (slow) | 1.56 / 0.60 ns | 1.86 / 0.469 ns (aim 0.35 ns) |
 | slew at the partition clock pins (slow) | up to 0.84 ns (`u_beam3`) | 0.028 ns at every pin |
 | port buffers, farthest from its pin | top 23.1 um, partition 71.2 um | top 20.3 um, partition 10.7 um |
@@ -65,18 +72,17 @@ sign-off runs and own checks.
 
 ## Targets and results of release 2.0
 
-Figures are from partition_20_eco1 and top_25_eco1, in the working build's `make signoff` of
-commit `62d8a3e` (sign-off runs with `--record`, then every own check), unless a row names
-another run.
+Figures are from partition_20_eco1 and top_28_eco1, in the working build's sign-off runs with
+`--record` at commit `a8d39fc` and the own checks after them, unless a row names another run.
 
 | target | limit | result | source |
 |---|---|---|---|
-| bench on RTL | pass | top: 10 of 10 runs; partition: 11 of 11 runs of its suite | both sign-off runs |
+| bench on RTL | pass | top: 11 of 11 runs; partition: 12 of 12 runs of its suite | both sign-off runs |
 | bench on synthesized and final netlists | pass | pass at both levels | both sign-off runs, gatesim |
 | ensemble cycles | at most 46,000 | 45,035 | bench run `workload` |
 | coverage | 90% of lines and branches | partition 98.9% lines, 98.5% branches by its design bench; top 99.3% lines, 98.8% branches | both sign-off runs |
 | mutants | 85% of 30, 70% of 20 in control (a release counts the design bench alone) | partition 26 of 30 (86.7%) and 18 of 20 at sign-off, 25 of 30 by the design bench alone in its release run; top 26 of 30 (86.7%), 16 of 20 (80%) | both sign-off runs, the partition's release run |
-| cells | partition at most 36,000, top at most 20,000 (locked) | 23,543 synthesized, 31,336 placed (partition); 8,756 synthesized, 13,568 placed (top) | sign-off, size and placement |
+| cells | partition at most 36,000, top at most 20,000 (locked) | 23,543 synthesized, 31,336 placed (partition); 8,877 synthesized, 13,690 placed (top) | sign-off, size and placement |
 | die area | partition at most 2,400,000 um<sup>2</sup>, top at most 12,940,000 um<sup>2</sup> (locked) | 2,374,052 and 11,003,565 um<sup>2</sup> | sign-off, goals |
 | die | 5:1, outer channels at most 30 um | 7,417.4 x 1,483.48 um, 30 um channels | *ESCOLAR-FE design plan*, Outline of release 2.0 |
 | partition utilization | 52% | 51.94% (621,835 um<sup>2</sup> of cells with spares over 1,197,175 um<sup>2</sup>) | `make check-clock-figures` |
@@ -84,27 +90,40 @@ another run.
 | partition clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 101.64 ps, 0.279 ns at slow | partition sign-off, clocks |
 | partition slew, capacitance, fanout, DRC, LVS, antenna, routing, crossings, equivalence, IR, grid | clean | pass (DRC without density); IR 0.091% (VDD), 0.064% (VSS) against 0.6% | partition sign-off |
 | partition power, full-load window | | 39.78 mW with SRAMs (est.) | partition sign-off |
-| top setup, hold | no negative slack | setup +1.313 ns (func, slow), hold +0.042 ns (fast), every mode | top sign-off |
-| top clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 73.88 ps; 0.126 ns (`clk`) and 0.057 ns (`ring_clk`) at slow | top sign-off, clocks |
-| top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.611% (VDD) and 0.318% (VSS) against 1%; 164.35 mW at full load with the partitions (est.) | top sign-off |
-| idle power, standard cells | at most 15% of full load | 3.44% | `make check-power` |
-| one-beam power, standard cells | at most 38% of full load | 27.91% | `make check-power` |
+| top setup, hold | no negative slack | setup +1.261 ns (func, slow), hold +0.041 ns (fast), every mode | top sign-off |
+| top clock-pin slew at typical, port skew | 150 ps, 0.5 ns | 67.62 ps; 0.078 ns (`clk`) and 0.160 ns (`ring_clk`) at slow | top sign-off, clocks |
+| top routing, DRC, LVS, IR, power | clean | pass (DRC without density); IR 0.611% (VDD) and 0.315% (VSS) against 1%; 164.41 mW at full load with the partitions (est.) | top sign-off |
+| idle power, standard cells | at most 15% of full load | 3.49% | `make check-power` |
+| one-beam power, standard cells | at most 38% of full load | 27.95% | `make check-power` |
 | SRAM select toggles, idle or disabled beam | none | 0 and 0 | `make check-sram-select` |
-| flops behind clock gates | at least 90% | 98.99% | `make check-gating` |
+| flops behind clock gates | at least 90% | 98.97% | `make check-gating` |
 | scan flush, four-state reset, memory BIST on the final netlist | pass | pass | `make check-scan`, `check-xreset`, `check-bist-netlist` |
-| TopMetal2 spacing (TM2.bR), IR maps at 1.25 x full load | 5 um, 2% per rail | pass, closest wide pair 7.28 um; 0.878% (VDD), 0.477% (VSS) | `make check-tm2-spacing`, `check-ir-maps` |
-| flat timing over both levels, views against flat | no negative slack, no pin more optimistic | pass: hold +0.024 ns (fast, every mode, the paths out of the partitions the worst), setup +0.465 ns (func, slow); views minus flat at most -0.0106 / -0.0148 ns at slow, setup / hold | `make check-flat-timing` |
+| TopMetal2 spacing (TM2.bR), IR maps at 1.25 x full load | 5 um, 2% per rail | pass, closest wide pair 7.28 um; 0.877% (VDD), 0.474% (VSS) | `make check-tm2-spacing`, `check-ir-maps` |
+| flat timing over both levels, views against flat | no negative slack, no pin more optimistic | pass: hold +0.021 ns (fast, every mode, the paths out of the partitions the worst), setup +0.465 ns (func, slow); views minus flat at most -0.0104 / -0.0149 ns at slow, setup / hold | `make check-flat-timing` |
 | slew at each partition clock pin | 0.3 ns at slow | 0.028 ns at every pin | `make check-clock-figures` |
 | port buffer beside each signal pin | 30 um at both levels | pass: top at most 20.3 um, partition 10.7 um | `make check-port-buffers` |
-| spare cells | about 1% of each level's cells | partition 58 groups, 0.948%; top 33 groups, 1.049% | `make check-spare-cells` |
-| strict antenna probe | nothing over 200 | nothing at either level (partition_20_eco1's GDS, and top_25_eco1's, which holds the partitions) | probe, run record |
+| spare cells | about 1% of each level's cells | partition 58 groups, 0.948%; top 33 groups, 1.050% | `make check-spare-cells` |
+| strict antenna probe | nothing over 200 | nothing at either level (partition_20_eco1's GDS, and top_28_eco1's, which holds the partitions) | probe, run record |
 
 ## Status
 
-Closed: specification and interface notes (`doc/`), reference model, RTL of both levels (frozen),
-the testbench with coverage, the partition's suite bench, the refill proof, constraints by mode,
-the flow of both levels to GDS with one ECO round each and the views, releases 1.0 and 1.1 (each
+Closed: specification and interface notes (`doc/`), reference model, RTL of both levels, the
+testbench with coverage, the partition's suite bench, the refill proof, constraints by mode, the
+flow of both levels to GDS with one ECO round each and the views, releases 1.0 and 1.1 (each
 declared with its listed miss), the integration notes, the power and IR pictures, CI.
+
+Memory BIST controls (run record *Memory BIST controls of release 2.0*, review rows BM-1 to BM-6):
+a requested test waits until no beam is busy, no start is pending and the partitions have drained
+their writes, so it never overwrites an ensemble. `test_mbist_start` and `test_mbist_enable` pass
+synchronizers without a reset, which sample the ports through a core reset, and RF words stay
+ignored from edge 3 after `rst_n` rises while the mode is held. The start's edge detector takes no
+rise first sampled at or before edge 2, the edge that ends the core reset, so a start held high
+through the reset or rising just before its end starts no test, and one first sampled at edge 3 or
+later does. The mode's synchronized copy is the only one in the core and
+at the partitions, and the port is bounded by 10 ns like `test_mbist_start` and listed as a
+crossing. The bench run `mbist_traffic` covers all six rows, and its stages fail on the RTL before
+each repair (the starts sampled first at edge 4 and at edge 1 pass on the RTL before their repairs too). The interface states when done rises and
+that a test waits for `result_ready`, and the integration notes' tester sequence agrees.
 
 Release 2.0 (run records *Outline, trees and spare cells of release 2.0* and *Clean build,
 sign-off and release runs of release 2.0*):
@@ -132,25 +151,26 @@ sign-off and release runs of release 2.0*):
   net on TopMetal1 against a top VDD strap at `u_beam3`'s edge).
 - Antenna repair keeps a 40% margin in the partition, and the strict antenna probe finds nothing
   on either level's GDS (R4-6).
-- Both levels of release 2.0 pass sign-off and every own check in the working build of commit
-  `62d8a3e` (partition_20_eco1, top_25_eco1).
+- Both levels of release 2.0 were signed off with every own check in the working build of commit
+  `a8d39fc` (partition_20_eco1, top_28_eco1): SIGNOFF PASS at both levels (partition 29 checks in
+  74 minutes at `-j 6`, top 30 checks in 54 minutes at `-j 14`), and every own check passed.
 
 Open:
-- Release 2.0 is **not declared**, since no `make signoff` from a clean checkout of `62d8a3e` has
-  ended. The working build's partition stages up to the final database were those of the clean
-  build of `537e95a` (same inputs), and its partition ECO round was run in a copy of that build
-  folder. A clean `make signoff SIGNOFF_FLAGS=--record` of `62d8a3e` was started at 05:42 UTC
-  beside the working build's last runs. It repeated partition_20_eco1 (DEF and netlist byte for
-  byte, GDS apart from its header dates) and gave it **SIGNOFF PASS** (29 checks) with the same
-  figures, and its top_25_eco1 equals the working build's (DEF and netlist byte for byte, GDS apart
-  from its header dates). The top's sign-off and the own checks of that run had not ended when
-  this was written. That run must give SIGNOFF PASS at the top too and pass every own check. The clean build of `537e95a` ended with top_24_eco1 failing `lvs` on the short
-  above, and a clean build of `5e3f233` was stopped in the partition's views stage (run record
-  *Clean build, sign-off and release runs of release 2.0*).
-- The partition's release run gives SIGNOFF FAIL on `mutants` alone (25 of 30 by the design bench,
-  83.3% against 85%, release 1.1's five survivors); every other release bar passes. The top's
-  release run fails `levels` alone, which reads that verdict, and passes its 30 other checks, as in
-  release 1.1.
+- Release 2.0 is **not declared**, since no `make signoff` from a clean checkout of `a8d39fc` has
+  run. The working build's partition stages were built from a clean clone of commit `edcd9cc`, whose
+  partition inputs equal `a8d39fc`'s (its ECO round again placed 171 SRAM input diodes and 57 hold
+  buffers, as partition_20_eco1's did), and its top stages from a clone of commit `b2609ac`, whose
+  layout inputs equal `a8d39fc`'s. The sign-off runs and own checks were the Makefile's commands run
+  by hand in a clone of `a8d39fc`, the partition's beside the top's ECO round, so `make signoff`
+  itself was not the command that ran. In that order flat timing and the clock figures first read
+  top_27_eco1's extraction, which the top's sign-off had not yet replaced, and flat timing failed on
+  6,022 unannotated nets; both were run again after the sign-off and passed, and the figures here are
+  from those runs (`make signoff` runs them after the top's sign-off). Earlier clean builds of release 2.0's commits are in the run record
+  *Clean build, sign-off and release runs of release 2.0*.
+- The release runs (`make release`) were not repeated for `a8d39fc`. In the working build of
+  `62d8a3e` the partition's release run gave SIGNOFF FAIL on `mutants` alone (25 of 30 by the design
+  bench, 83.3% against 85%, release 1.1's five survivors) and the top's failed `levels` alone, which
+  reads that verdict.
 - The partition's clock skew is 0.469 ns at slow on partition_20_eco1 against the aim of 0.35 ns
   (0.60 ns in release 1.1, 0.555 ns on partition_17_eco1).
 - Density in DRC was not checked in any run.
@@ -180,21 +200,37 @@ Known weaknesses:
   group. Every spare and its tie nets carry `dont_touch`, which a metal-only ECO must clear first,
   and so do the nets between ports and their buffers.
 - The top's core tree is delayed by the tree builder by about the partitions' latest register
-  arrival, and the trunks then take delay buffers to meet it (26 in top_25), so `clk` reaches the
-  top's registers 3.54 to 3.77 ns after the port at slow (top_25_eco1).
+  arrival, and the trunks then take delay buffers to meet it, so `clk` reaches the top's registers
+  3.58 to 3.81 ns after the port at slow (top_28_eco1).
 - The views' recovery check on `rst_n` counts without the partition's clock insertion, for the
   top's absolute bound on its reset bypass in `shift`, so in `func` it reads pessimistic at slow. The
-  top's view keeps `write_timing_model`'s checks for its resets, `test_mbist_start` and the static
-  test controls.
+  top's view keeps `write_timing_model`'s checks for its resets, `test_mbist_start`,
+  `test_mbist_enable` and the static test controls.
 - The flow's mode-free constraints time the scan inputs at the core period. The top's ECO round
   sizes with the scan inputs held low, as the functional and BIST modes hold them, and after its
-  hold buffers reads a worst setup slack of -0.22 ns under those constraints (top_25_eco1; -0.08 ns
-  in top_24's round), which was not traced to its path; sign-off times the scan inputs only in the
-  shift mode and reads +1.313 ns in `func` and +2.393 ns in `shift` at slow.
+  hold buffers reads a worst setup slack of -0.35 ns under those constraints (top_28_eco1; -0.17 ns
+  in top_27's round), which was not traced to its path. After routing, top_28's worst path under them
+  was `test_scan_in[6]` to `u_beam3` at -0.178 ns. Sign-off times the scan inputs only in the shift
+  mode and reads +1.261 ns in `func` and +2.350 ns in `shift` at slow.
 - Four mutants of the partition's draw survive even with the extra bench, and five by the design
   bench alone in a release run, none of which changes what reaches a port (run records *Partition
   mutant draw at a release* and *Release runs of both levels*).
 - The refill proof covers one bank and its two windows, with the other six windows as a free input.
+- `mbist_traffic` does not exercise the mode falling in the last cycles of a readout, nor a test
+  requested while only the merge and output stage hold words with `result_ready` low. The interface
+  does not bound how soon STATUS bit 5 falls after the mode falls while a test waits (the run allows
+  the synchronizer and the status age). Its stages after a core reset release `rst_n` in mid-cycle
+  only, start at edges 1 to 4 only (edges 1 and 4 also pass on the RTL before their repairs), drive no RF word
+  at edges 1 and 2 in the mode, never provoke OVERRUN, RESTART or PULSE_ERROR there, judge an ignored
+  word by the registers and the result output alone, and do not cover the mode changing during or
+  just after the reset.
+- `ring_clk` has no buffer at its pin. In top_28_eco1 its pin's net runs 4.16 mm to a delay buffer
+  in the south channel under `u_beam0` and to its tree's root. Sign-off reads 0.76 ns of slew at the
+  pin at slow and 1.06 ns at the root buffer's input at typical, its worst slew there, against the
+  kit's 2.5 ns, and its electrical checks pass.
+- The design bench's runs took 36 s together at the top and 49 s in the partition's suite in the
+  sign-off runs at `a8d39fc`, and 39 to 40 s at the top under load, where sign-off notes that over 40 s makes gate simulation and mutants slow; the
+  partition's gate simulation of `mbist_traffic` takes about 18 minutes a start.
 - The own power figures come from zero-delay simulation, so glitch power is not counted.
 - The partition bench repeats the top bench's reference arithmetic (gate energies and the peak
   rule) rather than sharing it.
