@@ -27,6 +27,11 @@ module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
   localparam int RESET_AFTER = 5003;          // cycles from a start to a reset, inside the fifth sweep
   localparam int RESET_CYCLES = 20;
   localparam int START_LIMIT = 60000;
+  localparam int MBIST_DONE_EDGE = 10249;     // edges from the one that samples mbist_start to mbist_done high
+  localparam int MBIST_CLEAR = 4;             // edges from that one by which an earlier test's done and fail are low
+  localparam int MBIST_WRITES = 1024;         // edges from that one that the first march element, w0, outlasts
+  localparam int MBIST_ENABLE_LEAD = 4;       // cycles from a change of seq_memory_enable to mbist_start
+  localparam int MBIST_HOLD = 200;            // cycles after done in which done and fail must hold
 
   // PORTS
   logic        clk;
@@ -343,6 +348,47 @@ module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
     check_quiet(QUIET_CYCLES, "a reset with seq_start high at its last edge");
   endtask
 
+  // MEMORY BIST
+  // mbist_start is high for one cycle and the next edge samples it (edge 0); mbist_done rises at edge MBIST_DONE_EDGE,
+  // the 10,250th after the edge that launches the start, with mbist_fail, and both hold. An earlier test's done and
+  // fail are low by edge MBIST_CLEAR. Done stays low up to the edge before MBIST_DONE_EDGE, and fail up to edge
+  // MBIST_WRITES, since the first march element only writes; later, fail may rise at the first mismatch. Every read of
+  // the test is compared, so with seq_memory_enable low the test must fail, and with it high it must pass.
+  task automatic memory_test(logic memory_enable, string what);
+    logic expect_fail;
+    bit reported;
+    expect_fail = !memory_enable;
+    seq_memory_enable = memory_enable;
+    quiet(MBIST_ENABLE_LEAD);
+    mbist_start = 1'b1;
+    next_cycle();
+    mbist_start = 1'b0;
+    reported = 0;
+    for (int k = 1; k < MBIST_DONE_EDGE; k++) begin
+      next_cycle();
+      if (k >= MBIST_CLEAR && !reported && (mbist_done !== 1'b0 || (k <= MBIST_WRITES && mbist_fail !== 1'b0))) begin
+        fail({$sformatf("mbist_done %b and mbist_fail %b at edge %0d after the edge that samples mbist_start, %s, ",
+                        mbist_done, mbist_fail, k, what),
+              $sformatf("expected done low from edge %0d to edge %0d and fail low from edge %0d to edge %0d",
+                        MBIST_CLEAR, MBIST_DONE_EDGE - 1, MBIST_CLEAR, MBIST_WRITES)});
+        reported = 1;
+      end
+    end
+    next_cycle();
+    if (mbist_done !== 1'b1 || mbist_fail !== expect_fail)
+      fail({$sformatf("mbist_done %b and mbist_fail %b at edge %0d after the edge that samples mbist_start, %s, ",
+                      mbist_done, mbist_fail, MBIST_DONE_EDGE, what),
+            $sformatf("expected done 1 and fail %b", expect_fail)});
+    for (int k = 0; k < MBIST_HOLD; k++) begin
+      next_cycle();
+      if (mbist_done !== 1'b1 || mbist_fail !== expect_fail) begin
+        fail($sformatf("mbist_done %b and mbist_fail %b %0d cycles after done, %s, expected done 1 and fail %b held",
+                       mbist_done, mbist_fail, k + 1, what, expect_fail));
+        break;
+      end
+    end
+  endtask
+
   // RUNS
   task automatic run_resets();
     generate_stimulus();
@@ -379,6 +425,11 @@ module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
     reset_with_start_pending();
     start(1'b0);
     expect_results();
+
+    note("memory BIST with seq_memory_enable low, then high");
+    test_mbist_enable = 1'b1;
+    memory_test(1'b0, "seq_memory_enable low");
+    memory_test(1'b1, "seq_memory_enable high, after a failed test");
   endtask
 
   // TEST SELECTION
