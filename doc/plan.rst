@@ -231,7 +231,7 @@ The engine runs March C- over the five SRAMs in parallel through their ``A_BIST_
 all-zero and all-one backgrounds. The elements are up (w0), up (r0, w1), up (r1, w0), down (r0, w1),
 down (r1, w0) and up (r0), 10 accesses per word and 10,240 for the 1024x64 banks. The 64x64 takes
 part at addresses 0 to 63 and so sees the same march. ``mbist_done`` rises at edge 10,250 after the
-edge that samples ``mbist_start``.
+edge at which ``mbist_start`` rises, the 10,249th after the edge that samples it, with ``mbist_fail``.
 
 ``A_BIST_CLK`` is the partition's gated clock, the same as ``A_CLK``. The macro allows no access in
 the cycle before and the cycle after ``A_BIST_EN`` changes, so mission access is blocked from 2
@@ -1193,7 +1193,12 @@ does. Its run ``partition_resets`` writes an ensemble, aborts it in the second s
 16 depths of a gate, each abort followed by a start, aborts it in the third sweep and starts it again
 at once, then resets the partition in the fifth sweep with ``seq_start`` high at the reset's last
 edge and ``seq_memory_enable`` high before the release, and sweeps the same buffer again. It checks
-all 64 results against the plan's arithmetic each time.
+all 64 results against the plan's arithmetic each time. It then runs two memory BIST tests with
+``test_mbist_enable`` high: one with ``seq_memory_enable`` low, whose reads see no macro and which
+must end with ``mbist_fail`` high, and one with it high, which must end with ``mbist_fail`` low. For
+each it checks that ``mbist_done`` and ``mbist_fail`` are low from edge 4 after the edge that samples
+``mbist_start`` (``mbist_fail`` until edge 1,024, while the first march element only writes),
+that ``mbist_done`` rises at the 10,249th edge after it, and that both hold for 200 cycles.
 
 The partition's design bench is the suite ``beam_partition_suite_tb``, which holds both benches:
 the top's runs test the four partitions where they stand, and ``partition_resets`` runs the
