@@ -1193,10 +1193,13 @@ does. Its run ``partition_resets`` writes an ensemble, aborts it in the second s
 16 depths of a gate, each abort followed by a start, aborts it in the third sweep and starts it again
 at once, then resets the partition in the fifth sweep with ``seq_start`` high at the reset's last
 edge and ``seq_memory_enable`` high before the release, and sweeps the same buffer again. It checks
-all 64 results against the plan's arithmetic each time. It then runs two memory BIST tests with
+all 64 results against the plan's arithmetic each time. It then runs three memory BIST tests with
 ``test_mbist_enable`` high: one with ``seq_memory_enable`` low, whose reads see no macro and which
-must end with ``mbist_fail`` high, and one with it high, which must end with ``mbist_fail`` low. For
-each it checks that ``mbist_done`` and ``mbist_fail`` are low from edge 4 after the edge that samples
+must end with ``mbist_fail`` high; one with it high, which must end with ``mbist_fail`` low; and one
+with it high but low from edge 5,600 to edge 6,600 after the edge that samples ``mbist_start``, in
+the march's element 3 at bank words of about 786 down to 286, which must end with ``mbist_fail``
+high, since the banks miss those writes of 1 while the peak memory, at words 0 to 63, sees a whole
+march. For each it checks that ``mbist_done`` and ``mbist_fail`` are low from edge 4 after the edge that samples
 ``mbist_start`` (``mbist_fail`` until edge 1,024, while the first march element only writes),
 that ``mbist_done`` rises at the 10,249th edge after it, and that both hold for 200 cycles.
 

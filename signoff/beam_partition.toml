@@ -29,7 +29,8 @@ against = "pin"
 # The design bench (designs/beam_partition.json) is a suite: the top's bench with the partitions where they stand, and
 # the partition's own bench in the run partition_resets (a start held at the last edge of a reset, the banks across a
 # reset, aborts at each depth of a gate, an abort followed by a start, and memory BIST tests with the memory enable
-# low, which must fail, and high, which must pass), which the top's ports can't apply.
+# low, which must fail, high, which must pass, and high with a gap at bank words only, which must fail), which the top's
+# ports can't apply.
 # The extra bench repeats that run with a check bound to the peak memory macro: no write from an abort to the next
 # start. It looks inside the partition, which a design bench may not, so it counts at sign-off and not at a release.
 [[extra_bench]]

@@ -32,6 +32,8 @@ module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
   localparam int MBIST_WRITES = 1024;         // edges from that one that the first march element, w0, outlasts
   localparam int MBIST_ENABLE_LEAD = 4;       // cycles from a change of seq_memory_enable to mbist_start
   localparam int MBIST_HOLD = 200;            // cycles after done in which done and fail must hold
+  localparam int MBIST_GAP_FROM = 5600;       // edges from the sampling edge at which seq_memory_enable falls and rises
+  localparam int MBIST_GAP_TO = 6600;         // again in a test with a gap: inside element 3, at addresses 64 and up
 
   // PORTS
   logic        clk;
@@ -354,10 +356,14 @@ module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
   // fail are low by edge MBIST_CLEAR. Done stays low up to the edge before MBIST_DONE_EDGE, and fail up to edge
   // MBIST_WRITES, since the first march element only writes; later, fail may rise at the first mismatch. Every read of
   // the test is compared, so with seq_memory_enable low the test must fail, and with it high it must pass.
-  task automatic memory_test(logic memory_enable, string what);
+  // With a gap, seq_memory_enable is low from edge MBIST_GAP_FROM to edge MBIST_GAP_TO. The march is then in its
+  // element 3, down (r0, w1), at about word 786 down to 286 (elements of 1,024, 2,048, 2,048 and 2,048 cycles after
+  // about 5 of entry), so the banks miss the writes of 1 there and element 4 reads 0 where it expects 1, while the peak
+  // memory, which takes part at words 0 to 63 only, sees a whole march: only the banks' comparison can fail the test.
+  task automatic memory_test(logic memory_enable, bit gap, string what);
     logic expect_fail;
     bit reported;
-    expect_fail = !memory_enable;
+    expect_fail = !memory_enable || gap;
     seq_memory_enable = memory_enable;
     quiet(MBIST_ENABLE_LEAD);
     mbist_start = 1'b1;
@@ -366,6 +372,10 @@ module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
     reported = 0;
     for (int k = 1; k < MBIST_DONE_EDGE; k++) begin
       next_cycle();
+      if (gap && k == MBIST_GAP_FROM)
+        seq_memory_enable = 1'b0;
+      if (gap && k == MBIST_GAP_TO)
+        seq_memory_enable = 1'b1;
       if (k >= MBIST_CLEAR && !reported && (mbist_done !== 1'b0 || (k <= MBIST_WRITES && mbist_fail !== 1'b0))) begin
         fail({$sformatf("mbist_done %b and mbist_fail %b at edge %0d after the edge that samples mbist_start, %s, ",
                         mbist_done, mbist_fail, k, what),
@@ -426,10 +436,11 @@ module beam_partition_tb #(parameter bit IN_SUITE = 1'b0);
     start(1'b0);
     expect_results();
 
-    note("memory BIST with seq_memory_enable low, then high");
+    note("memory BIST with seq_memory_enable low, then high, then high with a gap at bank words only");
     test_mbist_enable = 1'b1;
-    memory_test(1'b0, "seq_memory_enable low");
-    memory_test(1'b1, "seq_memory_enable high, after a failed test");
+    memory_test(1'b0, 1'b0, "seq_memory_enable low");
+    memory_test(1'b1, 1'b0, "seq_memory_enable high, after a failed test");
+    memory_test(1'b1, 1'b1, "seq_memory_enable high with a gap at bank words 64 and up");
   endtask
 
   // TEST SELECTION
