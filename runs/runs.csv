@@ -78,3 +78,4 @@ top_27,escolar_fe,route,13616,318630,22.2,-0.008,-0.01,-0.011,0,0,38.0,"working 
 top_27_eco1,escolar_fe,eco,13680,319665,22.2,0.603,0.00,0.042,0,0,31.9,"ECO round of top_27 (0 cells upsized for setup at +0.423 ns on sign-off's extraction, 0 drivers upsized for limits, 63 hold buffers, 1 diode; worst setup -0.17 ns under the mode-free constraints after the hold buffers); sign-off --record by make's commands at commit 4fdec5b in the working build: SIGNOFF PASS, 30 checks (56 min at -j 14), every own check passed but the IR maps, which were not run on it; superseded by top_28_eco1, since the start edge detector changed; slack columns from sign-off (setup at slow, hold at fast)"
 top_28,escolar_fe,route,13628,318277,22.1,-0.178,-0.18,-0.030,0,0,39.2,"working build of commit b2609ac (start edge detector held one edge longer after a core reset; the top laid out from synthesis in a clone of b2609ac at 8 threads on partition_20_eco1's views); worst setup path test_scan_in[6] to u_beam3, which these constraints time at the core period; slack columns from own extraction under the flow's mode-free constraints"
 top_28_eco1,escolar_fe,eco,13690,319302,22.2,1.261,0.00,0.041,0,0,34.2,"ECO round of top_28 (13 cells upsized for setup from +0.110 to +0.886 ns on sign-off's extraction, 0 drivers upsized for limits, 61 hold buffers, 1 diode; worst setup -0.35 ns under the mode-free constraints after the hold buffers, not traced); sign-off --record by make's commands at commit a8d39fc in the working build: SIGNOFF PASS, 30 checks (54 min at -j 14); 164.41 mW with the partitions (est.), IR 0.611% (VDD) and 0.315% (VSS); every own check of make signoff passes; strict antenna probe: nothing found; slack columns from sign-off (setup at slow, hold at fast)"
+partition_20_eco1,beam_partition,eco,31336,621835,51.94,0.726,0.00,0.087,0,0,17.9,"rebuilt from synthesis by make partition at commit 1f9725b at 6 threads in a new build folder (61.8 min with the views; partition inputs equal 62d8a3e's): the ECO round again placed 171 SRAM input diodes, 57 hold buffers and 5 router diodes, 0 cells upsized at +0.442 ns; sign-off by make's command at -j 14 without --record, with the memory BIST tests in the partition bench: SIGNOFF PASS, 30 checks (45 min), all 21 recorded figures the same; slack columns from sign-off (setup at slow, hold at fast)"

@@ -30,9 +30,14 @@ Its layouts are partition_20_eco1 and top_28_eco1. The partition's stages were b
 clone of commit `edcd9cc`, whose partition inputs equal today's, and the top's from synthesis in a
 clone of commit `b2609ac`, whose layout inputs equal `a8d39fc`'s. Both sign-off runs were then made
 with `--record` by the Makefile's own commands, one level at a time, in a clone of commit `a8d39fc`
-over that build folder, followed by every own check (the commits after `a8d39fc` change documents,
-pictures and run records alone). They gave **SIGNOFF PASS at both levels** (partition 29 checks,
-top 30), and every own check passed. This is a working build and not the run of `make signoff` from a
+over that build folder, followed by every own check (the commits from `a8d39fc` to `fab62c5` change
+documents, pictures and run records alone). They gave **SIGNOFF PASS at both levels** (partition 29
+checks, top 30), and every own check passed. The partition's design bench then gained three memory
+BIST tests, two of which must fail (run record *Memory BIST fail at the partition's ports*):
+`make partition` built partition_20_eco1 again from synthesis at commit `1f9725b` in a new build
+folder, with every recorded figure the same, and the partition's sign-off there gave **SIGNOFF PASS**
+(30 checks) with the new bench. The top's RTL, bench and layout inputs are those of `a8d39fc`, and its
+sign-off and the own checks were not run again. This is a working build and not the run of `make signoff` from a
 clean checkout that signs a design off, so release 2.0 is **not declared**.
 
 Release 1.1 (top_21_eco1 with partition_15_eco1) stays **signed off** and **declared at commit
@@ -73,15 +78,16 @@ top_28_eco1).
 ## Targets and results of release 2.0
 
 Figures are from partition_20_eco1 and top_28_eco1, in the working build's sign-off runs with
-`--record` at commit `a8d39fc` and the own checks after them, unless a row names another run.
+`--record` at commit `a8d39fc` and the own checks after them, unless a row names another run. The
+bench, coverage and mutant figures of the partition are from its sign-off at commit `1f9725b`.
 
 | target | limit | result | source |
 |---|---|---|---|
-| bench on RTL | pass | top: 11 of 11 runs; partition: 12 of 12 runs of its suite | both sign-off runs |
+| bench on RTL | pass | top: 11 of 11 runs; partition: 12 of 12 runs of its suite, with the memory BIST tests | both sign-off runs (the partition's at `1f9725b`) |
 | bench on synthesized and final netlists | pass | pass at both levels | both sign-off runs, gatesim |
 | ensemble cycles | at most 46,000 | 45,035 | bench run `workload` |
-| coverage | 90% of lines and branches | partition 98.9% lines, 98.5% branches by its design bench; top 99.3% lines, 98.8% branches | both sign-off runs |
-| mutants | 85% of 30, 70% of 20 in control (a release counts the design bench alone) | partition 26 of 30 (86.7%) and 18 of 20 at sign-off, 25 of 30 by the design bench alone in its release run; top 26 of 30 (86.7%), 16 of 20 (80%) | both sign-off runs, the partition's release run |
+| coverage | 90% of lines and branches | partition 99.2% lines, 98.9% branches by its design bench; top 99.3% lines, 98.8% branches | both sign-off runs (the partition's at `1f9725b`) |
+| mutants | 85% of 30, 70% of 20 in control (a release counts the design bench alone) | partition 26 of 30 (86.7%) and 19 of 20 (95%) at sign-off, 25 of 30 (83.3%) and 19 of 20 by the design bench alone (sign-off's notes; 25 of 30 in the release run at `62d8a3e`); top 26 of 30 (86.7%), 16 of 20 (80%) | both sign-off runs (the partition's at `1f9725b`), the partition's release run |
 | cells | partition at most 36,000, top at most 20,000 (locked) | 23,543 synthesized, 31,336 placed (partition); 8,877 synthesized, 13,690 placed (top) | sign-off, size and placement |
 | die area | partition at most 2,400,000 um<sup>2</sup>, top at most 12,940,000 um<sup>2</sup> (locked) | 2,374,052 and 11,003,565 um<sup>2</sup> | sign-off, goals |
 | die | 5:1, outer channels at most 30 um | 7,417.4 x 1,483.48 um, 30 um channels | *ESCOLAR-FE design plan*, Outline of release 2.0 |
@@ -125,6 +131,16 @@ crossing. The bench run `mbist_traffic` covers all six rows, and its stages fail
 each repair (the starts sampled first at edge 4 and at edge 1 pass on the RTL before their repairs too). The interface states when done rises and
 that a test waits for `result_ready`, and the integration notes' tester sequence agrees.
 
+Memory BIST fail at the partition's ports (run record *Memory BIST fail at the partition's ports*):
+the partition bench's run `partition_resets` ends with three tests, with `seq_memory_enable` low
+(must fail), high (must pass, so fail falls at the start) and high with a gap at bank words 64 and
+up in the march's element 3 (must fail by the banks' comparison alone). Each checks done and fail
+low from edge 4 after the edge that samples `mbist_start`, done at edge 10,249 after it, and both
+held. The fail register cleared in every cycle but a start's, a fail register never cleared and the
+banks' capture held at 0 (the partition's former control survivor 110) each fail the run; the RTL did
+not change. The plan and the interface now give done at edge 10,250 after the edge at which
+`mbist_start` rises, the 10,249th after the edge that samples it, as the RTL does.
+
 Release 2.0 (run records *Outline, trees and spare cells of release 2.0* and *Clean build,
 sign-off and release runs of release 2.0*):
 
@@ -153,7 +169,9 @@ sign-off and release runs of release 2.0*):
   on either level's GDS (R4-6).
 - Both levels of release 2.0 were signed off with every own check in the working build of commit
   `a8d39fc` (partition_20_eco1, top_28_eco1): SIGNOFF PASS at both levels (partition 29 checks in
-  74 minutes at `-j 6`, top 30 checks in 54 minutes at `-j 14`), and every own check passed.
+  74 minutes at `-j 6`, top 30 checks in 54 minutes at `-j 14`), and every own check passed. The
+  partition, built again at commit `1f9725b` with the same recorded figures, gave SIGNOFF PASS there
+  with the memory BIST tests in its bench (30 checks in 45 minutes at `-j 14`).
 
 Open:
 - Release 2.0 is **not declared**, since no `make signoff` from a clean checkout of `a8d39fc` has
@@ -214,7 +232,14 @@ Known weaknesses:
   mode and reads +1.261 ns in `func` and +2.350 ns in `shift` at slow.
 - Four mutants of the partition's draw survive even with the extra bench, and five by the design
   bench alone in a release run, none of which changes what reaches a port (run records *Partition
-  mutant draw at a release* and *Release runs of both levels*).
+  mutant draw at a release* and *Release runs of both levels*). In the control draw, mutant 104
+  (`mission_block` stuck at 0 in a bank arbiter's access) survives both benches.
+- No output of the top shows a partition's fail: the top's controller raises every memory enable
+  before a test, so the top's runs see `test_mbist_fail` low only, and a fault that held the top's
+  fail flag at 0 would pass the top's bench (read from the bench, not run). The partition's tests
+  that must fail rest on a deselected macro: with the enable low, on its output matching neither
+  background (the kit's model holds its last read); with the gap, on the writes that the banks miss,
+  about 475 cycles after element 3 starts and 445 before it reaches word 63.
 - The refill proof covers one bank and its two windows, with the other six windows as a free input.
 - `mbist_traffic` does not exercise the mode falling in the last cycles of a readout, nor a test
   requested while only the merge and output stage hold words with `result_ready` low. The interface
@@ -228,8 +253,9 @@ Known weaknesses:
   in the south channel under `u_beam0` and to its tree's root. Sign-off reads 0.76 ns of slew at the
   pin at slow and 1.06 ns at the root buffer's input at typical, its worst slew there, against the
   kit's 2.5 ns, and its electrical checks pass.
-- The design bench's runs took 36 s together at the top and 49 s in the partition's suite in the
-  sign-off runs at `a8d39fc`, and 39 to 40 s at the top under load, where sign-off notes that over 40 s makes gate simulation and mutants slow; the
+- The design bench's runs took 36 s together at the top in the sign-off run at `a8d39fc`, 40 s in
+  the partition's suite in its sign-off run at `1f9725b` (49 s at `a8d39fc`), and 39 to 40 s at the
+  top under load, where sign-off notes that over 40 s makes gate simulation and mutants slow; the
   partition's gate simulation of `mbist_traffic` takes about 18 minutes a start.
 - The own power figures come from zero-delay simulation, so glitch power is not counted.
 - The partition bench repeats the top bench's reference arithmetic (gate energies and the peak
