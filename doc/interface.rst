@@ -481,11 +481,10 @@ cycle after the release when the beam is idle.
 BIST link
 ~~~~~~~~~
 
-``mbist_start`` is high for one cycle, at least 4 cycles after the enables rose. ``mbist_done`` rises
-at edge 10,250 after the edge at which ``mbist_start`` rises, the 10,249th after the edge that
-samples it, with ``mbist_fail``. Both are levels that
-fall at the next ``mbist_start`` and at reset. Every read of the test is compared, so a partition
-whose ``seq_memory_enable`` is low fails.
+``mbist_start`` is high for one cycle, at least 4 cycles after the enables rose. ``mbist_done``
+rises at edge 10,250 after the edge at which ``mbist_start`` rises, the 10,249th after the edge that
+samples it, with ``mbist_fail``. Both are levels that fall at the next ``mbist_start`` and at reset.
+Every read of the test is compared, so a partition whose ``seq_memory_enable`` is low fails.
 
 
 Register ring

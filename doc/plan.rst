@@ -1199,9 +1199,9 @@ must end with ``mbist_fail`` high; one with it high, which must end with ``mbist
 with it high but low from edge 5,600 to edge 6,600 after the edge that samples ``mbist_start``, in
 the march's element 3 at bank words of about 786 down to 286, which must end with ``mbist_fail``
 high, since the banks miss those writes of 1 while the peak memory, at words 0 to 63, sees a whole
-march. For each it checks that ``mbist_done`` and ``mbist_fail`` are low from edge 4 after the edge that samples
-``mbist_start`` (``mbist_fail`` until edge 1,024, while the first march element only writes),
-that ``mbist_done`` rises at the 10,249th edge after it, and that both hold for 200 cycles.
+march. For each it checks that ``mbist_done`` and ``mbist_fail`` are low from edge 4 after the edge
+that samples ``mbist_start`` (``mbist_fail`` until edge 1,024, while the first march element only
+writes), that ``mbist_done`` rises at the 10,249th edge after it, and that both hold for 200 cycles.
 
 The partition's design bench is the suite ``beam_partition_suite_tb``, which holds both benches:
 the top's runs test the four partitions where they stand, and ``partition_resets`` runs the
